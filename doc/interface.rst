@@ -93,17 +93,17 @@ while the core is in reset, and a verdict that is offered stays offered, with
 The verdict word has the following fields. Bits that are not listed are
 zero.
 
-==========  ==============  ===========================================================
-Bits        Field           Meaning
-==========  ==============  ===========================================================
-95:0        ``MATCH``       bit i set when filter i matched; bits from FILTER_COUNT up are
-                            zero, and all bits are zero when ``FILTERED`` is 0
-101:96      ``FLOW``        flow ID of the message
-102         ``FILTERED``    filtering was enabled for the whole message
-103         ``WELL_FORMED`` ``ERROR`` is zero
-107:104     ``ERROR``       first error of the message (section 4.4)
-127:112     ``TAG``         verdict tag from the flow context
-==========  ==============  ===========================================================
+==========  ===============  ===========================================================
+Bits        Field            Meaning
+==========  ===============  ===========================================================
+95:0        ``MATCH``        bit i set when filter i matched; bits from FILTER_COUNT up are
+                             zero, and all bits are zero when ``FILTERED`` is 0
+101:96      ``FLOW``         flow ID of the message
+102         ``FILTERED``     filtering was enabled for the whole message
+103         ``WELL_FORMED``  ``ERROR`` is zero
+107:104     ``ERROR``        first error of the message (section 4.4)
+127:112     ``TAG``          verdict tag from the flow context
+==========  ===============  ===========================================================
 
 ``MATCH`` is the set of filters that matched the message, ANDed with the
 report mask of the flow context (section 7.2).
@@ -330,10 +330,12 @@ Each event steps the flow as follows.
 * A start or empty-element event looks up its name in the dictionary and
   gets a symbol, 0 for a name that is not there. With a symbol, the
   transition table is searched for the current state and symbol. A hit
-  gives the next state, its default index and an accept set. A miss, or
-  symbol 0, takes all three from the default table entry that the current
-  state's default index names. The accept set's mask is ORed into the match
-  vector.
+  gives the next state, its default index and the step's accepts. A miss,
+  or symbol 0, takes all of them from the default table entry that the
+  current state's default index names. The accepts are an accept set, whose
+  mask is ORed into the match vector, and a single filter number, whose bit
+  is set in the match vector when ``ACCEPT_ONE`` is 1. A step that accepts
+  one filter needs no accept set.
 * A start event then writes the parent state into its stack entry, makes
   the current state the parent, and makes the next state current. A start
   event at depth 32 changes no state.
@@ -360,21 +362,24 @@ Bits    Field        Meaning
 --------------------
 
 The transition table has two ways of 256 entries of 64 bits. State S and
-symbol Y are looked up in set ``S ^ {Y, 1'b0}``. An entry hits when it is
+symbol Y are looked up in set ``S ^ {Y[0], Y[6:0]}``. An entry hits when it is
 valid and its state and symbol equal S and Y. When both ways hit, way 0
-wins.
+wins. The set index uses every symbol bit, so that the few symbols of one
+state spread over distinct sets.
 
-======  ===============  =========================================
-Bits    Field            Meaning
-======  ===============  =========================================
-63      ``VALID``        entry in use
-62:55   ``STATE``        current state S
-54:48   ``SYMBOL``       symbol Y
-47:40   ``NEXT``         next state
-39:35   ``NEXT_DEFAULT`` next state's default index
-34:30   ``ACCEPT``       accept set, 0 for none
-29:0                     zero
-======  ===============  =========================================
+======  =================  =========================================
+Bits    Field              Meaning
+======  =================  =========================================
+63      ``VALID``          entry in use
+62:55   ``STATE``          current state S
+54:48   ``SYMBOL``         symbol Y
+47:40   ``NEXT``           next state
+39:35   ``NEXT_DEFAULT``   next state's default index
+34:30   ``ACCEPT``         accept set, 0 for none
+29      ``ACCEPT_ONE``     the step accepts filter ``ACCEPT_FILTER``
+28:22   ``ACCEPT_FILTER``  filter number, below FILTER_COUNT
+21:0                       zero
+======  =================  =========================================
 
 6.5 Default table, accept masks and start state
 -----------------------------------------------
@@ -382,17 +387,21 @@ Bits    Field            Meaning
 The default table has 32 entries. Entry 0 is fixed to the dead state with
 no accept set, and entries 1 to 31 are loaded.
 
-======  ===============  ==================================
-Bits    Field            Meaning
-======  ===============  ==================================
-7:0     ``NEXT``         default target state
-12:8    ``NEXT_DEFAULT`` default index of the target state
-20:16   ``ACCEPT``       accept set of the default step
-======  ===============  ==================================
+======  =================  ==================================
+Bits    Field              Meaning
+======  =================  ==================================
+7:0     ``NEXT``           default target state
+12:8    ``NEXT_DEFAULT``   default index of the target state
+20:16   ``ACCEPT``         accept set of the default step
+28:22   ``ACCEPT_FILTER``  filter number of the default step
+29      ``ACCEPT_ONE``     the default step accepts that filter
+======  =================  ==================================
 
 There are 32 accept sets. Set 0 is empty, and sets 1 to 31 each hold a mask
-of ``FILTER_COUNT`` bits. ``START_STATE`` holds the state and default index
-(bits 7:0 and 12:8) in which every message starts.
+of ``FILTER_COUNT`` bits. They serve the steps that accept two filters or
+more, and a step that accepts one filter names it in ``ACCEPT_FILTER``.
+``START_STATE`` holds the state and default index (bits 7:0 and 12:8) in
+which every message starts.
 
 7. Flow context and verdict queue
 =================================
@@ -406,14 +415,14 @@ once per message, at the message end, to build the verdict.
 7.2 Row layout
 --------------
 
-======  ===============  ==============================================
-Bits    Field            Meaning
-======  ===============  ==============================================
-95:0    ``REPORT_MASK``  filters reported for this flow; bits from
-                         FILTER_COUNT up are ignored
-111:96  ``TAG``          copied into the verdict
-255:112                  stored, not used
-======  ===============  ==============================================
+=======  ===============  ==============================================
+Bits     Field            Meaning
+=======  ===============  ==============================================
+95:0     ``REPORT_MASK``  filters reported for this flow; bits from
+                          FILTER_COUNT up are ignored
+111:96   ``TAG``          copied into the verdict
+255:112                   stored, not used
+=======  ===============  ==============================================
 
 7.3 Verdict queue
 -----------------
@@ -513,6 +522,14 @@ schedule of the key not selected, flips ``KEY_SELECT``, and waits for
 ``OLD_KEY_BUSY`` to fall before it writes that key again. A key schedule
 word i must hold K^(i+1) for one key K, as the model computes it.
 
+The dictionary holds hashes under one key. A key change while filtering is
+enabled therefore goes: clear ``FILTER_ENABLE``, write the new key and flip
+``KEY_SELECT``, wait for ``OLD_KEY_BUSY`` to fall, load the dictionary built
+for the new key, and set ``FILTER_ENABLE`` again. Well-formedness checking
+goes on at full rate throughout. After a core reset ``KEY_SELECT`` is 0 and
+both schedules are zero, which makes every hash the name's last byte, so
+software loads ``KEY1`` and selects it before traffic starts.
+
 8.5 Outcome where requests meet
 -------------------------------
 
@@ -552,7 +569,9 @@ The automaton, its dictionary, transition, default and accept tables and
 ``START_STATE`` are on VDD_PF. Filtering is active while ``FILTER_ENABLE``
 is 1. A message is filtered only when filtering was active from its first
 beat to its last, and only then does its verdict carry ``FILTERED`` and the
-matches. Well-formedness is checked at full rate whatever the power state.
+matches. Clearing ``FILTER_ENABLE`` marks every open message unfiltered,
+even if filtering is enabled again before the message ends, because the
+tables may have changed in between. Well-formedness is checked at full rate whatever the power state.
 
 9.2 Power sequence
 ------------------

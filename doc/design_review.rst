@@ -1,0 +1,214 @@
+=============================
+dhulikhel-xfp design review
+=============================
+
+The plan was reviewed before design work, from the requirements and the plan
+alone, by reviewers who each hunted one kind of failure and reported only
+faults they could show with a concrete case. A second set of cases (C1 to C5)
+was later worked through the plan in the same way.
+
+Each row below gives the failing case, its severity, the fix that the plan now
+carries and the test or run that covers it. Bench runs are named by their
+``+test`` argument to ``tb/xfp_tb.sv``, and a run marked planned does not
+exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 7 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A last beat ``<a/><b/><c/></r>`` behind a beat with two tag closes left
+       its verdict after 20 cycles, and two dense beats ahead made it 28,
+       against a limit of 19.
+     - high
+     - The ingress accepts a beat only while at most S = 4 events wait, and
+       the fixed path is F = 10 cycles, so the worst case is F + S + 5 = 19
+       (plan, section 4.4).
+     - ``+test=dense``, asserting 19 cycles on every verdict, and the latency
+       figure of ``+test=workload`` (planned)
+   * - R2
+     - With the message end in a slot of its own, a message of N beats took
+       N + 1 slots, so 20-beat messages ran at 16 x 20 / 21 = 15.2 bytes per
+       cycle.
+     - high
+     - The message end is a flag on the last event of the final beat, and
+       takes a slot only when that beat holds no tag close.
+     - ``+test=workload``, at least 16.0 bytes and 1.0 events per cycle with
+       messages of 8 to 32 beats (planned)
+   * - R3
+     - In ``<ab id="12345678`` followed by ``"/><cd/>12345678``, one name ends
+       in the second beat but two tags close there, so counting names lost an
+       event.
+     - high
+     - An event is a tag close. A finished name waits in the flow's state
+       until its tag closes.
+     - ``+test=markup``, with attributes across beats and tags that close
+       beats after their name (planned)
+   * - R4
+     - Eight filters accepting on the same step need eight match bits, which
+       a 64-bit transition entry holding state, symbol and next state cannot
+       carry.
+     - high
+     - The entry names one accepted filter directly, and a 5-bit accept set
+       selects one of 31 masks of ``FILTER_COUNT`` bits in partition
+       flip-flops for steps that accept several. The table compiler rejects
+       filter sets that need more.
+     - ``+test=markup`` with many filters on one step, and a test of the
+       compiler's overflow rejection (planned)
+   * - R5
+     - For ``//Signature`` under ``<Envelope><Body><Invoice><Header>``, the
+       lookup of ``Header`` misses and its default lies in another set, which
+       needs a second read of a single-ported bank.
+     - medium
+     - Each state carries a default index, and the default table resolves a
+       miss without a second read (see C4).
+     - ``+test=markup``, with descendant steps and names missing from the
+       dictionary (planned)
+   * - R6
+     - ``</d>`` followed in the next cycle by ``<e>`` on the same flow wrote a
+       stale parent state into the new entry, so ``/a/b/f`` later missed.
+     - medium
+     - The popped entry is forwarded into the write data of the next
+       same-flow push (the sibling loop).
+     - ``+test=dense``, with a pop and a push on one flow in consecutive
+       cycles at four levels (planned)
+   * - R7
+     - Writing a new key while flow 3 had ``<Envelope>`` open under the old
+       one made ``</Envelope>`` hash under the new key, and a well-formed
+       message was reported mismatched.
+     - high
+     - Two key schedules. Each flow latches ``KEY_SELECT`` at its message
+       start, and ``OLD_KEY_BUSY`` shows when the other key is free.
+     - ``+test=keys``, changing the key in mid-traffic (planned)
+   * - R8
+     - A power-down followed at once by a power-up saw the stale high
+       ``pf_power_ack``, opened the clamps and started the clock while VDD_PF
+       was still falling.
+     - high
+     - Four-phase handshake. The control leaves OFF only once the
+       acknowledge is low.
+     - ``+test=power`` with a slow power controller, and the four-state
+       netlist simulation (planned)
+   * - R9
+     - A core reset in mid-message left flow 9 at depth 5 behind a closed
+       per-entry clock gate, so its next ``<a/>`` was reported unclosed, and
+       in four-state simulation the flow files stayed unknown.
+     - high
+     - A reset forces every per-entry clock gate of its domain open, and
+       per-flow state is also initialized at each message start.
+     - ``+test=resets``, each reset alone in mid-traffic with an access in
+       the first cycle after it, and the four-state netlist simulation
+       (planned)
+   * - R10
+     - With the partition clock gate held off by case analysis in ``pf_off``,
+       the partition's clock pin saw no edge and was unclocked, which fails
+       the check that every endpoint is constrained.
+     - high
+     - ``pf_off`` holds only the clamp enable, and the clock gate stays free.
+     - ``signoff`` timing in ``pf_off`` at the top level (planned)
+   * - R11
+     - In shift the clamp enable came from a scanned flip-flop, so a 1
+       passing through it forced the partition chains' outputs to 0.
+     - medium
+     - ``test_mode`` forces the clamp enable to 0 and the partition clock
+       gate open. The partition's scan outputs pass the clamps like every
+       other output.
+     - Scan shift simulation through every chain, and the four-state
+       simulation with VDD_PF off (planned)
+   * - R12
+     - A 32-bit write into the 256-bit flow context, which has no write mask,
+       was a read-modify-write that delayed a message end's read by two
+       cycles and its verdict to 21.
+     - high
+     - Register writes are assembled in a 256-bit holding register and
+       written in one cycle. The message end's read starts at edge 5 into
+       a short queue that absorbs the delay.
+     - ``+test=dense`` with ``FLOW_WRITE`` during dense message ends, and
+       ``+test=backpressure`` (planned)
+   * - R13
+     - A dictionary write while VDD_PF was off was never acknowledged, and
+       the single outstanding access blocked the power-up command behind it.
+     - medium
+     - Partition table accesses are refused at once with
+       ``STATUS.ACCESS_ERROR`` while the domain is not ON.
+     - ``+test=power``, with table accesses in each power state (planned)
+   * - R14
+     - Cells were sized at an average of 0.135 um2, which ignores the scan
+       flip-flops' 0.3645 um2, and the partition's 5,120 per-flow flip-flops
+       alone took most of its cell area. Sign-off's top-level utilization also
+       counts the partition as one macro and reads low.
+     - high
+     - Utilization is measured flat by the project's own check, each level
+       is laid out near 52% on its own, cells are estimated at scan flop
+       area, and the outline comes from the first synthesis.
+     - Floorplan check in CI and ``signoff`` placement at both levels
+       (planned)
+   * - R15
+     - The stack band carries about 1.9 W/mm2 of SRAM power alone. Fed at one
+       point per bump it dropped about 4.1%, over the whole 2.4%, and fed from
+       pads about 2.0%, over the top level's share as first split.
+     - high
+     - Bumps are modelled as pads with feed points on the M9 straps, the
+       split is 2.1% for the top and 0.3% for the partition, and the stack
+       band is checked on the planned grid before placement.
+     - ``signoff`` IR at both levels and the IR check per rail (planned)
+   * - C1
+     - Pacing on raw ``>`` bytes stalled legal input. Beats that each held
+       one tag close and one ``>`` inside an attribute value were accepted
+       only every other cycle, at 8 bytes per cycle.
+     - high
+     - Pacing counts the tag closes that the lexer finds, and every ``>``
+       byte only for the two beats it has not resolved, against a backlog of
+       S = 4 (plan, section 4.4).
+     - ``+test=markup`` with ``>`` in text and attribute values, and
+       ``+test=workload`` (planned)
+   * - C2
+     - Shifting the chains moved the request flip-flop's contents onto
+       ``pf_power_req``, so the power controller saw requests rise and fall
+       during test, outside the handshake, and could remove VDD_PF under the
+       partition's chains.
+     - high
+     - ``test_mode`` forces ``pf_power_req`` high after its flip-flop.
+       Shifting starts once ``pf_power_ack`` is high, and test mode is left
+       through a core reset.
+     - ``+test=power`` for test-mode entry and exit, and the scan shift
+       simulation (planned)
+   * - C3
+     - A core reset in UP_WAIT cleared the request while the acknowledge was
+       still low, which breaks the four-phase rule, and the acknowledge that
+       followed found the block in OFF.
+     - high
+     - The request flip-flop is reset only by ``por_n``. After a core reset
+       the control completes the handshake in RECOVER and ends with the
+       domain off.
+     - ``+test=resets`` with a core reset in each power state, and
+       ``+test=power`` (planned)
+   * - C4
+     - After a transition miss the default target carried no default of its
+       own, so a second miss fell to the dead state. ``//Body//Signature``
+       then failed to match ``<Envelope><Body><Header><Security><Signature>``.
+     - high
+     - A 32-entry default table gives each default step its target state,
+       the target's default index and an accept set. States carry an 8-bit
+       number and a 5-bit default index.
+     - ``+test=markup``, with chained descendant and wildcard steps over
+       missing names (planned)
+   * - C5
+     - The beat ``><a><b><c><d><e>`` after a beat that ended inside a start
+       tag holds six tag closes, one more than the latency assumed, and
+       ``<>`` had no rule, so a beat of ``<>`` pairs could make eight events.
+     - high
+     - Latency and pacing are derived for six events per beat. ``<>`` is a
+       syntax error and makes no event.
+     - ``+test=dense`` with six closes in a last beat, and
+       ``+test=malformed`` with ``<>`` (planned)
+
+Two smaller points were fixed without a row. A start tag at depth 32 is not
+pushed, because the bank mapping has no spare row, and the lexer is held to 16
+states so that evaluating every start state stays within the classifier's
+cells.

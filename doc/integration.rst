@@ -1,0 +1,196 @@
+===============================
+dhulikhel-xfp integration notes
+===============================
+
+1. Block
+========
+
+dhulikhel-xfp is the XML well-formedness and path-filter parser of the XML/SOAP
+security gateway processor, which holds four of them. Each is a hard block in
+ASAP7 for 800 MHz, a 4:1 strip of about 366 x 92 um in the first cut (plan,
+section 7.1). The outline is fixed at RTL freeze from the first synthesis. The
+block has two supplies, VDD and the switched VDD_PF, and one ground. Its
+behaviour at the ports and registers is given in the interface specification.
+
+2. Ports and sides
+==================
+
+The port list is in the interface specification (section 2.1). The ports are
+placed by group as follows.
+
+==========================================  ===================================  ==============
+Ports                                       Side                                 Neighbour
+==========================================  ===================================  ==============
+``s_axis_*``, ``clk``, ``rst_n``,           north edge, west third               reassembly
+``por_n``                                                                        engine
+``m_axis_*``                                south edge, east third               policy engine
+``reg_*``                                   west edge                            register bus
+``test_mode``, ``scan_*``                   west edge                            test control
+``pf_power_req``, ``pf_power_ack``          south edge, just west of the VDD_PF  power
+                                            region                               controller
+==========================================  ===================================  ==============
+
+North and south pins are on M5 and west pins on M4. The block routes its
+signals on M1 to M7 and carries its power on M8 and M9, so no chip signal may
+cross it.
+
+The block's timing assumes the budgets below at each port, with a
+``BUFx2_ASAP7_75t_R`` driving every input and 5 fF on every output.
+
+=============================  ===========================================================
+Ports                          Budget outside the block
+=============================  ===========================================================
+``s_axis_*``                   0.5 ns of the ``clk`` cycle, inputs and ``s_axis_tready``
+``m_axis_*``                   0.45 ns of the ``clk`` cycle, outputs and ``m_axis_tready``
+``reg_*``                      5 ns of the ``reg_clk`` cycle
+``scan_*``, ``test_mode``      a quarter of the cycle in the functional modes
+every port in scan shift       a quarter of the 10 ns shift cycle
+=============================  ===========================================================
+
+3. Clocks and resets
+====================
+
+The block takes two unrelated clocks and three resets.
+
+===============  ========================  =======================================================
+Port             Rate or use               Notes
+===============  ========================  =======================================================
+``clk``          800 MHz                   core clock, and the partition's clock through a gate
+``reg_clk``      100 MHz                   register port only, unrelated to ``clk``
+``rst_n``        core reset                asynchronous assertion, synchronized release inside
+``reg_rst_n``    register port reset       clears only the port's handshake registers
+``por_n``        power-on reset            resets the VDD_PF request flip-flop
+===============  ========================  =======================================================
+
+Each reset is synchronized inside the block. ``rst_n`` and ``reg_rst_n`` may
+be asserted at any time. ``por_n`` must be asserted at power-on together with
+them and never again, because it is the only reset of the power request, and
+asserting it later could withdraw a request that the controller has not
+answered. During a core reset both streams stop, messages in flight are
+dropped without a verdict, and the block powers VDD_PF down (interface
+specification, sections 9.3 and 10.1).
+
+4. Power domain
+===============
+
+4.1 Supplies and bumps
+----------------------
+
+VDD and VDD_PF have the same voltage and share VSS. VDD_PF feeds only the
+filter automaton, which fills the east region of the strip (about the east
+132 um). The chip's bumps at a 40 um pitch feed the block's M8 and M9 straps,
+which lie under the bump rows and columns. Over the east region the bumps are
+VDD_PF and VSS, and elsewhere VDD and VSS. At the planned size the block lies
+under about nine columns and two rows of bumps, three columns of them over the
+VDD_PF region. The block's straps follow the chip's bump grid, so that grid
+must be fixed before the block's power grid is built.
+
+4.2 Power controller handshake
+------------------------------
+
+``pf_power_req`` and ``pf_power_ack`` form a four-phase handshake with the
+chip's power controller. The block raises the request only while the
+acknowledge is low and lowers it only while the acknowledge is high. The
+block assumes the following of the controller.
+
+* It raises ``pf_power_ack`` only once VDD_PF is up and stable, and holds it
+  high until the request falls.
+* It may remove VDD_PF as soon as the request falls, and lowers the
+  acknowledge once the domain is off and may be requested again.
+* It may take any time. The block has no time-out, and the acknowledge passes
+  a synchronizer, so it may change at any moment.
+
+While VDD_PF is off, every output of the domain is clamped to 0 on the
+always-on side, and well-formedness checking runs at full rate.
+
+4.3 Power-up and power-down
+---------------------------
+
+The power control's states and the software sequences are in the interface
+specification (section 9.2). In short, power-up is a write of
+``CONTROL.POWER_REQUEST``, a wait for ``STATUS.POWER_STATE`` ON, a reload of
+every partition table and ``START_STATE``, and then a write of
+``FILTER_ENABLE``. The tables are lost at every power-down. Power-down runs as
+follows.
+
+1. Software writes ``CONTROL`` with ``POWER_REQUEST`` 0, which also clears
+   ``FILTER_ENABLE``. Messages in flight are then not filtered.
+2. The control waits until no event is inside the partition (DRAIN).
+3. It closes the clamps, holds the partition in reset, stops its clock and
+   lowers ``pf_power_req`` (DOWN_WAIT).
+4. The power controller removes VDD_PF and lowers ``pf_power_ack``.
+5. The control enters OFF, and ``STATUS.POWER_STATE`` reads 0.
+
+5. Test mode
+============
+
+``test_mode`` is static. Test mode is entered from power-on reset, with
+``por_n``, ``rst_n`` and ``reg_rst_n`` asserted. It bypasses the reset
+synchronizers, opens the clamps and the partition clock gate, and forces
+``pf_power_req`` high. The tester waits for ``pf_power_ack`` to rise before it
+shifts, so that the partition's chains are powered. The 16 chains then shift
+from ``scan_in`` to ``scan_out`` with ``scan_en`` high, at up to 100 MHz on
+``clk`` and ``reg_clk``. Chains 12 to 15 run through the VDD_PF partition and
+chain 11 holds the ``reg_clk`` flip-flops.
+
+Test mode is left through a core reset. The tester asserts ``rst_n``, lowers
+``test_mode`` and releases ``rst_n``. The power control then completes the
+handshake from RECOVER and ends with VDD_PF off, whatever the chains left in
+the request flip-flop.
+
+6. Hand-off views
+=================
+
+``make handoff`` builds the views below from the signed-off database and
+writes them to ``build/handoff/``.
+
+=========  ===============================================================================
+View       Contents
+=========  ===============================================================================
+GDS        layout of the whole block, partition included
+LEF        abstract with the signal pins on M4 and M5, the supply pins on M9, and
+           obstructions on every layer
+Liberty    timing model of the block at the slow (SS) and fast (FF) corners
+Netlist    Verilog of both levels after routing, with the scan chains stitched
+SPEF       parasitics of each level at the slow and fast corners
+SDC        constraints for each mode (``func``, ``pf_off``, ``shift``)
+UPF        the domains, supplies, power states and the isolation done by the clamps
+=========  ===============================================================================
+
+The SRAM models exist only for the typical corner, so the timing of paths
+through the SRAMs in these views is an estimate.
+
+7. Floorplan neighbours
+=======================
+
+The strip lies between the reassembly engine to the north and the policy
+engine to the south. Ingress from the reassembly engine enters in the west
+third of the north edge, and verdicts leave to the policy engine in the east
+third of the south edge. The register bus and the test controls reach the
+west edge. The power handshake pins sit on the south edge just west of the
+VDD_PF region, nearest to the domain they control.
+
+8. Known limitations
+====================
+
+* Pacing counts every ``>`` byte as a possible tag close until the lexer has
+  resolved its beat. A beat with three or more ``>`` bytes that close no tag,
+  in text or in attribute values, can hold ``s_axis_tready`` low for up to
+  two cycles, so such content runs below 16 bytes per cycle (interface
+  specification, section 5.4).
+* A beat with several tag closes holds ``s_axis_tready`` low for about one
+  cycle per close beyond the first, because the back end takes one event per
+  cycle.
+* The XML subset has no CDATA sections and no document type declarations,
+  which are reported as ``ERROR_UNSUPPORTED``. Attribute syntax is checked
+  only for its quotes, and names, character references and entity references
+  are not checked.
+* End tags are matched by keyed 32-bit hash and length, so two different
+  names of equal length match when their hashes collide. Changing the key
+  changes which names collide.
+* Nesting is limited to 32 levels, and a filter set must fit the automaton's
+  tables (256 states, 127 symbols, 31 accept sets and 31 default entries),
+  which the table compiler checks.
+* The verdict latency of 19 cycles holds only while ``m_axis_tready`` is high
+  and the verdict queue was empty at the last beat (interface specification,
+  section 7.4).

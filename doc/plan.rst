@@ -1,0 +1,511 @@
+==================
+dhulikhel-xfp plan
+==================
+
+1. Design
+=========
+
+dhulikhel-xfp checks XML messages for well-formedness and evaluates up to
+``FILTER_COUNT`` path filters on them, for 64 flows that interleave beat by
+beat, at one tag event per cycle. It is built in ASAP7 for 800 MHz at the slow
+corner (SS, 0.63 V, 100 C) with about 50,000 cells and 13 SRAMs. The behaviour
+at the ports and registers is that of the interface specification.
+
+Data flows from west to east along a 4:1 strip. Beats enter on the north edge
+in the west third. The front end registers them, labels all 16 bytes and
+resolves the lexer state across them, reduces each element name to a keyed
+32-bit hash and a length, and issues one event per cycle. The tag stack in the
+middle pushes start tags and pops and compares end tags against eight SRAM
+banks. The automaton partition at the east end maps names through its
+dictionary, steps the path automaton and records matches. The verdict unit
+between the two reads the flow context and queues the verdicts, which leave on
+the south edge in the east third.
+
+The units and their modules are listed below.
+
+==============  =====================================  =========  ===============================================
+Unit            Module (instance)                      Level      Work
+==============  =====================================  =========  ===============================================
+Front end       ``xfp_front`` (``u_front``)            top        skid buffer, pacing, lexer, tokenizer, hash
+Tag stack       ``xfp_tag_stack`` (``u_stack``)        top        depth and error state, stack banks, compare
+Automaton       ``xfp_automaton`` (``u_automaton``)    partition  dictionary, transitions, accept masks, matches
+Verdict         ``xfp_verdict`` (``u_verdict``)        top        flow context, report mask, 8-entry queue
+Register port   ``xfp_regport`` (``u_regport``)        top        ``reg_clk`` handshake, synchronizers, registers
+Power control   ``xfp_power_control`` (``u_power``)    top        VDD_PF handshake, clamp enable, clock, reset
+Clamps          ``xfp_clamp``                          top        AND clamps on every partition output
+==============  =====================================  =========  ===============================================
+
+2. Levels and partitioning
+==========================
+
+The top level ``xfp`` holds everything on VDD. The hardened partition
+``xfp_automaton`` is the whole of the VDD_PF domain, so the domain boundary and
+the level boundary coincide. A hardened block is instantiated without
+parameter overrides, so the sizing constant ``FILTER_COUNT`` lives in the
+package ``xfp_pkg``, which both levels read. Match ports stay 96 bits wide
+(``MATCH_BITS``) whatever its value, and the bits from ``FILTER_COUNT`` up are
+tied to zero and removed by synthesis.
+
+The partition's ports fall into the groups below. Every output passes an
+``xfp_clamp`` in the top level, and no input needs one.
+
+===================  =========  ==================================================================================
+Group                Direction  Signals
+===================  =========  ==================================================================================
+Event record         in         ``event_valid``, ``event_flow``, ``event_kind``, ``event_hash``, ``event_length``,
+                                ``event_first``, ``event_last``, ``event_active``
+Stack exchange       in         ``stack_push``, ``stack_pop``, ``pop_state[12:0]``
+Stack exchange       out        ``push_state[12:0]``
+Matches              out        ``match_valid``, ``match_vector[95:0]``
+Table port           in         ``table_request``, ``table_write``, ``table_address[13:0]``, ``table_write_data``
+Table port           out        ``table_done``, ``table_read_data[31:0]``, ``busy``
+Clock, reset, scan   in / out   ``clk``, ``rst_n``, ``scan_en``, ``scan_in[3:0]`` / ``scan_out[3:0]``
+===================  =========  ==================================================================================
+
+That is 122 input and 148 output pins, so the clamps take 148 AND gates.
+
+``FILTER_COUNT`` is the one constant that moves size much. Each filter adds 64
+match bits (one per flow) and 31 accept-mask bits in the partition and 8 bits
+of the verdict queue, with their read selection. That is about 105 flip-flops
+and 200 cells per filter, so the accepted range of 32 to 96 spans about 12,800
+cells. The first synthesis runs at ``FILTER_COUNT`` = 64 and counts the cells
+of both levels, and ``FILTER_COUNT`` is then set within 32 to 96 to bring the
+total nearest 50,000. The budget below puts 55,000 cells at 64, which at 200
+cells per filter would place the chosen value near 39. The table holds the
+counts that decide it.
+
+==========================  ============  ============================================
+Level                       Budget at 64  First synthesis at 64
+==========================  ============  ============================================
+``xfp`` (own cells)         35,000        *to be filled from the first synthesis*
+``xfp_automaton``           20,000        *to be filled from the first synthesis*
+Total                       55,000        *to be filled from the first synthesis*
+Chosen ``FILTER_COUNT``     64            *to be filled from the first synthesis*
+==========================  ============  ============================================
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks, resets and crossings
+--------------------------------
+
+The two clocks are unrelated. The partition's clock is ``clk`` through an
+always-on clock gate beside the partition's clock pin.
+
+===================  ========  ===================  ================================================================
+Clock                Period    Enters               Reaches
+===================  ========  ===================  ================================================================
+``clk``              1.25 ns   north, west third    every register but the register port's handshake registers
+partition clock      1.25 ns   top's clock gate     partition registers and the four partition SRAMs
+``reg_clk``          10 ns     west edge            register port handshake and holding registers, scan chain 11
+===================  ========  ===================  ================================================================
+
+Each 64-entry flow file has one clock gate per flow, so a write clocks only the
+entry of its flow. A reset forces every per-entry gate of its domain open so
+that the files clear, and ``scan_en`` opens every gate during shift.
+
+Every flip-flop has a synchronous reset or none, because no ASAP7 scan flop has
+an asynchronous one. The resets are listed below. Their synchronizers are
+bypassed in test mode.
+
+===================  ==========================================  ==================================================
+Reset                Source and synchronizer                     Clears
+===================  ==========================================  ==================================================
+``rst_n``            chip, two flops on ``clk``                  core state (interface specification, section 10.1)
+``reg_rst_n``        chip, two flops on ``reg_clk``              register port handshake registers only
+``por_n``            chip at power-on, two flops on ``clk``      the power request flip-flop only
+partition reset      power control, on ``clk``                   every partition register
+===================  ==========================================  ==================================================
+
+Every crossing between ``clk`` and ``reg_clk`` is in the register port. The
+request and the acknowledge each pass an ``xfp_synchronizer``, and address and
+data cross as held values that the four-phase protocol keeps stable while they
+are sampled. ``pf_power_ack`` passes a synchronizer on ``clk``, and
+``pf_power_req`` leaves from a flip-flop with the test-mode gate after it.
+Every crossing and asynchronous input is held to 1.25 ns of delay.
+
+3.2 Modes
+---------
+
+Sign-off times three modes at the slow corner (SS) for setup and the fast
+corner (FF) for hold, and power is taken at the typical corner.
+
+==========  ============  =======================================  ==========================================
+Mode        Domains       Clocks                                   Case analysis
+==========  ============  =======================================  ==========================================
+``func``    both on       ``clk`` 1.25 ns, ``reg_clk`` 10 ns       ``test_mode`` 0, ``scan_en`` 0
+``pf_off``  VDD_PF off    as ``func``                              as ``func``, and the clamp enable 1
+``shift``   both on       ``clk`` and ``reg_clk`` 10 ns            ``test_mode`` 1, ``scan_en`` 1
+==========  ============  =======================================  ==========================================
+
+In ``pf_off`` only the clamp enable is held, at the power control's output. The
+partition clock gate stays free, so the partition's clock pin is still clocked
+and the paths into it are still timed. In ``shift``, ``test_mode`` forces the
+clamp enable to 0, the partition clock gate open and ``pf_power_req`` high. The
+partition's own configuration has the modes ``func`` and ``shift`` with the
+same clock name ``clk``.
+
+4. Pipeline
+===========
+
+4.1 Events and names
+--------------------
+
+An event is a tag close (interface specification, section 5.1). The back end
+takes one event per cycle and never stalls. A message end is a flag on the last
+event of its final beat, and takes a slot of its own only when that beat holds
+no tag close. ``<>`` is a syntax error and makes no event, so the shortest tag
+that makes one is three bytes. A 16-byte beat therefore holds at most six
+events, as in ``><a><b><c><d><e>`` after a beat that ended inside a start tag.
+
+The tokenizer folds the name bytes of each beat into the keyed hash (interface
+specification, section 5.3). Each byte is multiplied by the key power for its
+distance to the end of its name segment, and the running hash of a name
+continued from the previous beat is multiplied by K^L, where L is the length of
+the segment in this beat. Software loads K^1 to K^16 for each of the two keys,
+so the hardware computes no power itself. Errors follow sections 4.3 and 4.4 of
+the interface specification. Processing goes on after an error, and only the
+first error of a message is reported.
+
+4.2 Stages
+----------
+
+The table counts edges from the handshake of a message's last beat (edge 0),
+for a beat with one event that meets no backlog.
+
+====  ===============================================================================  =================
+Edge  Registered                                                                       Unit
+====  ===============================================================================  =================
+0     beat in the skid buffer                                                          ``xfp_front``
+1     ingress register, with the beat's ``>`` count                                    ``xfp_front``
+2     lexer stage one: byte classes, state maps of both half-beats for all 16 states   ``xfp_front``
+3     lexer stage two: selection by the carried state, tag closes, name segments       ``xfp_front``
+4     lane products (name byte times key power)                                        ``xfp_front``
+5     hash fold, event record                                                          ``xfp_front``
+6     dictionary read, set ``H[7:0] ^ length``                                         ``xfp_automaton``
+7     R: transition read and stack bank access                                         both
+8     hash and length compare, match update                                            both
+9     result record                                                                    ``xfp_tag_stack``
+10    ``m_axis_tvalid``                                                                ``xfp_verdict``
+====  ===============================================================================  =================
+
+The flow context read starts as the event record with ``event_last``
+appears at edge 5. A register write of the flow context takes priority over
+it, and a short queue in the verdict unit absorbs the delay.
+
+4.3 One-cycle loops
+-------------------
+
+An event may follow another of the same flow in the next cycle, so the loops
+below must close in one cycle at the slow corner.
+
+=============  ==========================================================================================  =========
+Loop           Path                                                                                        Level
+=============  ==========================================================================================  =========
+Transition     transition SRAM data, way compare, next state or default entry, next transition address     partition
+Top of stack   popped entry, bank select, hash and length compare, depth                                   top
+Restore        popped entry into the parent state and the next transition address                          both
+Sibling        popped entry into the write data of a same-flow push in the next cycle                      top
+Lexer state    carried lexer state of the flow into the selection of its next beat                         top
+Name hash      running hash of the flow, times K^L, into the fold of its next beat                         top
+=============  ==========================================================================================  =========
+
+The transition loop sets the partition's pace. Of the 1.22 ns left after
+uncertainty, the SRAM's clock-to-output (0.218 ns) and setup (0.050 ns) take
+0.295 ns with the 10% derate of its typical-only model. That leaves about
+0.92 ns for the compare, the selection and the address, an estimate that rests
+on the typical model. Depth, error flags and match vectors are also updated in
+place every cycle, but their logic is shallow.
+
+4.4 Latency and pacing
+----------------------
+
+F is the fixed latency from the handshake of a last beat to ``m_axis_tvalid``
+for a beat with one event and no backlog, so F = 10 by the stage table. A beat
+with k events issues them in consecutive cycles, and the message end leaves
+with the last of them, k - 1 cycles after the first. A beat accepted against a
+backlog of B events issues its first event B cycles late. The verdict latency
+is therefore F + B + k - 1. Pacing holds B at or below S, and k is at most 6,
+so the worst case is F + S + 5. The specification's limit of 19 cycles gives
+S = 14 - F = 4, with no cycle to spare.
+
+Every accepted beat is owed one event slot, and the ingress keeps the backlog
+B, the number of events waiting beyond those slots. In each cycle B changes by
+the count of the beat accepted in it less one, and it never falls below zero.
+Once the lexer has resolved a beat, its count is exact: its tag closes, or one
+for a last beat without a close. The beats accepted in the last two cycles are
+not resolved when ``s_axis_tready`` is decided, and for them every ``>`` byte
+counts as a possible close until the lexer corrects the count. A beat is
+accepted only while B is at most S = 4, so its first event leaves by edge
+5 + S, and at most S + 6 = 10 events wait in the front end.
+
+At the rated load every beat holds one tag close, so B stays at zero and
+``s_axis_tready`` stays high. Each beat may also hold two ``>`` bytes that
+close no tag, because the two unresolved beats then add at most 4 to B. More
+tag closes or more such bytes hold ``s_axis_tready`` low as the interface
+specification describes (section 5.4). When the verdict queue is full, the
+front end holds its event with ``event_last`` until ``verdict_ready`` returns,
+B grows and pacing closes the ingress. The latency bound holds while
+``m_axis_tready`` stays high (interface specification, section 7.4).
+
+5. Memories
+===========
+
+Each SRAM is a fakeram macro behind a wrapper module, with synchronous read and
+no write mask. Every bank is single-ported and takes at most one access per
+cycle.
+
+===================  ===================  ==============  =========  ==============================================
+Instances            Macro                Size (um)       Level      Use
+===================  ===================  ==============  =========  ==============================================
+8 stack banks        ``fakeram_256x64``   16.72 x 42.0    top        64 flows by 32 levels of name and saved state
+2 transition banks   ``fakeram_256x64``   16.72 x 42.0    partition  two ways of 256 sets
+2 dictionary banks   ``fakeram7_256x32``  8.36 x 42.0     partition  two ways of 256 sets
+1 flow context       ``fakeram7_64x256``  33.25 x 46.8    top        report mask and verdict tag, one row per flow
+===================  ===================  ==============  =========  ==============================================
+
+The macros cover 9,281 um2 (10 x 702.2, 2 x 351.1 and 1,556.1). The dictionary,
+transition and flow context layouts are those of the interface specification
+(sections 6.3, 6.4 and 7.2). ``fakeram7_64x256`` ships without a behavioural
+model, so the project provides one.
+
+The stack and the automaton share the access stage R. An end tag reads its
+entry at R and a start tag writes one there, so a write is seen by a read of
+the next cycle without a bypass. Levels interleave over the banks, and the
+entry of level d (0 to 31) lies in bank ``d mod 8`` at row ``{flow, d / 8}``. A
+start tag at depth 32 is not pushed, because no row is spare. An entry holds
+the following fields.
+
+======  ===================  ==========================================
+Bits    Field                Contents
+======  ===================  ==========================================
+31:0    ``HASH``             name hash of the open element
+39:32   ``LENGTH``           name length, saturated at 255
+47:40   ``SAVED_STATE``      automaton parent state at the push
+52:48   ``SAVED_DEFAULT``    its default index
+63:53                        zero
+======  ===================  ==========================================
+
+The partition holds in flip-flops the default table of 32 entries, the 32
+accept sets, ``START_STATE`` and the current and parent state of each flow. A
+state is carried as an 8-bit number with its 5-bit default index. A default
+entry gives the target state of the default step, the target's own default
+index and an accept set, so a transition miss resolves without a second read
+and chained descendant and wildcard steps keep their defaults. Partition tables
+are written only while filtering is disabled and no event is inside.
+
+6. Power domains and clamps
+===========================
+
+VDD and VDD_PF have the same voltage and share VSS. VDD_PF feeds only
+``u_automaton`` with its four SRAMs and is switched by the chip's power
+controller. VDD feeds everything else.
+
+Every partition output, scan outputs included, passes an ``xfp_clamp`` that
+drives 0 while the clamp enable is high. The clamps are AND gates instantiated
+in the RTL and placed on the always-on side of the partition's pins. The UPF
+names the two domains, their supplies and power states, and describes these
+clamps as the domain's isolation. Nothing is retained, so the partition's
+tables are lost at every power-down.
+
+The power control is a state machine on ``clk`` whose states, outputs and
+software sequence are those of the interface specification (section 9.2). The
+clamps are open and the partition reset released only in ON and DRAIN, and the
+partition clock runs in RESET, ON and DRAIN. The partition reset is held for 16
+cycles with the clock running before it is released.
+
+The request flip-flop is reset only by ``por_n``, so that a core reset cannot
+withdraw a request that the chip has not answered. A core reset puts the
+control into RECOVER, which completes any handshake in progress and ends with
+the domain off (interface specification, section 9.3). In test mode
+``pf_power_req`` is forced high after its flip-flop, so shifting the chains
+cannot toggle it. Scan shifting starts once ``pf_power_ack`` is high, and test
+mode is left through a core reset.
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The outline is a 4:1 strip whose area gives a starting utilization of 52%,
+counted flat over every standard cell and macro. Cells are estimated with their
+scan flip-flops at full size (``SDFHx1``, 0.3645 um2). The table counts the
+flip-flops at ``FILTER_COUNT`` = 64.
+
+==========================================================  =========  ============
+Group                                                       Level      Flip-flops
+==========================================================  =========  ============
+Front-end flow state, 64 x 52 bits                          top        3,328
+Key schedules, 2 x 16 x 32 bits                             top        1,024
+Tag-stack flow state, 64 x 12 bits                          top        768
+Verdict queue, flow context holding register, read queue    top        about 1,200
+Pipeline, ingress and register port                         top        about 2,500
+Current and parent state, 64 x 26 bits                      partition  1,664
+Match vectors, 64 x ``FILTER_COUNT``                        partition  4,096
+Accept masks, 31 x ``FILTER_COUNT``                         partition  1,984
+Default table (31 x 18) and ``START_STATE``                 partition  571
+Pipeline and table port                                     partition  about 300
+Total                                                                  about 17,400
+==========================================================  =========  ============
+
+With ``FILTER_COUNT`` near 39 (section 2), about 14,900 flip-flops remain.
+Taking the other 35,100 cells at an average of 0.075 um2 and about 330 clock
+gates at 0.26 um2, the cells come to
+
+    14,900 x 0.3645 + 35,100 x 0.075 + 330 x 0.26 = 8,150 um2.
+
+With the 9,281 um2 of SRAM at 52%, the core needs 17,430 / 0.52 = 33,500 um2,
+which as a 4:1 strip is about 366 x 92 um. If 50,000 cells are reached at
+``FILTER_COUNT`` = 64, the cells come to about 8,900 um2 and the strip to about
+374 x 93 um. The first synthesis fixes the real figure, and the floorplan
+derives the outline from the synthesized areas. Each level is also laid out
+near 52% on its own.
+
+7.2 Bands and macros
+--------------------
+
+The first cut places the units in bands from west to east, with x as a share
+of the width (366 um).
+
+============  ==========  ===========================================================================
+x             um          Contents
+============  ==========  ===========================================================================
+0 to 0.27     0 to 99     front end with its flow files and hash, register port on the west edge
+0.27 to 0.52  99 to 190   stack banks in two columns, select and compare between the columns
+0.52 to 0.64  190 to 234  flow context on the south edge, verdict assembly and clamps above it
+0.64 to 1.0   234 to 366  ``xfp_automaton`` (VDD_PF region) from about 5 um above the south edge to
+                          the north edge, verdict output registers in the channel below it
+============  ==========  ===========================================================================
+
+At ``FILTER_COUNT`` = 64 the partition has about 6,100 um2 of cells and SRAM,
+which at 52% fill the band's 132 x 87 um, and its west edge moves with the
+synthesized area. The event record crosses about 140 um from the front end's output registers to the
+partition's west pins, with only the dictionary set XOR behind it, so that path
+gets a cycle to itself.
+
+Every macro is placed by a script that finds it by name, keeps a halo and faces
+its pins to the logic that uses it. A fakeram has all its pins on one side edge
+in M4, so macros that face each other share a pin channel.
+
+* Stack banks. Each column holds a mirrored pair on the north edge and one on
+  the south edge, each pair facing a common pin channel. A column is two banks
+  wide (33.4 um) plus its channel, so the two columns leave about 25 um of the
+  band for both channels and the logic between them. Two 42 um banks take
+  84 um of the 92 um height, and the gap between them is a hard placement
+  blockage.
+* Flow context. On the south edge of the verdict band, with its pins facing
+  east toward the verdict assembly. At 46.8 um tall it shares its x range with
+  no other macro, since two macros share one only if both are 42 um tall.
+* Partition SRAMs. In one row along the partition's north edge, the transition
+  banks as one mirrored pair and the dictionary banks as another, about 60 um
+  wide with their channels. The logic fills the 40 um below them.
+
+7.3 Pins and layers
+-------------------
+
+The pins are placed by side as follows. North and south pins are on M5, west
+pins on M4.
+
+============================================  ====  ==================================  ======  ==========
+Ports                                         Pins  Side                                Edge    Mean pitch
+============================================  ====  ==================================  ======  ==========
+``s_axis_*``, ``clk``, ``rst_n``, ``por_n``   156   north, west third                   122 um  0.78 um
+``m_axis_*``                                  131   south, east third                   122 um  0.93 um
+``reg_*``, ``test_mode``, ``scan_*``          119   west                                92 um   0.77 um
+``pf_power_req``, ``pf_power_ack``            2     south, just west of the VDD_PF      
+                                                    region
+============================================  ====  ==================================  ======  ==========
+
+The partition's 270 signal pins lie on its west and south edges, facing the
+stack and the verdict unit. Signals of the top level use M1 to M7, and M7 may
+cross the partition. The partition routes its signals on M1 to M5 and has its
+supply pins on M6. M8 and M9 carry only power.
+
+7.4 Power grid and bumps
+------------------------
+
+The chip's bumps sit at a 40 um pitch, so the strip lies under about nine
+columns and two rows of them. The bumps over the partition, about three
+columns, carry VDD_PF and VSS, and the rest carry VDD and VSS. Wide M8 and M9
+straps run under the bump rows and columns, with M5 to M7 straps below them and
+M1/M2 rails. Over the partition the top's straps carry VDD_PF down to the
+partition's M6 supply pins. Each bump is modelled as a pad, with the feed
+points on the M9 straps under it, because a single point per bump overstates
+the drop.
+
+The stack band is the densest load. Its eight banks draw 16 mW over 92 x 92 um,
+about 1.9 W/mm2 of SRAM alone, and it is checked on the planned grid before
+placement.
+
+7.5 Clock distribution
+----------------------
+
+``clk`` enters on the north edge in the west third and is built as one tree.
+The port registers of both streams sit near their pins, the ingress register
+under the north pins and the verdict output register in the channel below the
+partition. The partition clock gate sits on the always-on side of the
+partition's clock pin, and the top's tree is balanced to that pin with the
+insertion delay of the partition's own tree. ``reg_clk`` feeds a small tree
+beside the register port on the west edge.
+
+8. Budgets
+==========
+
+The static IR limit is 3% per rail at 1.25 times peak power. The workload run
+is the peak case, and the drop scales with current, so the limit is
+3% / 1.25 = 2.4% at the workload's power. The drops of the two levels add,
+because the partition's grid hangs from the top's. The partition's grid spans
+only from its M6 pins to its rails, under straps that lie directly above, so it
+gets 0.3% and the top's grid gets 2.1%. The budgets are as follows.
+
+=====================  ==================================================================================
+Item                   Budget
+=====================  ==================================================================================
+Cells                  about 50,000 in total once ``FILTER_COUNT`` is chosen (section 2)
+Utilization            52% at the start, flat and at each level
+Setup                  SS with 5% OCV, 10% on the SRAMs and 30 ps uncertainty, placed within 5% of 1.25 ns
+Hold                   FF with 8 ps uncertainty, and 50 ps at the SRAM inputs
+Static IR drop         2.1% in the top's grid and 0.3% in the partition's, at the workload's power
+SRAM power for IR      2.0 mW per 256x64, 1.2 mW per 256x32, 3.0 mW for the 64x256
+Port budgets           ingress 0.5 ns, verdicts 0.45 ns, register port 5 ns against ``reg_clk``
+Crossings              1.25 ns on every crossing and asynchronous input
+SLVT                   at most 25% of the cells of each level
+Throughput             16 bytes and one event per cycle at one event per beat
+Verdict latency        F = 10 cycles, worst case F + S + 5 = 19, with no spare cycle
+=====================  ==================================================================================
+
+9. Verification and sign-off
+============================
+
+The Python reference model in ``model/`` computes the hash and compiles path
+filters into the dictionary, transition, default and accept tables, and it
+rejects filter sets that do not fit them. The self-checking testbench is
+written from the specification by an author other than the RTL's, and it tests
+the partition where it stands. Its workload run is short-element SOAP with a
+tag every beat on all 64 flows and all filters loaded. It prints the throughput
+and the verdict latency, and it gives the activity for power.
+
+Sign-off is the installed ``signoff`` command, run with one configuration per
+level that includes the locked limits of the same name
+(``signoff/xfp.limits.toml`` and ``signoff/xfp_automaton.limits.toml``). It
+checks the bench on the RTL and the netlists, coverage and mutants,
+equivalence, clock-domain crossings, setup and hold in every mode at both
+corners with extracted parasitics, port budgets, slew, capacitance and fanout,
+placement, routing, antennas, the grid, static IR drop, DRC and LVS.
+
+The project's own checks cover the rest, and all of them are planned. A scan
+shift simulation runs through every chain. A short four-state simulation in
+Icarus of the final netlist holds every VDD_PF flop and output unknown while
+the domain is off and checks that no always-on flop or control output becomes
+unknown. Further checks cover flat timing across both levels, flat
+utilization, the SLVT share, IR drop per rail, and whether every instance sits
+in its own domain's region on its own rail. In CI a check holds the placed
+design to the floorplan and scan targets (utilization, keep-outs, pin sides,
+macro orientation, chains and routing layers).
+
+Scan uses 16 chains. Chains 12 to 15 run through the partition, chain 11 holds
+the ``reg_clk`` flip-flops, and chains 0 to 10 the rest of the top level, so no
+chain crosses a domain or a clock. At ``FILTER_COUNT`` = 64 the partition's
+chains hold about 2,150 flip-flops each and the top's about 800, so the
+partition's chains set the shift time, about 22 us per load at 100 MHz.
