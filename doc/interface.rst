@@ -364,8 +364,8 @@ Bits    Field        Meaning
 The transition table has two ways of 256 entries of 64 bits. State S and
 symbol Y are looked up in set ``S ^ {Y[0], Y[6:0]}``. An entry hits when it is
 valid and its state and symbol equal S and Y. When both ways hit, way 0
-wins. The set index uses every symbol bit, so that the few symbols of one
-state spread over distinct sets.
+wins. A step may carry an accept set and ``ACCEPT_ONE`` together, and an
+``ACCEPT_FILTER`` at or above FILTER_COUNT sets no match bit.
 
 ======  =================  =========================================
 Bits    Field              Meaning
@@ -528,7 +528,10 @@ enabled therefore goes: clear ``FILTER_ENABLE``, write the new key and flip
 for the new key, and set ``FILTER_ENABLE`` again. Well-formedness checking
 goes on at full rate throughout. After a core reset ``KEY_SELECT`` is 0 and
 both schedules are zero, which makes every hash the name's last byte, so
-software loads ``KEY1`` and selects it before traffic starts.
+software loads ``KEY1`` and selects it before traffic starts. Because the
+dictionary sets come from the hash, a key is chosen together with the
+filter set, and the compiler in ``model/`` rejects a key under which the
+names do not fit.
 
 8.5 Outcome where requests meet
 -------------------------------
