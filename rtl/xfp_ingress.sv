@@ -1,0 +1,219 @@
+// ----------------------------------------------------------------------------
+// xfp_ingress.sv: ingress register and tag-close pacing
+// ----------------------------------------------------------------------------
+module xfp_ingress
+  import xfp_pkg::*;
+#(
+  parameter int QUEUE_DEPTH = 8
+)
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  input  logic                    s_axis_tvalid,
+  output logic                    s_axis_tready,
+  input  logic [BYTE_LANES*8-1:0] s_axis_tdata,
+  input  logic [BYTE_LANES-1:0]   s_axis_tkeep,
+  input  logic                    s_axis_tlast,
+  input  logic [FLOW_BITS-1:0]    s_axis_tuser,
+
+  input  logic [2:0]              resolved_slots,
+  input  logic                    queue_write,
+  input  logic [3:0]              queue_entries,
+  input  logic                    queue_release,
+  input  logic                    issue_now,
+
+  output logic                    beat_valid,
+  output logic [BYTE_LANES*8-1:0] beat_data,
+  output logic                    beat_last,
+  output logic [FLOW_BITS-1:0]    beat_flow
+);
+
+  // --------------------------------------------------------------------------
+  // Latency budget
+  // --------------------------------------------------------------------------
+  // A verdict must leave within 19 cycles of its last beat. The fixed path
+  // is 5 cycles to the registered event record and 5 more to m_axis_tvalid,
+  // and a last beat can add five events after its first, which leaves
+  // 19 - 5 - 10 = 4 issue slots that earlier events may hold ahead of it.
+  localparam int LATENCY_LIMIT = 19;
+  localparam int EXTRA_CLOSES  = 5;
+  localparam int FRONT_CYCLES  = 5;
+  localparam int BACK_CYCLES   = 5;
+  localparam int FIXED_LATENCY = FRONT_CYCLES + BACK_CYCLES;
+  localparam int BACKLOG_LIMIT = LATENCY_LIMIT - EXTRA_CLOSES - FIXED_LATENCY;
+
+  // A beat handshaken at edge T issues its first event at T+3 at the
+  // earliest, the name stage and the record register taking the last two
+  // cycles. The ready decision for T is made in the cycle before, so the
+  // resolved backlog can drain at T, T+1 and T+2, the beat in the ingress
+  // register from T+1, and the beat at the port from T+2.
+  localparam int ISSUE_DELAY    = FRONT_CYCLES - 2;
+  localparam int RESOLVED_LIMIT = BACKLOG_LIMIT + ISSUE_DELAY;
+  localparam int WAITING_LIMIT  = BACKLOG_LIMIT + ISSUE_DELAY - 1;
+  localparam int ARRIVING_LIMIT = BACKLOG_LIMIT + ISSUE_DELAY - 2;
+
+  // --------------------------------------------------------------------------
+  // Raw tag-close count at the port
+  // --------------------------------------------------------------------------
+  logic [BYTE_LANES-1:0] port_close;
+  logic [8:0]            port_at_least;
+  logic [3:0]            port_slots;
+  logic                  accept;
+
+  for (genvar lane = 0; lane < BYTE_LANES; lane++) begin : g_port_close
+    assign port_close[lane] = s_axis_tkeep[lane] && s_axis_tdata[lane*8 +: 8] == 8'h3E;
+  end
+
+  assign accept = s_axis_tvalid && s_axis_tready;
+
+  // The port data arrives late in the cycle, so the slot count is kept as a
+  // thermometer built from four-lane groups, which is shallower than a
+  // binary sum. Bit k is set when the beat holds at least k slots, and a
+  // last beat without a close still takes one slot for the message end.
+  always_comb begin
+    logic [4:0] group [4];
+    logic [8:0] half  [2];
+    for (int g = 0; g < 4; g++) begin
+      logic [3:0] lanes;
+      lanes    = port_close[g*4 +: 4];
+      group[g] = {&lanes,
+                  lanes[0] & lanes[1] & lanes[2] | lanes[0] & lanes[1] & lanes[3]
+                | lanes[0] & lanes[2] & lanes[3] | lanes[1] & lanes[2] & lanes[3],
+                  lanes[0] & lanes[1] | lanes[0] & lanes[2] | lanes[0] & lanes[3]
+                | lanes[1] & lanes[2] | lanes[1] & lanes[3] | lanes[2] & lanes[3],
+                  |lanes,
+                  1'b1};
+    end
+    for (int h = 0; h < 2; h++) begin
+      half[h] = '0;
+      for (int i = 0; i <= 4; i++) begin
+        for (int j = 0; j <= 4; j++) begin
+          half[h][i + j] = half[h][i + j] | (group[2*h][i] & group[2*h + 1][j]);
+        end
+      end
+    end
+    port_at_least = '0;
+    for (int i = 0; i <= 8; i++) begin
+      for (int j = 0; j <= 8 - i; j++) begin
+        port_at_least[i + j] = port_at_least[i + j] | (half[0][i] & half[1][j]);
+      end
+    end
+    port_at_least[1] = port_at_least[1] | s_axis_tlast;
+  end
+
+  // Slot count saturated at eight, which already exceeds every limit
+  assign port_slots = {port_at_least[8],
+                       port_at_least[4] & ~port_at_least[8],
+                       port_at_least[2] & ~port_at_least[4] | port_at_least[6] & ~port_at_least[8],
+                       port_at_least[1] & ~port_at_least[2] | port_at_least[3] & ~port_at_least[4]
+                     | port_at_least[5] & ~port_at_least[6] | port_at_least[7] & ~port_at_least[8]};
+
+  // --------------------------------------------------------------------------
+  // Ingress register
+  // --------------------------------------------------------------------------
+  logic [3:0] beat_slots;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_data  <= s_axis_tdata;
+    beat_last  <= s_axis_tlast;
+    beat_flow  <= s_axis_tuser;
+    beat_slots <= port_slots;
+  end
+
+  // --------------------------------------------------------------------------
+  // Backlog and ready
+  // --------------------------------------------------------------------------
+  logic [4:0]        queued_slots;
+  logic [3:0]        mapped_slots;
+  logic [3:0]        waiting;
+  logic signed [7:0] resolved_room;
+  logic signed [7:0] waiting_room;
+  logic signed [7:0] arriving_limit [8];
+  logic signed [7:0] limit;
+  logic              latency_room;
+  logic              port_any;
+  logic [4:0]        entries_bound;
+  logic              queue_room;
+
+  // Slots of resolved beats not yet issued
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queued_slots <= '0;
+    end else begin
+      queued_slots <= queued_slots + 5'(resolved_slots) - 5'(issue_now);
+    end
+  end
+
+  // Raw slots of the beat in the map register, for the queue bound
+  always_ff @(posedge clk) begin
+    mapped_slots <= beat_valid ? beat_slots : 4'd0;
+  end
+
+  // Unresolved beats count every kept '>' byte as a close. The most slots
+  // the port beat may hold is worked out from the registered terms for
+  // every possible exact count of the beat in stage 2, which arrives late,
+  // and then picked by it.
+  assign waiting       = beat_valid ? beat_slots : 4'd0;
+  assign resolved_room = 8'(RESOLVED_LIMIT) + $signed({7'd0, issue_now})
+                       - $signed({3'd0, queued_slots}) - $signed({4'd0, waiting});
+  assign waiting_room  = 8'(WAITING_LIMIT) - $signed({4'd0, waiting});
+
+  always_comb begin
+    for (int count = 0; count < 8; count++) begin
+      logic signed [7:0] bound;
+      bound = resolved_room - 8'(count);
+      if (waiting_room < bound) begin
+        bound = waiting_room;
+      end
+      if (8'(ARRIVING_LIMIT) < bound) begin
+        bound = 8'(ARRIVING_LIMIT);
+      end
+      arriving_limit[count] = bound;
+    end
+  end
+
+  assign limit = arriving_limit[resolved_slots];
+
+  // A negative limit fails even an idle cycle, otherwise the port beat must
+  // not hold more slots than the limit
+  always_comb begin
+    if (limit < 0) begin
+      latency_room = 1'b0;
+    end else if (!accept) begin
+      latency_room = 1'b1;
+    end else begin
+      latency_room = !port_at_least[limit[3:0] + 4'd1];
+    end
+  end
+
+  // Queue places for every beat that may still need one, frees ignored
+  assign port_any = accept && port_at_least[1];
+
+  assign entries_bound = 5'(queue_entries)
+                       - 5'(queue_release)
+                       + 5'(queue_write)
+                       + 5'(mapped_slots != '0)
+                       + 5'(waiting != '0)
+                       + 5'(port_any)
+                       + 5'd1;
+
+  assign queue_room = entries_bound <= 5'(QUEUE_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s_axis_tready <= 1'b0;
+    end else begin
+      s_axis_tready <= latency_room && queue_room;
+    end
+  end
+
+endmodule

@@ -1,0 +1,63 @@
+// ----------------------------------------------------------------------------
+// xfp_regport_handshake.sv: reg_clk side of the register port
+// ----------------------------------------------------------------------------
+module xfp_regport_handshake (
+  input  logic        reg_clk,
+  input  logic        reg_rst_n,
+  input  logic        reg_req,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+
+  input  logic        core_acknowledge,
+  input  logic        core_ready,
+  input  logic [31:0] core_read_data
+);
+
+  // --------------------------------------------------------------------------
+  // Crossings from the core
+  // --------------------------------------------------------------------------
+  logic acknowledge;
+  logic ready;
+
+  xfp_synchronizer u_acknowledge_sync (
+    .clk   (reg_clk),
+    .rst_n (reg_rst_n),
+    .d     (core_acknowledge),
+    .q     (acknowledge)
+  );
+
+  xfp_synchronizer u_ready_sync (
+    .clk   (reg_clk),
+    .rst_n (reg_rst_n),
+    .d     (core_ready),
+    .q     (ready)
+  );
+
+  // --------------------------------------------------------------------------
+  // Acknowledge and read data
+  // --------------------------------------------------------------------------
+  logic capture;
+
+  // The acknowledge may rise only while the core is out of reset and an
+  // access is requested, so that a stale acknowledge left over from before
+  // either reset is never presented. It falls with the core's.
+  assign capture = acknowledge && ready && reg_req && !reg_ack;
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      reg_ack <= 1'b0;
+    end else begin
+      reg_ack <= acknowledge && (reg_ack || capture);
+    end
+  end
+
+  // The core holds its read data while its acknowledge is high
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      reg_rdata <= '0;
+    end else if (capture) begin
+      reg_rdata <= core_read_data;
+    end
+  end
+
+endmodule
