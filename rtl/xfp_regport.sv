@@ -8,9 +8,7 @@ module xfp_regport
   input  logic                 reg_rst_n,
   input  logic                 reg_req,
   input  logic                 reg_we,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic [15:0]          reg_addr,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic [31:0]          reg_wdata,
   output logic                 reg_ack,
   output logic [31:0]          reg_rdata,
@@ -67,13 +65,26 @@ module xfp_regport
   logic        acknowledge;
   logic        core_ready;
   logic [31:0] read_data;
+  logic        held_request;
+  logic        held_write;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [15:0] held_address;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [31:0] held_data;
 
   xfp_regport_handshake u_handshake (
     .reg_clk          (reg_clk),
     .reg_rst_n        (reg_rst_n),
     .reg_req          (reg_req),
+    .reg_we           (reg_we),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
     .reg_ack          (reg_ack),
     .reg_rdata        (reg_rdata),
+    .held_request     (held_request),
+    .held_write       (held_write),
+    .held_address     (held_address),
+    .held_data        (held_data),
     .core_acknowledge (acknowledge),
     .core_ready       (core_ready),
     .core_read_data   (read_data)
@@ -97,7 +108,7 @@ module xfp_regport
   xfp_synchronizer u_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (reg_req),
+    .d     (held_request),
     .q     (request)
   );
 
@@ -115,8 +126,8 @@ module xfp_regport
 
   assign start = state == ACCESS_IDLE && request;
 
-  // The requester holds these stable from reg_req rising until reg_ack,
-  // so they are sampled once the synchronized request is seen.
+  // The holding registers stay stable from the request until reg_ack, so
+  // they are sampled once the synchronized request is seen.
   logic        access_write;
   logic [13:0] access_address;
   logic [31:0] access_data;
@@ -127,9 +138,9 @@ module xfp_regport
       access_address <= '0;
       access_data    <= '0;
     end else if (start) begin
-      access_write   <= reg_we;
-      access_address <= reg_addr[15:2];
-      access_data    <= reg_wdata;
+      access_write   <= held_write;
+      access_address <= held_address[15:2];
+      access_data    <= held_data;
     end
   end
 
