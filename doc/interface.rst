@@ -54,8 +54,8 @@ Port                      Dir    Clock    Function
 ``pf_power_ack``          in     async    VDD_PF power acknowledge from the chip
 ``test_mode``             in     static   test mode
 ``scan_en``               in     clk      scan shift enable
-``scan_in[15:0]``         in     clk      scan chain inputs
-``scan_out[15:0]``        out    clk      scan chain outputs
+``scan_in[15:0]``         in     clk      scan chain inputs, bit 11 on ``reg_clk``
+``scan_out[15:0]``        out    clk      scan chain outputs, bit 11 on ``reg_clk``
 ========================  =====  =======  =============================================
 
 ``rst_n``, ``reg_rst_n`` and ``por_n`` may be asserted at any time. Each is
