@@ -1,0 +1,21 @@
+# ----------------------------------------------------------------------------
+# xfp_shift.sdc: top level in scan shift
+# ----------------------------------------------------------------------------
+# Every port gets a quarter of the 10 ns shift period.
+set clk_period      10000
+set reg_clk_period  10000
+set ingress_budget  [expr {0.25 * $clk_period}]
+set verdict_budget  [expr {0.25 * $clk_period}]
+set register_budget [expr {0.25 * $reg_clk_period}]
+
+# Test mode on: the reset synchronizers are bypassed, the clamps are open
+# and the partition clock runs
+set_case_analysis 1 [get_ports test_mode]
+# Every chain shifts and every clock gate is open
+set_case_analysis 1 [get_ports scan_en]
+
+set constraints_dir [file dirname [file normalize [info script]]]
+if {![file exists [file join $constraints_dir xfp.sdc]] && [info exists ::env(SDC_FILE)]} {
+  set constraints_dir [file dirname [file normalize $::env(SDC_FILE)]]
+}
+source [file join $constraints_dir xfp.sdc]
