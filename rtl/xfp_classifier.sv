@@ -18,7 +18,7 @@ module xfp_classifier
   input  logic                    beat_last,
   input  logic [FLOW_BITS-1:0]    beat_flow,
 
-  output logic [2:0]              pacing_slots,
+  output logic [7:1]              pacing_at_least,
   output logic [FLOW_BITS-1:0]    pending_flow,
   output logic                    old_key_open,
 
@@ -28,6 +28,7 @@ module xfp_classifier
   output logic                    resolved_key,
   output logic                    resolved_start,
   output logic                    resolved_same_flow,
+  output logic                    resolved_same_flow_second,
   output logic                    resolved_active,
   output logic [BYTE_LANES*8-1:0] resolved_data,
   output logic [BYTE_LANES-1:0]   resolved_name,
@@ -194,11 +195,23 @@ module xfp_classifier
   // --------------------------------------------------------------------------
   // Class register, loaded from the port beside the ingress register
   // --------------------------------------------------------------------------
-  logic [3:0] beat_class [BYTE_LANES];
+  logic [3:0] beat_class  [BYTE_LANES];
+  logic [3:0] beat_second [QUARTERS][STATES];
 
+  // The first two bytes of each quarter are stepped here already, from
+  // every start state, which leaves two steps for stage 1
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < BYTE_LANES; lane++) begin
       beat_class[lane] <= byte_class(port_data[lane*8 +: 8], port_keep[lane]);
+    end
+    for (int quarter = 0; quarter < QUARTERS; quarter++) begin
+      for (int start = 0; start < STATES; start++) begin
+        beat_second[quarter][start] <= lexer_next(lexer_next(4'(start),
+                                                             byte_class(port_data[quarter*QUARTER_LANES*8 +: 8],
+                                                                        port_keep[quarter*QUARTER_LANES])),
+                                                  byte_class(port_data[(quarter*QUARTER_LANES + 1)*8 +: 8],
+                                                             port_keep[quarter*QUARTER_LANES + 1]));
+      end
     end
   end
 
@@ -208,6 +221,7 @@ module xfp_classifier
   logic [3:0] run_next   [QUARTERS][STATES][QUARTER_LANES];
   logic [1:0] close_next [QUARTERS][STATES];
   logic       trail_next [QUARTERS][STATES];
+  logic [3:0] half_next  [STATES];
 
   // For each quarter and start state: the state after every byte, the
   // number of tag closes, and whether a byte error follows the last close
@@ -215,25 +229,32 @@ module xfp_classifier
     for (genvar start = 0; start < STATES; start++) begin : g_start
       always_comb begin
         logic [3:0] state;
+        logic [3:0] kind;
         logic [1:0] closes;
         logic       trailing;
         state    = 4'(start);
         closes   = '0;
         trailing = 1'b0;
         for (int k = 0; k < QUARTER_LANES; k++) begin
-          if (is_close(state, beat_class[quarter*QUARTER_LANES + k])) begin
+          kind = beat_class[quarter*QUARTER_LANES + k];
+          if (is_close(state, kind)) begin
             closes   = closes + 2'd1;
             trailing = 1'b0;
-          end else if (lexer_error(state, beat_class[quarter*QUARTER_LANES + k]) != '0) begin
+          end else if (lexer_error(state, kind) != '0) begin
             trailing = 1'b1;
           end
-          state                       = lexer_next(state, beat_class[quarter*QUARTER_LANES + k]);
+          state                       = k == 1 ? beat_second[quarter][start] : lexer_next(state, kind);
           run_next[quarter][start][k] = state;
         end
         close_next[quarter][start] = closes;
         trail_next[quarter][start] = trailing;
       end
     end
+  end
+
+  // End of the first half for every start state
+  for (genvar start = 0; start < STATES; start++) begin : g_half
+    assign half_next[start] = run_next[1][run_next[0][start][QUARTER_LANES-1]][QUARTER_LANES-1];
   end
 
   // --------------------------------------------------------------------------
@@ -260,6 +281,7 @@ module xfp_classifier
   logic [3:0]              map_run   [QUARTERS][STATES][QUARTER_LANES];
   logic [1:0]              map_close [QUARTERS][STATES];
   logic                    map_trail [QUARTERS][STATES];
+  logic [3:0]              map_half  [STATES];
   logic [3:0]              written_state;
 
   always_ff @(posedge clk) begin
@@ -283,6 +305,7 @@ module xfp_classifier
     map_run              <= run_next;
     map_close            <= close_next;
     map_trail            <= trail_next;
+    map_half             <= half_next;
     written_state        <= resolved_end_state;
   end
 
@@ -291,26 +314,56 @@ module xfp_classifier
   // --------------------------------------------------------------------------
   // Stage 2: quarter maps composed per start state, then selected
   // --------------------------------------------------------------------------
-  logic [3:0] first_end [STATES];
-  logic [3:0] half_end  [STATES];
-  logic [3:0] third_end [STATES];
+  logic [3:0]        end_for    [STATES];
+  logic [STATES-1:0] entry_is   [1:QUARTERS-1][STATES];
+  logic [2:0]        closes_for [STATES];
+  logic              trail_for  [STATES];
 
-  // Composition does not wait for the carried state
+  // The end state, close count and trailing error are worked out for every
+  // start state before the carried state is known, so the same-flow loop
+  // and the pacing see a single selection after it.
   for (genvar start = 0; start < STATES; start++) begin : g_compose
-    assign first_end[start] = map_run[0][start][QUARTER_LANES-1];
-    assign half_end[start]  = map_run[1][first_end[start]][QUARTER_LANES-1];
-    assign third_end[start] = map_run[2][half_end[start]][QUARTER_LANES-1];
+    logic [3:0] entry_state [QUARTERS];
+    logic [1:0] closes      [QUARTERS];
+    logic       trail       [QUARTERS];
+
+    assign entry_state[0] = 4'(start);
+    assign entry_state[1] = map_run[0][start][QUARTER_LANES-1];
+    assign entry_state[2] = map_half[start];
+    assign entry_state[3] = map_run[2][map_half[start]][QUARTER_LANES-1];
+
+    for (genvar quarter = 0; quarter < QUARTERS; quarter++) begin : g_count
+      assign closes[quarter] = map_close[quarter][entry_state[quarter]];
+      assign trail[quarter]  = map_trail[quarter][entry_state[quarter]];
+    end
+
+    for (genvar quarter = 1; quarter < QUARTERS; quarter++) begin : g_entry
+      for (genvar state = 0; state < STATES; state++) begin : g_state
+        assign entry_is[quarter][state][start] = entry_state[quarter] == 4'(state);
+      end
+    end
+
+    assign end_for[start]    = map_run[3][entry_state[3]][QUARTER_LANES-1];
+    assign closes_for[start] = 3'(closes[0]) + 3'(closes[1]) + 3'(closes[2]) + 3'(closes[3]);
+
+    // A byte error after the last close, in whichever quarter holds it
+    assign trail_for[start] = trail[3]
+                           || closes[3] == '0 && (trail[2]
+                           || closes[2] == '0 && (trail[1]
+                           || closes[1] == '0 && trail[0]));
   end
 
-  logic       carried_open;
-  logic [3:0] carried_state;
-  logic       message_start;
-  logic [3:0] start_state;
-  logic [3:0] quarter_start [QUARTERS];
-  logic [3:0] state_after   [BYTE_LANES];
-  logic [3:0] state_before  [BYTE_LANES];
-  logic       message_key;
-  logic       message_active;
+  logic              carried_open;
+  logic [3:0]        carried_state;
+  logic              message_start;
+  logic [3:0]        start_state;
+  logic [STATES-1:0] carried_hot;
+  logic [STATES-1:0] start_hot;
+  logic [STATES-1:0] quarter_hot  [QUARTERS];
+  logic [3:0]        state_after  [BYTE_LANES];
+  logic [3:0]        state_before [BYTE_LANES];
+  logic              message_key;
+  logic              message_active;
 
   // The two beats ahead of a same-flow beat have not reached the state file,
   // so their end states are forwarded, the nearer one first.
@@ -320,14 +373,29 @@ module xfp_classifier
   assign message_start = !carried_open;
   assign start_state   = message_start ? LEX_TEXT : carried_state;
 
-  assign quarter_start[0] = start_state;
-  assign quarter_start[1] = first_end[start_state];
-  assign quarter_start[2] = half_end[start_state];
-  assign quarter_start[3] = third_end[start_state];
+  // Quarter start states, one-hot, which keeps the wide selections shallow
+  // and lightly loaded. The carried state is decoded before the message
+  // start is known.
+  for (genvar state = 0; state < STATES; state++) begin : g_hot
+    assign carried_hot[state]    = carried_state == 4'(state);
+    assign start_hot[state]      = message_start ? LEX_TEXT == 4'(state) : carried_hot[state];
+    assign quarter_hot[0][state] = start_hot[state];
+    assign quarter_hot[1][state] = (start_hot & entry_is[1][state]) != '0;
+    assign quarter_hot[2][state] = (start_hot & entry_is[2][state]) != '0;
+    assign quarter_hot[3][state] = (start_hot & entry_is[3][state]) != '0;
+  end
 
   for (genvar quarter = 0; quarter < QUARTERS; quarter++) begin : g_select
     for (genvar k = 0; k < QUARTER_LANES; k++) begin : g_lane
-      assign state_after[quarter*QUARTER_LANES + k] = map_run[quarter][quarter_start[quarter]][k];
+      always_comb begin
+        state_after[quarter*QUARTER_LANES + k] = '0;
+        for (int state = 0; state < STATES; state++) begin
+          if (quarter_hot[quarter][state]) begin
+            state_after[quarter*QUARTER_LANES + k] = state_after[quarter*QUARTER_LANES + k]
+                                                   | map_run[quarter][state][k];
+          end
+        end
+      end
     end
   end
 
@@ -343,33 +411,38 @@ module xfp_classifier
   // --------------------------------------------------------------------------
   // Exact slots of the beat
   // --------------------------------------------------------------------------
-  logic [1:0] quarter_closes [QUARTERS];
-  logic       quarter_trail  [QUARTERS];
   logic [2:0] beat_closes;
   logic       trailing_error;
+  logic [3:0] end_state;
   logic       end_slot;
   logic [2:0] slots;
+  logic [7:1] slots_at_least;
 
-  for (genvar quarter = 0; quarter < QUARTERS; quarter++) begin : g_count
-    assign quarter_closes[quarter] = map_close[quarter][quarter_start[quarter]];
-    assign quarter_trail[quarter]  = map_trail[quarter][quarter_start[quarter]];
+  always_comb begin
+    beat_closes    = '0;
+    trailing_error = 1'b0;
+    end_state      = '0;
+    for (int state = 0; state < STATES; state++) begin
+      if (start_hot[state]) begin
+        beat_closes    = beat_closes | closes_for[state];
+        trailing_error = trailing_error | trail_for[state];
+        end_state      = end_state | end_for[state];
+      end
+    end
   end
-
-  assign beat_closes = 3'(quarter_closes[0]) + 3'(quarter_closes[1])
-                     + 3'(quarter_closes[2]) + 3'(quarter_closes[3]);
-
-  // A byte error after the last close, in whichever quarter holds it
-  assign trailing_error = quarter_trail[3]
-                       || quarter_closes[3] == '0 && (quarter_trail[2]
-                       || quarter_closes[2] == '0 && (quarter_trail[1]
-                       || quarter_closes[1] == '0 && quarter_trail[0]));
 
   // A byte error after the last close of a last beat moves the message end
   // to a slot of its own, so the close ahead of it carries only the errors
   // before it and the back end keeps the stream order of errors.
-  assign end_slot     = map_last && (beat_closes == '0 || trailing_error);
-  assign slots        = beat_closes + 3'(end_slot);
-  assign pacing_slots = map_valid ? slots : 3'd0;
+  assign end_slot = map_last && (beat_closes == '0 || trailing_error);
+  assign slots    = beat_closes + 3'(end_slot);
+
+  // The pacing takes the count as a thermometer, bit k set for k slots
+  for (genvar k = 1; k < 8; k++) begin : g_slots
+    assign slots_at_least[k] = beat_closes >= 3'(k) || end_slot && beat_closes == 3'(k - 1);
+  end
+
+  assign pacing_at_least = map_valid ? slots_at_least : '0;
 
   // --------------------------------------------------------------------------
   // Lane decode
@@ -414,23 +487,24 @@ module xfp_classifier
   end
 
   always_ff @(posedge clk) begin
-    resolved_flow        <= map_flow;
-    resolved_last        <= map_last;
-    resolved_key         <= message_key;
-    resolved_start       <= message_start;
-    resolved_same_flow   <= map_same_flow;
-    resolved_active      <= message_active;
-    resolved_data        <= map_data;
-    resolved_name        <= lane_name;
-    resolved_reset       <= lane_reset;
-    resolved_close       <= lane_close;
-    resolved_close_end   <= lane_close_end & lane_close;
-    resolved_close_empty <= lane_close_empty & lane_close;
-    resolved_syntax      <= lane_syntax;
-    resolved_unsupported <= lane_unsupported;
-    resolved_end_state   <= state_after[BYTE_LANES-1];
-    resolved_slots       <= map_valid ? slots : 3'd0;
-    resolved_end_slot    <= end_slot;
+    resolved_flow             <= map_flow;
+    resolved_last             <= map_last;
+    resolved_key              <= message_key;
+    resolved_start            <= message_start;
+    resolved_same_flow        <= map_same_flow;
+    resolved_same_flow_second <= map_same_flow_second && !map_same_flow;
+    resolved_active           <= message_active;
+    resolved_data             <= map_data;
+    resolved_name             <= lane_name;
+    resolved_reset            <= lane_reset;
+    resolved_close            <= lane_close;
+    resolved_close_end        <= lane_close_end & lane_close;
+    resolved_close_empty      <= lane_close_empty & lane_close;
+    resolved_syntax           <= lane_syntax;
+    resolved_unsupported      <= lane_unsupported;
+    resolved_end_state        <= end_state;
+    resolved_slots            <= map_valid ? slots : 3'd0;
+    resolved_end_slot         <= end_slot;
   end
 
   // --------------------------------------------------------------------------

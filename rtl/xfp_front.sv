@@ -44,7 +44,8 @@ module xfp_front
   logic [BYTE_LANES*8-1:0] beat_data;
   logic                    beat_last;
   logic [FLOW_BITS-1:0]    beat_flow;
-  logic [2:0]              pacing_slots;
+  logic [7:1]              pacing_at_least;
+  logic [2:0]              resolved_slots;
   logic                    queue_write;
   logic [3:0]              queue_entries;
   logic                    queue_release;
@@ -53,23 +54,24 @@ module xfp_front
   xfp_ingress #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_ingress (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .s_axis_tvalid  (s_axis_tvalid),
-    .s_axis_tready  (s_axis_tready),
-    .s_axis_tdata   (s_axis_tdata),
-    .s_axis_tkeep   (s_axis_tkeep),
-    .s_axis_tlast   (s_axis_tlast),
-    .s_axis_tuser   (s_axis_tuser),
-    .resolved_slots (pacing_slots),
-    .queue_write    (queue_write),
-    .queue_entries  (queue_entries),
-    .queue_release  (queue_release),
-    .issue_now      (issue_now),
-    .beat_valid     (beat_valid),
-    .beat_data      (beat_data),
-    .beat_last      (beat_last),
-    .beat_flow      (beat_flow)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .s_axis_tvalid   (s_axis_tvalid),
+    .s_axis_tready   (s_axis_tready),
+    .s_axis_tdata    (s_axis_tdata),
+    .s_axis_tkeep    (s_axis_tkeep),
+    .s_axis_tlast    (s_axis_tlast),
+    .s_axis_tuser    (s_axis_tuser),
+    .pacing_at_least (pacing_at_least),
+    .resolved_slots  (resolved_slots),
+    .queue_write     (queue_write),
+    .queue_entries   (queue_entries),
+    .queue_release   (queue_release),
+    .issue_now       (issue_now),
+    .beat_valid      (beat_valid),
+    .beat_data       (beat_data),
+    .beat_last       (beat_last),
+    .beat_flow       (beat_flow)
   );
 
   // --------------------------------------------------------------------------
@@ -83,6 +85,7 @@ module xfp_front
   logic                    resolved_key;
   logic                    resolved_start;
   logic                    resolved_same_flow;
+  logic                    resolved_same_flow_second;
   logic                    resolved_active;
   logic [BYTE_LANES*8-1:0] resolved_data;
   logic [BYTE_LANES-1:0]   resolved_name;
@@ -93,42 +96,42 @@ module xfp_front
   logic [BYTE_LANES-1:0]   resolved_syntax;
   logic [BYTE_LANES-1:0]   resolved_unsupported;
   logic [3:0]              resolved_end_state;
-  logic [2:0]              resolved_slots;
   logic                    resolved_end_slot;
 
   xfp_classifier u_classifier (
-    .clk                  (clk),
-    .rst_n                (rst_n),
-    .scan_en              (scan_en),
-    .filter_active        (filter_active),
-    .key_select           (key_select),
-    .port_data            (s_axis_tdata),
-    .port_keep            (s_axis_tkeep),
-    .beat_valid           (beat_valid),
-    .beat_data            (beat_data),
-    .beat_last            (beat_last),
-    .beat_flow            (beat_flow),
-    .pacing_slots         (pacing_slots),
-    .pending_flow         (pending_flow),
-    .old_key_open         (old_key_open),
-    .resolved_valid       (resolved_valid),
-    .resolved_flow        (resolved_flow),
-    .resolved_last        (resolved_last),
-    .resolved_key         (resolved_key),
-    .resolved_start       (resolved_start),
-    .resolved_same_flow   (resolved_same_flow),
-    .resolved_active      (resolved_active),
-    .resolved_data        (resolved_data),
-    .resolved_name        (resolved_name),
-    .resolved_reset       (resolved_reset),
-    .resolved_close       (resolved_close),
-    .resolved_close_end   (resolved_close_end),
-    .resolved_close_empty (resolved_close_empty),
-    .resolved_syntax      (resolved_syntax),
-    .resolved_unsupported (resolved_unsupported),
-    .resolved_end_state   (resolved_end_state),
-    .resolved_slots       (resolved_slots),
-    .resolved_end_slot    (resolved_end_slot)
+    .clk                       (clk),
+    .rst_n                     (rst_n),
+    .scan_en                   (scan_en),
+    .filter_active             (filter_active),
+    .key_select                (key_select),
+    .port_data                 (s_axis_tdata),
+    .port_keep                 (s_axis_tkeep),
+    .beat_valid                (beat_valid),
+    .beat_data                 (beat_data),
+    .beat_last                 (beat_last),
+    .beat_flow                 (beat_flow),
+    .pacing_at_least           (pacing_at_least),
+    .pending_flow              (pending_flow),
+    .old_key_open              (old_key_open),
+    .resolved_valid            (resolved_valid),
+    .resolved_flow             (resolved_flow),
+    .resolved_last             (resolved_last),
+    .resolved_key              (resolved_key),
+    .resolved_start            (resolved_start),
+    .resolved_same_flow        (resolved_same_flow),
+    .resolved_same_flow_second (resolved_same_flow_second),
+    .resolved_active           (resolved_active),
+    .resolved_data             (resolved_data),
+    .resolved_name             (resolved_name),
+    .resolved_reset            (resolved_reset),
+    .resolved_close            (resolved_close),
+    .resolved_close_end        (resolved_close_end),
+    .resolved_close_empty      (resolved_close_empty),
+    .resolved_syntax           (resolved_syntax),
+    .resolved_unsupported      (resolved_unsupported),
+    .resolved_end_state        (resolved_end_state),
+    .resolved_slots            (resolved_slots),
+    .resolved_end_slot         (resolved_end_slot)
   );
 
   // --------------------------------------------------------------------------
@@ -154,46 +157,47 @@ module xfp_front
   xfp_tokenizer #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_tokenizer (
-    .clk                  (clk),
-    .rst_n                (rst_n),
-    .scan_en              (scan_en),
-    .filter_active        (filter_active),
-    .key_select           (key_select),
-    .verdict_ready        (verdict_ready),
-    .key_powers           (key_powers),
-    .pending_flow         (pending_flow),
-    .resolved_valid       (resolved_valid),
-    .resolved_flow        (resolved_flow),
-    .resolved_last        (resolved_last),
-    .resolved_key         (resolved_key),
-    .resolved_start       (resolved_start),
-    .resolved_same_flow   (resolved_same_flow),
-    .resolved_active      (resolved_active),
-    .resolved_data        (resolved_data),
-    .resolved_name        (resolved_name),
-    .resolved_reset       (resolved_reset),
-    .resolved_close       (resolved_close),
-    .resolved_close_end   (resolved_close_end),
-    .resolved_close_empty (resolved_close_empty),
-    .resolved_syntax      (resolved_syntax),
-    .resolved_unsupported (resolved_unsupported),
-    .resolved_end_state   (resolved_end_state),
-    .resolved_slots       (resolved_slots),
-    .resolved_end_slot    (resolved_end_slot),
-    .queue_write          (queue_write),
-    .queue_entries        (queue_entries),
-    .queue_release        (queue_release),
-    .issue_now            (issue_now),
-    .old_key_used         (old_key_used),
-    .event_valid          (event_valid),
-    .event_flow           (event_flow),
-    .event_kind           (event_kind),
-    .event_hash           (event_hash),
-    .event_length         (event_length),
-    .event_first          (event_first),
-    .event_last           (event_last),
-    .event_error          (event_error),
-    .event_active         (event_active)
+    .clk                       (clk),
+    .rst_n                     (rst_n),
+    .scan_en                   (scan_en),
+    .filter_active             (filter_active),
+    .key_select                (key_select),
+    .verdict_ready             (verdict_ready),
+    .key_powers                (key_powers),
+    .pending_flow              (pending_flow),
+    .resolved_valid            (resolved_valid),
+    .resolved_flow             (resolved_flow),
+    .resolved_last             (resolved_last),
+    .resolved_key              (resolved_key),
+    .resolved_start            (resolved_start),
+    .resolved_same_flow        (resolved_same_flow),
+    .resolved_same_flow_second (resolved_same_flow_second),
+    .resolved_active           (resolved_active),
+    .resolved_data             (resolved_data),
+    .resolved_name             (resolved_name),
+    .resolved_reset            (resolved_reset),
+    .resolved_close            (resolved_close),
+    .resolved_close_end        (resolved_close_end),
+    .resolved_close_empty      (resolved_close_empty),
+    .resolved_syntax           (resolved_syntax),
+    .resolved_unsupported      (resolved_unsupported),
+    .resolved_end_state        (resolved_end_state),
+    .resolved_slots            (resolved_slots),
+    .resolved_end_slot         (resolved_end_slot),
+    .queue_write               (queue_write),
+    .queue_entries             (queue_entries),
+    .queue_release             (queue_release),
+    .issue_now                 (issue_now),
+    .old_key_used              (old_key_used),
+    .event_valid               (event_valid),
+    .event_flow                (event_flow),
+    .event_kind                (event_kind),
+    .event_hash                (event_hash),
+    .event_length              (event_length),
+    .event_first               (event_first),
+    .event_last                (event_last),
+    .event_error               (event_error),
+    .event_active              (event_active)
   );
 
   // --------------------------------------------------------------------------

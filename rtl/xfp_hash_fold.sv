@@ -1,20 +1,21 @@
 // ----------------------------------------------------------------------------
-// xfp_hash_fold.sv: keyed fold of one aligned name segment
+// xfp_hash_fold.sv: keyed lane products of one aligned name segment
 // ----------------------------------------------------------------------------
 module xfp_hash_fold
   import xfp_pkg::*;
 (
   input  logic [BYTE_LANES*8-1:0] lane_bytes,
   input  logic [14:0][31:0]       key_powers,
-  output logic [31:0]             digest
+  output logic [38:0]             low_sum,
+  output logic [38:0]             high_sum
 );
 
-  logic [38:0] wide;
-  logic [31:0] reduced;
+  localparam int HALF_TERMS = BYTE_LANES * 4;
 
-  // Lane products, unreduced and summed in a balanced tree. The segment
-  // ends in lane 15, so lane i is weighted by K^(15-i), which is schedule
-  // word 14-i, and lane 15 by one.
+  // Lane products, unreduced and summed in a balanced tree per half-beat.
+  // The segment ends in lane 15, so lane i is weighted by K^(15-i), which
+  // is schedule word 14-i, and lane 15 by one. The caller adds the halves
+  // and reduces, where its timing allows.
   always_comb begin
     logic [38:0] term [BYTE_LANES*8];
     for (int lane = 0; lane < BYTE_LANES; lane++) begin
@@ -28,24 +29,14 @@ module xfp_hash_fold
         end
       end
     end
-    for (int width = BYTE_LANES*4; width >= 1; width = width / 2) begin
+    for (int width = HALF_TERMS / 2; width >= 1; width = width / 2) begin
       for (int j = 0; j < width; j++) begin
-        term[j] = term[2*j] ^ term[2*j + 1];
+        term[j]              = term[2*j] ^ term[2*j + 1];
+        term[HALF_TERMS + j] = term[HALF_TERMS + 2*j] ^ term[HALF_TERMS + 2*j + 1];
       end
     end
-    wide = term[0];
+    low_sum  = term[0];
+    high_sum = term[HALF_TERMS];
   end
-
-  // Reduction of the seven overflow bits
-  always_comb begin
-    reduced = wide[31:0];
-    for (int i = 0; i < 7; i++) begin
-      if (wide[32 + i]) begin
-        reduced = reduced ^ (32'(HASH_POLYNOMIAL[7:0]) << i);
-      end
-    end
-  end
-
-  assign digest = reduced;
 
 endmodule

@@ -17,6 +17,7 @@ module xfp_ingress
   input  logic                    s_axis_tlast,
   input  logic [FLOW_BITS-1:0]    s_axis_tuser,
 
+  input  logic [7:1]              pacing_at_least,
   input  logic [2:0]              resolved_slots,
   input  logic                    queue_write,
   input  logic [3:0]              queue_entries,
@@ -58,14 +59,14 @@ module xfp_ingress
   // --------------------------------------------------------------------------
   logic [BYTE_LANES-1:0] port_close;
   logic [8:0]            port_at_least;
-  logic [3:0]            port_slots;
+  logic                  ready;
   logic                  accept;
 
   for (genvar lane = 0; lane < BYTE_LANES; lane++) begin : g_port_close
     assign port_close[lane] = s_axis_tkeep[lane] && s_axis_tdata[lane*8 +: 8] == 8'h3E;
   end
 
-  assign accept = s_axis_tvalid && s_axis_tready;
+  assign accept = s_axis_tvalid && ready && rst_n;
 
   // The port data arrives late in the cycle, so the slot count is kept as a
   // thermometer built from four-lane groups, which is shallower than a
@@ -102,16 +103,10 @@ module xfp_ingress
     port_at_least[1] = port_at_least[1] | s_axis_tlast;
   end
 
-  // Slot count saturated at eight, which already exceeds every limit
-  assign port_slots = {port_at_least[8],
-                       port_at_least[4] & ~port_at_least[8],
-                       port_at_least[2] & ~port_at_least[4] | port_at_least[6] & ~port_at_least[8],
-                       port_at_least[1] & ~port_at_least[2] | port_at_least[3] & ~port_at_least[4]
-                     | port_at_least[5] & ~port_at_least[6] | port_at_least[7] & ~port_at_least[8]};
-
   // --------------------------------------------------------------------------
   // Ingress register
   // --------------------------------------------------------------------------
+  logic [8:1] beat_at_least;
   logic [3:0] beat_slots;
 
   always_ff @(posedge clk) begin
@@ -123,11 +118,18 @@ module xfp_ingress
   end
 
   always_ff @(posedge clk) begin
-    beat_data  <= s_axis_tdata;
-    beat_last  <= s_axis_tlast;
-    beat_flow  <= s_axis_tuser;
-    beat_slots <= port_slots;
+    beat_data     <= s_axis_tdata;
+    beat_last     <= s_axis_tlast;
+    beat_flow     <= s_axis_tuser;
+    beat_at_least <= port_at_least[8:1];
   end
+
+  // Slot count saturated at eight, which already exceeds every limit
+  assign beat_slots = {beat_at_least[8],
+                       beat_at_least[4] & ~beat_at_least[8],
+                       beat_at_least[2] & ~beat_at_least[4] | beat_at_least[6] & ~beat_at_least[8],
+                       beat_at_least[1] & ~beat_at_least[2] | beat_at_least[3] & ~beat_at_least[4]
+                     | beat_at_least[5] & ~beat_at_least[6] | beat_at_least[7] & ~beat_at_least[8]};
 
   // --------------------------------------------------------------------------
   // Backlog and ready
@@ -137,14 +139,14 @@ module xfp_ingress
   logic [3:0]        waiting;
   logic signed [7:0] resolved_room;
   logic signed [7:0] waiting_room;
-  logic signed [7:0] arriving_limit [8];
-  logic signed [7:0] limit;
-  logic              latency_room;
-  logic              port_any;
+  logic [6:0]        allow;
   logic [4:0]        entries_bound;
-  logic              queue_room;
+  logic              room_without_port;
+  logic              room_with_port;
+  logic              port_over;
 
-  // Slots of resolved beats not yet issued
+  // Slots of queued beats not yet issued. The beat in the resolved register
+  // joins them at this edge, and an issue may take a slot of either.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queued_slots <= '0;
@@ -158,62 +160,60 @@ module xfp_ingress
     mapped_slots <= beat_valid ? beat_slots : 4'd0;
   end
 
-  // Unresolved beats count every kept '>' byte as a close. The most slots
-  // the port beat may hold is worked out from the registered terms for
-  // every possible exact count of the beat in stage 2, which arrives late,
-  // and then picked by it.
+  // Unresolved beats count every kept '>' byte as a close. The beat that
+  // the classifier resolves in this cycle and the beat at the port both
+  // arrive late, so allow[j] is formed first from the registered terms and
+  // the exact count, and says whether the port beat may hold j slots.
   assign waiting       = beat_valid ? beat_slots : 4'd0;
   assign resolved_room = 8'(RESOLVED_LIMIT) + $signed({7'd0, issue_now})
-                       - $signed({3'd0, queued_slots}) - $signed({4'd0, waiting});
+                       - $signed({3'd0, queued_slots}) - $signed({5'd0, resolved_slots})
+                       - $signed({4'd0, waiting});
   assign waiting_room  = 8'(WAITING_LIMIT) - $signed({4'd0, waiting});
 
   always_comb begin
-    for (int count = 0; count < 8; count++) begin
-      logic signed [7:0] bound;
-      bound = resolved_room - 8'(count);
-      if (waiting_room < bound) begin
-        bound = waiting_room;
+    for (int j = 0; j < 7; j++) begin
+      logic signed [7:0] spare;
+      spare = resolved_room - 8'(j);
+      if (spare < 0) begin
+        allow[j] = 1'b0;
+      end else if (spare >= 7) begin
+        allow[j] = 1'b1;
+      end else begin
+        allow[j] = !pacing_at_least[spare[2:0] + 3'd1];
       end
-      if (8'(ARRIVING_LIMIT) < bound) begin
-        bound = 8'(ARRIVING_LIMIT);
+      if (waiting_room < 8'(j) || ARRIVING_LIMIT < j) begin
+        allow[j] = 1'b0;
       end
-      arriving_limit[count] = bound;
     end
   end
 
-  assign limit = arriving_limit[resolved_slots];
-
-  // A negative limit fails even an idle cycle, otherwise the port beat must
-  // not hold more slots than the limit
-  always_comb begin
-    if (limit < 0) begin
-      latency_room = 1'b0;
-    end else if (!accept) begin
-      latency_room = 1'b1;
-    end else begin
-      latency_room = !port_at_least[limit[3:0] + 4'd1];
-    end
-  end
-
-  // Queue places for every beat that may still need one, frees ignored
-  assign port_any = accept && port_at_least[1];
-
+  // Queue places for every beat that may still need one, frees ignored.
+  // The port beat adds at most one place, so it is left out of the sum.
   assign entries_bound = 5'(queue_entries)
                        - 5'(queue_release)
                        + 5'(queue_write)
                        + 5'(mapped_slots != '0)
                        + 5'(waiting != '0)
-                       + 5'(port_any)
                        + 5'd1;
 
-  assign queue_room = entries_bound <= 5'(QUEUE_DEPTH);
+  assign room_without_port = allow[0] && entries_bound <= 5'(QUEUE_DEPTH);
+  assign room_with_port    = allow[0] && entries_bound < 5'(QUEUE_DEPTH);
+
+  // The port beat fails when it holds more slots than allowed
+  assign port_over = (port_at_least[6:1] & ~allow[6:1]) != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s_axis_tready <= 1'b0;
+      ready <= 1'b0;
+    end else if (accept) begin
+      ready <= !port_over && (port_at_least[1] ? room_with_port : room_without_port);
     end else begin
-      s_axis_tready <= latency_room && queue_room;
+      ready <= room_without_port;
     end
   end
+
+  // The reset is synchronous, so the register would still offer ready in
+  // the first cycle of a core reset. The gate keeps the port closed then.
+  assign s_axis_tready = ready && rst_n;
 
 endmodule

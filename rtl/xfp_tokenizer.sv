@@ -23,6 +23,7 @@ module xfp_tokenizer
   input  logic                    resolved_key,
   input  logic                    resolved_start,
   input  logic                    resolved_same_flow,
+  input  logic                    resolved_same_flow_second,
   input  logic                    resolved_active,
   input  logic [BYTE_LANES*8-1:0] resolved_data,
   input  logic [BYTE_LANES-1:0]   resolved_name,
@@ -121,13 +122,13 @@ module xfp_tokenizer
     return result;
   endfunction
 
-  function automatic logic [BYTE_LANES-1:0] align_lanes(input logic [BYTE_LANES-1:0] mask,
-                                                        input logic [BYTE_LANES-1:0] last_lane);
-    logic [BYTE_LANES-1:0] result;
-    result = '0;
-    for (int j = 0; j < BYTE_LANES; j++) begin
-      if (last_lane[j]) begin
-        result = result | (mask << (BYTE_LANES - 1 - j));
+  // Fold the seven overflow bits of an unreduced sum back with the taps
+  function automatic logic [31:0] reduce_digest(input logic [38:0] wide);
+    logic [31:0] result;
+    result = wide[31:0];
+    for (int i = 0; i < 7; i++) begin
+      if (wide[32 + i]) begin
+        result = result ^ (32'(HASH_POLYNOMIAL[7:0]) << i);
       end
     end
     return result;
@@ -144,10 +145,11 @@ module xfp_tokenizer
   // --------------------------------------------------------------------------
   logic [5:0]            token_read;
   logic [5:0]            token_held;
-  logic [3:0]            settled_error;
-  logic                  settled_seen;
-  logic                  settled_filled;
-  logic [3:0]            error_carried;
+  logic                  settled_valid;
+  logic [FLOW_BITS-1:0]  settled_flow;
+  logic [5:0]            settled;
+  logic [5:0]            settled_second;
+  logic [5:0]            token_carried;
   logic [3:0]            error_before;
   logic                  seen_before;
   logic                  filled_before;
@@ -156,16 +158,25 @@ module xfp_tokenizer
   logic [BYTE_LANES-1:0] fill_value;
   logic [BYTE_LANES:0]   filled_at;
 
-  // The token file is read a stage early, so the beat just ahead of a
-  // same-flow beat is forwarded from the stage-3 results.
+  // The token file is read a stage early and written a stage late, so the
+  // two beats ahead of a same-flow beat are forwarded, the nearer one first.
   always_ff @(posedge clk) begin
     token_held <= token_read;
   end
 
-  assign error_carried = resolved_same_flow ? settled_error : token_held[5:2];
-  assign error_before  = resolved_start ? ERROR_NONE : error_carried;
-  assign seen_before   = !resolved_start && (resolved_same_flow ? settled_seen : token_held[1]);
-  assign filled_before = !resolved_start && (resolved_same_flow ? settled_filled : token_held[0]);
+  always_comb begin
+    if (resolved_same_flow) begin
+      token_carried = settled;
+    end else if (resolved_same_flow_second) begin
+      token_carried = settled_second;
+    end else begin
+      token_carried = token_held;
+    end
+  end
+
+  assign error_before  = resolved_start ? ERROR_NONE : token_carried[5:2];
+  assign seen_before   = !resolved_start && token_carried[1];
+  assign filled_before = !resolved_start && token_carried[0];
 
   // An end name is filled once a name byte follows its slash. The scan keeps
   // the last slash or name byte below each lane, in four doubling steps.
@@ -228,6 +239,20 @@ module xfp_tokenizer
                      : (resolved_end_state != LEX_TEXT ? ERROR_OPEN_MARKUP : ERROR_NONE);
   assign seen_after  = seen_before || (resolved_close & ~suppress) != '0;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settled_valid <= 1'b0;
+    end else begin
+      settled_valid <= resolved_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    settled_flow   <= resolved_flow;
+    settled        <= {error_after, seen_after, filled_at[BYTE_LANES]};
+    settled_second <= settled;
+  end
+
   xfp_front_flow_file #(
     .WIDTH (6)
   ) u_token_file (
@@ -236,16 +261,10 @@ module xfp_tokenizer
     .scan_en      (scan_en),
     .read_flow    (pending_flow),
     .read_data    (token_read),
-    .write_enable (resolved_valid),
-    .write_flow   (resolved_flow),
-    .write_data   ({error_after, seen_after, filled_at[BYTE_LANES]})
+    .write_enable (settled_valid),
+    .write_flow   (settled_flow),
+    .write_data   (settled)
   );
-
-  always_ff @(posedge clk) begin
-    settled_error  <= error_after;
-    settled_seen   <= seen_after;
-    settled_filled <= filled_at[BYTE_LANES];
-  end
 
   // Name segments: the lead continues the name of the previous beat, the
   // tail is the last name of the beat and is carried into the next one
@@ -384,6 +403,7 @@ module xfp_tokenizer
   logic                    carry_key;
   logic                    carry_start;
   logic                    carry_same_flow;
+  logic                    carry_same_flow_second;
   logic                    carry_queued;
   logic [SLOT_BITS-1:0]    carry_slot;
   logic [LANE_BITS-1:0]    carry_bytes;
@@ -404,6 +424,7 @@ module xfp_tokenizer
     carry_key         <= resolved_key;
     carry_start       <= resolved_start;
     carry_same_flow   <= resolved_same_flow;
+    carry_same_flow_second <= resolved_same_flow_second;
     carry_queued      <= queue_write;
     carry_slot        <= tail_slot;
     carry_bytes       <= align_bytes(lane_bytes(resolved_data, tail_lanes), tail_end);
@@ -412,6 +433,8 @@ module xfp_tokenizer
     carry_restart     <= resolved_reset != '0;
   end
 
+  logic [38:0] tail_low;
+  logic [38:0] tail_high;
   logic [31:0] tail_digest;
   logic [31:0] lead_power;
   logic [39:0] hash_read;
@@ -419,8 +442,11 @@ module xfp_tokenizer
   xfp_hash_fold u_tail_fold (
     .lane_bytes (carry_bytes),
     .key_powers (key_powers[carry_key][14:0]),
-    .digest     (tail_digest)
+    .low_sum    (tail_low),
+    .high_sum   (tail_high)
   );
+
+  assign tail_digest = reduce_digest(tail_low ^ tail_high);
 
   // K^0 is one, K^n is schedule word n-1
   assign lead_power = carry_lead_length == '0 ? 32'd1 : key_powers[carry_key][carry_lead_length - 5'd1];
@@ -429,6 +455,7 @@ module xfp_tokenizer
   logic [FLOW_BITS-1:0]    fold_flow;
   logic                    fold_start;
   logic                    fold_same_flow;
+  logic                    fold_same_flow_second;
   logic                    fold_queued;
   logic [31:0]             fold_digest;
   logic [31:0]             fold_power;
@@ -449,6 +476,7 @@ module xfp_tokenizer
     fold_flow        <= carry_flow;
     fold_start       <= carry_start;
     fold_same_flow   <= carry_same_flow;
+    fold_same_flow_second <= carry_same_flow_second;
     fold_queued      <= carry_queued;
     fold_slot        <= carry_slot;
     fold_digest      <= tail_digest;
@@ -462,15 +490,33 @@ module xfp_tokenizer
   // --------------------------------------------------------------------------
   // Stage 5: carried name, one cycle per same-flow beat
   // --------------------------------------------------------------------------
-  logic [31:0] name_digest;
-  logic [7:0]  name_length;
-  logic [31:0] digest_in;
-  logic [31:0] digest_out;
-  logic [7:0]  length_out;
+  logic [31:0]          name_digest;
+  logic [7:0]           name_length;
+  logic                 name_written;
+  logic [FLOW_BITS-1:0] name_flow_written;
+  logic [31:0]          older_digest;
+  logic [7:0]           older_length;
+  logic [31:0]          digest_in;
+  logic [31:0]          digest_out;
+  logic [7:0]           length_out;
 
-  // The beat ahead of a same-flow beat is still in the stage-5 register
-  assign digest_in = fold_start ? 32'd0 : (fold_same_flow ? name_digest : fold_file_digest);
-  assign length_in = fold_start ? 8'd0 : (fold_same_flow ? name_length : fold_file_length);
+  // The hash file is written a cycle after stage 5, so the beats one and two
+  // ahead of a same-flow beat are taken from the stage-5 register and its copy
+  always_comb begin
+    if (fold_start) begin
+      digest_in = 32'd0;
+      length_in = 8'd0;
+    end else if (fold_same_flow) begin
+      digest_in = name_digest;
+      length_in = name_length;
+    end else if (fold_same_flow_second) begin
+      digest_in = older_digest;
+      length_in = older_length;
+    end else begin
+      digest_in = fold_file_digest;
+      length_in = fold_file_length;
+    end
+  end
 
   xfp_hash_multiply u_prefix (
     .multiplicand (digest_in),
@@ -482,8 +528,19 @@ module xfp_tokenizer
   assign length_out = add_length(fold_restart ? 8'd0 : length_in, fold_tail_length);
 
   always_ff @(posedge clk) begin
-    name_digest <= digest_out;
-    name_length <= length_out;
+    if (!rst_n) begin
+      name_written <= 1'b0;
+    end else begin
+      name_written <= fold_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    name_digest       <= digest_out;
+    name_length       <= length_out;
+    name_flow_written <= fold_flow;
+    older_digest      <= name_digest;
+    older_length      <= name_length;
   end
 
   xfp_front_flow_file #(
@@ -494,9 +551,9 @@ module xfp_tokenizer
     .scan_en      (scan_en),
     .read_flow    (carry_flow),
     .read_data    (hash_read),
-    .write_enable (fold_valid),
-    .write_flow   (fold_flow),
-    .write_data   ({digest_out, length_out})
+    .write_enable (name_written),
+    .write_flow   (name_flow_written),
+    .write_data   ({name_digest, name_length})
   );
 
   // Prefix of the continued name, for the first close of a queued beat
@@ -542,6 +599,7 @@ module xfp_tokenizer
   logic [BYTE_LANES-1:0] source_close_empty;
   logic                  source_last;
   logic                  source_end_slot;
+  logic [LANE_BITS-1:0]  source_data;
   logic [BYTE_LANES-1:0] head_done;
   logic [BYTE_LANES-1:0] remaining;
   logic                  candidate;
@@ -562,6 +620,7 @@ module xfp_tokenizer
   assign source_close_empty = queue_pending ? entry[head_slot].close_empty : resolved_close_empty;
   assign source_last        = queue_pending ? entry[head_slot].last : resolved_last;
   assign source_end_slot    = queue_pending ? entry[head_slot].end_slot : resolved_end_slot;
+  assign source_data        = queue_pending ? entry[head_slot].data : resolved_data;
 
   assign remaining  = source_close & ~head_done;
   assign candidate  = remaining != '0;
@@ -569,6 +628,17 @@ module xfp_tokenizer
   assign final_slot = candidate ? ((remaining & ~pick) == '0 && !source_end_slot) : 1'b1;
   assign below_pick = candidate ? lanes_below(pick) : '1;
   assign name_end   = highest_one(source_name & below_pick);
+
+  // The name of a close is the last run of name bytes below it
+  logic [BYTE_LANES-1:0] run_start;
+  logic [BYTE_LANES-1:0] segment;
+
+  assign run_start = source_name & ~{source_name[BYTE_LANES-2:0], 1'b0};
+
+  for (genvar lane = 0; lane < BYTE_LANES; lane++) begin : g_segment_lane
+    assign segment[lane] = source_name[lane] && below_pick[lane]
+                        && (run_start & below_pick & ~lanes_upto(lane)) == '0;
+  end
 
   always_comb begin
     if (!candidate) begin
@@ -587,6 +657,8 @@ module xfp_tokenizer
   logic [BYTE_LANES-1:0] issue_pick;
   logic [BYTE_LANES-1:0] issue_below;
   logic [BYTE_LANES-1:0] issue_name_end;
+  logic [LANE_BITS-1:0]  issue_bytes;
+  logic [BYTE_LANES-1:0] issue_segment;
   logic [1:0]            issue_kind;
   logic                  issue_last;
   logic                  issue_first_close;
@@ -608,6 +680,8 @@ module xfp_tokenizer
       issue_pick        <= pick;
       issue_below       <= below_pick;
       issue_name_end    <= name_end;
+      issue_bytes       <= lane_bytes(source_data, segment);
+      issue_segment     <= segment;
       issue_kind        <= pick_kind;
       issue_last        <= final_slot && source_last;
       issue_first_close <= head_done == '0;
@@ -645,10 +719,9 @@ module xfp_tokenizer
   // --------------------------------------------------------------------------
   // Name stage: segment fold and event fields
   // --------------------------------------------------------------------------
-  logic [BYTE_LANES-1:0] aligned_name;
-  logic [BYTE_LANES-1:0] run_lanes;
   logic [LANE_BITS-1:0]  segment_bytes;
-  logic [31:0]           segment_digest;
+  logic [38:0]           segment_low;
+  logic [38:0]           segment_high;
   logic                  suppressed;
   logic                  real_close;
   logic                  issue_event;
@@ -657,20 +730,14 @@ module xfp_tokenizer
   logic                  issue_continued;
   logic                  loop_match;
 
-  // The segment is the run of name bytes that ends in lane 15 once the last
-  // name byte before the close is moved there
-  assign aligned_name = align_lanes(entry[issue_slot].name, issue_name_end);
-
-  for (genvar lane = 0; lane < BYTE_LANES; lane++) begin : g_run
-    assign run_lanes[lane] = &aligned_name[BYTE_LANES-1:lane];
-  end
-
-  assign segment_bytes = lane_bytes(align_bytes(entry[issue_slot].data, issue_name_end), run_lanes);
+  // Move the last name byte of the segment to lane 15
+  assign segment_bytes = align_bytes(issue_bytes, issue_name_end);
 
   xfp_hash_fold u_segment_fold (
     .lane_bytes (segment_bytes),
     .key_powers (key_powers[entry[issue_slot].key][14:0]),
-    .digest     (segment_digest)
+    .low_sum    (segment_low),
+    .high_sum   (segment_high)
   );
 
   assign suppressed      = (issue_pick & entry[issue_slot].suppress) != '0;
@@ -700,7 +767,8 @@ module xfp_tokenizer
   logic                 name_event;
   logic [FLOW_BITS-1:0] name_flow;
   logic [1:0]           name_kind;
-  logic [31:0]          name_segment;
+  logic [38:0]          name_low;
+  logic [38:0]          name_high;
   logic [4:0]           name_segment_length;
   logic                 name_continued;
   logic                 name_first;
@@ -728,8 +796,9 @@ module xfp_tokenizer
       name_event          <= issue_event;
       name_flow           <= entry[issue_slot].flow;
       name_kind           <= real_close ? issue_kind : KIND_NONE;
-      name_segment        <= real_close ? segment_digest : 32'd0;
-      name_segment_length <= real_close ? lane_count(run_lanes) : 5'd0;
+      name_low            <= real_close ? segment_low : 39'd0;
+      name_high           <= real_close ? segment_high : 39'd0;
+      name_segment_length <= real_close ? lane_count(issue_segment) : 5'd0;
       name_continued      <= issue_continued;
       name_first          <= issue_first;
       name_last           <= issue_last;
@@ -754,7 +823,10 @@ module xfp_tokenizer
   // --------------------------------------------------------------------------
   logic [31:0] prefix_use;
   logic [7:0]  prefix_length_use;
+  logic [31:0] name_segment;
 
+  // The segment halves are added here, beside the prefix multiplier
+  assign name_segment      = reduce_digest(name_low ^ name_high);
   assign prefix_use        = name_prefix_valid ? name_prefix_digest : prefix_digest;
   assign prefix_length_use = name_prefix_valid ? name_prefix_length : length_in;
 
