@@ -13,9 +13,9 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
-from model.xfp_filters import TableOverflow, compile_filters, transition_set
+from model.xfp_filters import TableOverflow, compile_filters, dictionary_slot, transition_set
 from model.xfp_hash import key_schedule
-from model.xfp_model import Model, message_beats
+from model.xfp_model import Lex, Model, message_beats
 
 # ----------------------------------------------------------------------------
 # Register map
@@ -124,6 +124,22 @@ def reachable_sets(tables, names):
                 seen.add(target)
                 queue.append(target)
     return {transition_set(state, symbol) for state, _ in seen for symbol in symbols}
+
+
+def named_entries(tables):
+    # Accept sets and default entries that a transition, a default step or
+    # the start state names
+    accept_sets = set()
+    default_entries = {tables.start_default}
+    for way in range(2):
+        for entry in tables.transition[way]:
+            if entry >> 63:
+                accept_sets.add(entry >> 30 & 0x1F)
+                default_entries.add(entry >> 35 & 0x1F)
+    for step in tables.defaults:
+        accept_sets.add(step >> 16 & 0x1F)
+        default_entries.add(step >> 8 & 0x1F)
+    return accept_sets, default_entries
 
 
 # ----------------------------------------------------------------------------
@@ -415,13 +431,18 @@ class Case:
                 address = TRANSITION | way << 11 | index << 3
                 self.write(address, entry & WORD)
                 self.write(address | 4, entry >> 32)
+        # Accept sets and default entries that no step names are never read,
+        # so only those in use or holding a value are written
+        accept_sets, default_entries = named_entries(tables)
         words = (self.filter_count + 31) // 32
         for index in range(1, 32):
-            for word in range(words):
-                self.write(ACCEPT | index << 4 | word << 2,
-                           tables.accept_masks[index] >> (32 * word) & WORD)
+            if index in accept_sets or tables.accept_masks[index]:
+                for word in range(words):
+                    self.write(ACCEPT | index << 4 | word << 2,
+                               tables.accept_masks[index] >> (32 * word) & WORD)
         for index in range(1, 32):
-            self.write(DEFAULT | index << 2, tables.defaults[index])
+            if index in default_entries or tables.defaults[index]:
+                self.write(DEFAULT | index << 2, tables.defaults[index])
         self.write(START_STATE, tables.start_word)
 
     def names_seen(self):
@@ -430,16 +451,16 @@ class Case:
     # ------------------------------------------------------------------------
     # Run set-up and end
     # ------------------------------------------------------------------------
-    def configure(self, key, flows=range(64), filters=None, power=FAST_POWER):
+    def configure(self, key, flows=range(64), filters=None, power=FAST_POWER, tables=None):
         self.power_delay(power)
         self.power_on()
         self.read(ID)
         self.read(CONFIG)
         self.load_key(key)
         self.load_flow_context(flows)
-        tables = None
         if filters is not None:
             tables = compile_filters(filters, key, self.filter_count)
+        if tables is not None:
             self.power_up()
             self.load_tables(tables)
             self.enable_filter()
@@ -577,6 +598,37 @@ def workload_filters(count, key):
     return chosen
 
 
+# Name bytes with every bit at both values, none of them markup
+NAME_BYTES = bytes([0x61, 0xFF, 0x5A, 0x80, 0x30, 0xC5, 0x7E, 0x9A,
+                    0x2D, 0xE3, 0x5F, 0xB7, 0x01, 0xFE, 0x7F, 0xD4])
+
+
+def key_word_messages():
+    # Names at every lane offset, closed by an end tag that splits them over
+    # the beats differently, so both tags must reach the same hash through
+    # different schedule words. Names from 21 bytes fill whole beats. Then
+    # pairs of equal length that differ in one byte, whose hashes differ by
+    # that byte times one key power.
+    def name(length, salt):
+        return bytes(NAME_BYTES[(3 * lane + length + salt) % 16] for lane in range(length))
+
+    messages = []
+    for length in range(1, 35):
+        offsets = range(16) if length <= 20 else range(length % 4, 16, 4)
+        for offset in offsets:
+            space = b" " * ((3 * offset + length) % 16)
+            text = name(length, offset)
+            messages.append(b" " * offset + b"<" + text + b">" + space + b"</" + text + b">")
+    for length in range(1, 18):
+        for position in range(length):
+            start = name(length, 0)
+            end = bytearray(start)
+            end[position] = NAME_BYTES[(NAME_BYTES.index(start[position]) + 5) % 16]
+            offset = (7 * length + 5 * position) % 16
+            messages.append(b" " * offset + b"<" + start + b"></" + bytes(end) + b">")
+    return messages
+
+
 def random_document(rng, names, depth_limit=6, size=12):
     # A random well-formed element tree with text, attributes and comments
     out = bytearray()
@@ -604,6 +656,67 @@ def random_document(rng, names, depth_limit=6, size=12):
         else:
             out += b"</" + stack.pop() + b">"
     return bytes(out)
+
+
+def error_order_messages():
+    # An element error and a byte error share the second beat, which may end
+    # the message with a tag left open. The opening beat pushes <a>.
+    opening = (padded(b"<a>"), 0xFFFF, False)
+    pieces = {
+        "mismatch":    b"</b>",
+        "syntax":      b"<>",
+        "empty end":   b"</>",
+        "unsupported": b"<!x",
+        "close":       b"</a>",
+    }
+    pairs = [("mismatch", "syntax"), ("syntax", "mismatch"), ("mismatch", "empty end"),
+             ("empty end", "mismatch"), ("empty end", "unsupported"),
+             ("unsupported", "empty end"), ("syntax", "unsupported"),
+             ("unsupported", "syntax"), ("close", "syntax")]
+    tails = [b"", b"<c"]
+    messages = []
+    for number, (first, second) in enumerate(pairs):
+        first, second = pieces[first], pieces[second]
+        room = 16 - len(first) - len(second)
+        for lead in range(room + 1):
+            for space in range(room - lead + 1):
+                beat = b" " * lead + first + b" " * space + second
+                tail = tails[(lead + space + number) % 2]
+                beat = (beat + b" " * 16)[:16 - len(tail)] + tail
+                if (lead + space) % 3 == 0:
+                    messages.append([opening, (beat, 0xFFFF, False),
+                                     (padded(b"</a>"), 0xFFFF, True)])
+                else:
+                    messages.append([opening, (beat, 0xFFFF, True)])
+
+    # Element errors on the last close of a message that ends inside a tag,
+    # alone in one beat and at every lane of a second beat
+    for text in (b"<a></b><c", b"</a><b", b"<a/><b/><c", b"<a></b><c k='1",
+                 b"<a></b><!--", b"<a/></a></", b"<a></b><>"):
+        messages.append(message_beats(text))
+    for lead in range(11):
+        beat = b" " * lead + b"</b><c"
+        messages.append([opening, (beat.ljust(16, b" "), (1 << len(beat)) - 1, True)])
+        if lead < 8:
+            beat = (b" " * lead + b"</a></u>").ljust(15, b" ") + b"<"
+            messages.append([opening, (beat, 0xFFFF, True)])
+    deep = b"<a>" * 32 + b"<b></a><c"
+    messages.append(message_beats(deep))
+
+    # A mismatched end tag that runs in from the previous beat closes at
+    # every lane, with a byte error after it in the same beat
+    for close in range(14):
+        for error in range(close + 2, 16):
+            for number, piece in enumerate((b"<>", b"</>", b"<!x")):
+                start = error - len(piece) + 1
+                if start <= close:
+                    continue
+                beat = (b"b" * close + b">" + b" " * (start - close - 1) + piece).ljust(16, b" ")
+                beats = [opening, (b" " * 13 + b"</b", 0xFFFF, False)]
+                messages.append(beats + [(beat, 0xFFFF, True)])
+                if (close + error + number) % 4 == 0:
+                    messages.append(beats + [(beat, 0xFFFF, False), (padded(b"<a/>"), 0xFFFF, True)])
+    return messages
 
 
 # ----------------------------------------------------------------------------
@@ -685,7 +798,82 @@ def case_dense(case):
         case.race_end()
         for index in range(24):
             case.send(flow if index % 2 == 0 else 50, rng.choice(single))
+    case.drain()
+
+    # Dense beats in random order on twelve flows, many of them last beats
+    dense_stream(case, rng, 200)
+    case.drain()
+
+    # After an idle stretch, a beat of w closes and one of j closes with
+    # w + j = 7, then at once a last beat of six closes, each on its own flow
+    for round_index in range(16):
+        first, second = [(5, 2), (4, 3), (3, 4), (2, 5)][round_index % 4]
+        case.beat(14, padded(b"<r k=1"), 0xFFFF, False)
+        case.beat(12, padded(b"<a>" * first), 0xFFFF, True, gap=24)
+        case.beat(13, padded(b"<a>" * second), 0xFFFF, True)
+        case.beat(14, SIX_CLOSES, 0xFFFF, True)
     case.finish()
+
+
+# Dense beats by the lexer state that they start in. Each holds up to six tag
+# closes beside '>' bytes that close nothing.
+INSIDE_TAG_ENDINGS = [b"<r><q><w><t k=1 ", b'<r><q a="1" b=2 ', b"<r x='>' y='>'  ",
+                      b"<r><q><w><t><u  ", b"<a><b><c><d><e  ", b"x>y>z><r><q k=1 ",
+                      b"<a><b><c><d><e k"]
+AFTER_TAG_BEATS    = [b"><a><b><c><d><e>", b"><a><b><c><d>x>>", b"/><a><b><c><d> >",
+                      b"><a/><b/><c/>>>>", b"><a><b><c><d><e ", b">" * 16]
+TEXT_BEATS         = [b"<a><b><c><d><e>>", b"<a/><b/><c/><d>>", b"</e></d></c></b>",
+                      b"<a><b><c><d><e> ", b"x" + b">" * 15, b"<a>" + b">" * 13,
+                      b"<a><b><c>" + b">" * 7, b"<a/><b/><c/><d/ ", b"<a><b><c><d><e k",
+                      b"t>" * 8]
+SIX_CLOSES         = b"><a><b><c><d><e>"
+DENSE_LAST_BEATS   = [SIX_CLOSES, b"/><a><b><c><d> >", b"><a><b><c><d>x>>"]
+
+
+def dense_stream(case, rng, rounds):
+    # Random dense beats on twelve flows, and in every other round a beat of
+    # six closes right ahead of a dense last beat of another flow, which is
+    # where the pacing has the least room
+    inside = {}
+
+    def send(flow, beat, last):
+        assert len(beat) == 16, beat
+        case.beat(flow, beat, 0xFFFF, last)
+        if last:
+            inside.pop(flow, None)
+        else:
+            inside[flow] = case.model.flows[flow].lexer != Lex.TEXT
+
+    def enter_tag(flow):
+        if not inside.get(flow):
+            send(flow, rng.choice(INSIDE_TAG_ENDINGS), False)
+
+    for round_index in range(rounds):
+        flow = rng.randrange(12)
+        if inside.get(flow):
+            send(flow, rng.choice(AFTER_TAG_BEATS), rng.random() < 0.3)
+        elif flow in inside and rng.random() < 0.6:
+            send(flow, rng.choice(TEXT_BEATS), rng.random() < 0.3)
+        else:
+            send(flow, rng.choice(INSIDE_TAG_ENDINGS), False)
+        if round_index % 2:
+            six, last = rng.sample([other for other in range(12) if other != flow], 2)
+            enter_tag(six)
+            enter_tag(last)
+            send(six, SIX_CLOSES, False)
+            send(last, rng.choice(DENSE_LAST_BEATS), True)
+    for flow in sorted(inside):
+        case.beat(flow, b">", 0x0001, True)
+
+
+# A beat that ends in each lexer state, and a last beat that goes on from it
+LEXER_STATE_SPLITS = [
+    (b"<d>x", b"<e/>"), (b"<d><", b"e/>"), (b"<d><e", b"/>"), (b"<d><e k", b"/>"),
+    (b'<d><e k="v', b'"/>'), (b"<d><e k='v", b"'/>"), (b"<d><e/", b">"),
+    (b"<d></d", b">"), (b"<d></d ", b">"), (b"<d><!", b"--x--><e/>"),
+    (b"<d><!-", b"-x--><e/>"), (b"<d><!--x", b"--><e/>"), (b"<d><!--x-", b"-><e/>"),
+    (b"<d><!--x--", b"><e/>"), (b"<d><?p x", b"?><e/>"), (b"<d><?p x?", b"><e/>"),
+]
 
 
 def case_pacing(case):
@@ -735,6 +923,31 @@ def case_pacing(case):
     text_flow = [(7, b"<r>" + b" " * 13 + b">" * 16 * 12 + b"</r>" + b" " * 12)]
     neighbours = [(flow, full_rate_message(rng.randint(6, 12))) for flow in range(8, 20)]
     case.interleave(text_flow + neighbours)
+
+    # Beats of every count of '>' bytes, with one tag close or none
+    counted = []
+    for count in range(17):
+        closing = [(padded(b"<r><x k=1"), 0xFFFF, False),
+                   ((b">" * count).ljust(16, b" "), 0xFFFF, False)]
+        if count == 0:
+            closing.append((padded(b">"), 0xFFFF, False))
+        closing += [(padded(b"</x>"), 0xFFFF, False), (padded(b"</r>"), 0xFFFF, True)]
+        text_only = [(padded(b"<r>"), 0xFFFF, False),
+                     ((b">" * count).rjust(16, b"."), 0xFFFF, False),
+                     (padded(b"</r>"), 0xFFFF, True)]
+        counted += [(24 + count, closing), (41 + count % 16, text_only)]
+    case.interleave(counted)
+
+    # Last beats that start in every lexer state, one tag close in each beat.
+    # An unpaced beat ahead of them restarts the stall count.
+    case.paced = False
+    case.drain()
+    case.send(63, b"<z/>")
+    case.paced = True
+    for first, second in LEXER_STATE_SPLITS:
+        case.interleave([(flow, [(first.rjust(16, b" "), 0xFFFF, False),
+                                 (second.ljust(16, b" "), 0xFFFF, True)])
+                         for flow in range(32, 48)])
     case.paced = False
     case.drain()
 
@@ -775,7 +988,11 @@ def case_filters(case):
     long_name = "ExtraordinarilyLongElementName"
     filters = order + other + [f"/Envelope/Body/{long_name}", f"/*/Body/{long_name}/Order"]
     assert len(filters) <= 32
-    case.configure(key, filters=filters)
+    tables = compile_filters(filters, key, case.filter_count)
+    stranger = second_way(tables, b"Order")
+    shadow = shadow_entry(tables)
+    fill_unused(tables)
+    case.configure(key, tables=tables)
     documents = [
         b"<Envelope><Body><Order>1</Order></Body></Envelope>",
         b"<Envelope><Body><Invoice><Header><Signature/></Header></Invoice></Body></Envelope>",
@@ -814,7 +1031,16 @@ def case_filters(case):
         case.send(20 + level, siblings[-1])
     case.drain()
 
+    # Names found in way 1 only, a name that shares their set and misses, and
+    # a name that hits in both ways
+    for name in (b"Order", stranger):
+        documents.append(b"<Envelope><Body><" + name + b"/></Body></Envelope>")
+        documents.append(b"<Envelope><Body><" + name + b">x</" + name + b"></Body></Envelope>")
+        documents.append(b"<r><" + name + b"/></r>")
+    documents.append(b"<Envelope><" + shadow + b"><" + shadow + b"/></" + shadow + b"></Envelope>")
+
     messages = [(flow, documents[flow % len(documents)]) for flow in range(64)]
+    messages += [(flow, documents[-7 + flow % 7]) for flow in range(0, 64, 4)]
     messages += [(flow, siblings[flow % 4]) for flow in range(0, 64, 3)]
     case.interleave(messages, gap=lambda: rng.choice([0, 0, 0, 1, 3]))
 
@@ -822,17 +1048,16 @@ def case_filters(case):
     case.drain()
     case.stream_to_register()
     case.disable_filter()
-    for address in (DICTIONARY, DICTIONARY | 1 << 10 | 0x3FC, TRANSITION | 4, TRANSITION | 0xFF8,
-                    ACCEPT | 1 << 4, ACCEPT | 1 << 4 | 4, ACCEPT | 1 << 4 | 8, ACCEPT | 1 << 4 | 12,
+    for address in (ACCEPT | 1 << 4, ACCEPT | 1 << 4 | 4, ACCEPT | 1 << 4 | 8, ACCEPT | 1 << 4 | 12,
                     ACCEPT, DEFAULT, DEFAULT | 4, DEFAULT | 0x7C, START_STATE):
         case.read(address)
-    for index in range(256):
-        for way in range(2):
-            if case.model.defined(DICTIONARY | way << 10 | index << 2) and index % 16 == 0:
-                case.read(DICTIONARY | way << 10 | index << 2)
-            if case.model.defined(TRANSITION | way << 11 | index << 3) and index % 32 == 0:
-                case.read(TRANSITION | way << 11 | index << 3)
-                case.read(TRANSITION | way << 11 | index << 3 | 4)
+    entries = [(way, index) for index in range(256) for way in range(2)]
+    for way, index in [entry for entry in entries if tables.dictionary[entry[0]][entry[1]]][::8]:
+        case.read(DICTIONARY | way << 10 | index << 2)
+    for way, index in [entry for entry in entries if tables.transition[entry[0]][entry[1]]][::32]:
+        case.read(TRANSITION | way << 11 | index << 3)
+        case.read(TRANSITION | way << 11 | index << 3 | 4)
+    table_read_back(case, tables)
     case.write(DEFAULT, 0x0001_0101)
     case.write(ACCEPT | 4, WORD)
     case.read(DEFAULT)
@@ -843,6 +1068,78 @@ def case_filters(case):
     case.read(START_STATE)
     case.read(STATUS)
     case.finish()
+
+
+def second_way(tables, name):
+    # Moves the name's dictionary entry to way 1 and returns another name of
+    # the same set and length whose tag differs, so its lookup must miss
+    index, tag = dictionary_slot(name, tables.key)
+    ways = tables.dictionary
+    assert ways[0][index] >> 31 and ways[0][index] & 0xFF_FFFF == tag, name
+    ways[0][index], ways[1][index] = ways[1][index], ways[0][index]
+    for number in range(1 << 16):
+        candidate = b"%s%d" % (name[:2], number)
+        candidate_index, candidate_tag = dictionary_slot(candidate, tables.key)
+        if candidate_index == index and candidate_tag != tag and len(candidate) == len(name):
+            return candidate
+    raise RuntimeError("no name shares the set")
+
+
+def shadow_entry(tables):
+    # Copies a name's tag into the empty way 1 of its set with another
+    # symbol, so the name hits in both ways and way 0 must win
+    names = sorted(tables.symbols.items(), key=lambda item: item[1])
+    for text, symbol in names:
+        index, tag = dictionary_slot(text.encode(), tables.key)
+        if tables.dictionary[1][index] == 0 and tables.dictionary[0][index] >> 31:
+            other = next(value for _, value in names if value != symbol)
+            tables.dictionary[1][index] = 1 << 31 | other << 24 | tag
+            return text.encode()
+    raise RuntimeError("no dictionary set has way 1 free")
+
+
+def table_pattern(number):
+    return (0x9E37_79B9 * (number + 1)) & WORD
+
+
+def fill_unused(tables):
+    # Accept sets and default entries that no step names hold distinct
+    # values, so that every word reads back as something other than zero
+    for index in range(1, 32):
+        if not tables.accept_masks[index]:
+            mask = table_pattern(2 * index) | table_pattern(2 * index + 1) << 32
+            tables.accept_masks[index] = mask & ((1 << tables.filter_count) - 1)
+        if not tables.defaults[index]:
+            tables.defaults[index] = table_pattern(index + 64)
+
+
+def table_read_back(case, tables):
+    # Accept and default words, each distinct, with the high accept word of
+    # the sets in use written now; then every data bit of each memory word
+    # at both values
+    probed = (0, 1, 7, 13, 31)
+    for index in range(1, 32):
+        if not tables.accept_masks[index] >> 32 & WORD:
+            case.write(ACCEPT | index << 4 | 4, table_pattern(index + 96))
+        if index in probed:
+            case.write(ACCEPT | index << 4 | 8, table_pattern(index + 128))
+    for index in range(32):
+        for word in range(4 if index in probed else 2):
+            case.read(ACCEPT | index << 4 | word << 2)
+        case.read(DEFAULT | index << 2)
+
+    for way in range(2):
+        for index, value in ((0x55, WORD), (0xAA, 0)):
+            case.write(DICTIONARY | way << 10 | index << 2, value)
+            case.write(TRANSITION | way << 11 | index << 3, value)
+            case.write(TRANSITION | way << 11 | index << 3 | 4, value)
+    for way in range(2):
+        for index in (0x55, 0xAA):
+            case.read(DICTIONARY | way << 10 | index << 2)
+            case.read(TRANSITION | way << 11 | index << 3)
+            case.read(TRANSITION | way << 11 | index << 3 | 4)
+    case.write(START_STATE, table_pattern(7))
+    case.read(START_STATE)
 
 
 def case_keys(case):
@@ -897,6 +1194,15 @@ def case_keys(case):
         case.stream_to_register()
         case.poll(STATUS, 0, OLD_KEY_BUSY)
     case.read(STATUS)
+
+    # Every schedule word of both keys, three keys in turn
+    for key in (keys[1], keys[2], keys[0]):
+        case.load_key(key)
+        case.register_to_stream()
+        case.interleave([(index % 32, message) for index, message in enumerate(key_word_messages())])
+        case.drain()
+        case.stream_to_register()
+        case.poll(STATUS, 0, OLD_KEY_BUSY)
     case.finish()
 
 
@@ -1045,20 +1351,42 @@ def case_resets(case):
     key = 0x9B05_688C
     names = [b"a", b"b", b"item", b"Envelope", b"Body"]
     case.configure(key, flows=range(64))
+    case.stream_to_register()
+    case.load_key(0x5BE0_CD19)
+    case.register_to_stream()
 
-    # Open messages on every flow, flow 9 at depth 5, beats flowing into the reset
+    # Open messages on every flow, flow 9 at depth 5, flow 35 at depth 21, and
+    # flows 40 to 55 in every lexer state but TEXT; beats flow into the reset
     opening = []
     for flow in range(64):
         depth = 5 if flow == 9 else 1 + flow % 5
         opening.append((flow, [(b"<a>" * depth + b" " * (16 - 3 * depth), 0xFFFF, False)]))
+    opening.append((35, [(b"<a><a><a><a><a> ", 0xFFFF, False)] * 4))
     case.interleave(opening)
+    inside = [b"<abc", b"<a k", b'<a k="v', b"<a k='v", b"<!-- x", b"<!-- x -", b"<!-- x --",
+              b"<?p x", b"<?p x?", b"</ab", b"</ab ", b"<", b"<!", b"<!-", b"<a/", b"<a k='1'/"]
+    for flow, tail in enumerate(inside, start=40):
+        case.beat(flow, tail.rjust(16, b" "), 0xFFFF, False)
     for index in range(40):
         case.beat(index % 64, b"<b>x</b><b/>    ", 0xFFFF, False)
     case.beat(3, b"<item>          ", 0xFFFF, False, abandoned=True)
     case.core_reset(cycles=10)
 
-    # A beat in the first cycle after the reset
+    # A beat in the first cycle after the reset, then new messages on the
+    # flows that were inside markup or deep
     case.send(9, b"<a/>")
+    case.interleave([(flow, b"<a/>") for flow in range(35, 56)]
+                    + [(flow, b"<a>t</a>") for flow in range(35, 56)])
+    case.drain()
+
+    # Both key schedules are zero after the reset, so a name hashes to its
+    # last byte under either key select
+    case.interleave([(index % 64, message) for index, message in enumerate(key_word_messages())])
+    case.drain()
+    case.stream_to_register()
+    case.set_control(KEY_SELECT)
+    case.register_to_stream()
+    case.interleave([(index % 64, message) for index, message in enumerate(key_word_messages())])
     case.drain()
     case.stream_to_register()
     case.read(CONTROL)
@@ -1143,6 +1471,11 @@ def case_malformed(case):
     case.beat(11, b"<c>" + garbage[3:], 0x0007, True)
     case.beat(12, b"<c/>" + garbage[4:], 0x000F, True)
     case.beat(13, b"<a>" + garbage[3:], 0x0007, True)
+    case.drain()
+
+    # Two errors in one beat, in both orders and at every spacing
+    plan = [(flows[index % 64], beats) for index, beats in enumerate(error_order_messages())]
+    case.interleave(plan, gap=lambda: rng.choice([0, 0, 0, 1]))
     case.finish()
 
 
