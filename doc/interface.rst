@@ -290,6 +290,9 @@ possible close. As a result:
 * ``s_axis_tready`` stays high while every beat holds at most one tag close
   and at most two ``GT`` bytes that close no tag, and the verdict queue has
   room;
+* a last beat with a byte error after its last tag close sends the message
+  end in a slot of its own, which counts as one more close, so that the
+  error is reported after the element errors of that close;
 * a beat with more tag closes holds ``s_axis_tready`` low for about one cycle
   per close beyond the first;
 * a beat with three or more ``GT`` bytes that close no tag can hold
