@@ -6,7 +6,7 @@ package xfp_pkg;
   // ------------------------------------------------------------------------
   // Sizing
   // ------------------------------------------------------------------------
-  localparam int FILTER_COUNT    = 64;
+  localparam int FILTER_COUNT    = 32;
   localparam int FLOW_COUNT      = 64;
   localparam int FLOW_BITS       = 6;
   localparam int STACK_DEPTH     = 32;
