@@ -1,0 +1,75 @@
+# ----------------------------------------------------------------------------
+# Makefile: build targets of dhulikhel-xfp
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Physical flow
+# ----------------------------------------------------------------------------
+FLOW_HOME       ?= /opt/orfs/flow
+FLOW_BUILD      ?= $(CURDIR)/build/flow
+RTL_DIR         ?= $(CURDIR)/rtl
+CONSTRAINTS_DIR ?= $(CURDIR)/constraints
+NUM_CORES       ?= 4
+
+# The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has no
+# scan twin, which leaves every flop a DFFHQN for the scan swap.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) RTL_DIR=$(RTL_DIR) \
+       CONSTRAINTS_DIR=$(CONSTRAINTS_DIR) NUM_CORES=$(NUM_CORES) \
+       DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+AUTOMATON         = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/xfp_automaton/config.mk
+TOP               = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/xfp/config.mk
+AUTOMATON_RESULTS = $(FLOW_BUILD)/xfp_automaton/results/asap7/xfp_automaton/base
+TOP_RESULTS       = $(FLOW_BUILD)/xfp/results/asap7/xfp/base
+ABSTRACT_DIR      = $(FLOW_BUILD)/abstract
+ABSTRACT_STAGE   ?= 3_place
+REPORT_PLACE      = RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report
+ABSTRACT          = RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl
+
+.PHONY: synth-automaton floorplan-automaton place-automaton report-automaton
+.PHONY: abstract-automaton synth outline floorplan place report
+
+synth-automaton:
+	$(AUTOMATON) $(AUTOMATON_RESULTS)/1_2_yosys.v
+
+synth:
+	$(TOP) $(TOP_RESULTS)/1_2_yosys.v
+
+# Both outlines come from the synthesized areas of both levels
+outline: synth-automaton synth
+	python3 flow/scripts/outline.py --flow-build $(FLOW_BUILD) --output $(FLOW_BUILD)/outline.mk
+
+floorplan-automaton: outline
+	$(AUTOMATON) floorplan
+
+place-automaton: floorplan-automaton
+	$(AUTOMATON) place
+
+report-automaton: place-automaton
+	$(AUTOMATON) XFP_STAGE=3_place $(REPORT_PLACE) run
+
+# The partition's views come from the database of ABSTRACT_STAGE, in one
+# session a corner, because a view written with both corners loaded gets the
+# slow clock-to-output in the fast one too. The top level sees a view again
+# only when its content changes.
+abstract-automaton: place-automaton
+	for corner in slow typical fast; do \
+	  $(AUTOMATON) XFP_STAGE=$(ABSTRACT_STAGE) CORNERS=$$corner $(ABSTRACT) RUN_LOG_NAME_STEM=abstract_$$corner run; \
+	done
+	mkdir -p $(ABSTRACT_DIR)
+	for view in xfp_automaton.lef xfp_automaton_slow.lib xfp_automaton_typical.lib xfp_automaton_fast.lib; do \
+	  cmp -s $(AUTOMATON_RESULTS)/$$view $(ABSTRACT_DIR)/$$view || \
+	    cp $(AUTOMATON_RESULTS)/$$view $(ABSTRACT_DIR)/$$view; \
+	done
+
+floorplan: outline abstract-automaton
+	$(TOP) floorplan
+
+place: floorplan
+	$(TOP) place
+
+report: place report-automaton
+	$(TOP) XFP_STAGE=3_place $(REPORT_PLACE) run

@@ -1,0 +1,100 @@
+# ----------------------------------------------------------------------------
+# common.mk: ORFS settings shared by both levels
+# ----------------------------------------------------------------------------
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+RTL_DIR     ?= $(PROJECT_DIR)/rtl
+FLOW_BUILD  ?= $(PROJECT_DIR)/build/flow
+ASAP7_DIR    = $(FLOW_HOME)/platforms/asap7
+
+export PLATFORM     = asap7
+export FLOW_VARIANT = base
+export WORK_HOME    = $(FLOW_BUILD)/$(DESIGN_NAME)
+export NUM_CORES   ?= 4
+export XFP_SCRIPTS  = $(FLOW_DIR)/scripts
+XFP_RESULTS         = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES      = $(sort $(wildcard $(RTL_DIR)/*.sv))
+export CORNER             = WC
+export ASAP7_USE_VT       = LVT RVT SLVT
+export ADDER_MAP_FILE    :=
+export SYNTH_ARGS         = -noabc
+export SYNTH_SCRIPT       = $(XFP_SCRIPTS)/synth.tcl
+
+# The per-flow state files are flip-flop files on purpose, so yosys must map
+# them however wide they are.
+export SYNTH_MEMORY_MAX_BITS = 65536
+
+# ----------------------------------------------------------------------------
+# Macros and corners
+# ----------------------------------------------------------------------------
+MACRO_LEFS = $(foreach macro,$(XFP_MACROS),$(ASAP7_DIR)/lef/$(macro).lef)
+MACRO_LIBS = $(foreach macro,$(XFP_MACROS),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
+
+export ADDITIONAL_LEFS += $(MACRO_LEFS)
+export ADDITIONAL_LIBS += $(MACRO_LIBS)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(BLOCK_SLOW_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(BLOCK_FAST_LIBS)
+
+# The typical corner serves only the partition's typical view, which power
+# analysis reads
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+CONSTRAINTS_DIR ?= $(PROJECT_DIR)/constraints
+
+# ORFS drops SDC_FILE after synthesis, so the scripts that read the original
+# constraints again find them under a name of their own.
+export SDC_FILE = $(CONSTRAINTS_DIR)/$(DESIGN_NAME)_func.sdc
+export XFP_SDC  = $(SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+-include $(FLOW_BUILD)/outline.mk
+
+export DIE_AREA            = $(XFP_DIE_$(DESIGN_NAME))
+export CORE_AREA           = $(XFP_CORE_$(DESIGN_NAME))
+export PRE_FLOORPLAN_TCL   = $(XFP_SCRIPTS)/scan_through.tcl
+export POST_FLOORPLAN_TCL  = $(XFP_SCRIPTS)/scan_replace.tcl
+export IO_CONSTRAINTS      = $(XFP_SCRIPTS)/pins_$(DESIGN_NAME).tcl
+export MACRO_PLACEMENT_TCL = $(XFP_SCRIPTS)/macros_$(DESIGN_NAME).tcl
+export PDN_TCL             = $(XFP_SCRIPTS)/pdn_$(DESIGN_NAME).tcl
+export MACRO_ROWS_HALO_X   = 1.5
+export MACRO_ROWS_HALO_Y   = 1.5
+
+# The macro placer adds this halo to each placed macro when it checks that
+# the macro fits the core, so it is kept to the rows' halo.
+export MACRO_PLACE_HALO    = 1.5 1.5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export GPL_TIMING_DRIVEN     = 1
+export POST_GLOBAL_PLACE_TCL = $(XFP_SCRIPTS)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Later stages
+# ----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(XFP_SCRIPTS)/layer_rc.tcl
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+# ORFS reruns a stage when its own inputs change. The project's hooks and the
+# outline file, which is rewritten only when its content changes, are added.
+SCAN_PROCS = $(XFP_SCRIPTS)/scan_procs.tcl
+
+$(XFP_RESULTS)/1_2_yosys.v:             $(SYNTH_SCRIPT)
+$(XFP_RESULTS)/2_1_floorplan.odb:       $(FLOW_BUILD)/outline.mk $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(SCAN_PROCS)
+$(XFP_RESULTS)/2_2_floorplan_macro.odb: $(XFP_SCRIPTS)/macro_procs.tcl
+$(XFP_RESULTS)/3_3_place_gp.odb:        $(POST_GLOBAL_PLACE_TCL) $(SCAN_PROCS)
+

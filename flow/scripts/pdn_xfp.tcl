@@ -1,0 +1,142 @@
+# ----------------------------------------------------------------------------
+# pdn_xfp.tcl: VDD and VDD_PF grids of the top level
+# ----------------------------------------------------------------------------
+# VDD and VDD_PF share VSS. The partition brings its own grid up to its M6
+# supply pins, and over it the top level runs VDD_PF and VSS straps on M7 to
+# M9. Everywhere else the grid carries VDD and VSS. Each bump row has a pair
+# of wide M8 straps and each bump column a pair of wide M9 straps, one strap
+# for each net, because power and ground bumps alternate along both.
+
+set block     [ord::get_db_block]
+set die       [$block getDieArea]
+set core      [$block getCoreArea]
+set width     [ord::dbu_to_microns [$die dx]]
+set height    [ord::dbu_to_microns [$die dy]]
+set core_x    [ord::dbu_to_microns [$core xMin]]
+set core_y    [ord::dbu_to_microns [$core yMin]]
+
+set automaton {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "xfp_automaton" } {
+    set automaton $inst
+  }
+}
+set automaton_box [$automaton getBBox]
+set automaton_x   [ord::dbu_to_microns [$automaton_box xMin]]
+set automaton_y   [ord::dbu_to_microns [$automaton_box yMin]]
+
+# ----------------------------------------------------------------------------
+# Bumps
+# ----------------------------------------------------------------------------
+set bump_pitch  40.0
+set bump_pad    16.0
+set strap_width 1.6
+set strap_space 2.0
+
+# Centre of each net's strap from the centre of its bump row or column. The
+# stripe offsets below place stripe centres.
+set strap_offset [expr { ($strap_width + $strap_space) / 2.0 }]
+
+# Columns stand half a pitch either side of the partition's west edge, so
+# that every pad lies wholly over one domain. Rows are centred on the die.
+set bump_x {}
+for { set x [expr { $automaton_x - $bump_pitch / 2.0 }] } { $x - $bump_pad / 2.0 >= 0 } { set x [expr { $x - $bump_pitch }] } {
+  set bump_x [linsert $bump_x 0 $x]
+}
+for { set x [expr { $automaton_x + $bump_pitch / 2.0 }] } { $x + $bump_pad / 2.0 <= $width } { set x [expr { $x + $bump_pitch }] } {
+  lappend bump_x $x
+}
+set rows   [expr { int($height / $bump_pitch) }]
+set bump_y {}
+for { set j 0 } { $j < $rows } { incr j } {
+  lappend bump_y [expr { $height / 2.0 + $bump_pitch * ($j - ($rows - 1) / 2.0) }]
+}
+
+# Power bumps are VDD_PF over the partition and VDD elsewhere, and power and
+# ground alternate along both rows and columns.
+set core_columns      {}
+set automaton_columns {}
+set ::xfp_bumps       {}
+set ::xfp_bump_pad    $bump_pad
+set i 0
+foreach x $bump_x {
+  if { $x > $automaton_x } {
+    lappend automaton_columns $x
+    set power VDD_PF
+  } else {
+    lappend core_columns $x
+    set power VDD
+  }
+  set j 0
+  foreach y $bump_y {
+    lappend ::xfp_bumps [list [expr { ($i + $j) % 2 == 0 ? $power : "VSS" }] $x $y]
+    incr j
+  }
+  incr i
+}
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD    -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS    -inst_pattern .* -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD_PF -inst_pattern [$automaton getName] -pin_pattern {^VDD_PF$} -power
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# VDD_PF gets a domain of its own over the partition. As a secondary supply
+# of the core domain it would also be added to the straps that pdngen puts in
+# the channel below the partition.
+set region [odb::dbRegion_create $block PF]
+odb::dbBox_create $region [$automaton_box xMin] [$automaton_box yMin] [$automaton_box xMax] [$automaton_box yMax]
+set_voltage_domain -name PF -region PF -power VDD_PF -ground VSS
+
+# ----------------------------------------------------------------------------
+# Standard cell grid, VDD
+# ----------------------------------------------------------------------------
+# The M6 to M7 and M8 to M9 vias take the cut pitches that the DRC deck's
+# via spacing needs.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe  -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.32  -pitch 10.8 -offset 1.0
+add_pdn_stripe  -grid core -layer M8 -width $strap_width -spacing $strap_space -pitch $bump_pitch \
+  -offset [expr { [lindex $bump_y 0] - $strap_offset - $core_y }] \
+  -nets {VDD VSS}
+add_pdn_stripe  -grid core -layer M9 -width $strap_width -spacing $strap_space -pitch $bump_pitch \
+  -offset [expr { [lindex $core_columns 0] - $strap_offset - $core_x }] \
+  -number_of_straps [llength $core_columns] -nets {VDD VSS}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# SRAMs
+# ----------------------------------------------------------------------------
+# Their supply pins are M4 bars under the M5 straps
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_64x256} \
+  -halo {1.5 1.5 1.5 1.5}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+# ----------------------------------------------------------------------------
+# Partition, VDD_PF
+# ----------------------------------------------------------------------------
+# Offsets of a macro grid count from the partition's own corner
+define_pdn_grid -name automaton -voltage_domains PF -macro -instances [$automaton getName] \
+  -halo {1.5 1.5 1.5 1.5} -grid_over_boundary
+add_pdn_stripe  -grid automaton -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 1.0 \
+  -nets {VDD_PF VSS}
+add_pdn_stripe  -grid automaton -layer M8 -width $strap_width -spacing $strap_space -pitch $bump_pitch \
+  -offset [expr { [lindex $bump_y 0] - $strap_offset - $automaton_y }] \
+  -nets {VDD_PF VSS}
+add_pdn_stripe  -grid automaton -layer M9 -width $strap_width -spacing $strap_space -pitch $bump_pitch \
+  -offset [expr { [lindex $automaton_columns 0] - $strap_offset - $automaton_x }] \
+  -number_of_straps [llength $automaton_columns] -nets {VDD_PF VSS}
+add_pdn_connect -grid automaton -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid automaton -layers {M7 M8}
+add_pdn_connect -grid automaton -layers {M8 M9} -cut_pitch 0.114

@@ -1,0 +1,227 @@
+# ----------------------------------------------------------------------------
+# scan_stitch.tcl: scan chains by clock and location
+# ----------------------------------------------------------------------------
+# XFP_SCAN_CHAINS lists each clock port with its number of chains, numbered
+# in that order from scan_in[0] and scan_out[0]. A chain holds flops of one
+# clock, and every flop of the level is on the one power domain. Each band of
+# the die in y makes one chain, which runs east along the band's upper half
+# and back west along its lower half, so both ends are near the west edge.
+# SDFH has only QN, so every flop inverts the bit that it shifts.
+
+source $::env(XFP_SCRIPTS)/scan_procs.tcl
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Synchronizers
+# ----------------------------------------------------------------------------
+# A synchronizer's second stage is the flop that its first stage reaches
+# through the reset gating, and no other flop.
+proc second_stage { inst } {
+  set found {}
+  set nets  [list [[$inst findITerm QN] getNet]]
+  for { set depth 0 } { $depth < 3 && [llength $nets] > 0 } { incr depth } {
+    set next {}
+    foreach net $nets {
+      if { $net == "NULL" } {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set load [$iterm getInst]
+        if { [string match SDFH* [[$load getMaster] getName]] } {
+          if { [[$iterm getMTerm] getName] == "D" } {
+            lappend found $load
+          }
+        } elseif { ![[$load getMaster] isBlock] } {
+          foreach output [$load getITerms] {
+            if { [$output isOutputSignal] } {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  set found [lsort -unique $found]
+  if { [llength $found] != 1 } {
+    utl::error FLW 947 "First stage [$inst getName] reaches [llength $found] flops."
+  }
+  return [lindex $found 0]
+}
+
+set followers [dict create]
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] && [string match *stage_one* [$inst getName]] } {
+    dict set followers [$inst getName] [second_stage $inst]
+  }
+}
+set second_stages [dict values $followers]
+
+# ----------------------------------------------------------------------------
+# Clock of each flop
+# ----------------------------------------------------------------------------
+set flops_of [dict create]
+foreach inst [$block getInsts] {
+  if { ![string match SDFH* [[$inst getMaster] getName]] || $inst in $second_stages } {
+    continue
+  }
+  set port [driving_port [[$inst findITerm CLK] getNet]]
+  if { $port == "" } {
+    utl::error FLW 940 "Scan flop [$inst getName] has no clock from a port."
+  }
+  dict lappend flops_of $port $inst
+}
+
+# ----------------------------------------------------------------------------
+# Chain order
+# ----------------------------------------------------------------------------
+proc micron_x { inst } {
+  return [ord::dbu_to_microns [lindex [$inst getLocation] 0]]
+}
+
+proc micron_y { inst } {
+  return [ord::dbu_to_microns [lindex [$inst getLocation] 1]]
+}
+
+proc by_x { a b } {
+  return [expr { [micron_x $a] < [micron_x $b] ? -1 : [micron_x $a] > [micron_x $b] ? 1 : 0 }]
+}
+
+proc by_y { a b } {
+  return [expr { [micron_y $a] < [micron_y $b] ? -1 : [micron_y $a] > [micron_y $b] ? 1 : 0 }]
+}
+
+proc order_chains { flops count } {
+  set flops [lsort -command by_y $flops]
+  set total [llength $flops]
+  set bands {}
+  for { set band 0 } { $band < $count } { incr band } {
+    set first [expr { $band * $total / $count }]
+    set last  [expr { ($band + 1) * $total / $count - 1 }]
+    set flops_in_band [lrange $flops $first $last]
+    set half  [expr { [llength $flops_in_band] / 2 }]
+    set lower [lsort -decreasing -command by_x [lrange $flops_in_band 0 [expr { $half - 1 }]]]
+    set upper [lsort -command by_x [lrange $flops_in_band $half end]]
+    lappend bands [concat $upper $lower]
+  }
+  return $bands
+}
+
+# Each first stage shifts straight into its own second stage, so that it
+# never drives another flop, and no chain ends on one.
+proc pair_synchronizers { chain followers } {
+  set paired {}
+  foreach inst $chain {
+    lappend paired $inst
+    if { [dict exists $followers [$inst getName]] } {
+      lappend paired [dict get $followers [$inst getName]]
+    }
+  }
+  return $paired
+}
+
+set chains {}
+set clocks {}
+foreach {port count} $::env(XFP_SCAN_CHAINS) {
+  if { ![dict exists $flops_of $port] } {
+    utl::error FLW 941 "No scan flops on clock $port."
+  }
+  foreach chain [order_chains [dict get $flops_of $port] $count] {
+    lappend chains [pair_synchronizers $chain $followers]
+    lappend clocks $port
+  }
+  dict unset flops_of $port
+}
+if { [dict size $flops_of] > 0 } {
+  utl::error FLW 942 "Scan flops on clocks without chains: [dict keys $flops_of]."
+}
+
+# ----------------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------------
+set index 0
+foreach chain $chains {
+  set scan_in  [$block findBTerm "scan_in\[$index\]"]
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  if { $scan_in == "NULL" || $scan_out == "NULL" } {
+    utl::error FLW 945 "No scan_in or scan_out port for chain $index."
+  }
+
+  # Head
+  set port_net [$scan_in getNet]
+  if { $port_net == "NULL" } {
+    set port_net [new_net $block scan_chain_${index}_port]
+    $scan_in connect $port_net
+  }
+  set previous [new_net $block scan_chain_${index}_head]
+  new_buffer $block scan_in_buffer_$index $port_net $previous $scan_in
+
+  # Flops
+  set position 0
+  foreach inst $chain {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if { $previous == "NULL" } {
+      set previous [new_net $block scan_chain_${index}_$position]
+      [$inst findITerm QN] connect $previous
+    }
+    incr position
+  }
+
+  drive_scan_out $block $index $previous
+  incr index
+}
+
+# ----------------------------------------------------------------------------
+# Chain report for the scan shift simulation
+# ----------------------------------------------------------------------------
+# Chains through a hardened block are listed with the block's own chain
+# number, since its report holds their flops.
+proc json_string { text } {
+  return "\"[string map [list "\\" "\\\\" "\"" "\\\""] $text]\""
+}
+
+set entries {}
+set index 0
+foreach chain $chains clock $clocks {
+  set names {}
+  foreach inst $chain {
+    lappend names [json_string [$inst getName]]
+  }
+  lappend entries [join [list \
+    "    \{" \
+    "      \"index\": $index," \
+    "      \"clock\": [json_string $clock]," \
+    "      \"scan_in\": \"scan_in\[$index\]\"," \
+    "      \"scan_out\": \"scan_out\[$index\]\"," \
+    "      \"length\": [llength $chain]," \
+    "      \"flops\": \[[join $names {, }]\]" \
+    "    \}"] "\n"]
+  utl::info FLW 946 "Chain $index on $clock: [llength $chain] flops."
+  incr index
+}
+foreach entry [block_chains $block] {
+  lassign $entry index inst chain clamped
+  lappend entries [join [list \
+    "    \{" \
+    "      \"index\": $index," \
+    "      \"scan_in\": \"scan_in\[$index\]\"," \
+    "      \"scan_out\": \"scan_out\[$index\]\"," \
+    "      \"block\": [json_string [$inst getName]]," \
+    "      \"block_chain\": $chain" \
+    "    \}"] "\n"]
+}
+
+set report [open $::env(REPORTS_DIR)/scan_chains.json w]
+puts $report "\{"
+puts $report "  \"design\": [json_string [$block getName]],"
+puts $report "  \"flop\": \"SDFH, SI to QN inverted\","
+puts $report "  \"chains\": \["
+puts $report [join $entries ",\n"]
+puts $report "  \]"
+puts $report "\}"
+close $report

@@ -1,0 +1,37 @@
+# ----------------------------------------------------------------------------
+# config.mk: ORFS configuration of the top level xfp
+# ----------------------------------------------------------------------------
+export DESIGN_NAME     = xfp
+export DESIGN_NICKNAME = xfp
+
+# The dictionary macro is read too, because slang elaborates the partition's
+# SRAM wrappers even though the partition itself is a black box here.
+XFP_MACROS = fakeram_256x64 fakeram7_64x256 fakeram7_256x32
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# The partition enters as its abstract, so its RTL is a black box here.
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_BLACKBOXES        = xfp_automaton
+export SYNTH_CANONICALIZE_TCL  = $(XFP_SCRIPTS)/synth_blackbox.tcl
+
+ABSTRACT_DIR     = $(FLOW_BUILD)/abstract
+BLOCK_SLOW_LIBS  = $(ABSTRACT_DIR)/xfp_automaton_slow.lib
+BLOCK_FAST_LIBS  = $(ABSTRACT_DIR)/xfp_automaton_fast.lib
+export ADDITIONAL_LEFS += $(ABSTRACT_DIR)/xfp_automaton.lef
+
+# The placement report counts the partition flat from its own report
+export XFP_BLOCK_SUMMARY = $(FLOW_BUILD)/xfp_automaton/reports/asap7/xfp_automaton/base/3_place_summary.txt
+
+export MAX_ROUTING_LAYER = M7
+export POST_PDN_TCL      = $(XFP_SCRIPTS)/pdn_xfp_finish.tcl
+
+# Chains 0 to 10 on clk and chain 11 on reg_clk. Chains 12 to 15 are the
+# partition's own, wired to their ports at the floorplan.
+export XFP_SCAN_CHAINS = clk 11 reg_clk 1
+
+$(XFP_RESULTS)/1_1_yosys_canonicalize.rtlil: $(SYNTH_CANONICALIZE_TCL)
+$(XFP_RESULTS)/1_synth.odb:                  $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS)
+$(XFP_RESULTS)/2_4_floorplan_pdn.odb:        $(POST_PDN_TCL)
+

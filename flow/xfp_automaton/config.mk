@@ -1,0 +1,25 @@
+# ----------------------------------------------------------------------------
+# config.mk: ORFS configuration of the partition xfp_automaton
+# ----------------------------------------------------------------------------
+export DESIGN_NAME     = xfp_automaton
+export DESIGN_NICKNAME = xfp_automaton
+
+XFP_MACROS = fakeram_256x64 fakeram7_256x32
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# Only the partition's own sources, so that work on the top level leaves its
+# synthesis alone
+export VERILOG_FILES = $(RTL_DIR)/xfp_pkg.sv $(wildcard $(RTL_DIR)/xfp_automaton*.sv) \
+                       $(RTL_DIR)/xfp_clock_gate.sv $(RTL_DIR)/xfp_sram_256x64.sv \
+                       $(RTL_DIR)/xfp_sram_256x32.sv
+
+export SYNTH_HIERARCHICAL = 0
+
+# The partition routes signals up to M5 and keeps M6 for its supply pins.
+export MAX_ROUTING_LAYER = M5
+export IO_PLACER_H       = M4
+export IO_PLACER_V       = M5
+
+# Four chains on scan_in[3:0] and scan_out[3:0], all on the partition clock
+export XFP_SCAN_CHAINS = clk 4
