@@ -73,3 +73,46 @@ place: floorplan
 
 report: place report-automaton
 	$(TOP) XFP_STAGE=3_place $(REPORT_PLACE) run
+
+# ----------------------------------------------------------------------------
+# Tests and sign-off
+# ----------------------------------------------------------------------------
+SIGNOFF_BUILD    ?= $(CURDIR)/build/signoff_runs
+SIGNOFF_CORES    ?= 4
+PLACED_AUTOMATON  = $(AUTOMATON_RESULTS)/3_place.odb
+PLACED_TOP        = $(TOP_RESULTS)/3_place.odb
+
+.PHONY: test-model cases function-top function-automaton early floorplan-check ci
+
+test-model:
+	python3 -m pytest -q -p no:cacheprovider tests/model
+
+# Regenerates tests/cases from the model at the package's FILTER_COUNT
+cases:
+	python3 tests/gen_cases.py
+
+function-top:
+	signoff run signoff/xfp.toml --only lock,design,bench,mutants,coverage \
+	  -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/xfp.function
+
+function-automaton:
+	signoff run signoff/xfp_automaton.toml --only lock,design,bench,mutants \
+	  -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/xfp_automaton.function
+
+early: place
+	signoff run signoff/xfp_automaton.toml --early $(PLACED_AUTOMATON) \
+	  --out $(SIGNOFF_BUILD)/xfp_automaton.early
+	signoff run signoff/xfp.toml --early $(PLACED_TOP) \
+	  --out $(SIGNOFF_BUILD)/xfp.early
+
+# The check must refuse a file that is no database before it is trusted
+floorplan-check: place
+	! python3 scripts/check_floorplan.py tests/cases/floorplan_bad/not_a_database.odb
+	python3 scripts/check_floorplan.py $(PLACED_AUTOMATON) --level xfp_automaton
+	python3 scripts/check_floorplan.py $(PLACED_TOP) --level xfp --partition $(PLACED_AUTOMATON)
+
+# Function checks and the flow through placement run side by side
+ci:
+	$(MAKE) --no-print-directory test-model
+	$(MAKE) --no-print-directory -j 3 function-top function-automaton floorplan-check
+	$(MAKE) --no-print-directory early

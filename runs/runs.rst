@@ -1,0 +1,32 @@
+====
+Runs
+====
+
+1. Table
+========
+
+Every run of the flow that decided something is listed below, oldest first.
+Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the
+SRAMs and 30 ps uncertainty, with ideal clocks before the clock tree. Hold is
+at the fast corner before the clock tree, with nothing repaired. Figures that
+time the SRAMs rest on their typical-only views and are estimates. Overflow
+and DRC count have no value before global routing.
+
+=====  ===============  ========  ============  =========  ========  =========  ========  ====  ==========  ==========  ==============
+Run    Level            RTL       Stage         WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC   Cells       Util. (%)   Die (um)
+=====  ===============  ========  ============  =========  ========  =========  ========  ====  ==========  ==========  ==============
+P1     xfp_automaton    50c7d84   placement     +109.0     0         -3.1       n/a       n/a   18,855      52.6        128.5 x 102.6
+T1     xfp              50c7d84   placement     -3,949.6   -445,411  n/a        n/a       n/a   76,673      52.7 flat   440.6 x 110.2
+P2     xfp_automaton    534105e   placement     +98.4      0         -5.7       n/a       n/a   18,873      52.2        126.8 x 104.8
+T2     xfp              534105e   placement     -53.3      -64.1     -10.4      n/a       n/a   83,211      52.2 flat   449.3 x 112.3
+=====  ===============  ========  ============  =========  ========  =========  ========  ====  ==========  ==========  ==============
+
+Runs P1 to T2 are at ``FILTER_COUNT`` = 64. The cell count of the top level
+leaves out the partition, which counts as one macro there.
+
+2. Records
+==========
+
+* ``runs/t1_register_port.rst``: the register port crossing that T1 missed.
+* ``runs/t2_first_placement.rst``: the first placement of both levels within
+  5% of the period, and the cell count that set ``FILTER_COUNT``.

@@ -1,0 +1,93 @@
+# dhulikhel-xfp
+
+dhulikhel-xfp is the XML well-formedness and path-filter parser of an XML/SOAP
+security gateway, in ASAP7 at 800 MHz. It takes 64 interleaved message flows
+on a 128-bit AXI4-Stream at one tag event per cycle, checks each message for
+well-formedness with a 32-level tag stack of keyed name hashes, evaluates up
+to `FILTER_COUNT` path filters with a table-driven automaton, and sends one
+128-bit verdict per message. The automaton and its dictionary and transition
+SRAMs form the hardened partition `xfp_automaton` on the switched supply
+VDD_PF; everything else is the top level `xfp` on VDD. The specification is
+[doc/interface.rst](doc/interface.rst) and the plan
+[doc/plan.rst](doc/plan.rst).
+
+![Placed top level, run T2](doc/xfp_placed.png)
+
+The picture is the placed top level of run T2 (front end in the west, stack
+banks in two columns, flow context, and the partition in the east).
+
+## Targets and results
+
+The figures come from the runs named in the table, recorded in
+[runs/runs.rst](runs/runs.rst). Runs T2 and P2 placed the RTL of commit
+534105e at `FILTER_COUNT` = 64; the bench figures come from
+`signoff run signoff/xfp.toml --only lock,design,bench,mutants,coverage` on
+commit 59a5169 (`FILTER_COUNT` = 32). Nothing is signed off yet: the flow
+stops at placement.
+
+| Target | Specification | Measured | Run | State |
+|---|---|---|---|---|
+| Clock, setup at SS 0.63 V 100 C, 5% OCV | 800 MHz, WNS >= 0 | -53.3 ps placed (top), +98.4 ps (partition) | T2, P2 | open: no clock tree or routing yet |
+| Placed timing before routing | within 5% (-62 ps) | -53.3 ps | T2 | met |
+| Hold at FF, 8 ps uncertainty | >= 0 | -10.4 ps before the clock tree, unrepaired | T2 | open |
+| Throughput | 16 bytes and 1 event per cycle | 16.0 and 1.0 | bench workload | met (RTL) |
+| Verdict latency | <= 19 cycles | 10 (workload), 19 (dense worst case) | bench | met (RTL) |
+| Size | about 50,000 instances | about 104,700 cells at synthesis with `FILTER_COUNT` 64 | T2, P2 | open: about twice the target |
+| Starting utilization | 52% | 52.2% flat | T2 | met |
+| SLVT share | <= 25% | 0.0% | T2 | met (placement) |
+| Static IR drop per rail at 1.25 x peak | <= 3% | not run | | open |
+| Modes func, pf_off, shift signed off | SIGNOFF PASS | not run | | open |
+| Coverage, lines and branches | >= 90% | 99.7% and 99.6% | function run | met |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (at `FILTER_COUNT` 64) | function run | met |
+
+## What is closed and what is open
+
+Closed: the specification and the review table, the reference model and
+filter compiler with their tests, the full RTL at size, the self-checking
+bench with eleven generated cases (all passing), the constraints of every
+mode, the UPF, and the flow through placement of both levels with the
+floorplan check.
+
+Open, in [signoff/pending](signoff/pending) where sign-off judges it: the
+clock tree, routing, GDS and the full sign-off of both levels; the project's
+own scan shift, four-state and flat-timing scripts; IR drop; the size, which
+is about twice the specification's 50,000 instances, with the front end as
+the bulk of it.
+
+## Building and testing
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs the model's tests, the sign-off command's function checks at both
+levels (lock, design, bench, mutants and, at the top, coverage), the flow of
+both levels through placement, the project's floorplan check, and
+`signoff run --early` on both placed levels. Other targets: `make place`
+(both levels through placement), `make cases` (regenerate the bench cases
+from the model), `make test-model`.
+
+`build/` is a link to a folder under `/var/cache` on the development
+machines and an ordinary folder elsewhere; make creates everything in it from
+the committed files.
+
+## Tools
+
+The project needs the sign-off command `signoff` (the project's sign-off;
+only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with OpenROAD and
+the ASAP7 platform, Yosys with `read_slang`, Verilator 5, Icarus Verilog,
+KLayout, and Python 3.11 with pytest. `.ci/run` installs pytest.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `xfp_pkg.sv` holds `FILTER_COUNT` |
+| `macros/` | behavioural models of the three fakeram macros |
+| `model/` | Python reference model and filter compiler |
+| `tb/`, `tests/` | testbench, case generator and generated cases, model tests |
+| `constraints/`, `upf/` | SDC by mode and level, power intent |
+| `flow/`, `scripts/` | ORFS configuration and hooks, placed-design check |
+| `signoff/`, `designs/` | sign-off configurations, locked limits, design descriptions |
+| `doc/` | specification, plan, review table, integration notes |
+| `runs/` | run table and records |
