@@ -5,12 +5,15 @@ dhulikhel-xfp design review
 The plan was reviewed before design work, from the requirements and the plan
 alone, by reviewers who each hunted one kind of failure and reported only
 faults they could show with a concrete case. A second set of cases (C1 to C5)
-was later worked through the plan in the same way.
+was later worked through the plan in the same way. Every fault below is fixed
+as stated.
 
 Each row below gives the failing case, its severity, the fix that the plan now
 carries and the test or run that covers it. Bench runs are named by their
-``+test`` argument to ``tb/xfp_tb.sv``, and a run marked planned does not
-exist yet.
+``+test`` argument to ``tb/xfp_tb.sv``, and all eleven pass at
+``FILTER_COUNT`` = 32. P2 and T2 are placement runs of the run table in
+``runs/``. A check marked not run yet waits for the routed netlist or the full
+sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +32,8 @@ exist yet.
      - The ingress accepts a beat only while at most S = 4 events wait, and
        the fixed path is F = 10 cycles, so the worst case is F + S + 5 = 19
        (plan, section 4.4).
-     - ``+test=dense``, asserting 19 cycles on every verdict, and the latency
-       figure of ``+test=workload`` (planned)
+     - ``+test=dense``, asserting 19 cycles on every verdict (worst seen 19),
+       and the latency figure of ``+test=workload`` (10)
    * - R2
      - With the message end in a slot of its own, a message of N beats took
        N + 1 slots, so 20-beat messages ran at 16 x 20 / 21 = 15.2 bytes per
@@ -39,7 +42,7 @@ exist yet.
      - The message end is a flag on the last event of the final beat, and
        takes a slot only when that beat holds no tag close.
      - ``+test=workload``, at least 16.0 bytes and 1.0 events per cycle with
-       messages of 8 to 32 beats (planned)
+       messages of 8 to 32 beats
    * - R3
      - In ``<ab id="12345678`` followed by ``"/><cd/>12345678``, one name ends
        in the second beat but two tags close there, so counting names lost an
@@ -47,8 +50,8 @@ exist yet.
      - high
      - An event is a tag close. A finished name waits in the flow's state
        until its tag closes.
-     - ``+test=markup``, with attributes across beats and tags that close
-       beats after their name (planned)
+     - ``+test=pacing``, with attributes and empty-element tags that straddle
+       beats and long names
    * - R4
      - Eight filters accepting on the same step need eight match bits, which
        a 64-bit transition entry holding state, symbol and next state cannot
@@ -58,8 +61,8 @@ exist yet.
        selects one of 31 masks of ``FILTER_COUNT`` bits in partition
        flip-flops for steps that accept several. The table compiler rejects
        filter sets that need more.
-     - ``+test=markup`` with many filters on one step, and a test of the
-       compiler's overflow rejection (planned)
+     - ``+test=filters`` with ten filters accepting on one step, and
+       ``test_overflow_rejected`` in ``tests/model/test_filters.py``
    * - R5
      - For ``//Signature`` under ``<Envelope><Body><Invoice><Header>``, the
        lookup of ``Header`` misses and its default lies in another set, which
@@ -67,16 +70,16 @@ exist yet.
      - medium
      - Each state carries a default index, and the default table resolves a
        miss without a second read (see C4).
-     - ``+test=markup``, with descendant steps and names missing from the
-       dictionary (planned)
+     - ``+test=filters``, with descendant steps and names absent from the
+       dictionary
    * - R6
      - ``</d>`` followed in the next cycle by ``<e>`` on the same flow wrote a
        stale parent state into the new entry, so ``/a/b/f`` later missed.
      - medium
      - The popped entry is forwarded into the write data of the next
        same-flow push (the sibling loop).
-     - ``+test=dense``, with a pop and a push on one flow in consecutive
-       cycles at four levels (planned)
+     - ``+test=filters``, with a sibling after a pop on one flow at four
+       levels
    * - R7
      - Writing a new key while flow 3 had ``<Envelope>`` open under the old
        one made ``</Envelope>`` hash under the new key, and a well-formed
@@ -84,7 +87,7 @@ exist yet.
      - high
      - Two key schedules. Each flow latches ``KEY_SELECT`` at its message
        start, and ``OLD_KEY_BUSY`` shows when the other key is free.
-     - ``+test=keys``, changing the key in mid-traffic (planned)
+     - ``+test=keys``, with key flips in mid-traffic and messages held open
    * - R8
      - A power-down followed at once by a power-up saw the stale high
        ``pf_power_ack``, opened the clamps and started the clock while VDD_PF
@@ -93,7 +96,7 @@ exist yet.
      - Four-phase handshake. The control leaves OFF only once the
        acknowledge is low.
      - ``+test=power`` with a slow power controller, and the four-state
-       netlist simulation (planned)
+       netlist simulation (not run yet)
    * - R9
      - A core reset in mid-message left flow 9 at depth 5 behind a closed
        per-entry clock gate, so its next ``<a/>`` was reported unclosed, and
@@ -102,15 +105,15 @@ exist yet.
      - A reset forces every per-entry clock gate of its domain open, and
        per-flow state is also initialized at each message start.
      - ``+test=resets``, each reset alone in mid-traffic with an access in
-       the first cycle after it, and the four-state netlist simulation
-       (planned)
+       the first cycle after it, and the four-state netlist simulation (not
+       run yet)
    * - R10
      - With the partition clock gate held off by case analysis in ``pf_off``,
        the partition's clock pin saw no edge and was unclocked, which fails
        the check that every endpoint is constrained.
      - high
      - ``pf_off`` holds only the clamp enable, and the clock gate stays free.
-     - ``signoff`` timing in ``pf_off`` at the top level (planned)
+     - ``signoff`` timing in ``pf_off`` at the top level (not run yet)
    * - R11
      - In shift the clamp enable came from a scanned flip-flop, so a 1
        passing through it forced the partition chains' outputs to 0.
@@ -119,7 +122,7 @@ exist yet.
        gate open. The partition's scan outputs pass the clamps like every
        other output.
      - Scan shift simulation through every chain, and the four-state
-       simulation with VDD_PF off (planned)
+       simulation with VDD_PF off (neither run yet)
    * - R12
      - A 32-bit write into the 256-bit flow context, which has no write mask,
        was a read-modify-write that delayed a message end's read by two
@@ -128,15 +131,15 @@ exist yet.
      - Register writes are assembled in a 256-bit holding register and
        written in one cycle. The message end's read starts at edge 5 into
        a short queue that absorbs the delay.
-     - ``+test=dense`` with ``FLOW_WRITE`` during dense message ends, and
-       ``+test=backpressure`` (planned)
+     - ``+test=dense`` with ``FLOW_WRITE`` racing dense message ends, and
+       ``+test=backpressure``
    * - R13
      - A dictionary write while VDD_PF was off was never acknowledged, and
        the single outstanding access blocked the power-up command behind it.
      - medium
      - Partition table accesses are refused at once with
        ``STATUS.ACCESS_ERROR`` while the domain is not ON.
-     - ``+test=power``, with table accesses in each power state (planned)
+     - ``+test=power``, with table accesses in each power state
    * - R14
      - Cells were sized at an average of 0.135 um2, which ignores the scan
        flip-flops' 0.3645 um2, and the partition's 5,120 per-flow flip-flops
@@ -146,8 +149,8 @@ exist yet.
      - Utilization is measured flat by the project's own check, each level
        is laid out near 52% on its own, cells are estimated at scan flop
        area, and the outline comes from the first synthesis.
-     - Floorplan check in CI and ``signoff`` placement at both levels
-       (planned)
+     - The utilization check of ``scripts/check_floorplan.py``, passed on
+       runs P2 and T2 (52.2% flat in T2)
    * - R15
      - The stack band carries about 1.9 W/mm2 of SRAM power alone. Fed at one
        point per bump it dropped about 4.1%, over the whole 2.4%, and fed from
@@ -156,7 +159,7 @@ exist yet.
      - Bumps are modelled as pads with feed points on the M9 straps, the
        split is 2.1% for the top and 0.3% for the partition, and the stack
        band is checked on the planned grid before placement.
-     - ``signoff`` IR at both levels and the IR check per rail (planned)
+     - ``signoff`` IR at both levels and the IR check per rail (not run yet)
    * - C1
      - Pacing on raw ``>`` bytes stalled legal input. Beats that each held
        one tag close and one ``>`` inside an attribute value were accepted
@@ -164,9 +167,12 @@ exist yet.
      - high
      - Pacing counts the tag closes that the lexer finds, and every ``>``
        byte only for the two beats it has not resolved, against a backlog of
-       S = 4 (plan, section 4.4).
-     - ``+test=markup`` with ``>`` in text and attribute values, and
-       ``+test=workload`` (planned)
+       S = 4 (plan, section 4.4). As a residual, a beat with three or more
+       ``>`` bytes that close no tag can hold ``s_axis_tready`` low for up to
+       two cycles, and a last beat with a byte error after its last close
+       takes an extra slot (interface specification, section 5.4).
+     - ``+test=pacing`` with ``>`` in text, attribute values, comments and
+       processing instructions at full rate, and ``+test=workload``
    * - C2
      - Shifting the chains moved the request flip-flop's contents onto
        ``pf_power_req``, so the power controller saw requests rise and fall
@@ -176,8 +182,8 @@ exist yet.
      - ``test_mode`` forces ``pf_power_req`` high after its flip-flop.
        Shifting starts once ``pf_power_ack`` is high, and test mode is left
        through a core reset.
-     - ``+test=power`` for test-mode entry and exit, and the scan shift
-       simulation (planned)
+     - ``+test=test_mode`` for test-mode entry and exit, and the scan shift
+       simulation (not run yet)
    * - C3
      - A core reset in UP_WAIT cleared the request while the acknowledge was
        still low, which breaks the four-phase rule, and the acknowledge that
@@ -186,8 +192,8 @@ exist yet.
      - The request flip-flop is reset only by ``por_n``. After a core reset
        the control completes the handshake in RECOVER and ends with the
        domain off.
-     - ``+test=resets`` with a core reset in each power state, and
-       ``+test=power`` (planned)
+     - ``+test=power`` with a core reset while the request waits, and
+       ``+test=resets``
    * - C4
      - After a transition miss the default target carried no default of its
        own, so a second miss fell to the dead state. ``//Body//Signature``
@@ -196,8 +202,8 @@ exist yet.
      - A 32-entry default table gives each default step its target state,
        the target's default index and an accept set. States carry an 8-bit
        number and a 5-bit default index.
-     - ``+test=markup``, with chained descendant and wildcard steps over
-       missing names (planned)
+     - ``+test=filters``, with chained descendant and wildcard steps over
+       names absent from the dictionary
    * - C5
      - The beat ``><a><b><c><d><e>`` after a beat that ended inside a start
        tag holds six tag closes, one more than the latency assumed, and
@@ -206,7 +212,7 @@ exist yet.
      - Latency and pacing are derived for six events per beat. ``<>`` is a
        syntax error and makes no event.
      - ``+test=dense`` with six closes in a last beat, and
-       ``+test=malformed`` with ``<>`` (planned)
+       ``+test=malformed`` with ``<>``
 
 Two smaller points were fixed without a row. A start tag at depth 32 is not
 pushed, because the bank mapping has no spare row, and the lexer is held to 16

@@ -7,10 +7,12 @@ dhulikhel-xfp integration notes
 
 dhulikhel-xfp is the XML well-formedness and path-filter parser of the XML/SOAP
 security gateway processor, which holds four of them. Each is a hard block in
-ASAP7 for 800 MHz, a 4:1 strip of about 366 x 92 um in the first cut (plan,
-section 7.1). The outline is fixed at RTL freeze from the first synthesis. The
-block has two supplies, VDD and the switched VDD_PF, and one ground. Its
-behaviour at the ports and registers is given in the interface specification.
+ASAP7 for 800 MHz, a 4:1 strip that measured 449.3 x 112.3 um in run T2 at
+``FILTER_COUNT`` = 64 (plan, section 7.1). The outline follows the synthesized
+area at 52% utilization, so it moves with ``FILTER_COUNT``, now 32, and it is
+fixed at RTL freeze. The block has two supplies, VDD and the switched VDD_PF,
+and one ground. Its behaviour at the ports and registers is given in the
+interface specification.
 
 2. Ports and sides
 ==================
@@ -21,10 +23,10 @@ placed by group as follows.
 ==========================================  ===================================  ==============
 Ports                                       Side                                 Neighbour
 ==========================================  ===================================  ==============
-``s_axis_*``, ``clk``, ``rst_n``,           north edge, west third               reassembly
-``por_n``                                                                        engine
+``s_axis_*``, ``clk``, ``rst_n``            north edge, 0 to 0.26 of the width   reassembly
+                                                                                 engine
 ``m_axis_*``                                south edge, east third               policy engine
-``reg_*``                                   west edge                            register bus
+``reg_*``, ``por_n``                        west edge                            register bus
 ``test_mode``, ``scan_*``                   west edge                            test control
 ``pf_power_req``, ``pf_power_ack``          south edge, just west of the VDD_PF  power
                                             region                               controller
@@ -42,7 +44,7 @@ Ports                          Budget outside the block
 =============================  ===========================================================
 ``s_axis_*``                   0.5 ns of the ``clk`` cycle, inputs and ``s_axis_tready``
 ``m_axis_*``                   0.45 ns of the ``clk`` cycle, outputs and ``m_axis_tready``
-``reg_*``                      5 ns of the ``reg_clk`` cycle
+``reg_*``                      5 ns of the ``reg_clk`` cycle, at registers on ``reg_clk``
 ``scan_*``, ``test_mode``      a quarter of the cycle in the functional modes
 every port in scan shift       a quarter of the 10 ns shift cycle
 =============================  ===========================================================
@@ -77,13 +79,17 @@ specification, sections 9.3 and 10.1).
 ----------------------
 
 VDD and VDD_PF have the same voltage and share VSS. VDD_PF feeds only the
-filter automaton, which fills the east region of the strip (about the east
-132 um). The chip's bumps at a 40 um pitch feed the block's M8 and M9 straps,
-which lie under the bump rows and columns. Over the east region the bumps are
-VDD_PF and VSS, and elsewhere VDD and VSS. At the planned size the block lies
-under about nine columns and two rows of bumps, three columns of them over the
-VDD_PF region. The block's straps follow the chip's bump grid, so that grid
-must be fixed before the block's power grid is built.
+filter automaton, which fills the east region of the strip (from 0.715 of the
+width in run T2, about the east 128 um). The chip's bumps at a 40 um pitch feed
+the block's M8 and M9 straps, which lie under the bump rows and columns. Over
+the east region the bumps are VDD_PF and VSS, and elsewhere VDD and VSS. In run
+T2 the block lies under eleven columns and two rows of bumps, three columns of
+them over the VDD_PF region.
+
+The block's grid puts the bump columns half a pitch either side of the VDD_PF
+region's west edge, so that no bump straddles the two domains, and centres the
+rows on the die. The chip's bump grid must be aligned to the block in the same
+way once the outline is fixed at RTL freeze.
 
 4.2 Power controller handshake
 ------------------------------
@@ -131,7 +137,10 @@ synchronizers, opens the clamps and the partition clock gate, and forces
 shifts, so that the partition's chains are powered. The 16 chains then shift
 from ``scan_in`` to ``scan_out`` with ``scan_en`` high, at up to 100 MHz on
 ``clk`` and ``reg_clk``. Chains 12 to 15 run through the VDD_PF partition and
-chain 11 holds the ``reg_clk`` flip-flops.
+chain 11 holds the ``reg_clk`` flip-flops. The chains are very unbalanced. At
+``FILTER_COUNT`` = 64 (runs P2 and T2) chains 12 to 15 hold about 2,270
+flip-flops each, chains 0 to 10 about 1,090 and chain 11 holds 87, so a load
+takes about 2,270 shift cycles, about 23 us at 100 MHz.
 
 Test mode is left through a core reset. The tester asserts ``rst_n``, lowers
 ``test_mode`` and releases ``rst_n``. The power control then completes the
@@ -141,8 +150,10 @@ the request flip-flop.
 6. Hand-off views
 =================
 
-``make handoff`` builds the views below from the signed-off database and
-writes them to ``build/handoff/``.
+The views below are built from the signed-off database into
+``build/handoff/`` by a ``make handoff`` target that the Makefile does not
+have yet. The flow now stops after placement. The clock tree, routing, the GDS
+and sign-off have not been run, so none of these views exists yet.
 
 =========  ===============================================================================
 View       Contents
@@ -176,7 +187,8 @@ VDD_PF region, nearest to the domain they control.
 * Pacing counts every ``>`` byte as a possible tag close until the lexer has
   resolved its beat. A beat with three or more ``>`` bytes that close no tag,
   in text or in attribute values, can hold ``s_axis_tready`` low for up to
-  two cycles, so such content runs below 16 bytes per cycle (interface
+  two cycles, so such content runs below 16 bytes per cycle. A last beat with
+  a byte error after its last tag close also takes one more slot (interface
   specification, section 5.4).
 * A beat with several tag closes holds ``s_axis_tready`` low for about one
   cycle per close beyond the first, because the back end takes one event per
@@ -194,3 +206,6 @@ VDD_PF region, nearest to the domain they control.
 * The verdict latency of 19 cycles holds only while ``m_axis_tready`` is high
   and the verdict queue was empty at the last beat (interface specification,
   section 7.4).
+* The block is larger than the specification's 50,000 cells. The first
+  synthesis, at ``FILTER_COUNT`` = 64, gave about 104,700 (runs T2 and P2),
+  and setting ``FILTER_COUNT`` to 32 removes only a small part of that.

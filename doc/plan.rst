@@ -68,20 +68,24 @@ That is 122 input and 148 output pins, so the clamps take 148 AND gates.
 match bits (one per flow) and 31 accept-mask bits in the partition and 8 bits
 of the verdict queue, with their read selection. That is about 105 flip-flops
 and 200 cells per filter, so the accepted range of 32 to 96 spans about 12,800
-cells. The first synthesis runs at ``FILTER_COUNT`` = 64 and counts the cells
-of both levels, and ``FILTER_COUNT`` is then set within 32 to 96 to bring the
-total nearest 50,000. The budget below puts 55,000 cells at 64, which at 200
-cells per filter would place the chosen value near 39. The table holds the
-counts that decide it.
+cells. The first synthesis ran at ``FILTER_COUNT`` = 64 and counted the cells
+of both levels, which the table compares with the budget.
 
-==========================  ============  ============================================
+==========================  ============  ==============================================
 Level                       Budget at 64  First synthesis at 64
-==========================  ============  ============================================
-``xfp`` (own cells)         35,000        *to be filled from the first synthesis*
-``xfp_automaton``           20,000        *to be filled from the first synthesis*
-Total                       55,000        *to be filled from the first synthesis*
-Chosen ``FILTER_COUNT``     64            *to be filled from the first synthesis*
-==========================  ============  ============================================
+==========================  ============  ==============================================
+``xfp`` (own cells)         35,000        85,643 (run T2, partition as a black box)
+``xfp_automaton``           20,000        19,011 (run P2)
+Total                       55,000        about 104,700
+Chosen ``FILTER_COUNT``     64            32
+==========================  ============  ==============================================
+
+``FILTER_COUNT`` is set to 32, the accepted value nearest 50,000, but at
+about 200 cells per filter that removes only a small part of the excess, and
+the total remains about twice the specification's 50,000. The front end is the
+bulk, about 58,000 to 73,000 cells depending on the mapping script, mostly its
+two hash product arrays, the lexer's start-state maps and the 8-entry beat
+queue. Its area is an open item.
 
 3. Clocks, resets and modes
 ===========================
@@ -117,12 +121,14 @@ Reset                Source and synchronizer                     Clears
 partition reset      power control, on ``clk``                   every partition register
 ===================  ==========================================  ==================================================
 
-Every crossing between ``clk`` and ``reg_clk`` is in the register port. The
-request and the acknowledge each pass an ``xfp_synchronizer``, and address and
-data cross as held values that the four-phase protocol keeps stable while they
-are sampled. ``pf_power_ack`` passes a synchronizer on ``clk``, and
-``pf_power_req`` leaves from a flip-flop with the test-mode gate after it.
-Every crossing and asynchronous input is held to 1.25 ns of delay.
+Every crossing between ``clk`` and ``reg_clk`` is in the register port.
+``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` are registered on
+``reg_clk`` as the request rises, so that the 5 ns outside budget ends at a
+register and not inside the crossing (run T1). The core passes the held request
+through an ``xfp_synchronizer`` and samples the held fields after it, and the
+acknowledge returns through another. ``pf_power_ack`` passes a synchronizer
+on ``clk``, and ``pf_power_req`` leaves from a flip-flop with the test-mode
+gate after it. Every crossing and asynchronous input is held to 1.25 ns.
 
 3.2 Modes
 ---------
@@ -227,7 +233,9 @@ with the last of them, k - 1 cycles after the first. A beat accepted against a
 backlog of B events issues its first event B cycles late. The verdict latency
 is therefore F + B + k - 1. Pacing holds B at or below S, and k is at most 6,
 so the worst case is F + S + 5. The specification's limit of 19 cycles gives
-S = 14 - F = 4, with no cycle to spare.
+S = 14 - F = 4, with no cycle to spare, and the ingress derives its
+``BACKLOG_LIMIT`` the same way. The testbench has measured at most 19 cycles
+(``dense`` run) and 10 (``workload`` run).
 
 Every accepted beat is owed one event slot, and the ingress keeps the backlog
 B, the number of events waiting beyond those slots. In each cycle B changes by
@@ -290,9 +298,14 @@ The partition holds in flip-flops the default table of 32 entries, the 32
 accept sets, ``START_STATE`` and the current and parent state of each flow. A
 state is carried as an 8-bit number with its 5-bit default index. A default
 entry gives the target state of the default step, the target's own default
-index and an accept set, so a transition miss resolves without a second read
-and chained descendant and wildcard steps keep their defaults. Partition tables
-are written only while filtering is disabled and no event is inside.
+index and the step's accepts, so a transition miss resolves without a second
+read and chained descendant and wildcard steps keep their defaults. Partition
+tables are written only while filtering is disabled and no event is inside.
+
+A step that accepts a single filter names it in its own transition or default
+entry (``ACCEPT_ONE`` and ``ACCEPT_FILTER``) and needs no accept set. Sets 1
+to 31 serve only the steps that accept two filters or more, and set 0 is
+empty (interface specification, sections 6.2 to 6.5).
 
 6. Power domains and clamps
 ===========================
@@ -329,93 +342,74 @@ mode is left through a core reset.
 -----------
 
 The outline is a 4:1 strip whose area gives a starting utilization of 52%,
-counted flat over every standard cell and macro. Cells are estimated with their
-scan flip-flops at full size (``SDFHx1``, 0.3645 um2). The table counts the
-flip-flops at ``FILTER_COUNT`` = 64.
-
-==========================================================  =========  ============
-Group                                                       Level      Flip-flops
-==========================================================  =========  ============
-Front-end flow state, 64 x 52 bits                          top        3,328
-Key schedules, 2 x 16 x 32 bits                             top        1,024
-Tag-stack flow state, 64 x 12 bits                          top        768
-Verdict queue, flow context holding register, read queue    top        about 1,200
-Pipeline, ingress and register port                         top        about 2,500
-Current and parent state, 64 x 26 bits                      partition  1,664
-Match vectors, 64 x ``FILTER_COUNT``                        partition  4,096
-Accept masks, 31 x ``FILTER_COUNT``                         partition  1,984
-Default table (31 x 18) and ``START_STATE``                 partition  571
-Pipeline and table port                                     partition  about 300
-Total                                                                  about 17,400
-==========================================================  =========  ============
-
-With ``FILTER_COUNT`` near 39 (section 2), about 14,900 flip-flops remain.
-Taking the other 35,100 cells at an average of 0.075 um2 and about 330 clock
-gates at 0.26 um2, the cells come to
-
-    14,900 x 0.3645 + 35,100 x 0.075 + 330 x 0.26 = 8,150 um2.
-
-With the 9,281 um2 of SRAM at 52%, the core needs 17,430 / 0.52 = 33,500 um2,
-which as a 4:1 strip is about 366 x 92 um. If 50,000 cells are reached at
-``FILTER_COUNT`` = 64, the cells come to about 8,900 um2 and the strip to about
-374 x 93 um. The first synthesis fixes the real figure, and the floorplan
-derives the outline from the synthesized areas. Each level is also laid out
-near 52% on its own.
+counted flat over every standard cell and macro. The first cut, with scan
+flip-flops at full size (``SDFHx1``, 0.3645 um2), put about 50,000 cells at
+8,150 um2 and gave a strip of about 366 x 92 um. Synthesis at
+``FILTER_COUNT`` = 64 counted 12,080 flip-flops at the top (run T2) and 9,078
+in the partition (run P2), against about 8,800 and 8,600 in the first cut. The
+excess lies mostly in the lexer's 1,024 flip-flops of start-state maps and the
+tokenizer's 8-entry beat queue. The outline therefore comes from the
+synthesized areas. ``flow/scripts/outline.py`` reads the synthesis report of
+each level, counts every flip-flop at the area of the ``SDFH`` scan flip-flop
+of the same drive that replaces it, and solves for a 4:1 die whose core holds
+both levels at 52% flat, never lower than two stacked 42 um SRAMs with their
+blockage. Run T2 gave a die of 449.3 x 112.3 um at 52.2% flat. Each level is
+also laid out near 52% on its own.
 
 7.2 Bands and macros
 --------------------
 
-The first cut places the units in bands from west to east, with x as a share
-of the width (366 um).
+The units lie in bands from west to east, given below as a share of the width
+and in um for the die of run T2.
 
-============  ==========  ===========================================================================
-x             um          Contents
-============  ==========  ===========================================================================
-0 to 0.27     0 to 99     front end with its flow files and hash, register port on the west edge
-0.27 to 0.52  99 to 190   stack banks in two columns, select and compare between the columns
-0.52 to 0.64  190 to 234  flow context on the south edge, verdict assembly and clamps above it
-0.64 to 1.0   234 to 366  ``xfp_automaton`` (VDD_PF region) from about 5 um above the south edge to
-                          the north edge, verdict output registers in the channel below it
-============  ==========  ===========================================================================
+==============  ============  =========================================================================
+x               um in T2      Contents
+==============  ============  =========================================================================
+0 to 0.27       0 to 121      front end with its flow files and hash, register port on the west edge
+0.27 to 0.52    121 to 234    stack banks in two columns, select and compare between the columns
+0.52 to 0.715   234 to 321    flow context on the south edge, verdict assembly and clamps above it
+0.715 to 1.0    321 to 449    ``xfp_automaton`` (VDD_PF region) from 6.5 um above the south edge to
+                              the top of the core, verdict output registers in the channel below it
+==============  ============  =========================================================================
 
-At ``FILTER_COUNT`` = 64 the partition has about 6,100 um2 of cells and SRAM,
-which at 52% fill the band's 132 x 87 um, and its west edge moves with the
-synthesized area. The event record crosses about 140 um from the front end's output registers to the
-partition's west pins, with only the dictionary set XOR behind it, so that path
-gets a cycle to itself.
+The partition's west edge follows from its own area at 52%. It sat at 0.715 of
+the width in T2, not at the 0.64 of the first cut, and P2 laid the partition
+out as 126.8 x 104.8 um at 52.2%. The event record crosses at least 200 um
+from the front end's output registers to the partition's west pins, with only
+the dictionary set XOR behind it, so that path gets a cycle to itself.
 
 Every macro is placed by a script that finds it by name, keeps a halo and faces
 its pins to the logic that uses it. A fakeram has all its pins on one side edge
 in M4, so macros that face each other share a pin channel.
 
-* Stack banks. Each column holds a mirrored pair on the north edge and one on
-  the south edge, each pair facing a common pin channel. A column is two banks
-  wide (33.4 um) plus its channel, so the two columns leave about 25 um of the
-  band for both channels and the logic between them. Two 42 um banks take
-  84 um of the 92 um height, and the gap between them is a hard placement
-  blockage.
-* Flow context. On the south edge of the verdict band, with its pins facing
-  east toward the verdict assembly. At 46.8 um tall it shares its x range with
-  no other macro, since two macros share one only if both are 42 um tall.
-* Partition SRAMs. In one row along the partition's north edge, the transition
-  banks as one mirrored pair and the dictionary banks as another, about 60 um
-  wide with their channels. The logic fills the 40 um below them.
+* Stack banks. Each column holds two banks under the north edge and two on
+  the south edge, about 15 um apart in T2. All eight face the channel between
+  the columns, which holds the top-of-stack select and compare, so the west
+  column is mirrored and the east column is not. Two 42 um banks take 84 um
+  of the 110 um core height, and the gap between them is a hard placement
+  blockage with its rows cut.
+* Flow context. On the south edge just east of the stack band, with its pins
+  facing the verdict assembly. At 46.8 um tall it shares its x range with no
+  other macro, since two macros share one only if both are 42 um tall.
+* Partition SRAMs. In one row along the partition's north edge at equal
+  spacing, as two pairs that each face a common channel holding their lookup
+  logic. The dictionary pair is in the west, where the event record enters,
+  and the transition pair in the east. The logic fills the 60 um below them.
 
 7.3 Pins and layers
 -------------------
 
-The pins are placed by side as follows. North and south pins are on M5, west
-pins on M4.
+``flow/scripts/pins_xfp.tcl`` places the pins by side as follows, north and
+south pins on M5 and west pins on M4. Lengths are those of run T2.
 
-============================================  ====  ==================================  ======  ==========
-Ports                                         Pins  Side                                Edge    Mean pitch
-============================================  ====  ==================================  ======  ==========
-``s_axis_*``, ``clk``, ``rst_n``, ``por_n``   156   north, west third                   122 um  0.78 um
-``m_axis_*``                                  131   south, east third                   122 um  0.93 um
-``reg_*``, ``test_mode``, ``scan_*``          119   west                                92 um   0.77 um
-``pf_power_req``, ``pf_power_ack``            2     south, just west of the VDD_PF      
-                                                    region
-============================================  ====  ==================================  ======  ==========
+===============================================  ====  ======================================  ======  ==========
+Ports                                            Pins  Side                                    Edge    Mean pitch
+===============================================  ====  ======================================  ======  ==========
+``s_axis_*``, ``clk``, ``rst_n``                 155   north, 0 to 0.26 of the width           117 um  0.75 um
+``m_axis_*``                                     131   south, east third                       150 um  1.14 um
+``reg_*``, ``por_n``, ``test_mode``, ``scan_*``  120   west                                    112 um  0.94 um
+``pf_power_req``, ``pf_power_ack``               2     south, 1 to 6 um west of the partition  5 um
+===============================================  ====  ======================================  ======  ==========
 
 The partition's 270 signal pins lie on its west and south edges, facing the
 stack and the verdict unit. Signals of the top level use M1 to M7, and M7 may
@@ -425,18 +419,18 @@ supply pins on M6. M8 and M9 carry only power.
 7.4 Power grid and bumps
 ------------------------
 
-The chip's bumps sit at a 40 um pitch, so the strip lies under about nine
-columns and two rows of them. The bumps over the partition, about three
-columns, carry VDD_PF and VSS, and the rest carry VDD and VSS. Wide M8 and M9
-straps run under the bump rows and columns, with M5 to M7 straps below them and
-M1/M2 rails. Over the partition the top's straps carry VDD_PF down to the
-partition's M6 supply pins. Each bump is modelled as a pad, with the feed
-points on the M9 straps under it, because a single point per bump overstates
-the drop.
+The chip's bumps sit at a 40 um pitch, with columns half a pitch either side
+of the partition's west edge, so that every bump lies over one domain, and
+rows centred on the die. Run T2 lies under eleven columns and two rows. The
+three columns over the partition carry VDD_PF and VSS, the rest VDD and VSS.
+Wide M8 and M9 straps run under the bump rows and columns, with M5 to M7
+straps below them and M1/M2 rails. Over the partition the top's straps carry
+VDD_PF down to the partition's M6 supply pins. Each bump is modelled as a pad,
+with the feed points on the M9 straps under it, because a single point per
+bump overstates the drop.
 
-The stack band is the densest load. Its eight banks draw 16 mW over 92 x 92 um,
-about 1.9 W/mm2 of SRAM alone, and it is checked on the planned grid before
-placement.
+The stack band is the densest load. Its eight banks draw 16 mW, about
+1.3 W/mm2 of SRAM alone over the 112 x 112 um band of run T2.
 
 7.5 Clock distribution
 ----------------------
@@ -457,34 +451,39 @@ is the peak case, and the drop scales with current, so the limit is
 3% / 1.25 = 2.4% at the workload's power. The drops of the two levels add,
 because the partition's grid hangs from the top's. The partition's grid spans
 only from its M6 pins to its rails, under straps that lie directly above, so it
-gets 0.3% and the top's grid gets 2.1%. The budgets are as follows.
+gets 0.3% and the top's grid gets 2.1%. The table gives the budgets and the
+results so far, from placement with ideal clocks and from the bench at
+``FILTER_COUNT`` = 32.
 
-=====================  ==================================================================================
-Item                   Budget
-=====================  ==================================================================================
-Cells                  about 50,000 in total once ``FILTER_COUNT`` is chosen (section 2)
-Utilization            52% at the start, flat and at each level
-Setup                  SS with 5% OCV, 10% on the SRAMs and 30 ps uncertainty, placed within 5% of 1.25 ns
-Hold                   FF with 8 ps uncertainty, and 50 ps at the SRAM inputs
-Static IR drop         2.1% in the top's grid and 0.3% in the partition's, at the workload's power
-SRAM power for IR      2.0 mW per 256x64, 1.2 mW per 256x32, 3.0 mW for the 64x256
-Port budgets           ingress 0.5 ns, verdicts 0.45 ns, register port 5 ns against ``reg_clk``
-Crossings              1.25 ns on every crossing and asynchronous input
-SLVT                   at most 25% of the cells of each level
-Throughput             16 bytes and one event per cycle at one event per beat
-Verdict latency        F = 10 cycles, worst case F + S + 5 = 19, with no spare cycle
-=====================  ==================================================================================
+=================  ========================================================================  ============================================================
+Item               Budget                                                                    Result so far
+=================  ========================================================================  ============================================================
+Cells              about 50,000 in total (section 2)                                         about 104,700 at ``FILTER_COUNT`` = 64 (T2 and P2 synthesis)
+Utilization        52% at the start, flat and at each level                                  52.2% flat (T2), 52.2% in the partition (P2)
+Setup              SS, 5% OCV, 10% on SRAMs, 30 ps uncertainty, placed within 5% of 1.25 ns  -53.3 ps in the top (T2), +98.4 ps in the partition (P2)
+Hold               FF with 8 ps uncertainty, and 50 ps at the SRAM inputs                    -10.4 ps (T2) and -5.7 ps (P2) before any repair
+Static IR drop     2.1% in the top's grid and 0.3% in the partition's, at workload power     not run yet
+SRAM power for IR  2.0 mW per 256x64, 1.2 mW per 256x32, 3.0 mW for the 64x256
+Port budgets       ingress 0.5 ns, verdicts 0.45 ns, register port 5 ns on ``reg_clk``       within the setup figures of T2
+Crossings          1.25 ns on every crossing and asynchronous input                          +850.5 ps (T2)
+SLVT               at most 25% of the cells of each level                                    0.0% at both levels (T2, P2)
+Throughput         16 bytes and one event per cycle at one event per beat                    16.0 bytes and 1.0 events per cycle (``workload``)
+Verdict latency    F = 10 cycles, worst case F + S + 5 = 19, with no spare cycle             19 cycles (``dense``), 10 (``workload``)
+=================  ========================================================================  ============================================================
 
 9. Verification and sign-off
 ============================
 
 The Python reference model in ``model/`` computes the hash and compiles path
 filters into the dictionary, transition, default and accept tables, and it
-rejects filter sets that do not fit them. The self-checking testbench is
-written from the specification by an author other than the RTL's, and it tests
-the partition where it stands. Its workload run is short-element SOAP with a
-tag every beat on all 64 flows and all filters loaded. It prints the throughput
-and the verdict latency, and it gives the activity for power.
+rejects filter sets that do not fit them. The self-checking testbench
+``tb/xfp_tb.sv`` is written from the specification by an author other than the
+RTL's, and it tests the partition where it stands. Its eleven runs read the
+cases of ``tests/cases/``, which ``tests/gen_cases.py`` writes from the model,
+and all of them pass at ``FILTER_COUNT`` = 32. The workload run is
+short-element SOAP with a tag every beat on all 64 flows and all filters
+loaded. It prints the throughput and the verdict latency, and it gives the
+activity for power.
 
 Sign-off is the installed ``signoff`` command, run with one configuration per
 level that includes the locked limits of the same name
@@ -494,18 +493,28 @@ equivalence, clock-domain crossings, setup and hold in every mode at both
 corners with extracted parasitics, port budgets, slew, capacitance and fanout,
 placement, routing, antennas, the grid, static IR drop, DRC and LVS.
 
-The project's own checks cover the rest, and all of them are planned. A scan
-shift simulation runs through every chain. A short four-state simulation in
-Icarus of the final netlist holds every VDD_PF flop and output unknown while
-the domain is off and checks that no always-on flop or control output becomes
-unknown. Further checks cover flat timing across both levels, flat
-utilization, the SLVT share, IR drop per rail, and whether every instance sits
-in its own domain's region on its own rail. In CI a check holds the placed
-design to the floorplan and scan targets (utilization, keep-outs, pin sides,
-macro orientation, chains and routing layers).
+The project's own checks cover the rest. ``scripts/check_floorplan.py`` holds
+each placed level to the floorplan and scan targets (utilization, keep-outs,
+pin sides, macro orientation, chains and routing layers), and its utilization
+check passed on runs P2 and T2. The placement report gives the SLVT share. The
+following are not yet run:
+
+* the clock tree, routing and the GDS
+* the full ``signoff`` run at both levels, with its IR drop, and the project's
+  IR drop per rail
+* the scan shift simulation through every chain
+* the short four-state simulation in Icarus of the final netlist, which holds
+  every VDD_PF flop and output unknown while the domain is off and checks that
+  no always-on flop or control output becomes unknown
+* flat timing across both levels, and the check that every instance sits in
+  its own domain's region on its own rail
 
 Scan uses 16 chains. Chains 12 to 15 run through the partition, chain 11 holds
 the ``reg_clk`` flip-flops, and chains 0 to 10 the rest of the top level, so no
-chain crosses a domain or a clock. At ``FILTER_COUNT`` = 64 the partition's
-chains hold about 2,150 flip-flops each and the top's about 800, so the
-partition's chains set the shift time, about 22 us per load at 100 MHz.
+chain crosses a domain or a clock. Synthesis maps without SLVT cells, and
+``flow/scripts/scan_replace.tcl`` swaps every flip-flop for the ``SDFH`` scan
+flip-flop of the same drive. At ``FILTER_COUNT`` = 64 (runs P2 and T2) the
+partition's four chains hold about 2,270 flip-flops each, chains 0 to 10 about
+1,090 each and chain 11 holds 87. The chains are very unbalanced between the
+levels, and the partition's set the shift time, about 23 us per load at
+100 MHz, twice what the top's would need.
