@@ -15,7 +15,9 @@ NUM_CORES       ?= 4
 # scan twin, which leaves every flop a DFFHQN for the scan swap.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Serial inside each level: some of the platform's stage rules name side
+# products (2_1_floorplan.sdc) that only the stage's main target makes.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) RTL_DIR=$(RTL_DIR) \
        CONSTRAINTS_DIR=$(CONSTRAINTS_DIR) NUM_CORES=$(NUM_CORES) \
        DONT_USE_CELLS='$(DONT_USE_CELLS)'
