@@ -26,7 +26,7 @@ The units and their modules are listed below.
 ==============  =====================================  =========  ===============================================
 Unit            Module (instance)                      Level      Work
 ==============  =====================================  =========  ===============================================
-Front end       ``xfp_front`` (``u_front``)            top        skid buffer, pacing, lexer, tokenizer, hash
+Front end       ``xfp_front`` (``u_front``)            top        pacing, lexer, beat queue, tokenizer, hash
 Tag stack       ``xfp_tag_stack`` (``u_stack``)        top        depth and error state, stack banks, compare
 Automaton       ``xfp_automaton`` (``u_automaton``)    partition  dictionary, transitions, accept masks, matches
 Verdict         ``xfp_verdict`` (``u_verdict``)        top        flow context, report mask, 8-entry queue
@@ -182,18 +182,22 @@ for a beat with one event that meets no backlog.
 ====  ===============================================================================  =================
 Edge  Registered                                                                       Unit
 ====  ===============================================================================  =================
-0     beat in the skid buffer                                                          ``xfp_front``
-1     ingress register, with the beat's ``>`` count                                    ``xfp_front``
-2     lexer stage one: byte classes, state maps of both half-beats for all 16 states   ``xfp_front``
-3     lexer stage two: selection by the carried state, tag closes, name segments       ``xfp_front``
-4     lane products (name byte times key power)                                        ``xfp_front``
-5     hash fold, event record                                                          ``xfp_front``
+0     ingress register, with the beat's ``>`` count as a thermometer code               ``xfp_front``
+1     lexer state maps of the four quarter-beats for all 16 start states               ``xfp_front``
+2     selection by the carried state, per-lane decode, exact tag-close count           ``xfp_front``
+3     error state, beat queue, first event picked, name segment aligned                ``xfp_front``
+4     segment fold (name bytes times key powers), K^L of the running hash              ``xfp_front``
+5     running hash times K^L plus the segment, event record                            ``xfp_front``
 6     dictionary read, set ``H[7:0] ^ length``                                         ``xfp_automaton``
 7     R: transition read and stack bank access                                         both
 8     hash and length compare, match update                                            both
 9     result record                                                                    ``xfp_tag_stack``
 10    ``m_axis_tvalid``                                                                ``xfp_verdict``
 ====  ===============================================================================  =================
+
+There is no skid buffer. The ingress decides ``s_axis_tready`` a cycle ahead,
+counting the beat at the port, so the pipeline behind it never stalls; beats
+with several events wait in an 8-entry beat queue at edge 3.
 
 The flow context read starts as the event record with ``event_last``
 appears at edge 5. A register write of the flow context takes priority over
