@@ -38,7 +38,7 @@ stops at placement.
 | Static IR drop per rail at 1.25 x peak | <= 3% | not run | | open |
 | Modes func, pf_off, shift signed off | SIGNOFF PASS | not run | | open |
 | Coverage, lines and branches | >= 90% | 99.7% and 99.6% | function run | met |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (at `FILTER_COUNT` 64) | function run | met |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | function run | met |
 
 ## What is closed and what is open
 
