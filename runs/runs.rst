@@ -19,10 +19,13 @@ P1     xfp_automaton    50c7d84   placement     +109.0     0         -3.1       
 T1     xfp              50c7d84   placement     -3,949.6   -445,411  n/a        n/a       n/a   76,673      52.7 flat   440.6 x 110.2
 P2     xfp_automaton    534105e   placement     +98.4      0         -5.7       n/a       n/a   18,873      52.2        126.8 x 104.8
 T2     xfp              534105e   placement     -53.3      -64.1     -10.4      n/a       n/a   83,211      52.2 flat   449.3 x 112.3
+P3     xfp_automaton    59a5169   placement     +100.6     0         +4.8       n/a       n/a   13,126      52.7        102.6 x 100.4
+T3     xfp              59a5169   placement     -41.5      -465.1    -10.2      n/a       n/a   82,194      52.8 flat   432.0 x 108.0
 =====  ===============  ========  ============  =========  ========  =========  ========  ====  ==========  ==========  ==============
 
-Runs P1 to T2 are at ``FILTER_COUNT`` = 64. The cell count of the top level
-leaves out the partition, which counts as one macro there.
+Runs P1 to T2 are at ``FILTER_COUNT`` = 64 and P3 and T3 at 32. The cell
+count of the top level leaves out the partition, which counts as one macro
+there.
 
 2. Records
 ==========
@@ -30,3 +33,5 @@ leaves out the partition, which counts as one macro there.
 * ``runs/t1_register_port.rst``: the register port crossing that T1 missed.
 * ``runs/t2_first_placement.rst``: the first placement of both levels within
   5% of the period, and the cell count that set ``FILTER_COUNT``.
+* ``runs/t3_filter_count_32.rst``: both levels placed again at
+  ``FILTER_COUNT`` = 32.

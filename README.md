@@ -11,30 +11,29 @@ VDD_PF; everything else is the top level `xfp` on VDD. The specification is
 [doc/interface.rst](doc/interface.rst) and the plan
 [doc/plan.rst](doc/plan.rst).
 
-![Placed top level, run T2](doc/xfp_placed.png)
+![Placed top level, run T3](doc/xfp_placed.png)
 
-The picture is the placed top level of run T2 (front end in the west, stack
+The picture is the placed top level of run T3 (front end in the west, stack
 banks in two columns, flow context, and the partition in the east).
 
 ## Targets and results
 
 The figures come from the runs named in the table, recorded in
-[runs/runs.rst](runs/runs.rst). Runs T2 and P2 placed the RTL of commit
-534105e at `FILTER_COUNT` = 64; the bench figures come from
+[runs/runs.rst](runs/runs.rst). Runs T3 and P3 placed commit 59a5169
+(`FILTER_COUNT` = 32), and the bench, coverage and mutant figures come from
 `signoff run signoff/xfp.toml --only lock,design,bench,mutants,coverage` on
-commit 59a5169 (`FILTER_COUNT` = 32). Nothing is signed off yet: the flow
-stops at placement.
+the same commit. Nothing is signed off yet: the flow stops at placement.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C, 5% OCV | 800 MHz, WNS >= 0 | -53.3 ps placed (top), +98.4 ps (partition) | T2, P2 | open: no clock tree or routing yet |
-| Placed timing before routing | within 5% (-62 ps) | -53.3 ps | T2 | met |
-| Hold at FF, 8 ps uncertainty | >= 0 | -10.4 ps before the clock tree, unrepaired | T2 | open |
+| Clock, setup at SS 0.63 V 100 C, 5% OCV | 800 MHz, WNS >= 0 | -41.5 ps placed (top), +100.6 ps (partition) | T3, P3 | open: no clock tree or routing yet |
+| Placed timing before routing | within 5% (-62 ps) | -41.5 ps (top), +100.6 ps (partition) | T3, P3 | met |
+| Hold at FF, 8 ps uncertainty | >= 0 | -10.2 ps before the clock tree, unrepaired | T3 | open |
 | Throughput | 16 bytes and 1 event per cycle | 16.0 and 1.0 | bench workload | met (RTL) |
 | Verdict latency | <= 19 cycles | 10 (workload), 19 (dense worst case) | bench | met (RTL) |
-| Size | about 50,000 instances | about 104,700 cells at synthesis with `FILTER_COUNT` 64 | T2, P2 | open: about twice the target |
-| Starting utilization | 52% | 52.2% flat | T2 | met |
-| SLVT share | <= 25% | 0.0% | T2 | met (placement) |
+| Size | about 50,000 instances | 97,757 cells at synthesis (84,434 top, 13,323 partition) | T3, P3 | open: about twice the target |
+| Starting utilization | 52% | 52.8% flat | T3 | met |
+| SLVT share | <= 25% | 0.0% | T3, P3 | met (placement) |
 | Static IR drop per rail at 1.25 x peak | <= 3% | not run | | open |
 | Modes func, pf_off, shift signed off | SIGNOFF PASS | not run | | open |
 | Coverage, lines and branches | >= 90% | 99.7% and 99.6% | function run | met |
