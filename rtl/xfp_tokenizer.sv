@@ -59,7 +59,7 @@ module xfp_tokenizer
   localparam int LANE_BITS    = BYTE_LANES * 8;
 
   // --------------------------------------------------------------------------
-  // Lane helpers
+  // Lane functions
   // --------------------------------------------------------------------------
   // Lanes 0 to j
   function automatic logic [BYTE_LANES-1:0] lanes_upto(input int j);
@@ -266,7 +266,7 @@ module xfp_tokenizer
     .write_data   (settled)
   );
 
-  // Name segments: the lead continues the name of the previous beat, the
+  // Name segments: the leading one continues the name of the previous beat, the
   // tail is the last name of the beat and is carried into the next one
   logic [BYTE_LANES-1:0] lead_lanes;
   logic [BYTE_LANES-1:0] tail_lanes;
