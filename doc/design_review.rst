@@ -5,7 +5,8 @@ dhulikhel-xfp design review
 The plan was reviewed before design work, from the requirements and the plan
 alone, by reviewers who each hunted one kind of failure and reported only
 faults they could show with a concrete case. A second set of cases (C1 to C5)
-was later worked through the plan in the same way. Every fault below is fixed
+was later worked through the plan in the same way, and C6 and C7 came from
+the model's tests and from the first placement. Every fault below is fixed
 as stated.
 
 Each row below gives the failing case, its severity, the fix that the plan now
@@ -213,6 +214,25 @@ sign-off run.
        syntax error and makes no event.
      - ``+test=dense`` with six closes in a last beat, and
        ``+test=malformed`` with ``<>``
+   * - C6
+     - Sixty-four filters ``/Envelope/Body/Op0`` to ``Op63`` each accept on a
+       different element, so each step needs its own mask, and the 31 accept
+       sets could not hold them.
+     - high
+     - Transition and default entries name one accepted filter directly
+       (``ACCEPT_ONE``, ``ACCEPT_FILTER``), and accept sets serve only steps
+       that accept two filters or more.
+     - the compiler test of 64 and 96 single-element filters in
+       ``tests/model/test_filters.py``, and ``+test=filters``
+   * - C7
+     - The register port sampled ``reg_addr`` and ``reg_req`` straight from
+       its pins into the core clock, so the 5 ns port budget fell inside the
+       1.25 ns crossing bound and placement missed by 3.9 ns.
+     - high
+     - The request and its fields are registered on ``reg_clk`` as the
+       request rises, and the core samples the held copies.
+     - placement runs T1 and T2 (``runs/t1_register_port.rst``), and every
+       bench run
 
 Two smaller points were fixed without a row. A start tag at depth 32 is not
 pushed, because the bank mapping has no spare row, and the lexer is held to 16
