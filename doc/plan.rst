@@ -500,16 +500,20 @@ placement, routing, antennas, the grid, static IR drop, DRC and LVS.
 The project's own checks cover the rest. ``scripts/check_floorplan.py`` holds
 each placed level to the floorplan and scan targets (utilization, keep-outs,
 pin sides, macro orientation, chains and routing layers), and its utilization
-check passed on runs P2 and T2. The placement report gives the SLVT share. The
-following are not yet run:
+check passed on runs P2, T2, P3 and T3. The placement report gives the SLVT
+share. ``scripts/scan_shift.py`` shifts a pattern through every chain of the
+partition and of the top with the partition linked in, and
+``scripts/four_state.py`` holds the control outputs known after reset and,
+with every VDD_PF flop and output unknown, checks that no output or always-on
+flop becomes unknown. Both passed on the placed netlists of P3 and T3, and
+both fail on their bad cases in ``tests/cases/``. The following are not yet
+run:
 
 * the clock tree, routing and the GDS
 * the full ``signoff`` run at both levels, with its IR drop, and the project's
   IR drop per rail
-* the scan shift simulation through every chain
-* the short four-state simulation in Icarus of the final netlist, which holds
-  every VDD_PF flop and output unknown while the domain is off and checks that
-  no always-on flop or control output becomes unknown
+* the scan shift and four-state simulations on the final netlists, and the
+  four-state check of power-up, table reload and matches against the model
 * flat timing across both levels, and the check that every instance sits in
   its own domain's region on its own rail
 

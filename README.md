@@ -38,6 +38,8 @@ the same commit. Nothing is signed off yet: the flow stops at placement.
 | Modes func, pf_off, shift signed off | SIGNOFF PASS | not run | | open |
 | Coverage, lines and branches | >= 90% | 99.7% and 99.6% | function run | met |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | function run | met |
+| Scan shift through every chain | every chain shifts | SCAN PASS, 4 + 16 chains, placed netlists | P3, T3 | met before routing |
+| Four-state, VDD_PF off | no always-on flop or output unknown | FOUR-STATE PASS, placed netlist; power-up and reload not covered | T3 | open |
 
 ## What is closed and what is open
 
@@ -47,11 +49,11 @@ bench with eleven generated cases (all passing), the constraints of every
 mode, the UPF, and the flow through placement of both levels with the
 floorplan check.
 
-Open, in [signoff/pending](signoff/pending) where sign-off judges it: the
-clock tree, routing, GDS and the full sign-off of both levels; the project's
-own scan shift, four-state and flat-timing scripts; IR drop; the size, which
-is about twice the specification's 50,000 instances, with the front end as
-the bulk of it.
+Open, in [signoff/pending](signoff/pending): the clock tree, routing, GDS and
+the full sign-off of both levels; the scan shift and four-state simulations
+on the final netlists (both pass on the placed ones), flat timing and IR drop
+per rail; the size, which is about twice the specification's 50,000
+instances, with the front end as the bulk of it.
 
 ## Building and testing
 
