@@ -118,3 +118,36 @@ ci:
 	$(MAKE) --no-print-directory test-model
 	$(MAKE) --no-print-directory -j 3 function-top function-automaton floorplan-check
 	$(MAKE) --no-print-directory early
+
+# ----------------------------------------------------------------------------
+# Project checks
+# ----------------------------------------------------------------------------
+CHECKS_BUILD        ?= $(CURDIR)/build/checks
+CHECK_STAGE         ?= 3_place
+CHECK_ARGS           = --flow-build $(FLOW_BUILD) --stage $(CHECK_STAGE)
+SCAN_BAD_CASE        = tests/cases/scan_bad/skip_flop.tcl
+FOUR_STATE_BAD_CASE  = tests/cases/four_state_bad/bypass_clamps.tcl
+
+.PHONY: scan-shift four-state
+
+# Each check must first fail on its bad case, and on a failed chain or leak
+# rather than on a run that could not start.
+scan-shift: place
+	mkdir -p $(CHECKS_BUILD)
+	if python3 scripts/scan_shift.py $(CHECK_ARGS) --level xfp_automaton --edit $(SCAN_BAD_CASE) \
+	     --work $(CHECKS_BUILD)/scan_bad > $(CHECKS_BUILD)/scan_bad.log; then \
+	  false; \
+	else \
+	  grep "^FAIL .* chain .* seen" $(CHECKS_BUILD)/scan_bad.log; \
+	fi
+	python3 scripts/scan_shift.py $(CHECK_ARGS) --work $(CHECKS_BUILD)/scan
+
+four-state: place
+	mkdir -p $(CHECKS_BUILD)
+	if python3 scripts/four_state.py $(CHECK_ARGS) --edit $(FOUR_STATE_BAD_CASE) \
+	     --work $(CHECKS_BUILD)/four_state_bad > $(CHECKS_BUILD)/four_state_bad.log; then \
+	  false; \
+	else \
+	  grep "^FAIL .* became unknown" $(CHECKS_BUILD)/four_state_bad.log; \
+	fi
+	python3 scripts/four_state.py $(CHECK_ARGS) --work $(CHECKS_BUILD)/four_state
