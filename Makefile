@@ -76,6 +76,35 @@ place: floorplan
 report: place report-automaton
 	$(TOP) XFP_STAGE=3_place $(REPORT_PLACE) run
 
+# Stages after placement. Each stage's figures go to its summary in the
+# level's reports folder, rewritten only when the stage's database changes.
+# The stock metrics are skipped, because report_checks from the inputs does
+# not end once the scan enable, an input that gates the clock, is timed free.
+LATE_STAGES       = SKIP_REPORT_METRICS=1
+REPORT_ROUTE      = RUN_SCRIPT=$(CURDIR)/flow/scripts/report_route.tcl
+AUTOMATON_REPORTS = $(FLOW_BUILD)/xfp_automaton/reports/asap7/xfp_automaton/base
+
+.PHONY: cts-automaton grt-automaton route-automaton gds-automaton
+
+cts-automaton: place-automaton
+	$(AUTOMATON) $(LATE_STAGES) cts
+	$(MAKE) --no-print-directory $(AUTOMATON_REPORTS)/4_cts_summary.txt
+
+grt-automaton: cts-automaton
+	$(AUTOMATON) $(LATE_STAGES) grt
+	$(MAKE) --no-print-directory $(AUTOMATON_REPORTS)/5_1_grt_summary.txt
+
+route-automaton: grt-automaton
+	$(AUTOMATON) $(LATE_STAGES) route
+	$(MAKE) --no-print-directory $(AUTOMATON_REPORTS)/5_route_summary.txt
+
+gds-automaton: route-automaton
+	$(AUTOMATON) $(LATE_STAGES) finish
+	$(MAKE) --no-print-directory $(AUTOMATON_REPORTS)/6_final_summary.txt
+
+$(AUTOMATON_REPORTS)/%_summary.txt: $(AUTOMATON_RESULTS)/%.odb
+	$(AUTOMATON) $(LATE_STAGES) XFP_STAGE=$* $(REPORT_ROUTE) RUN_LOG_NAME_STEM=$*_report run
+
 # ----------------------------------------------------------------------------
 # Tests and sign-off
 # ----------------------------------------------------------------------------

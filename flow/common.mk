@@ -82,6 +82,47 @@ export GPL_TIMING_DRIVEN     = 1
 export POST_GLOBAL_PLACE_TCL = $(XFP_SCRIPTS)/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The port budgets count from the mean clock arrival, so the constraints are
+# read again once the tree is built, and the repair runs after that in
+# POST_CTS_TCL rather than in the stage itself.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(XFP_SCRIPTS)/cts_detach.tcl
+export POST_CTS_TCL           = $(XFP_SCRIPTS)/cts_repair.tcl
+export XFP_TREE_MACROS        = fakeram*
+export XFP_TREE_MACRO_PIN     = clk
+export XFP_FREE_PORTS         = scan_en
+
+# Every clock gate gets a tree of its own, and where the gates' registers
+# share one region, their trunks share the same few routing cells. With the
+# double-spaced rule of the stock tree and clocks on M4 and M5 only, those
+# cells overflowed ten times over, so the trees get no rule here and every
+# layer in grt_prepare.tcl.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none
+
+# Margin in ps. Hold inside a block reads a few ps worse in flat timing of
+# the whole design than in the block alone.
+export HOLD_SLACK_MARGIN      = 5
+export XFP_MAX_BUFFER_PERCENT = 50
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(XFP_SCRIPTS)/grt_prepare.tcl
+
+# Rounds of every global route, incremental ones included, which are left
+# with overflow over the SRAM row (grt_prepare.tcl)
+export XFP_CONGESTION_ITERATIONS = 30
+export GLOBAL_ROUTE_ARGS         = -congestion_report_iter_step 10 -verbose
+
+# Each incremental route after a repair runs the overflow rounds again and
+# took over ten minutes, so timing is repaired once, after the tree, and
+# antennas after detailed routing.
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR     = 1
+
+# ----------------------------------------------------------------------------
 # Later stages
 # ----------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL = $(XFP_SCRIPTS)/layer_rc.tcl
@@ -97,4 +138,5 @@ $(XFP_RESULTS)/1_2_yosys.v:             $(SYNTH_SCRIPT)
 $(XFP_RESULTS)/2_1_floorplan.odb:       $(FLOW_BUILD)/outline.mk $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(SCAN_PROCS)
 $(XFP_RESULTS)/2_2_floorplan_macro.odb: $(XFP_SCRIPTS)/macro_procs.tcl
 $(XFP_RESULTS)/3_3_place_gp.odb:        $(POST_GLOBAL_PLACE_TCL) $(SCAN_PROCS)
+$(XFP_RESULTS)/4_1_cts.odb:             $(PRE_CTS_TCL) $(POST_CTS_TCL)
 

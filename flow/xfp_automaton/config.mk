@@ -23,3 +23,6 @@ export IO_PLACER_V       = M5
 
 # Four chains on scan_in[3:0] and scan_out[3:0], all on the partition clock
 export XFP_SCAN_CHAINS = clk 4
+
+# The final report's drop analysis runs on the partition's own rail
+export PWR_NETS_VOLTAGES = VDD_PF 0.63
