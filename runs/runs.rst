@@ -21,9 +21,11 @@ P2     xfp_automaton    534105e   placement     +98.4      0         -5.7       
 T2     xfp              534105e   placement     -53.3      -64.1     -10.4      n/a       n/a   83,211      52.2 flat   449.3 x 112.3
 P3     xfp_automaton    59a5169   placement     +100.6     0         +4.8       n/a       n/a   13,126      52.7        102.6 x 100.4
 T3     xfp              59a5169   placement     -41.5      -465.1    -10.2      n/a       n/a   82,194      52.8 flat   432.0 x 108.0
+B1     xfp_automaton    59a5169   global route  -147.1     -6,204    -149.0     1,663     211   20,056      62.0        102.6 x 100.4
 =====  ===============  ========  ============  =========  ========  =========  ========  ====  ==========  ==========  ==============
 
-Runs P1 to T2 are at ``FILTER_COUNT`` = 64 and P3 and T3 at 32. The cell
+Runs P1 to T2 are at ``FILTER_COUNT`` = 64 and P3, T3 and B1 at 32. B1's
+hold is after global routing, with repair. The cell
 count of the top level leaves out the partition, which counts as one macro
 there.
 
@@ -35,3 +37,6 @@ there.
   5% of the period, and the cell count that set ``FILTER_COUNT``.
 * ``runs/t3_filter_count_32.rst``: both levels placed again at
   ``FILTER_COUNT`` = 32.
+* ``runs/b1_partition_route.rst``: the partition's first clock tree and
+  routing, stopped in detailed routing (the DRC count is the router's, at the
+  stop).
