@@ -1,6 +1,6 @@
-=============================================
+=================================================
 B1: first clock tree and routing of the partition
-=============================================
+=================================================
 
 Run B1 took the partition of commit 59a5169 (``FILTER_COUNT`` = 32) from
 placement through the clock tree and global routing into detailed routing,

@@ -1,6 +1,6 @@
-=====================================
+================================
 T2: both levels placed within 5%
-=====================================
+================================
 
 Runs P2 and T2 placed the RTL of commit 534105e at ``FILTER_COUNT`` = 64
 with ``make report``. The partition met setup with 98 ps to spare. The top
