@@ -50,7 +50,9 @@ mode, the UPF, and the flow through placement of both levels with the
 floorplan check.
 
 Open, in [signoff/pending](signoff/pending): the clock tree, routing, GDS and
-the full sign-off of both levels; the scan shift and four-state simulations
+the full sign-off of both levels (the partition's first pass, run B1, stopped
+in detailed routing with 211 violations and -147 ps setup, -149 ps hold after
+global routing); the scan shift and four-state simulations
 on the final netlists (both pass on the placed ones), flat timing and IR drop
 per rail; the size, which is about twice the specification's 50,000
 instances, with the front end as the bulk of it.
