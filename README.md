@@ -22,7 +22,9 @@ The figures come from the runs named in the table, recorded in
 [runs/runs.rst](runs/runs.rst). Runs T3 and P3 placed commit 59a5169
 (`FILTER_COUNT` = 32), and the bench, coverage and mutant figures come from
 `signoff run signoff/xfp.toml --only lock,design,bench,mutants,coverage` on
-the same commit. Nothing is signed off yet: the flow stops at placement.
+the same commit. Nothing is signed off yet: the flow is complete through
+placement, and the partition's clock tree and routing stages are a first pass
+(run B1, hooks of commit 790c696).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
