@@ -8,15 +8,14 @@ import re
 import sys
 
 from scan_shift import (PARTITION, PROJECT_DIR, TOP, CheckError, cell_models, check_models,
-                        compile_and_simulate, level_database, macro_models, read_netlist,
-                        require_file, require_tools, write_netlist)
+                        compile_and_simulate, level_database, macro_models, netlist_arguments,
+                        read_netlist, reporter, require_file, require_tools, write_netlist)
 
 CONTROLS      = ("s_axis_tready", "m_axis_tvalid", "m_axis_tlast", "reg_ack", "pf_power_req")
 OUTPUT_FIELDS = (("m_axis_tdata", 128), ("reg_rdata", 32), ("scan_out", 16))
 PHASES        = ("idle", "off")
 RESET_CYCLES  = 128
 QUIET_CYCLES  = 320
-TIMEOUT_S     = 1200
 LISTED_NAMES  = 5
 
 # Core cycles after the resets' release by which every control output must be
@@ -178,19 +177,11 @@ def output_names():
 # ----------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser(description="Four-state simulation of the top netlist")
-    parser.add_argument("--flow-build", default=os.path.join(PROJECT_DIR, "build", "flow"))
-    parser.add_argument("--stage", default="3_place", help="database stem, for example 6_final")
-    parser.add_argument("--edit", help="Tcl script applied to each database before its netlist is written")
-    parser.add_argument("--work", default=os.path.join(PROJECT_DIR, "build", "checks", "four_state"))
-    parser.add_argument("--timeout", type=int, default=TIMEOUT_S, help="seconds for each tool run")
+    netlist_arguments(parser, "four_state")
     args = parser.parse_args()
 
     failures = []
-
-    def report(passed, text):
-        if not passed:
-            failures.append(text)
-        print(f"{'PASS' if passed else 'FAIL'}   {text}", flush=True)
+    report   = reporter(failures)
 
     try:
         require_tools("openroad", "iverilog", "vvp")

@@ -322,22 +322,30 @@ def shift_level(args, level, report):
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
-def main():
-    parser = argparse.ArgumentParser(description="Scan shift simulation of the placed or final netlists")
+def netlist_arguments(parser, work_name):
     parser.add_argument("--flow-build", default=os.path.join(PROJECT_DIR, "build", "flow"))
     parser.add_argument("--stage", default="3_place", help="database stem, for example 6_final")
-    parser.add_argument("--level", choices=LEVELS + ("all",), default="all")
     parser.add_argument("--edit", help="Tcl script applied to each database before its netlist is written")
-    parser.add_argument("--work", default=os.path.join(PROJECT_DIR, "build", "checks", "scan"))
+    parser.add_argument("--work", default=os.path.join(PROJECT_DIR, "build", "checks", work_name))
     parser.add_argument("--timeout", type=int, default=TIMEOUT_S, help="seconds for each tool run")
-    args = parser.parse_args()
 
-    failures = []
 
+def reporter(failures):
     def report(passed, text):
         if not passed:
             failures.append(text)
         print(f"{'PASS' if passed else 'FAIL'}   {text}", flush=True)
+    return report
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Scan shift simulation of the placed or final netlists")
+    netlist_arguments(parser, "scan")
+    parser.add_argument("--level", choices=LEVELS + ("all",), default="all")
+    args = parser.parse_args()
+
+    failures = []
+    report   = reporter(failures)
 
     try:
         require_tools("openroad", "iverilog", "vvp")
