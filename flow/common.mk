@@ -116,11 +116,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(XFP_SCRIPTS)/grt_prepare.tcl
 export XFP_CONGESTION_ITERATIONS = 30
 export GLOBAL_ROUTE_ARGS         = -congestion_report_iter_step 10 -verbose
 
-# Each incremental route after a repair runs the overflow rounds again and
-# took over ten minutes, so timing is repaired once, after the tree, and
-# antennas after detailed routing.
-export SKIP_INCREMENTAL_REPAIR = 1
-export SKIP_ANTENNA_REPAIR     = 1
+# Timing is repaired again on the global route's parasitics. Antennas are
+# repaired after detailed routing only: the platform has no diode cell, and
+# the repair after global routing then drops the routes that the stage's
+# last parasitics need (EST-0005 in run P5).
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # ----------------------------------------------------------------------------
 # Later stages
@@ -135,8 +135,11 @@ export PRE_FINAL_REPORT_TCL = $(XFP_SCRIPTS)/layer_rc.tcl
 SCAN_PROCS = $(XFP_SCRIPTS)/scan_procs.tcl
 
 $(XFP_RESULTS)/1_2_yosys.v:             $(SYNTH_SCRIPT)
-$(XFP_RESULTS)/2_1_floorplan.odb:       $(FLOW_BUILD)/outline.mk $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(SCAN_PROCS)
-$(XFP_RESULTS)/2_2_floorplan_macro.odb: $(XFP_SCRIPTS)/macro_procs.tcl
+$(XFP_RESULTS)/2_1_floorplan.odb:       $(FLOW_BUILD)/outline.mk $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) \
+                                        $(SCAN_PROCS) $(IO_CONSTRAINTS)
+$(XFP_RESULTS)/2_2_floorplan_macro.odb: $(MACRO_PLACEMENT_TCL) $(XFP_SCRIPTS)/macro_procs.tcl
+$(XFP_RESULTS)/2_4_floorplan_pdn.odb:   $(PDN_TCL)
 $(XFP_RESULTS)/3_3_place_gp.odb:        $(POST_GLOBAL_PLACE_TCL) $(SCAN_PROCS)
 $(XFP_RESULTS)/4_1_cts.odb:             $(PRE_CTS_TCL) $(POST_CTS_TCL)
+$(XFP_RESULTS)/5_1_grt.odb:             $(PRE_GLOBAL_ROUTE_TCL)
 

@@ -12,10 +12,21 @@ source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(XFP_STAGE).odb
 
+# Clocks propagate once the tree is built
+if { ![string match {[123]_*} $::env(XFP_STAGE)] } {
+  set ::clock_tree_built 1
+}
 set ::env(XFP_VIEW) 1
 read_sdc $::env(XFP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Extracted parasitics once the partition is routed
+set spef $::env(RESULTS_DIR)/$::env(XFP_STAGE).spef
+if { [file exists $spef] } {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Each view is a library of its own name, so that the top level can load
 # both corners

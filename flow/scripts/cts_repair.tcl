@@ -6,10 +6,11 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
-# Each SRAM taken off in cts_detach.tcl gets a copy of the nearest leaf
-# buffer of the register tree, driven from that buffer's own input, so that
-# it is clocked with the flops around it. A leaf behind a clock gate is
-# skipped, since its copy would be gated too.
+# Each SRAM taken off in cts_detach.tcl joins the nearest leaf net of the
+# register tree, so that it is clocked with the flops around it. A leaf
+# behind a clock gate is skipped. A copy of the leaf buffer placed at the
+# SRAM pin was tried first, and its long input wire made the SRAM 195 ps
+# late.
 proc ungated { net } {
   for { set depth 0 } { $depth < 64 } { incr depth } {
     if { [llength [$net getBTerms]] > 0 } {
@@ -55,7 +56,7 @@ foreach net [$block getNets] {
   set buffer [$driver getInst]
   foreach input [$buffer getITerms] {
     if { [$input isInputSignal] && [$input getNet] != "NULL" && [ungated [$input getNet]] } {
-      lappend leaves [list $buffer [$input getNet]]
+      lappend leaves [list $buffer $net]
     }
   }
 }
@@ -78,24 +79,10 @@ foreach entry $::xfp_detached {
       set best_dist $dist
     }
   }
-  lassign $best leaf parent
-
-  set name    [[$pin getInst] getName]
-  set buffer  [odb::dbInst_create $block [$leaf getMaster] clkbuf_macro_[string map {/ _ . _} $name]]
-  set net     [odb::dbNet_create $block clknet_macro_[string map {/ _ . _} $name]]
-  $net setSigType CLOCK
-  foreach iterm [$buffer getITerms] {
-    if { [$iterm isInputSignal] } {
-      $iterm connect $parent
-    } elseif { [$iterm isOutputSignal] } {
-      $iterm connect $net
-    }
-  }
-  $pin connect $net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 963 [format "%s clocked beside %s, %.1f um away." $name [$leaf getName] \
-    [ord::dbu_to_microns $best_dist]]
+  lassign $best leaf leaf_net
+  $pin connect $leaf_net
+  utl::info FLW 963 [format "%s clocked from %s, %.1f um away." [[$pin getInst] getName] \
+    [$leaf getName] [ord::dbu_to_microns $best_dist]]
 }
 
 # ----------------------------------------------------------------------------

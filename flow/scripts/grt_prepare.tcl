@@ -1,19 +1,18 @@
 # ----------------------------------------------------------------------------
-# grt_prepare.tcl: clock routing layers before global routing
+# grt_prepare.tcl: global routing settings
 # ----------------------------------------------------------------------------
-# The platform keeps clock nets on M4 and up, which leaves the clocks one
-# horizontal layer. The trunks of the many gated trees meet in the same
-# routing cells, so they get every signal layer.
-set_routing_layers -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# Clocks stay on the platform's M4 and up, the layers that the clock tree's
+# wire model assumes. Run P5 routed them on M2 to M5, and the gated trees'
+# skew then grew until shift paths missed hold by 76 ps.
 
 # ----------------------------------------------------------------------------
 # Overflow left to the detailed router
 # ----------------------------------------------------------------------------
-# Nets between the channels of the SRAM row cross a macro whose M1 to M4 are
-# blocked, and no round of FastRoute takes them round below it. Every call
-# of global_route resets the permission to finish with overflow and the
-# number of rounds, including the incremental ones that the stage makes
-# after its repairs, so both are added to each call.
+# A few routing cells at the mouths of the SRAM channels stay over capacity
+# after the overflow rounds (23 in run P5), and the detailed router clears
+# them. Every call of global_route resets the permission to finish with
+# overflow and the number of rounds, including the incremental ones that the
+# stage makes after its repairs, so both are added to each call.
 if { [info commands ::xfp_stock_global_route] == "" } {
   rename ::global_route ::xfp_stock_global_route
   proc ::global_route { args } {

@@ -3,10 +3,8 @@
 # ----------------------------------------------------------------------------
 # XFP_SCAN_CHAINS lists each clock port with its number of chains, numbered
 # in that order from scan_in[0] and scan_out[0]. A chain holds flops of one
-# clock, and every flop of the level is on the one power domain. Each band of
-# the die in y makes one chain, which runs east along the band's upper half
-# and back west along its lower half, so both ends are near the west edge.
-# SDFH has only QN, so every flop inverts the bit that it shifts.
+# clock, and every flop of the level is on the one power domain. SDFH has
+# only QN, so every flop inverts the bit that it shifts.
 
 source $::env(XFP_SCRIPTS)/scan_procs.tcl
 
@@ -79,6 +77,11 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Chain order
 # ----------------------------------------------------------------------------
+# Neighbours in a chain should share a clock gate, because a shift path runs
+# straight from QN to SI and any skew between two gated trees becomes a hold
+# miss. The flops of each clock net are kept together, in rows, the groups
+# follow each other in rows across the die, and the joined list is cut into
+# chains of equal length.
 proc micron_x { inst } {
   return [ord::dbu_to_microns [lindex [$inst getLocation] 0]]
 }
@@ -87,28 +90,67 @@ proc micron_y { inst } {
   return [ord::dbu_to_microns [lindex [$inst getLocation] 1]]
 }
 
-proc by_x { a b } {
-  return [expr { [micron_x $a] < [micron_x $b] ? -1 : [micron_x $a] > [micron_x $b] ? 1 : 0 }]
-}
-
-proc by_y { a b } {
-  return [expr { [micron_y $a] < [micron_y $b] ? -1 : [micron_y $a] > [micron_y $b] ? 1 : 0 }]
+# Serpentine through items given as {x y item}: bands in y, alternately
+# west to east and east to west
+proc serpentine { points } {
+  set count [llength $points]
+  if { $count == 0 } {
+    return {}
+  }
+  set bands [expr { max(1, int(round(sqrt($count / 8.0)))) }]
+  set points [lsort -real -index 1 $points]
+  set order {}
+  for { set band 0 } { $band < $bands } { incr band } {
+    set first [expr { $band * $count / $bands }]
+    set last  [expr { ($band + 1) * $count / $bands - 1 }]
+    if { $band % 2 == 0 } {
+      set row [lsort -real -index 0 [lrange $points $first $last]]
+    } else {
+      set row [lsort -real -decreasing -index 0 [lrange $points $first $last]]
+    }
+    foreach point $row {
+      lappend order [lindex $point 2]
+    }
+  }
+  return $order
 }
 
 proc order_chains { flops count } {
-  set flops [lsort -command by_y $flops]
-  set total [llength $flops]
-  set bands {}
-  for { set band 0 } { $band < $count } { incr band } {
-    set first [expr { $band * $total / $count }]
-    set last  [expr { ($band + 1) * $total / $count - 1 }]
-    set flops_in_band [lrange $flops $first $last]
-    set half  [expr { [llength $flops_in_band] / 2 }]
-    set lower [lsort -decreasing -command by_x [lrange $flops_in_band 0 [expr { $half - 1 }]]]
-    set upper [lsort -command by_x [lrange $flops_in_band $half end]]
-    lappend bands [concat $upper $lower]
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
   }
-  return $bands
+
+  set centres {}
+  dict for {net members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    set points {}
+    foreach inst $members {
+      set x [micron_x $inst]
+      set y [micron_y $inst]
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+      lappend points [list $x $y $inst]
+    }
+    set size [llength $members]
+    lappend centres [list [expr { $sum_x / $size }] [expr { $sum_y / $size }] [serpentine $points]]
+  }
+
+  set joined {}
+  foreach group [serpentine $centres] {
+    set joined [concat $joined $group]
+  }
+
+  set total [llength $joined]
+  set chains {}
+  for { set chain 0 } { $chain < $count } { incr chain } {
+    set first [expr { $chain * $total / $count }]
+    set last  [expr { ($chain + 1) * $total / $count - 1 }]
+    lappend chains [lrange $joined $first $last]
+  }
+  utl::info FLW 939 "[dict size $groups] clock nets in [llength $chains] chains of $total flops."
+  return $chains
 }
 
 # Each first stage shifts straight into its own second stage, so that it
