@@ -741,7 +741,9 @@ module xfp_tokenizer
   );
 
   assign suppressed      = (issue_pick & entry[issue_slot].suppress) != '0;
-  assign real_close      = issue_kind != KIND_NONE && !suppressed;
+  // The issue fields have no reset, so an idle stage must not pass them on:
+  // once a key is loaded, the fold of an unwritten entry is unknown.
+  assign real_close      = issue_valid && issue_kind != KIND_NONE && !suppressed;
   assign issue_event     = real_close || issue_last;
   assign issue_first     = !entry[issue_slot].seen
                         && (entry[issue_slot].close & ~entry[issue_slot].suppress & issue_below) == '0;

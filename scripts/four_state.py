@@ -1,51 +1,298 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# four_state.py: unknowns after reset and with VDD_PF off
+# four_state.py: unknowns after reset and through a VDD_PF cycle
 # ----------------------------------------------------------------------------
 import argparse
 import os
 import re
 import sys
 
-from scan_shift import (PARTITION, PROJECT_DIR, TOP, CheckError, cell_models, check_models,
+from scan_shift import (INSTANCE, PARTITION, PROJECT_DIR, TOP, CheckError, cell_models, check_models,
                         compile_and_simulate, level_database, macro_models, netlist_arguments,
                         read_netlist, reporter, require_file, require_tools, write_netlist)
 
+sys.path.insert(0, PROJECT_DIR)
+
+from model.xfp_filters import TableOverflow, compile_filters, transition_set
+from model.xfp_hash import key_schedule
+from model.xfp_model import (ADDRESS_ACCEPT, ADDRESS_CONFIG, ADDRESS_CONTROL,
+                             ADDRESS_DICTIONARY, ADDRESS_ERROR_COUNT, ADDRESS_FLOW_DATA,
+                             ADDRESS_FLOW_WRITE, ADDRESS_ID, ADDRESS_KEY1, ADDRESS_MESSAGE_COUNT,
+                             ADDRESS_START_STATE, ADDRESS_STATUS, ADDRESS_TRANSITION,
+                             CONTROL_FILTER_ENABLE, CONTROL_KEY_SELECT, CONTROL_POWER_REQUEST,
+                             FLOW_WORDS, STATUS_ACCESS_ERROR, Model, Power, message_beats)
+
 CONTROLS      = ("s_axis_tready", "m_axis_tvalid", "m_axis_tlast", "reg_ack", "pf_power_req")
 OUTPUT_FIELDS = (("m_axis_tdata", 128), ("reg_rdata", 32), ("scan_out", 16))
-PHASES        = ("idle", "off")
+PHASES        = ("idle", "off", "up", "down")
 RESET_CYCLES  = 128
 QUIET_CYCLES  = 320
+POWER_DELAY   = 40
+POLL_LIMIT    = 16
 LISTED_NAMES  = 5
+POWER_MASK    = 0x7
 
 # Core cycles after the resets' release by which every control output must be
 # known: four register port cycles, for its two-stage reset synchronizer.
 SETTLE_CYCLES = 32
 
 # ----------------------------------------------------------------------------
-# Expected reads and verdicts of each phase
+# Filters, flows and messages
 # ----------------------------------------------------------------------------
-# ID, STATUS with the domain off, a dictionary read that is refused because
-# the domain is off, and STATUS with ACCESS_ERROR set
-EXPECTED_READS = [
-    ("0000", "58465001"),
-    ("000c", "00000000"),
-    ("1000", "00000000"),
-    ("000c", "00000100"),
-]
+HASH_KEY = 0x2545_F491
 
-# Flow 0 carries this tag in its flow context. "<a><b/></a>" is well formed
-# and "<a></b>" ends in ERROR_MISMATCH; neither is filtered.
-VERDICT_TAG    = 0xA5C3
-ERROR_MISMATCH = 1
+# Filter number, counted from the top for the last entry, and path. The set
+# has an accept set, a default step that accepts, and the top match bit.
+FILTERS = (
+    (0,  "/Envelope/Body/Order"),
+    (1,  "//Signature"),
+    (2,  "/Envelope/*/Order"),
+    (3,  "/Envelope/*"),
+    (-1, "/Envelope/Body/Order/Item"),
+)
+
+# Flow, filters left out of its report mask, and verdict tag
+FLOWS = (
+    (0,  (),   0xA5C3),
+    (9,  (2,), 0x0909),
+    (63, (),   0x3F3F),
+)
+
+# Each group interleaves its messages beat by beat, one message a flow
+MESSAGE_GROUPS = (
+    ((0,  b'<Envelope><Body><Order id="7"><Item/></Order></Body></Envelope>'),
+     (9,  b"<Envelope><Header><Signature/></Header><Data><Order/></Data></Envelope>"),
+     (63, b"<a><b><Signature/></b></a>")),
+    ((0,  b"<Envelope><Body></Bdy></Envelope>"),
+     (9,  b"<Envelope><Body><Order>"),
+     (63, b"<Envelope/>")),
+    ((0,  b"<r>one <!-- two --> <?three four?><Signature a='&gt;'/></r>"),),
+)
+
+RELOAD_MESSAGE   = (63, b"<Envelope><Body><Order/></Body></Envelope>")
+STRADDLE_MESSAGE = (9,  b"<Envelope><Body><Order><Item/></Order></Body></Envelope>")
 
 
-def verdict_word(error):
-    word = (VERDICT_TAG << 112) | (error << 104) | (int(error == 0) << 103)
-    return f"{word:032x}"
+# ----------------------------------------------------------------------------
+# Program and expected results
+# ----------------------------------------------------------------------------
+class Program:
+    def __init__(self, model):
+        self.model    = model
+        self.lines    = []
+        self.phase    = None
+        self.expected = {phase: {"reads": [], "polls": [], "verdicts": []} for phase in PHASES}
+        self.verdicts = 0
+        self.holding  = [None] * FLOW_WORDS
+
+    def start(self, phase):
+        self.phase = phase
+        self.lines.append(f"phase {phase}")
+
+    def operation(self, text):
+        self.lines.append(text)
+
+    def write(self, address, data):
+        self.model.write(address, data)
+        self.lines.append(f"write {address:04x} {data:08x}")
+
+    def read(self, address):
+        value = self.model.read(address)
+        self.expected[self.phase]["reads"].append((f"{address:04x}", f"{value:08x}"))
+        self.lines.append(f"read {address:04x}")
+
+    def poll(self, address, mask, value):
+        self.expected[self.phase]["polls"].append((f"{address:04x}", mask, value))
+        self.lines.append(f"poll {address:04x} {mask:08x} {value:08x} {POLL_LIMIT}")
+
+    def beat(self, flow, data, keep, last):
+        self.model.beat(flow, data, keep, last)
+        word = int.from_bytes(data, "little")
+        self.lines.append(f"beat {flow:02x} {keep:04x} {int(last)} {word:032x}")
+        for verdict in self.model.pop_verdicts():
+            self.expected[self.phase]["verdicts"].append(f"{verdict:032x}")
+            self.verdicts += 1
+
+    def messages(self, group):
+        queues = [(flow, message_beats(text)) for flow, text in group]
+        for position in range(max(len(beats) for _, beats in queues)):
+            for flow, beats in queues:
+                if position < len(beats):
+                    self.beat(flow, *beats[position])
+
+    def drain(self):
+        self.lines.append(f"drain {self.verdicts}")
+
+    def flow_row(self, flow, row):
+        # Only the holding register words that change are written
+        for word in range(FLOW_WORDS):
+            value = row >> (32 * word) & 0xFFFF_FFFF
+            if self.holding[word] != value:
+                self.write(ADDRESS_FLOW_DATA + 4 * word, value)
+                self.holding[word] = value
+        self.write(ADDRESS_FLOW_WRITE, flow)
+
+    def text(self):
+        return "\n".join(self.lines + ["end"]) + "\n"
 
 
-EXPECTED_VERDICTS = [verdict_word(0), verdict_word(ERROR_MISMATCH)]
+class LookupRecorder(Model):
+    def __init__(self, filter_count):
+        self.lookups = []
+        super().__init__(filter_count)
+
+    def _lookup(self, current, digest, length):
+        self.lookups.append((current[0], digest, length))
+        return super()._lookup(current, digest, length)
+
+
+def package_filter_count():
+    path = require_file(os.path.join(PROJECT_DIR, "rtl", "xfp_pkg.sv"))
+    with open(path) as handle:
+        found = re.search(r"FILTER_COUNT\s*=\s*(\d+)", handle.read())
+    if not found:
+        raise CheckError(f"{path} sets no FILTER_COUNT")
+    return int(found.group(1))
+
+
+def filter_tables(filter_count):
+    filters = [""] * filter_count
+    for index, text in FILTERS:
+        filters[index % filter_count] = text
+    try:
+        return compile_filters(filters, HASH_KEY, filter_count)
+    except (TableOverflow, ValueError) as error:
+        raise CheckError(f"the filter set does not compile: {error}")
+
+
+def touched_sets(tables, filter_count):
+    # Dictionary and transition sets that the filtered messages read, found
+    # with the complete tables loaded
+    recorder = LookupRecorder(filter_count)
+    for word, value in enumerate(key_schedule(HASH_KEY)):
+        recorder.write(ADDRESS_KEY1 + 4 * word, value)
+    recorder.write(ADDRESS_CONTROL, CONTROL_POWER_REQUEST | CONTROL_KEY_SELECT)
+    for address, value in tables.register_writes(complete=True):
+        recorder.write(address, value)
+    recorder.write(ADDRESS_CONTROL, CONTROL_FILTER_ENABLE | CONTROL_POWER_REQUEST | CONTROL_KEY_SELECT)
+    for group in MESSAGE_GROUPS + ((STRADDLE_MESSAGE,),):
+        for flow, text in group:
+            recorder.send(flow, text)
+
+    dictionary_sets = set()
+    transition_sets = set()
+    for state, digest, length in recorder.lookups:
+        index = (digest & 0xFF) ^ length
+        dictionary_sets.add(index)
+        for way in range(2):
+            entry = tables.dictionary[way][index]
+            if entry >> 31 and entry & 0xFF_FFFF == digest >> 8:
+                transition_sets.add(transition_set(state, entry >> 24 & 0x7F))
+                break
+    return dictionary_sets, transition_sets
+
+
+def table_writes(tables, filter_count):
+    # A complete load takes over 1,600 register accesses, far beyond the
+    # simulation's budget. Every entry in use is written, and every unused
+    # entry only in the sets that the traffic reads, so the other sets keep
+    # their unknown power-up contents and any read of them shows up as an
+    # unknown match bit.
+    dictionary_sets, transition_sets = touched_sets(tables, filter_count)
+    writes = []
+    for address, value in tables.register_writes(complete=True):
+        if ADDRESS_DICTIONARY <= address < ADDRESS_TRANSITION:
+            index = address >> 2 & 0xFF
+            needed = index in dictionary_sets or tables.dictionary[address >> 10 & 1][index]
+        elif ADDRESS_TRANSITION <= address < ADDRESS_ACCEPT:
+            index = address >> 3 & 0xFF
+            needed = index in transition_sets or tables.transition[address >> 11 & 1][index]
+        else:
+            needed = value or address == ADDRESS_START_STATE
+        if needed:
+            writes.append((address, value))
+    return writes
+
+
+def exercise(program):
+    # Register reads, a refused table read and the message groups
+    for address in (ADDRESS_ID, ADDRESS_CONFIG, ADDRESS_STATUS, ADDRESS_DICTIONARY, ADDRESS_STATUS):
+        program.read(address)
+    program.write(ADDRESS_STATUS, STATUS_ACCESS_ERROR)
+    for group in MESSAGE_GROUPS:
+        program.messages(group)
+    program.drain()
+    program.read(ADDRESS_MESSAGE_COUNT)
+    program.read(ADDRESS_ERROR_COUNT)
+
+
+def build_program(filter_count):
+    model = Model(filter_count)
+    program = Program(model)
+    tables = filter_tables(filter_count)
+    every_filter = (1 << filter_count) - 1
+    selected = CONTROL_KEY_SELECT
+    powered = CONTROL_POWER_REQUEST | CONTROL_KEY_SELECT
+
+    # Domain off, partition held low
+    program.start("idle")
+    program.operation(f"idle {SETTLE_CYCLES}")
+    for word, value in enumerate(key_schedule(HASH_KEY)):
+        program.write(ADDRESS_KEY1 + 4 * word, value)
+    program.write(ADDRESS_CONTROL, selected)
+    for flow, left_out, tag in FLOWS:
+        mask = every_filter
+        for index in left_out:
+            mask &= ~(1 << index)
+        program.flow_row(flow, mask | tag << 96)
+    exercise(program)
+    program.operation(f"idle {QUIET_CYCLES}")
+
+    # Domain off, partition unknown
+    program.start("off")
+    program.operation("unpowered")
+    exercise(program)
+    program.operation(f"idle {QUIET_CYCLES}")
+    program.operation("snapshot")
+
+    # Power-up, reload with a message in flight, filter enable in the middle
+    # of a message, then filtered traffic
+    program.start("up")
+    program.write(ADDRESS_CONTROL, powered)
+    program.poll(ADDRESS_STATUS, POWER_MASK, int(Power.ON))
+    program.read(ADDRESS_STATUS)
+    program.messages((RELOAD_MESSAGE,))
+    writes = table_writes(tables, filter_count)
+    for address, value in writes:
+        program.write(address, value)
+    for low, high in ((ADDRESS_DICTIONARY, ADDRESS_TRANSITION), (ADDRESS_TRANSITION, ADDRESS_ACCEPT)):
+        program.read(next(address for address, value in writes if value and low <= address < high))
+    program.read(ADDRESS_START_STATE)
+    straddle = message_beats(STRADDLE_MESSAGE[1])
+    program.beat(STRADDLE_MESSAGE[0], *straddle[0])
+    program.write(ADDRESS_CONTROL, CONTROL_FILTER_ENABLE | powered)
+    for beat in straddle[1:]:
+        program.beat(STRADDLE_MESSAGE[0], *beat)
+    for group in MESSAGE_GROUPS:
+        program.messages(group)
+    program.drain()
+    for address in (ADDRESS_MESSAGE_COUNT, ADDRESS_ERROR_COUNT, ADDRESS_STATUS):
+        program.read(address)
+    program.operation("snapshot")
+
+    # Power-down, then unfiltered traffic with the partition unknown
+    program.start("down")
+    program.write(ADDRESS_CONTROL, selected)
+    program.poll(ADDRESS_STATUS, POWER_MASK, int(Power.OFF))
+    exercise(program)
+    program.operation(f"idle {QUIET_CYCLES}")
+    program.operation("snapshot")
+
+    if model.undefined_lookups:
+        raise CheckError(f"the model read {model.undefined_lookups} table entries that the load "
+                         f"leaves unwritten")
+    matched = sum(1 for verdict in program.expected["up"]["verdicts"] if int(verdict[8:], 16))
+    return program, len(writes), matched
 
 
 # ----------------------------------------------------------------------------
@@ -74,24 +321,85 @@ def partition_instance(netlist):
     return names[0].lstrip("\\")
 
 
-def write_probes(path, top_flops, instance, outputs, partition_flops):
+def state_models(cell_paths, macro_paths):
+    # Cells with a timing notifier, which turns their state unknown when it
+    # changes, each with its Q or QN output if it has one, and macros with
+    # their word depth
+    notified = {}
+    for path in cell_paths:
+        with open(path) as handle:
+            for module in re.split(r"^\s*module\s+", handle.read(), flags=re.M)[1:]:
+                if re.search(r"\breg\s+notifier\s*;", module):
+                    pins = re.findall(r"^\s*output\s+(\w+)\s*;", module, re.M)
+                    state = [pin for pin in pins if pin in ("Q", "QN")]
+                    notified[re.match(r"\w+", module).group(0)] = state[0] if state else None
+    depths = {}
+    for path in macro_paths:
+        with open(path) as handle:
+            text = handle.read()
+        name = re.search(r"^\s*module\s+(\w+)", text, re.M)
+        depth = re.search(r"\bmem\s*\[\s*0\s*:\s*(\d+)\s*\]", text)
+        if name and depth:
+            depths[name.group(1)] = int(depth.group(1)) + 1
+    return notified, depths
+
+
+def state_cells(netlist, notified, depths):
+    # Flops with their output pin, every cell with a notifier, and macros
+    flops = []
+    cells = []
+    macros = []
+    with open(netlist) as handle:
+        for line in handle:
+            found = INSTANCE.match(line)
+            if not found:
+                continue
+            master, name = found.group(1), found.group(2).lstrip("\\")
+            if master in notified:
+                cells.append(name)
+                if notified[master]:
+                    flops.append((name, notified[master]))
+            elif master in depths:
+                macros.append((name, depths[master]))
+    return flops, cells, macros
+
+
+def write_probes(path, top_flops, instance, outputs, partition_flops, cells, macros):
     block = f"dut.\\{instance} "
     lines = ["// four_state_probes.svh: written by scripts/four_state.py", ""]
     lines.append(f"wire [{len(top_flops) - 1}:0] always_on_flops = {{")
-    lines.append(",\n".join(f"  dut.\\{name} .QN" for name in top_flops))
+    lines.append(",\n".join(f"  dut.\\{name} .{pin}" for name, pin in top_flops))
+    lines.append("};")
+    lines.append(f"wire [{len(partition_flops) - 1}:0] partition_flops = {{")
+    lines.append(",\n".join(f"  {block}.\\{name} .{pin}" for name, pin in partition_flops))
     lines.append("};")
     width = sum(port_width for _, port_width in outputs)
     lines.append(f"wire [{width - 1}:0] partition_outputs = {{")
     lines.append(",\n".join(f"  {block}.{name}" for name, _ in outputs))
     lines.append("};")
     lines.append("")
+
     lines.append("task hold_partition_low;")
     lines += [f"  force {block}.{name} = '0;" for name, _ in outputs]
     lines.append("endtask")
     lines.append("")
+
     lines.append("task hold_partition_unknown;")
     lines += [f"  force {block}.{name} = 'x;" for name, _ in outputs]
-    lines += [f"  force {block}.\\{name} .QN = 1'bx;" for name in partition_flops]
+    lines += [f"  force {block}.\\{name} .{pin} = 1'bx;" for name, pin in partition_flops]
+    lines.append("endtask")
+    lines.append("")
+
+    # A change of a cell's notifier makes its state unknown, as after power-up
+    lines.append("task restore_partition;")
+    lines += [f"  release {block}.{name};" for name, _ in outputs]
+    lines += [f"  release {block}.\\{name} .{pin};" for name, pin in partition_flops]
+    for name in cells:
+        notifier = f"{block}.\\{name} .notifier"
+        lines.append(f"  {notifier} = {notifier} === 1'b0;")
+    for name, depth in macros:
+        lines.append(f"  for (int i = 0; i < {depth}; i++) {block}.\\{name} .mem[i] = 'x;")
+        lines.append(f"  {block}.\\{name} .rd_out = 'x;")
     lines.append("endtask")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -100,69 +408,118 @@ def write_probes(path, top_flops, instance, outputs, partition_flops):
 # ----------------------------------------------------------------------------
 # Trace
 # ----------------------------------------------------------------------------
-def known(bit):
-    return bit in "01"
+KNOWN = str.maketrans("01xzXZ", "110000")
 
 
-def read_trace(path):
-    require_file(path)
-    samples = []
-    events = []
-    with open(path) as handle:
-        for line in handle:
-            fields = line.split()
-            if fields == ["end"]:
-                return samples, events
-            if fields and fields[0] in ("reset",) + PHASES and len(fields) == 6:
-                samples.append(fields)
-            elif fields and fields[0] in ("read", "verdict", "timeout"):
-                events.append(fields)
-            else:
-                raise CheckError(f"{path} has a malformed line: {line[:60]}")
-    raise CheckError(f"{path} is incomplete")
+def known_mask(bits):
+    return int(bits.translate(KNOWN), 2)
 
 
-def check_traffic(report, events):
-    for phase in PHASES:
-        reads = [tuple(event[2:]) for event in events if event[0] == "read" and event[1] == phase]
-        report(reads == EXPECTED_READS,
-               f"{phase:4} reads     " + ", ".join(f"{address} {data}" for address, data in reads))
-        verdicts = [event[2] for event in events if event[0] == "verdict" and event[1] == phase]
-        report(verdicts == EXPECTED_VERDICTS, f"{phase:4} verdicts  " + ", ".join(verdicts))
-        timeouts = [" ".join(event[2:]) for event in events if event[0] == "timeout" and event[1] == phase]
-        report(not timeouts, f"{phase:4} waits     {len(timeouts)} timed out"
-               + (f" ({'; '.join(timeouts)})" if timeouts else ""))
+def all_unknown(bits):
+    return not bits.translate(KNOWN).count("1")
 
 
-def check_controls(report, samples):
-    released = [sample for sample in samples if sample[0] != "reset"]
-    for position, name in enumerate(CONTROLS):
-        unknown = [index for index, sample in enumerate(released) if not known(sample[2][position])]
-        known_from = unknown[-1] + 1 if unknown else 0
-        report(known_from <= SETTLE_CYCLES,
-               f"{name:14} known from {known_from} cycles after release to the end "
-               f"(limit {SETTLE_CYCLES})")
-
-
-def newly_unknown(samples, field):
+class Watch:
     # Bits known at some sample from the settle point on and unknown at a
     # later one, with the first such cycle in each phase
-    released = [sample for sample in samples if sample[0] != "reset"][SETTLE_CYCLES:]
-    seen_known = set()
-    lost = {"idle": {}, "off": {}}
-    for phase, cycle, *fields in released:
-        values = fields[field - 2]
-        for index, bit in enumerate(values):
-            if known(bit):
-                seen_known.add(index)
-            elif index in seen_known and index not in lost[phase]:
-                lost[phase][index] = int(cycle)
-    return lost, len(seen_known)
+    def __init__(self, names):
+        self.names = names
+        self.seen  = 0
+        self.lost  = {phase: {} for phase in PHASES}
+        self.gone  = {phase: 0 for phase in PHASES}
+
+    def sample(self, phase, cycle, bits):
+        known = known_mask(bits)
+        fresh = self.seen & ~known & ~self.gone[phase]
+        self.gone[phase] |= fresh
+        while fresh:
+            lowest = fresh & -fresh
+            self.lost[phase][len(self.names) - lowest.bit_length()] = cycle
+            fresh ^= lowest
+        self.seen |= known
+
+    def describe(self, phase):
+        lost = self.lost[phase]
+        listed = sorted(lost, key=lambda index: (lost[index], index))[:LISTED_NAMES]
+        return "; ".join(f"{self.names[index]} at cycle {lost[index]}" for index in listed)
 
 
-def describe(lost, names):
-    listed = sorted(lost, key=lambda index: (lost[index], index))[:LISTED_NAMES]
-    return "; ".join(f"{names[index]} at cycle {lost[index]}" for index in listed)
+class Trace:
+    def __init__(self, output_names, top_flops):
+        self.counts      = {phase: 0 for phase in ("reset",) + PHASES}
+        self.events      = []
+        self.snapshots   = []
+        self.restored    = []
+        self.powers      = []
+        self.outputs     = Watch(output_names)
+        self.flops       = Watch(top_flops)
+        self.unknown_end = [None] * len(CONTROLS)
+        self.partition   = {"held low": True, "off unknown": True, "down unknown": True}
+        self.request_low = True
+        self.released    = 0
+        self.last_flops  = None
+        self.flops_fresh = False
+        self.idle_known  = None
+        self.up_outputs  = None
+        self.width       = None
+
+    def sample(self, phase, cycle, controls, outputs, partition, flops):
+        self.counts[phase] += 1
+        self.width = len(partition)
+        if flops != "-":
+            self.last_flops = flops
+            self.flops_fresh = True
+        if phase == "idle":
+            self.idle_known = self.last_flops
+
+        # Partition outputs in each phase
+        if phase in ("reset", "idle") and set(partition) != {"0"}:
+            self.partition["held low"] = False
+        if phase == "off" and not all_unknown(partition):
+            self.partition["off unknown"] = False
+        removed = [power for power in self.powers if power[1] == "down"]
+        if phase == "down" and removed and cycle > removed[-1][2] and not all_unknown(partition):
+            self.partition["down unknown"] = False
+        if phase == "up":
+            self.up_outputs = partition
+        if phase in ("idle", "off") and controls[CONTROLS.index("pf_power_req")] != "0":
+            self.request_low = False
+        if phase == "reset":
+            return
+
+        # Control outputs, then bits that were known and are not
+        for position in range(len(CONTROLS)):
+            if controls[position] not in "01":
+                self.unknown_end[position] = self.released + 1
+        self.released += 1
+        if self.released <= SETTLE_CYCLES:
+            return
+        self.outputs.sample(phase, cycle, outputs)
+        if self.flops_fresh or self.released == SETTLE_CYCLES + 1:
+            self.flops.sample(phase, cycle, self.last_flops)
+            self.flops_fresh = False
+
+    def read(self, path):
+        require_file(path)
+        with open(path) as handle:
+            for line in handle:
+                fields = line.split()
+                if fields == ["end"]:
+                    return
+                if len(fields) == 6 and fields[0] in ("reset",) + PHASES:
+                    self.sample(fields[0], int(fields[1]), *fields[2:])
+                elif len(fields) >= 3 and fields[0] in ("read", "poll", "verdict", "timeout") \
+                        and fields[1] in PHASES:
+                    self.events.append(fields)
+                elif len(fields) == 3 and fields[0] == "flops" and fields[1] in PHASES:
+                    self.snapshots.append((fields[1], fields[2]))
+                elif len(fields) == 3 and fields[0] == "restored" and fields[1] in PHASES:
+                    self.restored.append(fields[2])
+                elif len(fields) == 4 and fields[0] == "power":
+                    self.powers.append((fields[1], fields[2], int(fields[3])))
+                else:
+                    raise CheckError(f"{path} has a malformed line: {line[:60]}")
+        raise CheckError(f"{path} is incomplete")
 
 
 def output_names():
@@ -170,6 +527,110 @@ def output_names():
     for port, width in OUTPUT_FIELDS:
         names += [f"{port}[{bit}]" for bit in reversed(range(width))]
     return names
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+def check_phases(report, trace):
+    counts = trace.counts
+    report(counts["reset"] == RESET_CYCLES and all(counts[phase] >= QUIET_CYCLES for phase in PHASES),
+           "phases         " + ", ".join(f"{counts[phase]} {phase}" for phase in ("reset",) + PHASES)
+           + " cycles")
+
+
+def check_partition(report, trace, partition_flops):
+    report(trace.partition["held low"] and trace.partition["off unknown"],
+           f"partition      {trace.width} outputs low through reset and idle, unknown through off")
+    ups = [power for power in trace.powers if power[1] == "up"]
+    downs = [power for power in trace.powers if power[1] == "down"]
+    report([power[0] for power in ups] == ["up"] and [power[0] for power in downs] == ["down"],
+           "power          " + (", ".join(f"{kind} in {phase} at cycle {cycle}"
+                                           for phase, kind, cycle in trace.powers) or "no handshake"))
+    report(bool(downs) and trace.partition["down unknown"],
+           "partition      outputs unknown in down from the power removal to the end")
+    report(trace.request_low, "pf_power_req   low through idle and off")
+
+    # Power-up must leave the partition's state unknown until its reset
+    unknown = [bits.translate(KNOWN).count("0") for bits in trace.restored]
+    report(unknown == [len(partition_flops)],
+           "up   flops     " + (f"{unknown[0]} of {len(partition_flops)} partition flops unknown as VDD_PF "
+                                f"returns" if unknown else "VDD_PF never returned"))
+
+    for phase, bits in trace.snapshots:
+        known = len(bits) - bits.translate(KNOWN).count("0")
+        if phase == "up":
+            print(f"note   {known} of {len(bits)} partition flops known at the end of up")
+        else:
+            report(known == 0, f"{phase:4} flops     {len(bits) - known} of {len(partition_flops)} "
+                               f"partition flops unknown at the end of the phase")
+    snapshot_phases = [phase for phase, _ in trace.snapshots]
+    if snapshot_phases != ["off", "up", "down"]:
+        report(False, f"snapshots      taken in {', '.join(snapshot_phases) or 'no phase'}")
+    if trace.up_outputs is not None:
+        known = len(trace.up_outputs) - trace.up_outputs.translate(KNOWN).count("0")
+        print(f"note   {known} of {len(trace.up_outputs)} partition outputs known at the end of up")
+
+
+def check_controls(report, trace):
+    for position, name in enumerate(CONTROLS):
+        known_from = trace.unknown_end[position] or 0
+        report(known_from <= SETTLE_CYCLES,
+               f"{name:14} known from {known_from} cycles after release to the end "
+               f"(limit {SETTLE_CYCLES})")
+
+
+def check_traffic(report, trace, program):
+    for phase in PHASES:
+        expected = program.expected[phase]
+        events = [event for event in trace.events if event[1] == phase]
+
+        reads = [tuple(event[2:]) for event in events if event[0] == "read"]
+        if reads == expected["reads"]:
+            report(True, f"{phase:4} reads     {len(reads)} equal the model: "
+                         + ", ".join(f"{address} {data}" for address, data in reads))
+        else:
+            wrong = [f"{address} {data}" for address, data in reads
+                     if (address, data) not in expected["reads"]]
+            report(False, f"{phase:4} reads     " + ", ".join(f"{address} {data}" for address, data in reads)
+                   + "; expected " + ", ".join(f"{address} {data}" for address, data in expected["reads"])
+                   + (f" (first wrong {wrong[0]})" if wrong else ""))
+
+        polls = [event[2:] for event in events if event[0] == "poll"]
+        settled = len(polls) == len(expected["polls"]) and all(
+            seen[0] == address and re.fullmatch(r"[0-9a-f]{8}", seen[1])
+            and int(seen[1], 16) & mask == value
+            for seen, (address, mask, value) in zip(polls, expected["polls"]))
+        if expected["polls"] or polls:
+            report(settled, f"{phase:4} polls     " + ", ".join(f"{address} {data} after {count} reads"
+                                                              for address, data, count in polls))
+
+        verdicts = [event[2] for event in events if event[0] == "verdict"]
+        wanted = expected["verdicts"]
+        if verdicts == wanted:
+            filtered = sum(1 for verdict in verdicts if int(verdict[-26], 16) & 4)
+            report(True, f"{phase:4} verdicts  {len(verdicts)} equal the model word for word, "
+                         f"{filtered} filtered")
+        else:
+            first = next((index for index, (seen, word) in enumerate(zip(verdicts, wanted)) if seen != word),
+                         min(len(verdicts), len(wanted)))
+            seen = verdicts[first] if first < len(verdicts) else "none"
+            word = wanted[first] if first < len(wanted) else "none"
+            report(False, f"{phase:4} verdicts  {len(verdicts)} seen, {len(wanted)} expected; "
+                          f"verdict {first} is {seen}, the model gives {word}")
+
+        timeouts = [" ".join(event[2:]) for event in events if event[0] == "timeout"]
+        report(not timeouts, f"{phase:4} waits     {len(timeouts)} timed out"
+               + (f" ({'; '.join(timeouts)})" if timeouts else ""))
+
+
+def check_unknowns(report, trace):
+    for watch, label in ((trace.outputs, "output bits"), (trace.flops, "always-on flops")):
+        ever_known = bin(watch.seen).count("1")
+        for phase in PHASES:
+            lost = watch.lost[phase]
+            report(not lost, f"{phase:4} phase     {len(lost)} of {ever_known} known {label} became unknown"
+                   + (f" ({watch.describe(phase)})" if lost else ""))
 
 
 # ----------------------------------------------------------------------------
@@ -189,6 +650,14 @@ def main():
             require_file(args.edit)
         os.makedirs(args.work, exist_ok=True)
 
+        # Stimulus and the model's results
+        program, load_writes, matched = build_program(package_filter_count())
+        stimulus = os.path.join(args.work, "stimulus.txt")
+        with open(stimulus, "w") as handle:
+            handle.write(program.text())
+        print(f"note   {len(program.lines)} operations, {program.verdicts} messages, "
+              f"{load_writes} table writes, {matched} filtered verdicts with matches")
+
         # Netlists and probes
         netlists = []
         netlist_s = 0.0
@@ -197,62 +666,51 @@ def main():
             netlist_s += write_netlist(level_database(args.flow_build, level, args.stage),
                                        netlist, args.edit, args.timeout)
             netlists.append(netlist)
-        models = cell_models(os.path.join(args.work, "cells")) + macro_models()
-        check_models(netlists, models)
+        cells = cell_models(os.path.join(args.work, "cells"))
+        macros = macro_models()
+        check_models(netlists, cells + macros)
 
-        top_flops = read_netlist(netlists[0]).get(TOP, {}).get("flops", [])
-        partition_flops = read_netlist(netlists[1]).get(PARTITION, {}).get("flops", [])
-        if not top_flops or not partition_flops:
-            raise CheckError("a netlist holds no scan flops")
+        notified, depths = state_models(cells, macros)
+        top_flops, _, _ = state_cells(netlists[0], notified, depths)
+        partition_flops, state, memories = state_cells(netlists[1], notified, depths)
+        scan_flops = [len(read_netlist(netlist).get(level, {}).get("flops", []))
+                      for netlist, level in zip(netlists, (TOP, PARTITION))]
+        if not top_flops or not partition_flops or not memories:
+            raise CheckError("a netlist holds no flops or the partition no SRAM macro")
+        if scan_flops != [len(top_flops), len(partition_flops)]:
+            print(f"note   {len(top_flops)} and {len(partition_flops)} flops, "
+                  f"{scan_flops[0]} and {scan_flops[1]} of them scan flops")
         outputs = partition_ports(netlists[1])
         instance = partition_instance(netlists[0])
         write_probes(os.path.join(args.work, "four_state_probes.svh"), top_flops, instance, outputs,
-                     partition_flops)
+                     partition_flops, state, memories)
 
         # Simulation
-        trace = os.path.join(args.work, "trace.txt")
-        if os.path.exists(trace):
-            os.remove(trace)
+        trace_path = os.path.join(args.work, "trace.txt")
+        if os.path.exists(trace_path):
+            os.remove(trace_path)
         bench = os.path.join(PROJECT_DIR, "tb", "four_state_tb.sv")
-        sources = [f"-I{args.work}", bench] + netlists + models
+        sources = [f"-I{args.work}", bench] + netlists + cells + macros
         compile_s, simulate_s = compile_and_simulate(
             "four_state", sources, "four_state_tb",
-            {"RESET_CYCLES": RESET_CYCLES, "SETTLE_CYCLES": SETTLE_CYCLES, "QUIET_CYCLES": QUIET_CYCLES,
-             "VERDICT_TAG": VERDICT_TAG},
-            {"trace": trace}, args.work, args.timeout)
-        samples, events = read_trace(trace)
+            {"RESET_CYCLES": RESET_CYCLES, "POWER_DELAY": POWER_DELAY},
+            {"trace": trace_path, "stimulus": stimulus}, args.work, args.timeout)
+        trace = Trace(output_names(), [name for name, _ in top_flops])
+        trace.read(trace_path)
 
-        # Phases and the partition's state in each
-        counts = {phase: sum(1 for sample in samples if sample[0] == phase) for phase in ("reset",) + PHASES}
-        report(counts["reset"] == RESET_CYCLES and min(counts["idle"], counts["off"]) >= QUIET_CYCLES,
-               f"phases         {counts['reset']} reset, {counts['idle']} idle and "
-               f"{counts['off']} off cycles")
-        idle_held = all(set(sample[4]) == {"0"} for sample in samples if sample[0] != "off")
-        off_held = all(set(sample[4]) <= {"x", "z"} for sample in samples if sample[0] == "off")
-        report(idle_held and off_held,
-               f"partition      {len(samples[0][4])} outputs low until the off phase, then unknown "
-               f"with its {len(partition_flops)} flops")
-        request = CONTROLS.index("pf_power_req")
-        request_low = all(sample[2][request] == "0" for sample in samples if sample[0] == "off")
-        report(request_low, "pf_power_req   low through the off phase, so the clamps stay closed")
+        # Phases, the partition in each, control outputs, traffic and unknowns
+        check_phases(report, trace)
+        check_partition(report, trace, partition_flops)
+        check_controls(report, trace)
+        check_traffic(report, trace, program)
+        check_unknowns(report, trace)
 
-        # Control outputs after reset, register reads and verdicts
-        check_controls(report, samples)
-        check_traffic(report, events)
-
-        # Nothing that was known becomes unknown
-        for field, names, label in ((3, output_names(), "output bits"), (5, top_flops, "always-on flops")):
-            lost, ever_known = newly_unknown(samples, field)
-            for phase in PHASES:
-                text = (f"{phase:4} phase     {len(lost[phase])} of {ever_known} known {label} became unknown"
-                        + (f" ({describe(lost[phase], names)})" if lost[phase] else ""))
-                report(not lost[phase], text)
-
-        settled = samples[[sample[0] for sample in samples].index("off") - 1][5]
-        print(f"note   {sum(known(bit) for bit in settled)} of {len(top_flops)} always-on flops "
-              f"known at the end of the idle phase")
+        if trace.idle_known is not None:
+            print(f"note   {len(top_flops) - trace.idle_known.translate(KNOWN).count('0')} of "
+                  f"{len(top_flops)} always-on flops known at the end of the idle phase")
+        cycles = sum(trace.counts.values())
         print(f"time   netlists {netlist_s:.0f} s, compile {compile_s:.0f} s, "
-              f"{len(samples)} cycles {simulate_s:.0f} s")
+              f"{cycles} cycles {simulate_s:.0f} s")
     except CheckError as error:
         report(False, f"could not run: {error}")
     print("FOUR-STATE FAIL" if failures else "FOUR-STATE PASS")

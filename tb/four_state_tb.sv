@@ -1,26 +1,18 @@
 // ----------------------------------------------------------------------------
-// four_state_tb.sv: reset and VDD_PF off in four-state simulation
+// four_state_tb.sv: reset and VDD_PF power cycle in four-state simulation
 // ----------------------------------------------------------------------------
 `timescale 1ns/10ps
 
 module four_state_tb #(
-  parameter int RESET_CYCLES  = 128,
-  parameter int SETTLE_CYCLES = 32,
-  parameter int QUIET_CYCLES  = 320,
-  parameter int VERDICT_TAG   = 16'hA5C3
+  parameter int RESET_CYCLES = 128,
+  parameter int POWER_DELAY  = 40
 );
 
   localparam real CORE_PERIOD     = 1.25;
   localparam real REGISTER_PERIOD = 10.0;
   localparam int  ACCESS_LIMIT    = 64;
-  localparam int  VERDICT_LIMIT   = 256;
-
-  localparam logic [15:0] ID_ADDRESS         = 16'h0000;
-  localparam logic [15:0] STATUS_ADDRESS     = 16'h000C;
-  localparam logic [15:0] FLOW_DATA_ADDRESS  = 16'h0100;
-  localparam logic [15:0] FLOW_WRITE_ADDRESS = 16'h0120;
-  localparam logic [15:0] DICTIONARY_ADDRESS = 16'h1000;
-  localparam logic [31:0] ACCESS_ERROR       = 32'h0000_0100;
+  localparam int  READY_LIMIT     = 64;
+  localparam int  VERDICT_LIMIT   = 512;
 
   // --------------------------------------------------------------------------
   // Clocks, resets and inputs
@@ -39,6 +31,7 @@ module four_state_tb #(
   logic         reg_we        = 1'b0;
   logic [15:0]  reg_addr      = '0;
   logic [31:0]  reg_wdata     = '0;
+  logic         pf_power_ack  = 1'b0;
 
   always #(CORE_PERIOD / 2)     clk     = ~clk;
   always #(REGISTER_PERIOD / 2) reg_clk = ~reg_clk;
@@ -75,14 +68,14 @@ module four_state_tb #(
     .reg_ack       (reg_ack),
     .reg_rdata     (reg_rdata),
     .pf_power_req  (pf_power_req),
-    .pf_power_ack  (1'b0),
+    .pf_power_ack  (pf_power_ack),
     .test_mode     (1'b0),
     .scan_en       (1'b0),
     .scan_in       ('0),
     .scan_out      (scan_out)
   );
 
-  // Always-on flops, partition outputs and the tasks that hold the partition
+  // Flops, partition outputs and the tasks that remove and restore VDD_PF
   `include "four_state_probes.svh"
 
   wire [4:0]   controls = {s_axis_tready, m_axis_tvalid, m_axis_tlast, reg_ack, pf_power_req};
@@ -92,14 +85,29 @@ module four_state_tb #(
   // Trace
   // --------------------------------------------------------------------------
   string trace_file;
+  string stimulus_file;
   string phase = "";
   int    trace;
-  int    cycle = 0;
+  int    stimulus;
+  int    cycle    = 0;
+  int    verdicts = 0;
+
+  // The always-on flops are written only when they change, and as "-"
+  // otherwise, because a full line every cycle makes the trace about four
+  // times larger.
+  logic [$bits(always_on_flops)-1:0] flops_written;
+  logic                              flops_first = 1'b1;
 
   always @(negedge clk) begin
     if (phase != "") begin
-      $fdisplay(trace, "%s %0d %b %b %b %b", phase, cycle, controls, outputs,
-                partition_outputs, always_on_flops);
+      if (flops_first || always_on_flops !== flops_written) begin
+        $fdisplay(trace, "%s %0d %b %b %b %b", phase, cycle, controls, outputs,
+                  partition_outputs, always_on_flops);
+        flops_written = always_on_flops;
+        flops_first   = 1'b0;
+      end else begin
+        $fdisplay(trace, "%s %0d %b %b %b -", phase, cycle, controls, outputs, partition_outputs);
+      end
       cycle++;
     end
   end
@@ -108,11 +116,36 @@ module four_state_tb #(
   always @(negedge clk) begin
     if (phase != "" && m_axis_tvalid === 1'b1) begin
       $fdisplay(trace, "verdict %s %h", phase, m_axis_tdata);
+      verdicts++;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Register port and ingress
+  // Chip power controller
+  // --------------------------------------------------------------------------
+  // VDD_PF is restored before the acknowledge rises and removed before it
+  // falls, each after POWER_DELAY core cycles.
+  initial begin
+    forever begin
+      @(negedge clk);
+      if (phase != "" && phase != "reset" && pf_power_req === 1'b1 && pf_power_ack === 1'b0) begin
+        repeat (POWER_DELAY) @(negedge clk);
+        restore_partition();
+        #(CORE_PERIOD / 8);
+        $fdisplay(trace, "restored %s %b", phase, partition_flops);
+        pf_power_ack = 1'b1;
+        $fdisplay(trace, "power %s up %0d", phase, cycle);
+      end else if (pf_power_req === 1'b0 && pf_power_ack === 1'b1) begin
+        repeat (POWER_DELAY) @(negedge clk);
+        hold_partition_unknown();
+        pf_power_ack = 1'b0;
+        $fdisplay(trace, "power %s down %0d", phase, cycle);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Register port
   // --------------------------------------------------------------------------
   task automatic wait_acknowledge(input logic level);
     int waited = 0;
@@ -125,7 +158,8 @@ module four_state_tb #(
     end
   endtask
 
-  task automatic register_access(input logic write, input logic [15:0] address, input logic [31:0] data);
+  task automatic register_access(input logic write, input logic [15:0] address, input logic [31:0] data,
+                                 output logic [31:0] read_data);
     @(negedge reg_clk);
     reg_req   = 1'b1;
     reg_we    = write;
@@ -133,30 +167,38 @@ module four_state_tb #(
     reg_wdata = data;
     wait_acknowledge(1'b1);
     @(negedge reg_clk);
-    if (!write) begin
-      $fdisplay(trace, "read %s %h %h", phase, address, reg_rdata);
-    end
-    reg_req = 1'b0;
+    read_data = reg_rdata;
+    reg_req   = 1'b0;
     wait_acknowledge(1'b0);
   endtask
 
-  // A whole message in one last beat on flow 0, first character in byte 0
-  task automatic send_message(input string text);
+  task automatic poll(input logic [15:0] address, input logic [31:0] mask, input logic [31:0] value,
+                      input int limit);
+    logic [31:0] read_data;
+    int          reads = 0;
+    do begin
+      register_access(1'b0, address, '0, read_data);
+      reads++;
+    end while ((read_data & mask) !== value && reads < limit);
+    $fdisplay(trace, "poll %s %h %h %0d", phase, address, read_data, reads);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Ingress and verdicts
+  // --------------------------------------------------------------------------
+  task automatic send_beat(input logic [5:0] flow, input logic [15:0] keep, input logic last,
+                           input logic [127:0] data);
     int waited = 0;
     @(negedge clk);
     s_axis_tvalid = 1'b1;
-    s_axis_tlast  = 1'b1;
-    s_axis_tuser  = '0;
-    s_axis_tdata  = '0;
-    s_axis_tkeep  = '0;
-    for (int i = 0; i < text.len(); i++) begin
-      s_axis_tdata[8*i +: 8] = text[i];
-      s_axis_tkeep[i]        = 1'b1;
-    end
+    s_axis_tuser  = flow;
+    s_axis_tkeep  = keep;
+    s_axis_tlast  = last;
+    s_axis_tdata  = data;
 
     // tready at a falling edge holds through the next rising edge
     #(CORE_PERIOD / 4);
-    while (s_axis_tready !== 1'b1 && waited < ACCESS_LIMIT) begin
+    while (s_axis_tready !== 1'b1 && waited < READY_LIMIT) begin
       @(negedge clk);
       #(CORE_PERIOD / 4);
       waited++;
@@ -169,16 +211,75 @@ module four_state_tb #(
     s_axis_tlast  = 1'b0;
   endtask
 
-  // Register reads and two messages, one of them malformed
-  task automatic exercise();
-    register_access(1'b0, ID_ADDRESS, '0);
-    register_access(1'b0, STATUS_ADDRESS, '0);
-    register_access(1'b0, DICTIONARY_ADDRESS, '0);
-    register_access(1'b0, STATUS_ADDRESS, '0);
-    register_access(1'b1, STATUS_ADDRESS, ACCESS_ERROR);
-    send_message("<a><b/></a>");
-    send_message("<a></b>");
-    repeat (VERDICT_LIMIT) @(negedge clk);
+  task automatic drain(input int total);
+    int waited = 0;
+    while (verdicts < total && waited < VERDICT_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (verdicts < total) begin
+      $fdisplay(trace, "timeout %s verdicts %0d of %0d", phase, verdicts, total);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Stimulus
+  // --------------------------------------------------------------------------
+  // One operation a line: phase NAME, write ADDRESS DATA, read ADDRESS,
+  // poll ADDRESS MASK VALUE LIMIT, beat FLOW KEEP LAST DATA, drain VERDICTS,
+  // idle CYCLES, unpowered, snapshot, end
+  task automatic run_stimulus();
+    string        operation;
+    string        name;
+    logic [15:0]  address;
+    logic [31:0]  data;
+    logic [31:0]  mask;
+    logic [31:0]  read_data;
+    logic [5:0]   flow;
+    logic [15:0]  keep;
+    logic         last;
+    logic [127:0] beat_data;
+    int           count;
+    int           fields;
+
+    forever begin
+      fields = $fscanf(stimulus, "%s", operation);
+      if (fields != 1) begin
+        $fatal(1, "%s ends without an end line", stimulus_file);
+      end
+
+      if (operation == "end") begin
+        break;
+      end else if (operation == "phase") begin
+        fields = $fscanf(stimulus, "%s", name);
+        phase = name;
+      end else if (operation == "write") begin
+        fields = $fscanf(stimulus, "%h %h", address, data);
+        register_access(1'b1, address, data, read_data);
+      end else if (operation == "read") begin
+        fields = $fscanf(stimulus, "%h", address);
+        register_access(1'b0, address, '0, read_data);
+        $fdisplay(trace, "read %s %h %h", phase, address, read_data);
+      end else if (operation == "poll") begin
+        fields = $fscanf(stimulus, "%h %h %h %d", address, mask, data, count);
+        poll(address, mask, data, count);
+      end else if (operation == "beat") begin
+        fields = $fscanf(stimulus, "%h %h %h %h", flow, keep, last, beat_data);
+        send_beat(flow, keep, last, beat_data);
+      end else if (operation == "drain") begin
+        fields = $fscanf(stimulus, "%d", count);
+        drain(count);
+      end else if (operation == "idle") begin
+        fields = $fscanf(stimulus, "%d", count);
+        repeat (count) @(negedge clk);
+      end else if (operation == "unpowered") begin
+        hold_partition_unknown();
+      end else if (operation == "snapshot") begin
+        $fdisplay(trace, "flops %s %b", phase, partition_flops);
+      end else begin
+        $fatal(1, "%s has an unknown operation %s", stimulus_file, operation);
+      end
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -188,9 +289,16 @@ module four_state_tb #(
     if (!$value$plusargs("trace=%s", trace_file)) begin
       $fatal(1, "+trace=FILE is required");
     end
+    if (!$value$plusargs("stimulus=%s", stimulus_file)) begin
+      $fatal(1, "+stimulus=FILE is required");
+    end
     trace = $fopen(trace_file, "w");
     if (trace == 0) begin
       $fatal(1, "cannot write %s", trace_file);
+    end
+    stimulus = $fopen(stimulus_file, "r");
+    if (stimulus == 0) begin
+      $fatal(1, "cannot read %s", stimulus_file);
     end
 
     // The partition's outputs are held low through reset and the idle phase,
@@ -202,21 +310,7 @@ module four_state_tb #(
     rst_n     = 1'b1;
     reg_rst_n = 1'b1;
     por_n     = 1'b1;
-    phase     = "idle";
-    repeat (SETTLE_CYCLES) @(negedge clk);
-
-    // Flow context of flow 0, with the verdict tag in row bits 111:96
-    for (int word = 0; word < 8; word++) begin
-      register_access(1'b1, FLOW_DATA_ADDRESS + 16'(4 * word), word == 3 ? 32'(VERDICT_TAG) : '0);
-    end
-    register_access(1'b1, FLOW_WRITE_ADDRESS, '0);
-    exercise();
-    repeat (QUIET_CYCLES) @(negedge clk);
-
-    hold_partition_unknown();
-    phase = "off";
-    exercise();
-    repeat (QUIET_CYCLES) @(negedge clk);
+    run_stimulus();
 
     phase = "";
     $fdisplay(trace, "end");
