@@ -7,57 +7,76 @@
 # ----------------------------------------------------------------------------
 FLOW_HOME       ?= /opt/orfs/flow
 FLOW_BUILD      ?= $(CURDIR)/build/flow
-RTL_DIR         ?= $(CURDIR)/rtl
-CONSTRAINTS_DIR ?= $(CURDIR)/constraints
 NUM_CORES       ?= 4
 
 # The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has no
 # scan twin, which leaves every flop a DFFHQN for the scan swap.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# ORFS reruns a stage when an input is newer than its result, so it reads
+# copies of the project's inputs that are rewritten only when their content
+# changes. A fresh checkout then reuses a build folder whose inputs it equals.
+SNAPSHOT = $(FLOW_BUILD)/inputs
+
 # Serial inside each level: some of the platform's stage rules name side
 # products (2_1_floorplan.sdc) that only the stage's main target makes.
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-       FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) RTL_DIR=$(RTL_DIR) \
-       CONSTRAINTS_DIR=$(CONSTRAINTS_DIR) NUM_CORES=$(NUM_CORES) \
+       FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(FLOW_BUILD) RTL_DIR=$(SNAPSHOT)/rtl \
+       CONSTRAINTS_DIR=$(SNAPSHOT)/constraints NUM_CORES=$(NUM_CORES) \
        DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-AUTOMATON         = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/xfp_automaton/config.mk
-TOP               = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/xfp/config.mk
+AUTOMATON         = $(ORFS) DESIGN_CONFIG=$(SNAPSHOT)/flow/xfp_automaton/config.mk
+TOP               = $(ORFS) DESIGN_CONFIG=$(SNAPSHOT)/flow/xfp/config.mk
 AUTOMATON_RESULTS = $(FLOW_BUILD)/xfp_automaton/results/asap7/xfp_automaton/base
 TOP_RESULTS       = $(FLOW_BUILD)/xfp/results/asap7/xfp/base
 ABSTRACT_DIR      = $(FLOW_BUILD)/abstract
-ABSTRACT_STAGE   ?= 3_place
-REPORT_PLACE      = RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report
-ABSTRACT          = RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl
+REPORT_PLACE      = RUN_SCRIPT=$(SNAPSHOT)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report
+ABSTRACT          = RUN_SCRIPT=$(SNAPSHOT)/flow/scripts/abstract.tcl
+
+.PHONY: snapshot
+snapshot:
+	mkdir -p $(SNAPSHOT)
+	for folder in rtl flow constraints; do \
+	  rsync -rc --delete $$folder/ $(SNAPSHOT)/$$folder/; \
+	done
 
 .PHONY: synth-automaton floorplan-automaton place-automaton report-automaton
 .PHONY: abstract-automaton synth outline floorplan place report
 
-synth-automaton:
+synth-automaton: snapshot
 	$(AUTOMATON) $(AUTOMATON_RESULTS)/1_2_yosys.v
 
-synth:
+synth: snapshot
 	$(TOP) $(TOP_RESULTS)/1_2_yosys.v
 
 # Both outlines come from the synthesized areas of both levels
 outline: synth-automaton synth
 	python3 flow/scripts/outline.py --flow-build $(FLOW_BUILD) --output $(FLOW_BUILD)/outline.mk
 
-floorplan-automaton: outline
+floorplan-automaton: outline snapshot
 	$(AUTOMATON) floorplan
 
-place-automaton: floorplan-automaton
+place-automaton: floorplan-automaton snapshot
 	$(AUTOMATON) place
 
-report-automaton: place-automaton
+report-automaton: place-automaton snapshot
 	$(AUTOMATON) XFP_STAGE=3_place $(REPORT_PLACE) run
 
 # The partition's views come from the database of ABSTRACT_STAGE, in one
 # session a corner, because a view written with both corners loaded gets the
 # slow clock-to-output in the fast one too. The top level sees a view again
-# only when its content changes.
-abstract-automaton: place-automaton
+# only when its content changes. CI places the top against the placed
+# partition, and sign-off builds it against the finished one. The top's clock
+# tree needs a view from the partition's tree or later: in a placed view the
+# clock pin carries every flop's load (12 fF after the tree, about 3 pF
+# before), and the top's tree then balanced all its registers to the 5 ns
+# that the partition's clock gate took to drive it.
+ABSTRACT_STAGE ?= 3_place
+ABSTRACT_NEEDS_3_place = place-automaton
+ABSTRACT_NEEDS_4_cts   = cts-automaton
+ABSTRACT_NEEDS_6_final = gds-automaton
+
+abstract-automaton: $(ABSTRACT_NEEDS_$(ABSTRACT_STAGE)) snapshot
 	for corner in slow typical fast; do \
 	  $(AUTOMATON) XFP_STAGE=$(ABSTRACT_STAGE) CORNERS=$$corner $(ABSTRACT) RUN_LOG_NAME_STEM=abstract_$$corner run; \
 	done
@@ -67,13 +86,13 @@ abstract-automaton: place-automaton
 	    cp $(AUTOMATON_RESULTS)/$$view $(ABSTRACT_DIR)/$$view; \
 	done
 
-floorplan: outline abstract-automaton
+floorplan: outline abstract-automaton snapshot
 	$(TOP) floorplan
 
-place: floorplan
+place: floorplan snapshot
 	$(TOP) place
 
-report: place report-automaton
+report: place report-automaton snapshot
 	$(TOP) XFP_STAGE=3_place $(REPORT_PLACE) run
 
 # Stages after placement. Each stage's figures go to its summary in the
@@ -81,29 +100,51 @@ report: place report-automaton
 # The stock metrics are skipped, because report_checks from the inputs does
 # not end once the scan enable, an input that gates the clock, is timed free.
 LATE_STAGES       = SKIP_REPORT_METRICS=1
-REPORT_ROUTE      = RUN_SCRIPT=$(CURDIR)/flow/scripts/report_route.tcl
+REPORT_ROUTE      = RUN_SCRIPT=$(SNAPSHOT)/flow/scripts/report_route.tcl
 AUTOMATON_REPORTS = $(FLOW_BUILD)/xfp_automaton/reports/asap7/xfp_automaton/base
 
-.PHONY: cts-automaton grt-automaton route-automaton gds-automaton
+TOP_REPORTS       = $(FLOW_BUILD)/xfp/reports/asap7/xfp/base
 
-cts-automaton: place-automaton
+.PHONY: cts-automaton grt-automaton route-automaton gds-automaton cts grt route gds
+
+cts-automaton: place-automaton snapshot
 	$(AUTOMATON) $(LATE_STAGES) cts
 	$(MAKE) --no-print-directory $(AUTOMATON_REPORTS)/4_cts_summary.txt
 
-grt-automaton: cts-automaton
+grt-automaton: cts-automaton snapshot
 	$(AUTOMATON) $(LATE_STAGES) grt
 	$(MAKE) --no-print-directory $(AUTOMATON_REPORTS)/5_1_grt_summary.txt
 
-route-automaton: grt-automaton
+route-automaton: grt-automaton snapshot
 	$(AUTOMATON) $(LATE_STAGES) route
 	$(MAKE) --no-print-directory $(AUTOMATON_REPORTS)/5_route_summary.txt
 
-gds-automaton: route-automaton
+gds-automaton: route-automaton snapshot
 	$(AUTOMATON) $(LATE_STAGES) finish
 	$(MAKE) --no-print-directory $(AUTOMATON_REPORTS)/6_final_summary.txt
 
+cts: place snapshot
+	test "$(ABSTRACT_STAGE)" != 3_place || { echo "The top's clock tree needs ABSTRACT_STAGE 4_cts or later."; false; }
+	$(TOP) $(LATE_STAGES) cts
+	$(MAKE) --no-print-directory $(TOP_REPORTS)/4_cts_summary.txt
+
+grt: cts snapshot
+	$(TOP) $(LATE_STAGES) grt
+	$(MAKE) --no-print-directory $(TOP_REPORTS)/5_1_grt_summary.txt
+
+route: grt snapshot
+	$(TOP) $(LATE_STAGES) route
+	$(MAKE) --no-print-directory $(TOP_REPORTS)/5_route_summary.txt
+
+gds: route snapshot
+	$(TOP) $(LATE_STAGES) finish
+	$(MAKE) --no-print-directory $(TOP_REPORTS)/6_final_summary.txt
+
 $(AUTOMATON_REPORTS)/%_summary.txt: $(AUTOMATON_RESULTS)/%.odb
 	$(AUTOMATON) $(LATE_STAGES) XFP_STAGE=$* $(REPORT_ROUTE) RUN_LOG_NAME_STEM=$*_report run
+
+$(TOP_REPORTS)/%_summary.txt: $(TOP_RESULTS)/%.odb
+	$(TOP) $(LATE_STAGES) XFP_STAGE=$* $(REPORT_ROUTE) RUN_LOG_NAME_STEM=$*_report run
 
 # ----------------------------------------------------------------------------
 # Tests and sign-off
@@ -153,15 +194,25 @@ ci:
 # ----------------------------------------------------------------------------
 CHECKS_BUILD        ?= $(CURDIR)/build/checks
 CHECK_STAGE         ?= 3_place
+CHECK_NEEDS_3_place  = place
+CHECK_NEEDS_6_final  = gds
 CHECK_ARGS           = --flow-build $(FLOW_BUILD) --stage $(CHECK_STAGE)
 SCAN_BAD_CASE        = tests/cases/scan_bad/skip_flop.tcl
 FOUR_STATE_BAD_CASE  = tests/cases/four_state_bad/bypass_clamps.tcl
+FOUR_STATE_HOLD_CASE = tests/cases/four_state_bad/hold_matches.tcl
 
-.PHONY: scan-shift four-state
+FINAL_AUTOMATON      = $(AUTOMATON_RESULTS)/6_final.odb
+FINAL_TOP            = $(TOP_RESULTS)/6_final.odb
+LAYOUT_BAD           = $(CHECKS_BUILD)/layout_bad
+SIGNOFF_REPORTS      = $(CURDIR)/build/signoff
+
+FLAT_TIMING_BAD      = $(CHECKS_BUILD)/flat_timing_bad
+
+.PHONY: scan-shift four-state layout-check ir-per-rail flat-timing
 
 # Each check must first fail on its bad case, and on a failed chain or leak
 # rather than on a run that could not start.
-scan-shift: place
+scan-shift: $(CHECK_NEEDS_$(CHECK_STAGE))
 	mkdir -p $(CHECKS_BUILD)
 	if python3 scripts/scan_shift.py $(CHECK_ARGS) --level xfp_automaton --edit $(SCAN_BAD_CASE) \
 	     --work $(CHECKS_BUILD)/scan_bad > $(CHECKS_BUILD)/scan_bad.log; then \
@@ -171,7 +222,7 @@ scan-shift: place
 	fi
 	python3 scripts/scan_shift.py $(CHECK_ARGS) --work $(CHECKS_BUILD)/scan
 
-four-state: place
+four-state: $(CHECK_NEEDS_$(CHECK_STAGE))
 	mkdir -p $(CHECKS_BUILD)
 	if python3 scripts/four_state.py $(CHECK_ARGS) --edit $(FOUR_STATE_BAD_CASE) \
 	     --work $(CHECKS_BUILD)/four_state_bad > $(CHECKS_BUILD)/four_state_bad.log; then \
@@ -179,4 +230,72 @@ four-state: place
 	else \
 	  grep "^FAIL .* became unknown" $(CHECKS_BUILD)/four_state_bad.log; \
 	fi
+	if python3 scripts/four_state.py $(CHECK_ARGS) --edit $(FOUR_STATE_HOLD_CASE) \
+	     --work $(CHECKS_BUILD)/four_state_hold > $(CHECKS_BUILD)/four_state_hold.log; then \
+	  false; \
+	else \
+	  grep "^FAIL   up   verdicts" $(CHECKS_BUILD)/four_state_hold.log; \
+	fi
 	python3 scripts/four_state.py $(CHECK_ARGS) --work $(CHECKS_BUILD)/four_state
+
+# ----------------------------------------------------------------------------
+# Full build and sign-off
+# ----------------------------------------------------------------------------
+# Both levels to GDS, the top against the finished partition's views, then
+# the sign-off command at each level and the project's own checks on the
+# final databases. A failing step does not stop the others, so that one run
+# shows every miss.
+.PHONY: signoff signoff-automaton signoff-top final-checks
+
+signoff:
+	$(MAKE) --no-print-directory ABSTRACT_STAGE=6_final gds
+	$(MAKE) --no-print-directory -k signoff-automaton signoff-top final-checks
+
+signoff-automaton:
+	signoff run signoff/xfp_automaton.toml -j $(SIGNOFF_CORES)
+
+signoff-top: signoff-automaton
+	signoff run signoff/xfp.toml -j $(SIGNOFF_CORES)
+
+final-checks:
+	$(MAKE) --no-print-directory -k -o gds ABSTRACT_STAGE=6_final CHECK_STAGE=6_final \
+	  scan-shift four-state layout-check ir-per-rail flat-timing
+
+# Regions, rails and SLVT share of the final databases, and flat utilization
+# at placement and at the end. The planted faults must give four misses.
+layout-check: gds
+	mkdir -p $(LAYOUT_BAD)
+	openroad -python -no_init -exit tests/cases/layout_bad/make_bad.py $(LAYOUT_BAD)
+	if python3 scripts/check_layout.py --placed $(LAYOUT_BAD)/xfp.odb $(LAYOUT_BAD)/xfp_automaton.odb \
+	     > $(LAYOUT_BAD)/bad.log; then \
+	  false; \
+	else \
+	  test `grep -c '^FAIL ' $(LAYOUT_BAD)/bad.log` -eq 4; \
+	fi
+	! python3 scripts/check_layout.py --final tests/cases/layout_bad/not_a_database.odb $(LAYOUT_BAD)/xfp_automaton.odb
+	python3 scripts/check_layout.py --final $(FINAL_TOP) $(FINAL_AUTOMATON) \
+	  --list $(CHECKS_BUILD)/layout_misses.txt
+
+# The drops of both levels per rail at 1.25 times the workload's power, from
+# the sign-off command's own reports of the last full run
+ir-per-rail:
+	! python3 scripts/ir_per_rail.py tests/cases/ir_bad/large_drop/xfp.json tests/cases/ir_bad/large_drop/xfp_automaton.json
+	! python3 scripts/ir_per_rail.py tests/cases/ir_bad/missing_net/xfp.json tests/cases/ir_bad/missing_net/xfp_automaton.json
+	python3 scripts/ir_per_rail.py $(SIGNOFF_REPORTS)/xfp/report.json $(SIGNOFF_REPORTS)/xfp_automaton/report.json
+
+# Both levels' final netlists and parasitics, as the sign-off command wrote
+# them in its last full run of each level. A cut SPEF and a missing partition
+# must each stop the check.
+flat-timing:
+	mkdir -p $(FLAT_TIMING_BAD)
+	python3 tests/cases/flat_timing_bad/bad_inputs.py --partition $(SIGNOFF_REPORTS)/xfp_automaton \
+	  --output $(FLAT_TIMING_BAD)
+	for case in short_spef no_partition; do \
+	  if python3 scripts/flat_timing.py --top $(SIGNOFF_REPORTS)/xfp --partition $(FLAT_TIMING_BAD)/$$case \
+	       --work $(FLAT_TIMING_BAD)/$$case.run > $(FLAT_TIMING_BAD)/$$case.log; then \
+	    exit 1; \
+	  fi; \
+	  grep "^FAIL .* sta stopped in \(parasitics\|netlist\)" $(FLAT_TIMING_BAD)/$$case.log || exit 1; \
+	done
+	python3 scripts/flat_timing.py --top $(SIGNOFF_REPORTS)/xfp --partition $(SIGNOFF_REPORTS)/xfp_automaton \
+	  --work $(CHECKS_BUILD)/flat_timing --jobs 4

@@ -7,71 +7,63 @@ set block [ord::get_db_block]
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 # Each SRAM taken off in cts_detach.tcl joins the nearest leaf net of the
-# register tree, so that it is clocked with the flops around it. A leaf
-# behind a clock gate is skipped. A copy of the leaf buffer placed at the
-# SRAM pin was tried first, and its long input wire made the SRAM 195 ps
-# late.
-proc ungated { net } {
-  for { set depth 0 } { $depth < 64 } { incr depth } {
+# tree that its clock net now roots, so that it is clocked with the flops
+# around it. A copy of the leaf buffer placed at the SRAM pin was tried
+# first, and its long input wire made the SRAM 195 ps late.
+
+# The port or clock gate at the root of a clock net, through the tree's
+# buffers and inverters
+proc clock_root { net } {
+  while { $net != "NULL" } {
     if { [llength [$net getBTerms]] > 0 } {
-      return 1
+      return port/[[lindex [$net getBTerms] 0] getName]
     }
     set driver [$net getFirstOutput]
     if { $driver == "NULL" } {
-      return 0
+      return ""
     }
-    set master [[$driver getInst] getMaster]
-    if { ![regexp {^(BUF|INV|CKINV|HB)} [$master getName]] } {
-      return 0
+    set inst [$driver getInst]
+    if { ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]] } {
+      return inst/[$inst getName]
     }
     set net "NULL"
-    foreach input [[$driver getInst] getITerms] {
+    foreach input [$inst getITerms] {
       if { [$input isInputSignal] } {
         set net [$input getNet]
       }
     }
-    if { $net == "NULL" } {
-      return 0
-    }
   }
-  return 0
+  return ""
 }
 
-set leaves {}
+# Leaf nets: driven by a buffer and clocking flops
+set leaves [dict create]
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
   if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
     continue
   }
-  set clocks_flops 0
   foreach iterm [$net getITerms] {
     if { [[$iterm getMTerm] getName] == "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] } {
-      set clocks_flops 1
+      dict lappend leaves [clock_root $net] [list [$driver getInst] $net]
       break
     }
   }
-  if { !$clocks_flops } {
-    continue
-  }
-  set buffer [$driver getInst]
-  foreach input [$buffer getITerms] {
-    if { [$input isInputSignal] && [$input getNet] != "NULL" && [ungated [$input getNet]] } {
-      lappend leaves [list $buffer $net]
-    }
-  }
-}
-if { [llength $::xfp_detached] > 0 && [llength $leaves] == 0 } {
-  utl::error FLW 962 "The register tree has no ungated leaf buffer."
 }
 
 foreach entry $::xfp_detached {
-  lassign $entry pin old_net
+  lassign $entry pin old_net_name
+  set name [[$pin getInst] getName]
+  set root [clock_root [$block findNet $old_net_name]]
+  if { ![dict exists $leaves $root] } {
+    utl::error FLW 962 "No leaf buffer under $root, the clock of $name."
+  }
   set pin_box [$pin getBBox]
   set pin_x   [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
   set pin_y   [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
   set best      {}
   set best_dist 0
-  foreach leaf $leaves {
+  foreach leaf [dict get $leaves $root] {
     lassign [[lindex $leaf 0] getLocation] x y
     set dist [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
     if { $best == {} || $dist < $best_dist } {
@@ -81,8 +73,8 @@ foreach entry $::xfp_detached {
   }
   lassign $best leaf leaf_net
   $pin connect $leaf_net
-  utl::info FLW 963 [format "%s clocked from %s, %.1f um away." [[$pin getInst] getName] \
-    [$leaf getName] [ord::dbu_to_microns $best_dist]]
+  utl::info FLW 963 [format "%s clocked from %s under %s, %.1f um away." $name [$leaf getName] \
+    $root [ord::dbu_to_microns $best_dist]]
 }
 
 # ----------------------------------------------------------------------------
