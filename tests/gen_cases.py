@@ -876,6 +876,30 @@ LEXER_STATE_SPLITS = [
 ]
 
 
+# Tags that the sweep closes at every lane, each with what it needs opened
+# before it and closed after it. Together they enter every quarter of a beat
+# in each lexer state from which a tag close can follow inside the quarter,
+# with the close at each lane that the state allows.
+CLOSE_SWEEP_TAGS = [
+    (b"",        b"<abcde>",        b"</abcde>"),
+    (b"<abcde>", b"</abcde>",       b""),
+    (b"<a>",     b"</a    >",       b""),
+    (b"",        b'<b k="1" m n>',  b"</b>"),
+    (b"",        b'<b k="1234">',   b"</b>"),
+    (b"",        b"<b k='1234'>",   b"</b>"),
+    (b"",        b"<b>",            b"</b>"),
+    (b"",        b"<bc>",           b"</bc>"),
+    (b"",        b"<bcd>",          b"</bcd>"),
+    (b"",        b"<b/>",           b""),
+    (b"<b>",     b"</b>",           b""),
+    (b"",        b"<b/><c>",        b"</c>"),
+    (b"",        b"<?p?><c>",       b"</c>"),
+    (b"",        b"<!----><c>",     b"</c>"),
+    (b"",        b"<!x<c>",         b"</c>"),
+    (b"",        b"<!-x<c>",        b"</c>"),
+]
+
+
 def case_pacing(case):
     rng = case.random
     key = 0x2545_F491
@@ -973,6 +997,20 @@ def case_pacing(case):
     long_names = [(flow, b"<x><" + b"n" * (20 + 9 * flow) + b" q='1'/></x>")
                   for flow in range(12, 20)]
     case.interleave(long_names)
+
+    # A tag close at every lane after each lexer state, at full rate
+    sweep = []
+    for lead, tag, tail in CLOSE_SWEEP_TAGS:
+        head = b"<r>" + lead
+        for lane in range(16):
+            close = lane
+            while close < len(head) + len(tag) - 1:
+                close += 16
+            space = b" " * (close - len(head) - len(tag) + 1)
+            sweep.append(head + space + tag + tail + b"</r>")
+    case.paced = True
+    case.interleave([(48 + index % 16, message) for index, message in enumerate(sweep)])
+    case.paced = False
     case.finish()
 
 
