@@ -252,10 +252,10 @@ signoff:
 	$(MAKE) --no-print-directory -k signoff-automaton signoff-top final-checks
 
 signoff-automaton:
-	signoff run signoff/xfp_automaton.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/xfp_automaton.toml --record -j $(SIGNOFF_CORES)
 
 signoff-top: signoff-automaton
-	signoff run signoff/xfp.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/xfp.toml --record -j $(SIGNOFF_CORES)
 
 final-checks:
 	$(MAKE) --no-print-directory -k -o gds ABSTRACT_STAGE=6_final CHECK_STAGE=6_final \

@@ -99,7 +99,13 @@ export XFP_FREE_PORTS         = scan_en
 # double-spaced rule of the stock tree and clocks on M4 and M5 only, those
 # cells overflowed ten times over, so the trees get no rule here and every
 # layer in grt_prepare.tcl.
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none
+#
+# Each per-entry clock gate drives 26 to 32 flops. Clustered 30 at a time,
+# they got no leaf buffer, and in run P5 one gate's flops lay far enough
+# apart that its clock slew reached 350 ps against sign-off's 60 ps, so the
+# clusters are kept smaller.
+export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 16 \
+                                -sink_clustering_max_diameter 25 -repair_clock_nets -apply_ndr none
 
 # Margin in ps. Hold inside a block reads a few ps worse in flat timing of
 # the whole design than in the block alone.
@@ -122,6 +128,12 @@ export GLOBAL_ROUTE_ARGS         = -congestion_report_iter_step 10 -verbose
 # last parasitics need (EST-0005 in run P5).
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
+# The last violations are repaired on the extracted wires after detailed
+# routing (route_eco.tcl). On the partition of run P5 one round took setup
+# from -71.8 to +5.4 ps and hold from -63.1 to -3.8 ps.
+export POST_DETAIL_ROUTE_TCL = $(XFP_SCRIPTS)/route_eco.tcl
+export XFP_ECO_ROUNDS        = 2
+
 # ----------------------------------------------------------------------------
 # Later stages
 # ----------------------------------------------------------------------------
@@ -142,4 +154,5 @@ $(XFP_RESULTS)/2_4_floorplan_pdn.odb:   $(PDN_TCL)
 $(XFP_RESULTS)/3_3_place_gp.odb:        $(POST_GLOBAL_PLACE_TCL) $(SCAN_PROCS)
 $(XFP_RESULTS)/4_1_cts.odb:             $(PRE_CTS_TCL) $(POST_CTS_TCL)
 $(XFP_RESULTS)/5_1_grt.odb:             $(PRE_GLOBAL_ROUTE_TCL)
+$(XFP_RESULTS)/5_2_route.odb:           $(POST_DETAIL_ROUTE_TCL)
 

@@ -112,30 +112,28 @@ reason = "the sixteen chains are stitched to the scan ports after synthesis"
 # follow the outline, so copy them again whenever the outline changes.
 [power.sources]
 VDD = [
-  ["M9", 9.240, 33.805], ["M9", 9.240, 36.455], ["M9", 9.240, 39.105], ["M9", 9.240, 41.755],
-  ["M9", 49.240, 67.955], ["M9", 49.240, 69.705], ["M9", 49.240, 71.455], ["M9", 49.240, 73.205],
-  ["M9", 89.240, 33.805], ["M9", 89.240, 36.455], ["M9", 89.240, 39.105], ["M9", 89.240, 41.755],
-  ["M9", 129.240, 67.955], ["M9", 129.240, 69.705], ["M9", 129.240, 71.455], ["M9", 129.240, 73.205],
-  ["M9", 169.240, 33.805], ["M9", 169.240, 36.455], ["M9", 169.240, 39.105], ["M9", 169.240, 41.755],
-  ["M9", 209.240, 67.955], ["M9", 209.240, 69.705], ["M9", 209.240, 71.455], ["M9", 209.240, 73.205],
-  ["M9", 249.240, 33.805], ["M9", 249.240, 36.455], ["M9", 249.240, 39.105], ["M9", 249.240, 41.755],
-  ["M9", 289.240, 67.955], ["M9", 289.240, 69.705], ["M9", 289.240, 71.455], ["M9", 289.240, 73.205],
+  ["M9", 26.520, 32.725], ["M9", 26.520, 35.375], ["M9", 26.520, 38.025], ["M9", 26.520, 40.675],
+  ["M9", 66.520, 66.875], ["M9", 66.520, 68.625], ["M9", 66.520, 70.375], ["M9", 66.520, 72.125],
+  ["M9", 106.520, 32.725], ["M9", 106.520, 35.375], ["M9", 106.520, 38.025], ["M9", 106.520, 40.675],
+  ["M9", 146.520, 66.875], ["M9", 146.520, 68.625], ["M9", 146.520, 70.375], ["M9", 146.520, 72.125],
+  ["M9", 186.520, 32.725], ["M9", 186.520, 35.375], ["M9", 186.520, 38.025], ["M9", 186.520, 40.675],
+  ["M9", 226.520, 66.875], ["M9", 226.520, 68.625], ["M9", 226.520, 70.375], ["M9", 226.520, 72.125],
+  ["M9", 266.520, 32.725], ["M9", 266.520, 35.375], ["M9", 266.520, 38.025], ["M9", 266.520, 40.675],
+  ["M9", 306.520, 66.875], ["M9", 306.520, 68.625], ["M9", 306.520, 70.375], ["M9", 306.520, 72.125],
 ]
 VSS = [
-  ["M9", 12.840, 68.405], ["M9", 12.840, 71.055], ["M9", 12.840, 73.705], ["M9", 12.840, 76.355],
-  ["M9", 52.840, 36.955], ["M9", 52.840, 38.705], ["M9", 52.840, 40.455], ["M9", 52.840, 42.205],
-  ["M9", 92.840, 68.405], ["M9", 92.840, 71.055], ["M9", 92.840, 73.705], ["M9", 92.840, 76.355],
-  ["M9", 132.840, 36.955], ["M9", 132.840, 38.705], ["M9", 132.840, 40.455], ["M9", 132.840, 42.205],
-  ["M9", 172.840, 68.405], ["M9", 172.840, 71.055], ["M9", 172.840, 73.705], ["M9", 172.840, 76.355],
-  ["M9", 212.840, 36.955], ["M9", 212.840, 38.705], ["M9", 212.840, 40.455], ["M9", 212.840, 42.205],
-  ["M9", 252.840, 68.405], ["M9", 252.840, 71.055], ["M9", 252.840, 73.705], ["M9", 252.840, 76.355],
-  ["M9", 292.840, 36.955], ["M9", 292.840, 38.705], ["M9", 292.840, 40.455], ["M9", 292.840, 42.205],
-  ["M9", 332.840, 68.405], ["M9", 332.840, 71.055], ["M9", 332.840, 73.705], ["M9", 332.840, 76.355],
-  ["M9", 372.840, 36.955], ["M9", 372.840, 38.705], ["M9", 372.840, 40.455], ["M9", 372.840, 42.205],
-  ["M9", 412.840, 68.405], ["M9", 412.840, 71.055], ["M9", 412.840, 73.705], ["M9", 412.840, 76.355],
+  ["M9", 30.120, 67.325], ["M9", 30.120, 69.975], ["M9", 30.120, 72.625], ["M9", 30.120, 75.275],
+  ["M9", 70.120, 35.875], ["M9", 70.120, 37.625], ["M9", 70.120, 39.375], ["M9", 70.120, 41.125],
+  ["M9", 110.120, 67.325], ["M9", 110.120, 69.975], ["M9", 110.120, 72.625], ["M9", 110.120, 75.275],
+  ["M9", 150.120, 35.875], ["M9", 150.120, 37.625], ["M9", 150.120, 39.375], ["M9", 150.120, 41.125],
+  ["M9", 190.120, 67.325], ["M9", 190.120, 69.975], ["M9", 190.120, 72.625], ["M9", 190.120, 75.275],
+  ["M9", 230.120, 35.875], ["M9", 230.120, 37.625], ["M9", 230.120, 39.375], ["M9", 230.120, 41.125],
+  ["M9", 270.120, 67.325], ["M9", 270.120, 69.975], ["M9", 270.120, 72.625], ["M9", 270.120, 75.275],
+  ["M9", 310.120, 35.875], ["M9", 310.120, 37.625], ["M9", 310.120, 39.375], ["M9", 310.120, 41.125],
+  ["M9", 350.120, 67.325], ["M9", 350.120, 69.975], ["M9", 350.120, 72.625], ["M9", 350.120, 75.275],
+  ["M9", 390.120, 35.875], ["M9", 390.120, 37.625], ["M9", 390.120, 39.375], ["M9", 390.120, 41.125],
 ]
 VDD_PF = [
-  ["M9", 329.240, 33.805], ["M9", 329.240, 36.455], ["M9", 329.240, 39.105], ["M9", 329.240, 41.755],
-  ["M9", 369.240, 67.955], ["M9", 369.240, 69.705], ["M9", 369.240, 71.455], ["M9", 369.240, 73.205],
-  ["M9", 409.240, 33.805], ["M9", 409.240, 36.455], ["M9", 409.240, 39.105], ["M9", 409.240, 41.755],
+  ["M9", 346.520, 32.725], ["M9", 346.520, 35.375], ["M9", 346.520, 38.025], ["M9", 346.520, 40.675],
+  ["M9", 386.520, 66.875], ["M9", 386.520, 68.625], ["M9", 386.520, 70.375], ["M9", 386.520, 72.125],
 ]

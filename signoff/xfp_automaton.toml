@@ -38,6 +38,30 @@ name  = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.v"]
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+# The match field has the width of the verdict word's match vector, 96 bits,
+# and the bits from FILTER_COUNT (32) up are always zero
+[[allow]]
+what   = "constant_output"
+names  = [
+  "match_vector[32]", "match_vector[33]", "match_vector[34]", "match_vector[35]", "match_vector[36]", "match_vector[37]", "match_vector[38]", "match_vector[39]",
+  "match_vector[40]", "match_vector[41]", "match_vector[42]", "match_vector[43]", "match_vector[44]", "match_vector[45]", "match_vector[46]", "match_vector[47]",
+  "match_vector[48]", "match_vector[49]", "match_vector[50]", "match_vector[51]", "match_vector[52]", "match_vector[53]", "match_vector[54]", "match_vector[55]",
+  "match_vector[56]", "match_vector[57]", "match_vector[58]", "match_vector[59]", "match_vector[60]", "match_vector[61]", "match_vector[62]", "match_vector[63]",
+  "match_vector[64]", "match_vector[65]", "match_vector[66]", "match_vector[67]", "match_vector[68]", "match_vector[69]", "match_vector[70]", "match_vector[71]",
+  "match_vector[72]", "match_vector[73]", "match_vector[74]", "match_vector[75]", "match_vector[76]", "match_vector[77]", "match_vector[78]", "match_vector[79]",
+  "match_vector[80]", "match_vector[81]", "match_vector[82]", "match_vector[83]", "match_vector[84]", "match_vector[85]", "match_vector[86]", "match_vector[87]",
+  "match_vector[88]", "match_vector[89]", "match_vector[90]", "match_vector[91]", "match_vector[92]", "match_vector[93]", "match_vector[94]", "match_vector[95]",
+]
+reason = "match bits above FILTER_COUNT = 32 in the 96-bit match field, zero by design"
+
+[[allow]]
+what   = "unread_input"
+names  = ["table_address[0]", "table_address[1]"]
+reason = "table accesses are whole 32-bit words, so the byte address bits are not decoded"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

@@ -76,8 +76,9 @@ foreach inst [$block getInsts] {
     set other_area [expr { $other_area + $area }]
     continue
   }
+  # Decap cells here are only the fill of the routing stage
   if { [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] } {
-    if { ![string match FILLER* [$master getName]] } {
+    if { [string match TAPCELL* [$master getName]] } {
       set other_area [expr { $other_area + $area }]
     }
     continue
