@@ -85,6 +85,10 @@ abstract-automaton: $(ABSTRACT_NEEDS_$(ABSTRACT_STAGE)) snapshot
 	  cmp -s $(AUTOMATON_RESULTS)/$$view $(ABSTRACT_DIR)/$$view || \
 	    cp $(AUTOMATON_RESULTS)/$$view $(ABSTRACT_DIR)/$$view; \
 	done
+	if test $(ABSTRACT_STAGE) = 6_final; then \
+	  cmp -s $(AUTOMATON_RESULTS)/6_final.gds $(ABSTRACT_DIR)/xfp_automaton.gds || \
+	    cp $(AUTOMATON_RESULTS)/6_final.gds $(ABSTRACT_DIR)/xfp_automaton.gds; \
+	fi
 
 floorplan: outline abstract-automaton snapshot
 	$(TOP) floorplan
@@ -137,6 +141,7 @@ route: grt snapshot
 	$(MAKE) --no-print-directory $(TOP_REPORTS)/5_route_summary.txt
 
 gds: route snapshot
+	test "$(ABSTRACT_STAGE)" = 6_final || { echo "The top's GDS needs the finished partition (ABSTRACT_STAGE 6_final)."; false; }
 	$(TOP) $(LATE_STAGES) finish
 	$(MAKE) --no-print-directory $(TOP_REPORTS)/6_final_summary.txt
 
@@ -254,7 +259,9 @@ signoff:
 signoff-automaton:
 	signoff run signoff/xfp_automaton.toml --record -j $(SIGNOFF_CORES)
 
-signoff-top: signoff-automaton
+# The top reads the partition's views, not its sign-off results, so a
+# failing partition does not stop the top's run under make -k
+signoff-top:
 	signoff run signoff/xfp.toml --record -j $(SIGNOFF_CORES)
 
 final-checks:

@@ -134,6 +134,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_DETAIL_ROUTE_TCL = $(XFP_SCRIPTS)/route_eco.tcl
 export XFP_ECO_ROUNDS        = 2
 
+# The routing stage drops HOLD_SLACK_MARGIN, so the repair takes its own copy
+export XFP_ECO_HOLD_MARGIN   = $(HOLD_SLACK_MARGIN)
+
 # ----------------------------------------------------------------------------
 # Later stages
 # ----------------------------------------------------------------------------

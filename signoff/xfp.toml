@@ -4,6 +4,10 @@
 include = "signoff/xfp.limits.toml"
 design  = "designs/xfp.json"
 
+# About 92,000 cells and the partition's abstract: every tool gets three times
+# its usual time-out
+patience = 3
+
 [files]
 synth = "build/flow/xfp/results/asap7/xfp/base/1_2_yosys.v"
 odb   = "build/flow/xfp/results/asap7/xfp/base/6_final.odb"

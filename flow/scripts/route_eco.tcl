@@ -50,7 +50,7 @@ for { set round 1 } { $round <= $::env(XFP_ECO_ROUNDS) } { incr round } {
   set before [instance_state $block]
   repair_design
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_buffer_percent 5
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
+  repair_timing -hold -hold_margin $::env(XFP_ECO_HOLD_MARGIN) -max_buffer_percent 5
 
   # Legalize only the new and resized cells
   set changed {}

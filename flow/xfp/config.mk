@@ -21,6 +21,9 @@ BLOCK_SLOW_LIBS  = $(ABSTRACT_DIR)/xfp_automaton_slow.lib
 BLOCK_FAST_LIBS  = $(ABSTRACT_DIR)/xfp_automaton_fast.lib
 export ADDITIONAL_LEFS += $(ABSTRACT_DIR)/xfp_automaton.lef
 
+# The partition's layout is merged into the top's GDS
+export ADDITIONAL_GDS  += $(ABSTRACT_DIR)/xfp_automaton.gds
+
 # The placement report counts the partition flat from its own report
 export XFP_BLOCK_SUMMARY = $(FLOW_BUILD)/xfp_automaton/reports/asap7/xfp_automaton/base/3_place_summary.txt
 
