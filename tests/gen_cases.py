@@ -13,7 +13,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
-from model.xfp_filters import TableOverflow, compile_filters, dictionary_slot, transition_set
+from model.xfp_filters import (TableOverflow, compile_filters, dictionary_slot, single_accept,
+                               transition_set)
 from model.xfp_hash import key_schedule
 from model.xfp_model import Lex, Model, message_beats
 
@@ -1030,6 +1031,8 @@ def case_filters(case):
     stranger = second_way(tables, b"Order")
     shadow = shadow_entry(tables)
     fill_unused(tables)
+    assert len(filters) + 2 <= case.filter_count
+    misplaced = misplaced_entries(tables, len(filters))
     case.configure(key, tables=tables)
     documents = [
         b"<Envelope><Body><Order>1</Order></Body></Envelope>",
@@ -1081,6 +1084,27 @@ def case_filters(case):
     messages += [(flow, documents[-7 + flow % 7]) for flow in range(0, 64, 4)]
     messages += [(flow, siblings[flow % 4]) for flow in range(0, 64, 3)]
     case.interleave(messages, gap=lambda: rng.choice([0, 0, 0, 1, 3]))
+
+    # Entries of the right state but another symbol in both ways of the set
+    # that a lookup reads, which must not hit
+    case.interleave([(flow, misplaced) for flow in range(0, 64, 9)])
+
+    # A pop in a beat of its own restores the parent state from the flow's
+    # state file, and a sibling then takes the default step of that state.
+    # The default entries beside it differ in what they accept, so a wrong
+    # default index bit changes the verdict. Every flow takes both, with the
+    # other flows' beats between the push and the pop.
+    for path, flipped in (([b"a", b"Body"], 1), ([b"q", b"q"], 2)):
+        default = step_path(tables, path)[1]
+        assert default_accepts(tables, default) != default_accepts(tables, default ^ flipped), path
+        head = b"".join(b"<%s>" % name for name in path) + b"<q>"
+        tail = b"</q><q/>" + b"".join(b"</%s>" % name for name in reversed(path))
+        for flow in range(64):
+            for data, keep, last in open_beats(head):
+                case.beat(flow, data, keep, last)
+        for flow in range(64):
+            for data, keep, last in message_beats(tail):
+                case.beat(flow, data, keep, last)
 
     # Table read-back, with filtering stopped while no message is open
     case.drain()
@@ -1134,6 +1158,62 @@ def shadow_entry(tables):
             tables.dictionary[1][index] = 1 << 31 | other << 24 | tag
             return text.encode()
     raise RuntimeError("no dictionary set has way 1 free")
+
+
+def step_path(tables, names):
+    # State and default index after a path of start tags from the root
+    state = (tables.start_state, tables.start_default)
+    for name in names:
+        state = table_step(tables, state, name)[2]
+    return state
+
+
+def table_step(tables, state, name):
+    # Symbol of the name, the transition entry that it hits or None, and the
+    # state that follows
+    number, default = state
+    index, tag = dictionary_slot(name, tables.key)
+    symbol = 0
+    for way in range(2):
+        entry = tables.dictionary[way][index]
+        if entry >> 31 and entry & 0xFF_FFFF == tag:
+            symbol = entry >> 24 & 0x7F
+            break
+    if symbol:
+        for way in range(2):
+            entry = tables.transition[way][transition_set(number, symbol)]
+            if entry >> 63 and entry >> 55 & 0xFF == number and entry >> 48 & 0x7F == symbol:
+                return symbol, entry, (entry >> 40 & 0xFF, entry >> 35 & 0x1F)
+    step = tables.defaults[default]
+    return symbol, None, (step & 0xFF, step >> 8 & 0x1F)
+
+
+def default_accepts(tables, index):
+    step = tables.defaults[index]
+    accepted = tables.accept_masks[step >> 16 & 0x1F]
+    if step >> 29 & 1:
+        accepted |= 1 << (step >> 22 & 0x7F)
+    return accepted
+
+
+def misplaced_entries(tables, filter_number):
+    # Finds a lookup that misses into an empty set and fills both ways with
+    # entries of the looked-up state under another symbol. Way 0 accepts
+    # filter_number and way 1 the next one, which no filter uses, and the
+    # message that makes the lookup is returned.
+    names = [name.encode() for name in sorted(tables.symbols)]
+    for parent in names:
+        state = step_path(tables, [parent])
+        for child in names:
+            symbol, entry, _ = table_step(tables, state, child)
+            index = transition_set(state[0], symbol)
+            if entry is None and not tables.transition[0][index] | tables.transition[1][index]:
+                other = symbol % 127 + 1
+                for way in range(2):
+                    tables.transition[way][index] = (1 << 63 | state[0] << 55 | other << 48
+                                                     | single_accept(filter_number + way))
+                return b"<%s><%s/></%s>" % (parent, child, parent)
+    raise RuntimeError("no lookup misses into an empty set")
 
 
 def table_pattern(number):
