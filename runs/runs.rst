@@ -22,10 +22,18 @@ T2     xfp              534105e   placement     -53.3      -64.1     -10.4      
 P3     xfp_automaton    59a5169   placement     +100.6     0         +4.8       n/a       n/a   13,126      52.7        102.6 x 100.4
 T3     xfp              59a5169   placement     -41.5      -465.1    -10.2      n/a       n/a   82,194      52.8 flat   432.0 x 108.0
 B1     xfp_automaton    59a5169   global route  -147.1     -6,204    -149.0     1,663     211   20,056      62.0        102.6 x 100.4
+P5     xfp_automaton    59a5169   GDS           -71.8      -675.4    -63.1      n/a       1     16,105      58.7        102.6 x 100.4
+P6     xfp_automaton    59a5169   routing       -206.3     n/a       -24.5      n/a       19    16,442      59.2        102.6 x 100.4
+T5     xfp              b807974   global route  -5.8       -11.7     +4.9       0         n/a   91,793      67.6        432.0 x 108.0
+T5     xfp              b807974   routing       -14.7      n/a       -3.6       n/a       0     n/a         n/a         432.0 x 108.0
 =====  ===============  ========  ============  =========  ========  =========  ========  ====  ==========  ==========  ==============
 
-Runs P1 to T2 are at ``FILTER_COUNT`` = 64 and P3, T3 and B1 at 32. B1's
-hold is after global routing, with repair. The cell
+Runs P1 to T2 are at ``FILTER_COUNT`` = 64 and the later ones at 32. Hold
+after the clock tree is with the tree propagated and repaired. P5's final
+figures are extracted, and its utilization counts the cells without the
+decap fill. P6 is measured before the first repair round on the routed
+wires, with the router's count at the stop. T5's routed figures are before
+the second round, and its utilization counts the top alone. The cell
 count of the top level leaves out the partition, which counts as one macro
 there.
 
@@ -40,3 +48,7 @@ there.
 * ``runs/b1_partition_route.rst``: the partition's first clock tree and
   routing, stopped in detailed routing (the DRC count is the router's, at the
   stop).
+* ``runs/p5_partition_to_gds.rst``: the partition's first GDS.
+* ``runs/t5_top_clock_tree.rst``: the top level's first clock tree.
+* ``runs/p6_t5_routed_repair.rst``: denser partition straps, and the repair
+  of both levels on their routed wires.
