@@ -14,6 +14,11 @@ set_case_analysis 1 [get_ports test_mode]
 # Every chain shifts and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds the resets inactive while it shifts. With the reset
+# synchronizers bypassed, a free core reset would reach s_axis_tready
+# through logic alone and be timed against the output budget.
+set_case_analysis 1 [get_ports {rst_n reg_rst_n por_n}]
+
 set constraints_dir [file dirname [file normalize [info script]]]
 if {![file exists [file join $constraints_dir xfp.sdc]] && [info exists ::env(SDC_FILE)]} {
   set constraints_dir [file dirname [file normalize $::env(SDC_FILE)]]

@@ -55,6 +55,31 @@ typical = "build/flow/abstract/xfp_automaton_typical.lib"
 fast    = "build/flow/abstract/xfp_automaton_fast.lib"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+# The verdict word's match field is 96 bits wide, and the bits from
+# FILTER_COUNT (32) up are always zero, as are the unassigned bits 111:108
+[[allow]]
+what   = "constant_output"
+names  = [
+  "m_axis_tdata[32]", "m_axis_tdata[33]", "m_axis_tdata[34]", "m_axis_tdata[35]", "m_axis_tdata[36]", "m_axis_tdata[37]", "m_axis_tdata[38]", "m_axis_tdata[39]",
+  "m_axis_tdata[40]", "m_axis_tdata[41]", "m_axis_tdata[42]", "m_axis_tdata[43]", "m_axis_tdata[44]", "m_axis_tdata[45]", "m_axis_tdata[46]", "m_axis_tdata[47]",
+  "m_axis_tdata[48]", "m_axis_tdata[49]", "m_axis_tdata[50]", "m_axis_tdata[51]", "m_axis_tdata[52]", "m_axis_tdata[53]", "m_axis_tdata[54]", "m_axis_tdata[55]",
+  "m_axis_tdata[56]", "m_axis_tdata[57]", "m_axis_tdata[58]", "m_axis_tdata[59]", "m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[62]", "m_axis_tdata[63]",
+  "m_axis_tdata[64]", "m_axis_tdata[65]", "m_axis_tdata[66]", "m_axis_tdata[67]", "m_axis_tdata[68]", "m_axis_tdata[69]", "m_axis_tdata[70]", "m_axis_tdata[71]",
+  "m_axis_tdata[72]", "m_axis_tdata[73]", "m_axis_tdata[74]", "m_axis_tdata[75]", "m_axis_tdata[76]", "m_axis_tdata[77]", "m_axis_tdata[78]", "m_axis_tdata[79]",
+  "m_axis_tdata[80]", "m_axis_tdata[81]", "m_axis_tdata[82]", "m_axis_tdata[83]", "m_axis_tdata[84]", "m_axis_tdata[85]", "m_axis_tdata[86]", "m_axis_tdata[87]",
+  "m_axis_tdata[88]", "m_axis_tdata[89]", "m_axis_tdata[90]", "m_axis_tdata[91]", "m_axis_tdata[92]", "m_axis_tdata[93]", "m_axis_tdata[94]", "m_axis_tdata[95]",
+  "m_axis_tdata[108]", "m_axis_tdata[109]", "m_axis_tdata[110]", "m_axis_tdata[111]",
+]
+reason = "match bits above FILTER_COUNT = 32 and the unassigned bits 111:108 of the verdict word, zero by design"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "register accesses are whole 32-bit words, so the byte address bits are not decoded"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
@@ -62,12 +87,6 @@ scheme = "reset"
 from   = ["rst_n", "reg_rst_n", "por_n"]
 modes  = ["func", "pf_off"]
 reason = "outside resets, each sampled by a two-stage reset synchronizer on its own clock"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "reg_rst_n", "por_n"]
-modes  = ["shift"]
-reason = "test mode bypasses the reset synchronizers and the tester holds the resets static while it shifts"
 
 [[crossing]]
 scheme = "synchroniser"
