@@ -151,12 +151,11 @@ $(AUTOMATON_REPORTS)/%_summary.txt: $(AUTOMATON_RESULTS)/%.odb
 $(TOP_REPORTS)/%_summary.txt: $(TOP_RESULTS)/%.odb
 	$(TOP) $(LATE_STAGES) XFP_STAGE=$* $(REPORT_ROUTE) RUN_LOG_NAME_STEM=$*_report run
 
-# Pictures of the finished levels for the documents, scaled down from the
-# flow's final report images
+# Picture of the finished top level for the documents, scaled down from the
+# flow's final report image
 .PHONY: pictures
 pictures:
 	convert $(TOP_REPORTS)/final_all.webp.png -resize 1200x1200 doc/xfp_routed.png
-	convert $(AUTOMATON_REPORTS)/final_all.webp.png -resize 500x500 doc/xfp_automaton_routed.png
 
 # ----------------------------------------------------------------------------
 # Tests and sign-off

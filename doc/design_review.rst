@@ -12,9 +12,9 @@ as stated.
 Each row below gives the failing case, its severity, the fix that the plan now
 carries and the test or run that covers it. Bench runs are named by their
 ``+test`` argument to ``tb/xfp_tb.sv``, and all eleven pass at
-``FILTER_COUNT`` = 32. P2 and T2 are placement runs of the run table in
-``runs/``. A check marked not run yet waits for the routed netlist or the full
-sign-off run.
+``FILTER_COUNT`` = 32. P2, T2, P5 and T5 are runs of the run table in
+``runs/``. The netlist checks ran on the final netlists of T5 and P5, the top
+built against that partition's views (``runs/s1_t5_signoff.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +97,7 @@ sign-off run.
      - Four-phase handshake. The control leaves OFF only once the
        acknowledge is low.
      - ``+test=power`` with a slow power controller, and the four-state
-       netlist simulation (not run yet)
+       simulation of the final netlists (T5, P5: pass)
    * - R9
      - A core reset in mid-message left flow 9 at depth 5 behind a closed
        per-entry clock gate, so its next ``<a/>`` was reported unclosed, and
@@ -106,15 +106,16 @@ sign-off run.
      - A reset forces every per-entry clock gate of its domain open, and
        per-flow state is also initialized at each message start.
      - ``+test=resets``, each reset alone in mid-traffic with an access in
-       the first cycle after it, and the four-state netlist simulation (not
-       run yet)
+       the first cycle after it, and the four-state simulation of the final
+       netlists (T5, P5: pass)
    * - R10
      - With the partition clock gate held off by case analysis in ``pf_off``,
        the partition's clock pin saw no edge and was unclocked, which fails
        the check that every endpoint is constrained.
      - high
      - ``pf_off`` holds only the clamp enable, and the clock gate stays free.
-     - ``signoff`` timing in ``pf_off`` at the top level (not run yet)
+     - ``signoff`` timing in ``pf_off`` at the top level: every endpoint
+       constrained, setup and hold met (T5)
    * - R11
      - In shift the clamp enable came from a scanned flip-flop, so a 1
        passing through it forced the partition chains' outputs to 0.
@@ -123,7 +124,7 @@ sign-off run.
        gate open. The partition's scan outputs pass the clamps like every
        other output.
      - Scan shift simulation through every chain, and the four-state
-       simulation with VDD_PF off (neither run yet)
+       simulation with VDD_PF off, both passing on the final netlists (T5, P5)
    * - R12
      - A 32-bit write into the 256-bit flow context, which has no write mask,
        was a read-modify-write that delayed a message end's read by two
@@ -151,7 +152,8 @@ sign-off run.
        is laid out near 52% on its own, cells are estimated at scan flop
        area, and the outline comes from the first synthesis.
      - The utilization check of ``scripts/check_floorplan.py``, passed on
-       runs P2 and T2 (52.2% flat in T2)
+       runs P2 and T2 (52.2% flat in T2), and ``scripts/check_layout.py``
+       on the final databases (57.8% flat at the end of T5 with P5)
    * - R15
      - The stack band carries about 1.9 W/mm2 of SRAM power alone. Fed at one
        point per bump it dropped about 4.1%, over the whole 2.4%, and fed from
@@ -160,7 +162,9 @@ sign-off run.
      - Bumps are modelled as pads with feed points on the M9 straps, the
        split is 2.1% for the top and 0.3% for the partition, and the stack
        band is checked on the planned grid before placement.
-     - ``signoff`` IR at both levels and the IR check per rail (not run yet)
+     - ``signoff`` IR at both levels and ``scripts/ir_per_rail.py``. Not met:
+       the top drops 3.14% on VDD and 2.90% on VDD_PF (T5), the partition
+       0.35% (S1), and per rail 3.93% and 4.14% at 1.25 times the workload
    * - C1
      - Pacing on raw ``>`` bytes stalled legal input. Beats that each held
        one tag close and one ``>`` inside an attribute value were accepted
@@ -184,7 +188,7 @@ sign-off run.
        Shifting starts once ``pf_power_ack`` is high, and test mode is left
        through a core reset.
      - ``+test=test_mode`` for test-mode entry and exit, and the scan shift
-       simulation (not run yet)
+       simulation through all 16 chains of the final netlists (T5, P5)
    * - C3
      - A core reset in UP_WAIT cleared the request while the acknowledge was
        still low, which breaks the four-phase rule, and the acknowledge that

@@ -456,21 +456,21 @@ is the peak case, and the drop scales with current, so the limit is
 because the partition's grid hangs from the top's. The partition's grid spans
 only from its M6 pins to its rails, under straps that lie directly above, so it
 gets 0.3% and the top's grid gets 2.1%. The table gives the budgets and the
-results so far, from placement with ideal clocks and from the bench at
-``FILTER_COUNT`` = 32.
+results so far, from the sign-off command on the routed top of run T5 and
+the partition of run S1, and from the bench at ``FILTER_COUNT`` = 32.
 
 =================  ========================================================================  ============================================================
 Item               Budget                                                                    Result so far
 =================  ========================================================================  ============================================================
-Cells              about 50,000 in total (section 2)                                         about 104,700 at ``FILTER_COUNT`` = 64 (T2 and P2 synthesis)
-Utilization        52% at the start, flat and at each level                                  52.2% flat (T2), 52.2% in the partition (P2)
-Setup              SS, 5% OCV, 10% on SRAMs, 30 ps uncertainty, placed within 5% of 1.25 ns  -53.3 ps in the top (T2), +98.4 ps in the partition (P2)
-Hold               FF with 8 ps uncertainty, and 50 ps at the SRAM inputs                    -10.4 ps (T2) and -5.7 ps (P2) before any repair
-Static IR drop     2.1% in the top's grid and 0.3% in the partition's, at workload power     not run yet
+Cells              about 50,000 in total (section 2)                                         97,757 at synthesis at ``FILTER_COUNT`` = 32 (T3, P3)
+Utilization        52% at the start, flat and at each level                                  52.8% flat (T3), 52.7% in the partition (P3)
+Setup              SS, 5% OCV, 10% on SRAMs, 30 ps uncertainty, placed within 5% of 1.25 ns  +0.5 ps in the top (T5), +0.9 ps in the partition (S1)
+Hold               FF with 8 ps uncertainty, and 50 ps at the SRAM inputs                    +3.7 ps (T5) and +3.1 ps (S1)
+Static IR drop     2.1% in the top's grid and 0.3% in the partition's, at workload power     top 3.14% VDD, 2.90% VDD_PF (T5), partition 0.35% (S1)
 SRAM power for IR  2.0 mW per 256x64, 1.2 mW per 256x32, 3.0 mW for the 64x256
-Port budgets       ingress 0.5 ns, verdicts 0.45 ns, register port 5 ns on ``reg_clk``       within the setup figures of T2
-Crossings          1.25 ns on every crossing and asynchronous input                          +850.5 ps (T2)
-SLVT               at most 25% of the cells of each level                                    0.0% at both levels (T2, P2)
+Port budgets       ingress 0.5 ns, verdicts 0.45 ns, register port 5 ns on ``reg_clk``       within the setup figures of T5
+Crossings          1.25 ns on every crossing and asynchronous input                          met in the setup figures of T5
+SLVT               at most 25% of the cells of each level                                    0.9% at the top (T5), 0.6% in the partition (S1)
 Throughput         16 bytes and one event per cycle at one event per beat                    16.0 bytes and 1.0 events per cycle (``workload``)
 Verdict latency    F = 10 cycles, worst case F + S + 5 = 19, with no spare cycle             19 cycles (``dense``), 10 (``workload``)
 =================  ========================================================================  ============================================================
@@ -497,32 +497,41 @@ equivalence, clock-domain crossings, setup and hold in every mode at both
 corners with extracted parasitics, port budgets, slew, capacitance and fanout,
 placement, routing, antennas, the grid, static IR drop, DRC and LVS.
 
-The project's own checks cover the rest. ``scripts/check_floorplan.py`` holds
-each placed level to the floorplan and scan targets (utilization, keep-outs,
-pin sides, macro orientation, chains and routing layers), and its utilization
-check passed on runs P2, T2, P3 and T3. The placement report gives the SLVT
-share. ``scripts/scan_shift.py`` shifts a pattern through every chain of the
-partition and of the top with the partition linked in, and
-``scripts/four_state.py`` holds the control outputs known after reset and,
-with every VDD_PF flop and output unknown, checks that no output or always-on
-flop becomes unknown. Both passed on the placed netlists of P3 and T3, and
-both fail on their bad cases in ``tests/cases/``. The following are not yet
-run:
+The project's own checks cover the rest, and each of them first fails on its
+bad case in ``tests/cases/``. ``scripts/check_floorplan.py`` holds each placed
+level to the floorplan and scan targets (utilization, keep-outs, pin sides,
+macro orientation, chains and routing layers) in CI. On the final databases,
+``scripts/scan_shift.py`` shifts a pattern through every chain,
+``scripts/four_state.py`` holds every VDD_PF flip-flop and output unknown,
+then powers the partition up, reloads its tables and compares the verdicts
+with the model, ``scripts/check_layout.py`` checks every instance against its
+domain's region and rail and reports the SLVT share and flat utilization,
+``scripts/ir_per_rail.py`` adds the two levels' drops per rail at 1.25 times
+the workload's power, and ``scripts/flat_timing.py`` times both final
+netlists with their parasitics in every mode and corner. ``make signoff``
+builds both levels to GDS and runs the sign-off command and these scripts.
 
-* the clock tree, routing and the GDS
-* the full ``signoff`` run at both levels, with its IR drop, and the project's
-  IR drop per rail
-* the scan shift and four-state simulations on the final netlists, and the
-  four-state check of power-up, table reload and matches against the model
-* flat timing across both levels, and the check that every instance sits in
-  its own domain's region on its own rail
+The first ``make signoff`` (run S1) was stopped in the top's detailed route,
+so the scripts ran on the final top of run T5 with the partition of run P5
+(``runs/s1_t5_signoff.rst``). The scan shift, the four-state simulation and
+the layout check passed there. The drop per rail and the flat timing did not,
+and ``signoff/pending`` gives their figures.
 
 Scan uses 16 chains. Chains 12 to 15 run through the partition, chain 11 holds
 the ``reg_clk`` flip-flops, and chains 0 to 10 the rest of the top level, so no
 chain crosses a domain or a clock. Synthesis maps without SLVT cells, and
 ``flow/scripts/scan_replace.tcl`` swaps every flip-flop for the ``SDFH`` scan
-flip-flop of the same drive. At ``FILTER_COUNT`` = 64 (runs P2 and T2) the
-partition's four chains hold about 2,270 flip-flops each, chains 0 to 10 about
-1,090 each and chain 11 holds 87. The chains are very unbalanced between the
-levels, and the partition's set the shift time, about 23 us per load at
-100 MHz, twice what the top's would need.
+flip-flop of the same drive. At ``FILTER_COUNT`` = 32 the partition's four
+chains hold 1,493 or 1,494 flip-flops, chains 0 to 10 hold 1,052 to 1,056 and
+chain 11 holds 87. The partition's chains set the shift time, about 15 us per
+load at 100 MHz. Five partition chains and ten top chains of about 1,200 would
+balance them, which needs one more partition scan port.
+
+9.1 RTL freeze
+--------------
+
+The RTL is frozen at commit b807974. The files under ``rtl/`` have not
+changed since, and a later change needs a reason from a report, a review
+finding or a failing test. At the freeze the bench passes all eleven runs,
+line and branch coverage are 99.7% and 99.6%, and the top's mutant run
+catches 28 of 30 and 18 of 20.

@@ -26,6 +26,9 @@ P5     xfp_automaton    59a5169   GDS           -71.8      -675.4    -63.1      
 P6     xfp_automaton    59a5169   routing       -206.3     n/a       -24.5      n/a       19    16,442      59.2        102.6 x 100.4
 T5     xfp              b807974   global route  -5.8       -11.7     +4.9       0         n/a   91,793      67.6        432.0 x 108.0
 T5     xfp              b807974   routing       -14.7      n/a       -3.6       n/a       0     n/a         n/a         432.0 x 108.0
+T5     xfp              b807974   sign-off      +0.5       0         +3.7       n/a       0     92,110      57.8 flat   432.0 x 108.0
+S1     xfp_automaton    897d8e6   GDS           +3.1       0         +3.1       n/a       1     15,492      58.5        102.6 x 100.4
+S1     xfp              897d8e6   global route  -12.2      -14.8     +3.7       0         n/a   93,573      67.9        432.0 x 108.0
 =====  ===============  ========  ============  =========  ========  =========  ========  ====  ==========  ==========  ==============
 
 Runs P1 to T2 are at ``FILTER_COUNT`` = 64 and the later ones at 32. Hold
@@ -33,7 +36,10 @@ after the clock tree is with the tree propagated and repaired. P5's final
 figures are extracted, and its utilization counts the cells without the
 decap fill. P6 is measured before the first repair round on the routed
 wires, with the router's count at the stop. T5's routed figures are before
-the second round, and its utilization counts the top alone. The cell
+the second round, and its utilization counts the top alone. T5's sign-off
+row is the sign-off command's functional timing of the final top (shift
+fixed in commit 3558292), with the partition of P5, and its utilization is
+flat at the end. The cell
 count of the top level leaves out the partition, which counts as one macro
 there.
 
@@ -52,3 +58,5 @@ there.
 * ``runs/t5_top_clock_tree.rst``: the top level's first clock tree.
 * ``runs/p6_t5_routed_repair.rst``: denser partition straps, and the repair
   of both levels on their routed wires.
+* ``runs/s1_t5_signoff.rst``: the first ``make signoff``, stopped in the
+  top's detailed route, and the top's sign-off on T5.

@@ -11,53 +11,67 @@ VDD_PF; everything else is the top level `xfp` on VDD. The specification is
 [doc/interface.rst](doc/interface.rst) and the plan
 [doc/plan.rst](doc/plan.rst).
 
-![Placed top level, run T3](doc/xfp_placed.png)
+![Routed top level, run T5](doc/xfp_routed.png)
 
-The picture is the placed top level of run T3 (front end in the west, stack
-banks in two columns, flow context, and the partition in the east).
+The picture is the routed top level of run T5: front end in the west, the
+stack banks in two columns, the flow context on the south edge, and the
+partition in the east (made by `make pictures` from the flow's final image).
 
 ## Targets and results
 
-The figures come from the runs named in the table, recorded in
-[runs/runs.rst](runs/runs.rst). Runs T3 and P3 placed commit 59a5169
-(`FILTER_COUNT` = 32), and the bench, coverage and mutant figures come from
-`signoff run signoff/xfp.toml --only lock,design,bench,mutants,coverage` on
-the same commit. Nothing is signed off yet: the flow is complete through
-placement, and the partition's clock tree and routing stages are a first pass
-(run B1, hooks of commit 790c696).
+Nothing is signed off. The first `make signoff` (run S1, commit 897d8e6)
+took the partition to GDS and through the sign-off command, and was stopped
+in the top level's detailed route. The top's figures come from the sign-off
+command on the routed top of run T5 (RTL of commit b807974), which was built
+against the partition of run P5, with the shift constraints of commit
+3558292. The runs are recorded in [runs/runs.rst](runs/runs.rst) and
+[runs/s1_t5_signoff.rst](runs/s1_t5_signoff.rst). SRAM timing rests on
+typical-only views, so every figure that times an SRAM is an estimate.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C, 5% OCV | 800 MHz, WNS >= 0 | -41.5 ps placed (top), +100.6 ps (partition) | T3, P3 | open: no clock tree or routing yet |
-| Placed timing before routing | within 5% (-62 ps) | -41.5 ps (top), +100.6 ps (partition) | T3, P3 | met |
-| Hold at FF, 8 ps uncertainty | >= 0 | -10.2 ps before the clock tree, unrepaired | T3 | open |
-| Throughput | 16 bytes and 1 event per cycle | 16.0 and 1.0 | bench workload | met (RTL) |
-| Verdict latency | <= 19 cycles | 10 (workload), 19 (dense worst case) | bench | met (RTL) |
+| Clock, setup at SS 0.63 V 100 C, 5% OCV | 800 MHz, WNS >= 0 | +0.5 ps (top), +0.9 ps (partition) | T5, S1 | met in sign-off at each level; flat timing -144.5 ps into the partition (T5 with P5) |
+| Hold at FF, 8 ps uncertainty | >= 0 | +3.7 ps (top), +3.1 ps (partition) | T5, S1 | met at each level; flat -63.1 ps inside P5 |
+| Modes func, pf_off, shift | SIGNOFF PASS | timing met in all three; SIGNOFF FAIL on clocks, slew, IR, RTL comparison | T5, S1 | open |
+| Throughput | 16 bytes and 1 event per cycle | 16.0 and 1.0 | bench workload | met |
+| Verdict latency | <= 19 cycles | 10 (workload), 19 (dense worst case) | bench | met |
 | Size | about 50,000 instances | 97,757 cells at synthesis (84,434 top, 13,323 partition) | T3, P3 | open: about twice the target |
-| Starting utilization | 52% | 52.8% flat | T3 | met |
-| SLVT share | <= 25% | 0.0% | T3, P3 | met (placement) |
-| Static IR drop per rail at 1.25 x peak | <= 3% | not run | | open |
-| Modes func, pf_off, shift signed off | SIGNOFF PASS | not run | | open |
-| Coverage, lines and branches | >= 90% | 99.7% and 99.6% | function run | met |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | function run | met |
-| Scan shift through every chain | every chain shifts | SCAN PASS, 4 + 16 chains, placed netlists | P3, T3 | met before routing |
-| Four-state, VDD_PF off | no always-on flop or output unknown | FOUR-STATE PASS, placed netlist; power-up and reload not covered | T3 | open |
+| Starting utilization | 52% | 52.8% flat at placement, 57.8% flat at the end | T3, T5 | met |
+| SLVT share | <= 25% | 0.9% (top), 0.6% (partition) | T5, S1 | met |
+| Static IR drop per rail at 1.25 x peak | <= 3% | VDD 3.93%, VDD_PF 4.14% | T5 with P5 | open |
+| Every instance in its domain's region and rail | all | all | T5 with P5 | met |
+| Coverage, lines and branches | >= 90% | 99.7% and 99.6% | T5 sign-off | met |
+| Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 and 18 of 20, partition 29 of 30 and 18 of 20 | T5 sign-off, partition mutant run on commit 7849bb5 | met |
+| Scan shift through every chain | every chain shifts | SCAN PASS, 16 chains of the final netlists | T5 with P5 | met |
+| Four-state, VDD_PF off, power-up and reload | no always-on flop or output unknown, verdicts match | FOUR-STATE PASS on the final netlists | T5 with P5 | met |
 
 ## What is closed and what is open
 
-Closed: the specification and the review table, the reference model and
-filter compiler with their tests, the full RTL at size, the self-checking
-bench with eleven generated cases (all passing), the constraints of every
-mode, the UPF, and the flow through placement of both levels with the
-floorplan check.
+The RTL is frozen at commit b807974 (doc/plan.rst, section 9.1). Later RTL
+changes need a reason from a report, a review finding or a failing test.
 
-Open, in [signoff/pending](signoff/pending): the clock tree, routing, GDS and
-the full sign-off of both levels (the partition's first pass, run B1, stopped
-in detailed routing with 211 violations and -147 ps setup, -149 ps hold after
-global routing); the scan shift and four-state simulations
-on the final netlists (both pass on the placed ones), flat timing and IR drop
-per rail; the size, which is about twice the specification's 50,000
-instances, with the front end as the bulk of it.
+Closed: the specification and review table, the reference model and filter
+compiler, the RTL at size, the bench with eleven runs, the constraints of
+every mode, the UPF, and the flow of both levels from synthesis to GDS with
+the repair on the routed wires. The partition reaches GDS with setup and
+hold met in sign-off, and the top routes with setup and hold met in
+sign-off. The scan shift, the four-state simulation and the region and rail
+check pass on the final netlists.
+
+Open, with figures in [signoff/pending](signoff/pending):
+
+- a complete `make signoff`: the top's detailed route of S1 stalled at the
+  flow context SRAM pins, where 2,228 hold buffers stood in a 20 x 20 um
+  square
+- static IR drop at both levels, above both shares and the 3% per rail
+- clock slew (partition 247 ps, top 89.8 ps, against 60 ps) and port
+  register skew (top 96.7 ps against 62.5 ps)
+- the unbuffered `test_mode` net at the top (slew 0.727 ns), and five slow
+  nets in the partition (worst 0.475 ns)
+- the RTL comparison of the classifier's registers, where 42 netlist
+  registers have no RTL partner, probably registers that synthesis merged;
+  equivalence and the bench on the netlist pass
+- flat timing across the levels, and the size, about twice the target
 
 ## Building and testing
 
@@ -68,9 +82,11 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model's tests, the sign-off command's function checks at both
 levels (lock, design, bench, mutants and, at the top, coverage), the flow of
 both levels through placement, the project's floorplan check, and
-`signoff run --early` on both placed levels. Other targets: `make place`
-(both levels through placement), `make cases` (regenerate the bench cases
-from the model), `make test-model`.
+`signoff run --early` on both placed levels. Other targets: `make signoff`
+(both levels to GDS, the sign-off command at each level and the project's
+own checks, several hours), `make place` (both levels through placement),
+`make cases` (regenerate the bench cases from the model), `make pictures`,
+`make test-model`.
 
 `build/` is a link to a folder under `/var/cache` on the development
 machines and an ordinary folder elsewhere; make creates everything in it from
