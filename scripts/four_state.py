@@ -36,6 +36,9 @@ POWER_MASK    = 0x7
 # known: four register port cycles, for its two-stage reset synchronizer.
 SETTLE_CYCLES = 32
 
+# Output delay of every flop and latch model, in ns (one 10 ps step)
+STATE_OUTPUT_DELAY = 0.01
+
 # ----------------------------------------------------------------------------
 # Filters, flows and messages
 # ----------------------------------------------------------------------------
@@ -319,6 +322,31 @@ def partition_instance(netlist):
     if len(names) != 1:
         raise CheckError(f"{netlist} holds {len(names)} instances of {PARTITION}, not one")
     return names[0].lstrip("\\")
+
+
+def delay_state_outputs(cell_paths):
+    # The clock trees carry no delay here, so a flop whose clock passes fewer
+    # buffers would change its output in the same time step, before flops
+    # deeper in the tree sample it. The partition's registers are 13 cells
+    # from clk and the top's 24 to 29, so the top took the match bits of the
+    # cycle after. A small output delay on every flop and latch makes each
+    # capture see the value from before the edge, as static timing requires.
+    # Clock gates keep a zero delay.
+    for path in cell_paths:
+        with open(path) as handle:
+            modules = re.split(r"^(?=\s*module\s)", handle.read(), flags=re.M)
+        for index, module in enumerate(modules):
+            if not re.search(r"\breg\s+notifier\s*;", module):
+                continue
+            if not re.search(r"^\s*output\s+QN?\s*;", module, re.M):
+                continue
+            modules[index], count = re.subn(r"^(\s*)buf\s*\(\s*(QN?)\s*,",
+                                            rf"\1buf #({STATE_OUTPUT_DELAY}) (\2,", module, flags=re.M)
+            if count != 1:
+                name = re.match(r"\s*module\s+(\w+)", module).group(1)
+                raise CheckError(f"{path}: {name} has {count} output buffers to delay, not one")
+        with open(path, "w") as handle:
+            handle.write("".join(modules))
 
 
 def state_models(cell_paths, macro_paths):
@@ -614,10 +642,11 @@ def check_traffic(report, trace, program):
         else:
             first = next((index for index, (seen, word) in enumerate(zip(verdicts, wanted)) if seen != word),
                          min(len(verdicts), len(wanted)))
+            differ = sum(1 for seen, word in zip(verdicts, wanted) if seen != word)
             seen = verdicts[first] if first < len(verdicts) else "none"
             word = wanted[first] if first < len(wanted) else "none"
-            report(False, f"{phase:4} verdicts  {len(verdicts)} seen, {len(wanted)} expected; "
-                          f"verdict {first} is {seen}, the model gives {word}")
+            report(False, f"{phase:4} verdicts  {len(verdicts)} seen, {len(wanted)} expected, "
+                          f"{differ} differ; verdict {first} is {seen}, the model gives {word}")
 
         timeouts = [" ".join(event[2:]) for event in events if event[0] == "timeout"]
         report(not timeouts, f"{phase:4} waits     {len(timeouts)} timed out"
@@ -667,6 +696,7 @@ def main():
                                        netlist, args.edit, args.timeout)
             netlists.append(netlist)
         cells = cell_models(os.path.join(args.work, "cells"))
+        delay_state_outputs(cells)
         macros = macro_models()
         check_models(netlists, cells + macros)
 
