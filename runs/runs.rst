@@ -32,6 +32,9 @@ S1     xfp              897d8e6   global route  -12.2      -14.8     +3.7       
 S2     xfp_automaton    19b722c   GDS           +3.1       0         +3.1       n/a       1     15,492      58.5        102.6 x 100.4
 S2     xfp              e32ea21   global route  -27.7      -120.3    +5.0       0         n/a   90,203      67.4        432.0 x 108.0
 S2     xfp              e32ea21   GDS           -2.3       -2.3      +2.3       n/a       0     90,471      57.5 flat   432.0 x 108.0
+S2     xfp_automaton    19b722c   sign-off      +0.9       0         +3.1       n/a       0     15,492      58.5        102.6 x 100.4
+S2     xfp              e32ea21   sign-off      -3.8       -7.6      +2.3       n/a       0     90,471      57.5 flat   432.0 x 108.0
+S2     both             e32ea21   flat timing   -15.1      -104.8    -59.5      n/a       n/a   105,976     n/a         432.0 x 108.0
 =====  ===============  ========  ============  =========  ========  =========  ========  ====  ==========  ==========  ==============
 
 Runs P1 to T2 are at ``FILTER_COUNT`` = 64 and the later ones at 32. Hold
@@ -43,7 +46,10 @@ the second round, and its utilization counts the top alone. T5's sign-off
 row is the sign-off command's functional timing of the final top (shift
 fixed in commit 3558292), with the partition of P5, and its utilization is
 flat at the end. S2's top GDS row gives the flow's final report, with
-utilization flat at the end from the layout check. The cell
+utilization flat at the end from the layout check. S2's sign-off rows are
+the sign-off command's, with its DRC count, and the flat timing row is
+``scripts/flat_timing.py`` on both final netlists and their SPEF, counting
+the cells of both levels. The cell
 count of the top level leaves out the partition, which counts as one macro
 there.
 
@@ -65,4 +71,5 @@ there.
 * ``runs/s1_t5_signoff.rst``: the first ``make signoff``, stopped in the
   top's detailed route, and the top's sign-off on T5.
 * ``runs/s2_full_signoff.rst``: ``make signoff`` from a clean clone, with the
-  SRAM clock taps chosen by slack and the denser M8 and M9 straps.
+  SRAM clock taps chosen by slack and the denser M8 and M9 straps, and the
+  causes of its misses.

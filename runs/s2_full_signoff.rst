@@ -90,38 +90,97 @@ Cells                      90,471
 Hold buffers               2,827
 Router DRC                 0
 =========================  ==========
-
 Top level: sign-off and project checks
 ======================================
 
-``make signoff-top`` on the final top (commit 5ce2679's configuration) had
-passed lock, placement, size, design, bench, structure, equiv, coverage,
-crossings, grid, gatesim, power, lvs, parasitics and corners when this
-record was written, and had found::
+``make signoff-top`` on the final top ran twice. The first run, with the
+configuration of commit 5ce2679, was cut short by the end of its session
+before the rtl check and the record. The second, from commit 5484261 (whose
+flow and sign-off inputs equal 5ce2679's, with the pending rows updated),
+ran to the end on the same databases, and then ``make final-checks``
+ran the project's checks. The two runs agree on every item that both
+reached. The command ended::
+
+   SIGNOFF FAIL xfp (not signed off): 23 passed; failed: record; open: rtl, ir, slack, clocks, electrical, levels
+
+The record itself was written (runs/signoff.csv, 17 figures of the top), and
+the record item failed only because the pending row ``xfp:record`` had
+nothing left to fail, so the row was removed. The open items and their
+lines were::
 
    fail setup/func/SS: -0.003764 ns (at least 0), s_axis_tdata[66] to u_front/u_classifier/beat_second[1][56]$_DFF_P_/D; 3 of 24561 endpoints miss
    fail slew/func/SS: 4 pins over; worst u_partition_clock_gate/gate/GCLK 0.3625 ns (at most 0.32), place14853/Y 0.3394 ns (at most 0.32)
    fail drop/VSS: 2.454 % (at most 2.1), 17.2 mV at clkbuf_1_1_1_clk_regs (205.47, 13.5)
-   fail pending/*: nothing fails under the pending row xfp:macros: remove the row
+   fail slew/func/TT: 106.7 ps (at most 60), u_front/u_tokenizer/u_hash_file/g_entry[18].stored[5]$_DFF_P_/CLK; 157 of 11662 pins over
+   fail port_skew/func/SS/clk: 0.074239 ns (at most 0.0625), u_front/u_key_schedule/g_word[22].stored[18]$_DFF_P_/CLK at 0.9671, mean 0.8929
+   fail registers: 341 of 12199 registers' next states differ from the RTL: u_front.u_classifier.beat_second[1][11], ...
+   fail xfp_automaton: build/signoff/xfp_automaton/report.json says OPEN
 
 The denser M8 and M9 straps brought VDD and VDD_PF within the top level's
-2.1% share, against 3.14% and 2.90% in T5, and VSS from 3.89% to 2.45%. The
-test_mode net no longer breaks the slew limit. The LEF and the layout of the
-partition now agree, so the macros row was removed. Later in the same run drc, exceptions, constrained, sdc, mutants and
-routing passed, and clocks stayed open (157 of 11,662 clock pins over 60 ps
-at TT, worst 106.7 ps in the hash file; port register skew 74.2 ps at SS in
-the key schedule). The rtl check and the sign-off record had not ended, and the project's IR per rail
-and flat timing, which read the sign-off reports, had not run.
+2.1% share, against 3.14% and 2.90% in T5, and VSS from 3.89% to 2.45%.
+The test_mode net no longer breaks the slew limit. The LEF and the layout of
+the partition now agree, so the macros row was removed in the first run.
 
-With the final databases, each project check first failed on its bad case.
-SCAN PASS: all 16 chains shift, four through the partition. LAYOUT PASS:
-every instance in its region on its rails, SLVT 0.8% at the top and 0.6% in
-the partition, 57.5% flat utilization at the end. FOUR-STATE FAIL: every
-unknown-value check passed in the off, power-up and down phases, and the
-register reads and verdicts equal the model in the idle, off and down
-phases, but after power-up and the table reload::
+The project's checks ran on the final databases and reports, and each first
+failed on its bad case:
 
-   FAIL   up   verdicts  9 seen, 9 expected; verdict 2 is 3f3f00ff000000000000000000000000, the model gives 3f3f00ff000000000000000000000002
+=============  ========  ===============================================================
+Check          Result    Figures
+=============  ========  ===============================================================
+Scan shift     PASS      16 chains, four of them through the partition
+Layout         PASS      regions and rails, SLVT 0.8% and 0.6%, 57.5% flat at the end
+IR per rail    see text  VDD 2.37%, VDD_PF 2.43% at 1.25 times the workload's power
+Flat timing    FAIL      setup -15.1 ps at SS, hold -59.5 ps at FF
+Four-state     FAIL      one line, a simulation race (below)
+=============  ========  ===============================================================
 
-The sign-off command's gate-level bench passes on the same final netlist,
-and the same check passed on T5 with P5. The cause was not looked for.
+The IR script judged VDD and VDD_PF only. VSS is a rail too, shared by both
+levels, and it now counts as well: 1.25 x (2.454% + 0.331%) = 3.48%, over
+the 3% limit.
+
+Causes
+======
+
+The causes below were found on the S2 databases after the run. The fixes
+went into the flow for the next full run and are described in
+runs/t6_clock_and_route_trials.rst.
+
+*Four-state.* The first mismatch that the check printed hid that every
+up-phase verdict with matches arrived with match 0. The partition's
+``match_vector`` port carried the model's value at each message end, and
+the top's ``u_stack/result_match`` registers took the next cycle's value.
+The partition's registers sit 13 cells from ``clk`` and the top's 24 to 29
+(21 delay buffers balance the partition's insertion delay), so in a
+simulation without delays the partition launched before the top captured
+on the same edge. STA at FF on the same database gives +41.3 ps of hold on
+that path. The check's flop models now have a 10 ps output delay, and with
+it the check passes on S2's netlists (commit be85753), while both planted
+faults still fail.
+
+*Flat timing.* The hold misses run from partition registers
+(``u_automaton/access_state``, ``merge_vector_before``) to the stack SRAMs
+and ``u_stack/result_match``. The partition's fast view gives each
+clock-to-output arc the delay of its latest register path: 399 ps from clk
+to ``push_state[7]``, whose earliest path takes 205 ps. The top's flow and
+sign-off time hold through the view and see it met, while flat timing sees
+the earliest path. In shift, 18,214 scan-enable endpoints were unconstrained,
+because the script makes the freed ``scan_en`` and ``test_mode`` false as
+start points.
+
+*Slack.* The flow repaired setup to 0 ps with no margin, and sign-off read
+1.5 ps worse than the flow's last report. The failing path from
+``s_axis_tdata[66]`` carries two hold buffers that the port register on the
+same input needs.
+
+*Clocks.* 97 leaf buffers stood more than 10 um from the median of their
+flops and 28 more than 30 um. The tree builder had put them on an SRAM and
+the legalizer moved them to its edge: the key schedule's leaves at
+x = 204.7 um for flops at 226 to 248 um, and the hash file's at x = 135 um,
+38 um from theirs.
+
+*Slew.* The partition's clock gate (ICGx1) drives the partition's clock pin
+36 um away, and the tree builder puts no buffer between them.
+
+*VSS drop.* Each bump fed only the M9 strap under its pad. The worst cell
+lies 17 um from a VDD bump column and 23 um from a VSS one, and the M5 pair
+at the east end of its channel misses the rails there.

@@ -1,4 +1,21 @@
 name,figure,value
+xfp,bench_bytes_per_cycle,16
+xfp,bench_cycles,39236
+xfp,bench_events_per_cycle,1
+xfp,bench_verdict_latency_cycles,10
+xfp,cell_area_um2,13040.5
+xfp,core_area_um2,45494.3
+xfp,die_area_um2,46656
+xfp,excepted_endpoints,526
+xfp,exceptions,16
+xfp,hold_slack_ns,0.002285
+xfp,max_delays_ns,1.25
+xfp,period_ns,1.25
+xfp,power_mw,66.0275
+xfp,setup_slack_ns,-0.003764
+xfp,synth_cells,83991
+xfp,timed_endpoints,73976
+xfp,wire_length_um,687210
 xfp_automaton,bench_bytes_per_cycle,16
 xfp_automaton,bench_cycles,39236
 xfp_automaton,bench_events_per_cycle,1

@@ -116,10 +116,11 @@ if {[catch {
   # whose enable is a constant, which leaves every gated register untimed,
   # so both ports are freed here. The shift clocks then time every shift
   # path and the capture paths as well, a superset of the mode. The ports
-  # themselves stay constant in shift, so no path starts at them.
+  # stay constant through a shift, so no setup path starts at them, and they
+  # are timed for hold alone, which keeps the scan enables constrained.
   if {$mode eq "shift"} {
     unset_case_analysis [get_ports {scan_en test_mode}]
-    set_false_path -from [get_ports {scan_en test_mode}]
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
   }
 
   # Every SRAM view is typical only. The top's constraints name only the top

@@ -20,10 +20,12 @@ PARTITION = "xfp_automaton"
 LOAD_SCALE     = 1.25
 RAIL_LIMIT_PCT = 3.0
 
-# Levels whose drops add up on each rail
+# Levels whose drops add up on each rail. VSS is shared, so the partition's
+# ground drop comes on top of the top level's.
 RAILS = {
     "VDD":    [TOP],
     "VDD_PF": [TOP, PARTITION],
+    "VSS":    [TOP, PARTITION],
 }
 
 DROP_TEXT = re.compile(r"^\s*([-+0-9.eE]+)\s*%")
