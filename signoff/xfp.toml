@@ -130,28 +130,44 @@ reason = "the sixteen chains are stitched to the scan ports after synthesis"
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
-# Bump feed points on the M9 straps, four under each 16 um pad, as the flow's
+# Bump feed points, four on each M9 strap under a 16 um pad, as the flow's
 # pdn_xfp_finish.tcl writes them to power_sources.toml in its results. They
-# follow the outline, so copy them again whenever the outline changes.
+# follow the outline and the grid, so copy them again whenever either changes.
 [power.sources]
 VDD = [
   ["M9", 26.520, 28.000], ["M9", 26.520, 32.000], ["M9", 26.520, 36.000], ["M9", 26.520, 40.000],
+  ["M9", 34.520, 28.000], ["M9", 34.520, 32.000], ["M9", 34.520, 36.000], ["M9", 34.520, 40.000],
   ["M9", 66.520, 68.000], ["M9", 66.520, 72.000], ["M9", 66.520, 76.000], ["M9", 66.520, 80.000],
+  ["M9", 74.520, 68.000], ["M9", 74.520, 72.000], ["M9", 74.520, 76.000], ["M9", 74.520, 80.000],
   ["M9", 106.520, 28.000], ["M9", 106.520, 32.000], ["M9", 106.520, 36.000], ["M9", 106.520, 40.000],
+  ["M9", 114.520, 28.000], ["M9", 114.520, 32.000], ["M9", 114.520, 36.000], ["M9", 114.520, 40.000],
   ["M9", 146.520, 68.000], ["M9", 146.520, 72.000], ["M9", 146.520, 76.000], ["M9", 146.520, 80.000],
+  ["M9", 154.520, 68.000], ["M9", 154.520, 72.000], ["M9", 154.520, 76.000], ["M9", 154.520, 80.000],
   ["M9", 186.520, 28.000], ["M9", 186.520, 32.000], ["M9", 186.520, 36.000], ["M9", 186.520, 40.000],
+  ["M9", 194.520, 28.000], ["M9", 194.520, 32.000], ["M9", 194.520, 36.000], ["M9", 194.520, 40.000],
   ["M9", 226.520, 68.000], ["M9", 226.520, 72.000], ["M9", 226.520, 76.000], ["M9", 226.520, 80.000],
+  ["M9", 234.520, 68.000], ["M9", 234.520, 72.000], ["M9", 234.520, 76.000], ["M9", 234.520, 80.000],
   ["M9", 266.520, 28.000], ["M9", 266.520, 32.000], ["M9", 266.520, 36.000], ["M9", 266.520, 40.000],
+  ["M9", 274.520, 28.000], ["M9", 274.520, 32.000], ["M9", 274.520, 36.000], ["M9", 274.520, 40.000],
   ["M9", 306.520, 68.000], ["M9", 306.520, 72.000], ["M9", 306.520, 76.000], ["M9", 306.520, 80.000],
+  ["M9", 314.520, 68.000], ["M9", 314.520, 72.000], ["M9", 314.520, 76.000], ["M9", 314.520, 80.000],
 ]
 VSS = [
+  ["M9", 22.120, 68.000], ["M9", 22.120, 72.000], ["M9", 22.120, 76.000], ["M9", 22.120, 80.000],
   ["M9", 30.120, 68.000], ["M9", 30.120, 72.000], ["M9", 30.120, 76.000], ["M9", 30.120, 80.000],
+  ["M9", 62.120, 28.000], ["M9", 62.120, 32.000], ["M9", 62.120, 36.000], ["M9", 62.120, 40.000],
   ["M9", 70.120, 28.000], ["M9", 70.120, 32.000], ["M9", 70.120, 36.000], ["M9", 70.120, 40.000],
+  ["M9", 102.120, 68.000], ["M9", 102.120, 72.000], ["M9", 102.120, 76.000], ["M9", 102.120, 80.000],
   ["M9", 110.120, 68.000], ["M9", 110.120, 72.000], ["M9", 110.120, 76.000], ["M9", 110.120, 80.000],
+  ["M9", 142.120, 28.000], ["M9", 142.120, 32.000], ["M9", 142.120, 36.000], ["M9", 142.120, 40.000],
   ["M9", 150.120, 28.000], ["M9", 150.120, 32.000], ["M9", 150.120, 36.000], ["M9", 150.120, 40.000],
+  ["M9", 182.120, 68.000], ["M9", 182.120, 72.000], ["M9", 182.120, 76.000], ["M9", 182.120, 80.000],
   ["M9", 190.120, 68.000], ["M9", 190.120, 72.000], ["M9", 190.120, 76.000], ["M9", 190.120, 80.000],
+  ["M9", 222.120, 28.000], ["M9", 222.120, 32.000], ["M9", 222.120, 36.000], ["M9", 222.120, 40.000],
   ["M9", 230.120, 28.000], ["M9", 230.120, 32.000], ["M9", 230.120, 36.000], ["M9", 230.120, 40.000],
+  ["M9", 262.120, 68.000], ["M9", 262.120, 72.000], ["M9", 262.120, 76.000], ["M9", 262.120, 80.000],
   ["M9", 270.120, 68.000], ["M9", 270.120, 72.000], ["M9", 270.120, 76.000], ["M9", 270.120, 80.000],
+  ["M9", 302.120, 28.000], ["M9", 302.120, 32.000], ["M9", 302.120, 36.000], ["M9", 302.120, 40.000],
   ["M9", 310.120, 28.000], ["M9", 310.120, 32.000], ["M9", 310.120, 36.000], ["M9", 310.120, 40.000],
   ["M9", 350.120, 68.000], ["M9", 350.120, 72.000], ["M9", 350.120, 76.000], ["M9", 350.120, 80.000],
   ["M9", 390.120, 28.000], ["M9", 390.120, 32.000], ["M9", 390.120, 36.000], ["M9", 390.120, 40.000],

@@ -5,8 +5,9 @@
 # supply pins, and over it the top level runs VDD_PF and VSS straps on M7 to
 # M9. Everywhere else the grid carries VDD and VSS. M8 and M9 carry no
 # signals, so they hold pairs of wide straps, one strap for each net, at a
-# quarter of the bump pitch on M8 and half of it on M9, with a pair under
-# every bump row and column. Power and ground bumps alternate along both.
+# quarter of the bump pitch on M8 and a fifth of it on M9 (half over the
+# partition), with a pair under every bump row and column. Power and ground
+# bumps alternate along both.
 
 set block     [ord::get_db_block]
 set die       [$block getDieArea]
@@ -42,6 +43,11 @@ set strap_offset [expr { ($strap_width + $strap_space) / 2.0 }]
 # and between bump columns was more than twice the top level's share.
 set row_pitch    [expr { $bump_pitch / 4 }]
 set column_pitch [expr { $bump_pitch / 2 }]
+
+# At half the pitch each bump fed one strap, and the drop gathered there. At
+# a fifth, a second strap of the bump's net lies 6.2 um from the pad centre,
+# wholly under the 16 um pad, so every core bump feeds two M9 straps.
+set core_column_pitch [expr { $bump_pitch / 5 }]
 
 # Columns stand half a pitch either side of the partition's west edge, so
 # that every pad lies wholly over one domain. Rows are centred on the die.
@@ -111,11 +117,11 @@ add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.32  -pitch 10.8 -of
 add_pdn_stripe  -grid core -layer M8 -width $strap_width -spacing $strap_space -pitch $row_pitch \
   -offset [expr { fmod([lindex $bump_y 0] - $strap_offset - $core_y, $row_pitch) }] \
   -nets {VDD VSS}
-set first_column [expr { fmod([lindex $core_columns 0] - $strap_offset - $core_x, $column_pitch) }]
-set last_column  [expr { [lindex $core_columns end] - $strap_offset - $core_x }]
-add_pdn_stripe  -grid core -layer M9 -width $strap_width -spacing $strap_space -pitch $column_pitch \
+set first_column [expr { fmod([lindex $core_columns 0] - $strap_offset - $core_x, $core_column_pitch) }]
+add_pdn_stripe  -grid core -layer M9 -width $strap_width -spacing $strap_space -pitch $core_column_pitch \
   -offset $first_column \
-  -number_of_straps [expr { int(round(($last_column - $first_column) / $column_pitch)) + 1 }] -nets {VDD VSS}
+  -number_of_straps [expr { int(($automaton_x - 1.5 - $core_x - $first_column - 2 * $strap_offset - $strap_width / 2.0) / $core_column_pitch) + 1 }] \
+  -nets {VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
