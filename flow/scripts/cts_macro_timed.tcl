@@ -11,6 +11,7 @@
 # -157 ps of hold on its nearest leaf and -29 ps on the net of a clock gate
 # 14 um away. cts_repair.tcl then does the rest.
 set block [ord::get_db_block]
+source $::env(XFP_SCRIPTS)/cts_leaves.tcl
 
 # ----------------------------------------------------------------------------
 # Clock nets of the built tree
