@@ -76,10 +76,22 @@ ABSTRACT_NEEDS_3_place = place-automaton
 ABSTRACT_NEEDS_4_cts   = cts-automaton
 ABSTRACT_NEEDS_6_final = gds-automaton
 
+# The views are written again only when the stage, its database or the
+# scripts and constraints behind them change, since the hold view takes
+# several minutes.
+ABSTRACT_STAMP  = $(AUTOMATON_RESULTS)/abstract.stage
+ABSTRACT_INPUTS = $(SNAPSHOT)/flow/scripts/abstract.tcl $(SNAPSHOT)/flow/scripts/hold_view.py \
+                  $(wildcard $(SNAPSHOT)/constraints/xfp_automaton*.sdc)
+
 abstract-automaton: $(ABSTRACT_NEEDS_$(ABSTRACT_STAGE)) snapshot
-	for corner in slow typical fast; do \
-	  $(AUTOMATON) XFP_STAGE=$(ABSTRACT_STAGE) CORNERS=$$corner $(ABSTRACT) RUN_LOG_NAME_STEM=abstract_$$corner run; \
-	done
+	if test "`cat $(ABSTRACT_STAMP) 2>/dev/null`" != $(ABSTRACT_STAGE) || \
+	   test -n "`find $(AUTOMATON_RESULTS)/$(ABSTRACT_STAGE).odb $(ABSTRACT_INPUTS) -newer $(ABSTRACT_STAMP)`"; then \
+	  rm -f $(ABSTRACT_STAMP); \
+	  for corner in slow typical fast; do \
+	    $(AUTOMATON) XFP_STAGE=$(ABSTRACT_STAGE) CORNERS=$$corner $(ABSTRACT) RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
+	  done; \
+	  echo $(ABSTRACT_STAGE) > $(ABSTRACT_STAMP); \
+	fi
 	mkdir -p $(ABSTRACT_DIR)
 	for view in xfp_automaton.lef xfp_automaton_slow.lib xfp_automaton_typical.lib xfp_automaton_fast.lib; do \
 	  cmp -s $(AUTOMATON_RESULTS)/$$view $(ABSTRACT_DIR)/$$view || \

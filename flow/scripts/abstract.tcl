@@ -31,6 +31,40 @@ if { [file exists $spef] } {
 # Each view is a library of its own name, so that the top level can load
 # both corners
 set corner [lindex $::env(CORNERS) 0]
-write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner \
-  $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set view   $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner $view
+
+# ----------------------------------------------------------------------------
+# Hold view
+# ----------------------------------------------------------------------------
+# write_timing_model gives each clock-to-output arc the delay of the latest
+# register path. At FF the view of run S2 read 399 ps from clk to
+# push_state[7], whose earliest path takes 205 ps, and flat timing found the
+# top's hold 59.5 ps short at those outputs where the view showed it met.
+# The corners named in XFP_HOLD_VIEWS time hold only, so their clock-to-output
+# arcs are scaled down to the earliest register path of each output. Both
+# paths are timed without derates, which the top applies to the view again.
+# A placed partition's views serve the top's placement alone and keep the
+# latest paths.
+if { $corner in $::env(XFP_HOLD_VIEWS) && ![string match {[123]_*} $::env(XFP_STAGE)] } {
+  unset_timing_derate
+  set registers [all_registers -clock_pins]
+  set arrivals  [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_${corner}_arrivals.txt w]
+  foreach port [get_ports -filter "direction == output"] {
+    set times {}
+    foreach delay { min max } {
+      set ends [find_timing_paths -from $registers -to $port -path_delay $delay -group_path_count 1]
+      if { [llength $ends] > 0 } {
+        lappend times [get_property [lindex [get_property [lindex $ends 0] points] end] arrival]
+      }
+    }
+    if { [llength $times] == 2 } {
+      puts $arrivals "[get_full_name $port] [join $times]"
+    }
+  }
+  close $arrivals
+  exec python3 $::env(XFP_SCRIPTS)/hold_view.py $view \
+    $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_${corner}_arrivals.txt >@ stdout
+}
+
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef

@@ -21,6 +21,10 @@ export MAX_ROUTING_LAYER = M5
 export IO_PLACER_H       = M4
 export IO_PLACER_V       = M5
 
+# The fast view times the top's hold alone, so its clock-to-output arcs take
+# the earliest register path (abstract.tcl)
+export XFP_HOLD_VIEWS = fast
+
 # Four chains on scan_in[3:0] and scan_out[3:0], all on the partition clock
 export XFP_SCAN_CHAINS = clk 4
 
