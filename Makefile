@@ -268,19 +268,26 @@ four-state: $(CHECK_NEEDS_$(CHECK_STAGE))
 # the sign-off command at each level and the project's own checks on the
 # final databases. A failing step does not stop the others, so that one run
 # shows every miss.
-.PHONY: signoff signoff-automaton signoff-top final-checks
+.PHONY: signoff top-signoff signoff-automaton signoff-top final-checks
+
+# The top reads the partition's views, not its sign-off results, so the
+# partition's sign-off runs beside the top's build, and a failing partition
+# does not stop the top under make -k.
+TOP_SIGNOFF_CORES ?= $(SIGNOFF_CORES)
 
 signoff:
+	$(MAKE) --no-print-directory ABSTRACT_STAGE=6_final abstract-automaton
+	$(MAKE) --no-print-directory -j 2 -k signoff-automaton top-signoff
+
+top-signoff:
 	$(MAKE) --no-print-directory ABSTRACT_STAGE=6_final gds
-	$(MAKE) --no-print-directory -k signoff-automaton signoff-top final-checks
+	$(MAKE) --no-print-directory -k signoff-top final-checks
 
 signoff-automaton:
 	signoff run signoff/xfp_automaton.toml --record -j $(SIGNOFF_CORES)
 
-# The top reads the partition's views, not its sign-off results, so a
-# failing partition does not stop the top's run under make -k
 signoff-top:
-	signoff run signoff/xfp.toml --record -j $(SIGNOFF_CORES)
+	signoff run signoff/xfp.toml --record -j $(TOP_SIGNOFF_CORES)
 
 final-checks:
 	$(MAKE) --no-print-directory -k -o gds ABSTRACT_STAGE=6_final CHECK_STAGE=6_final \

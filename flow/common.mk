@@ -112,8 +112,11 @@ export XFP_BLOCK_GATE_MASTER  = ICGx4_ASAP7_75t_R
 export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 16 \
                                 -sink_clustering_max_diameter 25 -repair_clock_nets -apply_ndr none
 
-# Margin in ps. Hold inside a block reads a few ps worse in flat timing of
-# the whole design than in the block alone.
+# Margins in ps. Hold inside a block reads a few ps worse in flat timing of
+# the whole design than in the block alone. Sign-off read the top's setup
+# 1.5 ps worse than the flow's last report in run S2, and the routed top
+# ended 2.3 ps short with no setup margin, so repair aims 10 ps past zero.
+export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 5
 export XFP_MAX_BUFFER_PERCENT = 50
 
@@ -139,7 +142,8 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_DETAIL_ROUTE_TCL = $(XFP_SCRIPTS)/route_eco.tcl
 export XFP_ECO_ROUNDS        = 2
 
-# The routing stage drops HOLD_SLACK_MARGIN, so the repair takes its own copy
+# The routing stage drops both margins, so the repair takes its own copies
+export XFP_ECO_SETUP_MARGIN  = $(SETUP_SLACK_MARGIN)
 export XFP_ECO_HOLD_MARGIN   = $(HOLD_SLACK_MARGIN)
 
 # ----------------------------------------------------------------------------
