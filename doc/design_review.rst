@@ -163,10 +163,12 @@ built against that partition's views (``runs/s1_t5_signoff.rst``).
        split is 2.1% for the top and 0.3% for the partition, and the stack
        band is checked on the planned grid before placement. With pairs only
        under the bumps, the drop came from spreading current sideways, so M8
-       and M9 carry strap pairs at 10 and 20 um (plan, section 7.4).
-     - ``signoff`` IR at both levels and ``scripts/ir_per_rail.py``. Not met:
-       the top drops 3.14% on VDD and 2.90% on VDD_PF (T5), the partition
-       0.35% (S1), and per rail 3.93% and 4.14% at 1.25 times the workload
+       and M9 carry strap pairs at 10 and 8 um (plan, section 7.4).
+     - ``signoff`` IR at both levels and ``scripts/ir_per_rail.py``. Not met
+       in run S2: VDD and VDD_PF pass at the top (1.90% and 1.59%), VSS
+       drops 2.45% there and the partition 0.35%, and per rail VDD 2.37%,
+       VDD_PF 2.43% and VSS 3.48% at 1.25 times the workload. The 8 um M9
+       pitch came after S2 and is not yet confirmed
    * - C1
      - Pacing on raw ``>`` bytes stalled legal input. Beats that each held
        one tag close and one ``>`` inside an attribute value were accepted

@@ -428,11 +428,15 @@ of the partition's west edge, so that every bump lies over one domain, and
 rows centred on the die. Run T2 lies under eleven columns and two rows. The
 three columns over the partition carry VDD_PF and VSS, the rest VDD and VSS.
 M8 and M9 carry no signals, so wide strap pairs run on M8 at a quarter of
-the bump pitch (10 um) and on M9 at half of it (20 um), with a pair under
-every bump row and column, and M5 to M7 straps and M1/M2 rails below them.
-With pairs only under the bumps, the drop came from spreading the current
-sideways between the sparse bumps, and the denser M8 and M9 straps cut the
-worst drop of a placed top by 40 to 46% in OpenROAD's static analysis. Over the partition the top's straps carry
+the bump pitch (10 um) and on M9 at a fifth of it (8 um) outside the
+partition, with a pair under every bump row and column, and M5 to M7 straps
+and M1/M2 rails below them. With pairs only under the bumps, the drop came
+from spreading the current sideways between the sparse bumps, and the
+denser M8 and M9 straps cut the worst drop of a placed top by 40 to 46% in
+OpenROAD's static analysis. At 20 um on M9 (run S2) each bump still fed a
+single M9 strap, and VSS dropped 2.45% in sign-off. At 8 um a second strap
+of the bump's net lies wholly under each 16 um pad, and the same analysis
+put that spot 27% lower. Over the partition the top's straps carry
 VDD_PF down to the partition's M6 supply pins. Each bump is modelled as a pad,
 with the feed points on the M9 straps under it, because a single point per
 bump overstates the drop.
@@ -515,16 +519,21 @@ macro orientation, chains and routing layers) in CI. On the final databases,
 then powers the partition up, reloads its tables and compares the verdicts
 with the model, ``scripts/check_layout.py`` checks every instance against its
 domain's region and rail and reports the SLVT share and flat utilization,
-``scripts/ir_per_rail.py`` adds the two levels' drops per rail at 1.25 times
-the workload's power, and ``scripts/flat_timing.py`` times both final
+``scripts/ir_per_rail.py`` adds the two levels' drops on VDD, VDD_PF and VSS
+at 1.25 times the workload's power, and ``scripts/flat_timing.py`` times both final
 netlists with their parasitics in every mode and corner. ``make signoff``
 builds both levels to GDS and runs the sign-off command and these scripts.
 
-The first ``make signoff`` (run S1) was stopped in the top's detailed route,
-so the scripts ran on the final top of run T5 with the partition of run P5
-(``runs/s1_t5_signoff.rst``). The scan shift, the four-state simulation and
-the layout check passed there. The drop per rail and the flat timing did not,
-and ``signoff/pending`` gives their figures.
+The second ``make signoff`` (run S2, ``runs/s2_full_signoff.rst``) ran every
+step at both levels. The scan shift and the layout check passed on its final
+databases, and the four-state simulation passed once its flop models had an
+output delay (its first run failed on a race of the delay-free clock trees).
+The drop per rail failed on VSS, which both levels share (3.48%), and the flat
+timing on hold at the partition's outputs (-59.5 ps at FF), which the
+partition's fast view hid: that view gave each clock-to-output arc its
+latest register path. ``flow/scripts/abstract.tcl`` now scales the fast
+view's clock-to-output arcs to each output's earliest register path, since
+the top times hold alone with it. ``signoff/pending`` gives the figures.
 
 Scan uses 16 chains. Chains 12 to 15 run through the partition, chain 11 holds
 the ``reg_clk`` flip-flops, and chains 0 to 10 the rest of the top level, so no

@@ -131,7 +131,7 @@ Scan shift     PASS      16 chains, four of them through the partition
 Layout         PASS      regions and rails, SLVT 0.8% and 0.6%, 57.5% flat at the end
 IR per rail    see text  VDD 2.37%, VDD_PF 2.43% at 1.25 times the workload's power
 Flat timing    FAIL      setup -15.1 ps at SS, hold -59.5 ps at FF
-Four-state     FAIL      one line, a simulation race (below)
+Four-state     FAIL      one line, a simulation race; PASS once corrected
 =============  ========  ===============================================================
 
 The IR script judged VDD and VDD_PF only. VSS is a rail too, shared by both
@@ -153,9 +153,13 @@ The partition's registers sit 13 cells from ``clk`` and the top's 24 to 29
 (21 delay buffers balance the partition's insertion delay), so in a
 simulation without delays the partition launched before the top captured
 on the same edge. STA at FF on the same database gives +41.3 ps of hold on
-that path. The check's flop models now have a 10 ps output delay, and with
-it the check passes on S2's netlists (commit be85753), while both planted
-faults still fail.
+that path. The check's flop models now have a 10 ps output delay (commit
+be85753). ``make four-state`` at commit 6b0c302 on S2's final databases then
+gave FOUR-STATE PASS, with the planted faults still failing first::
+
+   FAIL   up   verdicts  9 seen, 9 expected, 6 differ; verdict 2 is 3f3f00ff000000000000000000000000, the model gives 3f3f00ff000000000000000000000002
+   PASS   up   verdicts  9 equal the model word for word, 7 filtered
+   FOUR-STATE PASS
 
 *Flat timing.* The hold misses run from partition registers
 (``u_automaton/access_state``, ``merge_vector_before``) to the stack SRAMs

@@ -19,35 +19,40 @@ partition in the east (made by `make pictures` from the flow's final image).
 
 ## Targets and results
 
-Nothing is signed off. The second `make signoff` (run S2, a clean clone
-built at commits 19b722c to 5ce2679) took both levels to GDS. The
-partition's sign-off ended SIGNOFF OPEN (24 checks passed, open: clock slew,
-signal slew and IR, all on the pending list). The top routed with 0
-violations, where S1 had stalled, and its sign-off run had judged part of
-its checks when this was written: a setup miss of 3.8 ps on three ingress
-endpoints, four slow pins and VSS drop 2.45% were open, and VDD and VDD_PF
-drop now pass. Rows marked T5 come from the routed top of run T5 (built
-against the partition of run P5). The runs are recorded in
-[runs/runs.rst](runs/runs.rst), [runs/s1_t5_signoff.rst](runs/s1_t5_signoff.rst)
-and [runs/s2_full_signoff.rst](runs/s2_full_signoff.rst). SRAM timing rests
-on typical-only views, so every figure that times an SRAM is an estimate.
+Nothing is signed off. The second `make signoff` (run S2) built both levels
+from a clean clone to GDS and ran the sign-off command and the project's
+checks at each level. Its make targets ran one after another in that clone:
+the partition from commit 19b722c, the top from e32ea21, and the top's
+sign-off, cut short once by the end of a session, again from 5484261 on the
+same databases (the flow and sign-off inputs of these commits are equal for
+each level). The partition's sign-off ended SIGNOFF OPEN (24 checks passed,
+open: clock slew, signal slew, IR) and the top's SIGNOFF FAIL (23 passed,
+open: setup, slew, clocks, IR, RTL comparison, levels; the record item
+failed only on a pending row with nothing left to fail). Every figure below
+is from S2 unless marked. The runs are recorded in
+[runs/runs.rst](runs/runs.rst) and
+[runs/s2_full_signoff.rst](runs/s2_full_signoff.rst), and the changes made
+for the next run in
+[runs/t6_clock_and_route_trials.rst](runs/t6_clock_and_route_trials.rst).
+SRAM timing rests on typical-only views, so every figure that times an SRAM
+is an estimate.
 
-| Target | Specification | Measured | Run | State |
-|---|---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C, 5% OCV | 800 MHz, WNS >= 0 | -3.8 ps (top), +0.9 ps (partition) | S2 | open at the top (3 ingress endpoints); flat timing -144.5 ps into the partition (T5 with P5) |
-| Hold at FF, 8 ps uncertainty | >= 0 | +2.3 ps (top, flow report), +3.1 ps (partition) | S2 | met in sign-off at each level; flat -63.1 ps inside P5 (T5 with P5) |
-| Modes func, pf_off, shift | SIGNOFF PASS | timing met in all three; partition SIGNOFF OPEN (S2), top SIGNOFF FAIL on clocks, slew, IR, RTL comparison (T5) | T5, S2 | open |
-| Throughput | 16 bytes and 1 event per cycle | 16.0 and 1.0 | bench workload | met |
-| Verdict latency | <= 19 cycles | 10 (workload), 19 (dense worst case) | bench | met |
-| Size | about 50,000 instances | 97,757 cells at synthesis (84,434 top, 13,323 partition) | T3, P3 | open: about twice the target |
-| Starting utilization | 52% | 52.8% flat at placement, 57.5% flat at the end | T3, S2 | met |
-| SLVT share | <= 25% | 0.8% (top), 0.6% (partition) | S2 | met |
-| Static IR drop per rail at 1.25 x peak | <= 3% | VDD 3.93%, VDD_PF 4.14% | T5 with P5 | open |
-| Every instance in its domain's region and rail | all | all | S2 | met |
-| Coverage, lines and branches | >= 90% | 99.7% and 99.6% | T5 sign-off | met |
-| Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 and 18 of 20, partition 29 of 30 and 18 of 20 | T5 sign-off, partition mutant run on commit 7849bb5 | met |
-| Scan shift through every chain | every chain shifts | SCAN PASS, 16 chains of the final netlists | S2 | met |
-| Four-state, VDD_PF off, power-up and reload | no always-on flop or output unknown, verdicts match | FOUR-STATE FAIL on S2: verdict 2 after power-up and reload has match 0 against the model's 2; all unknown-value checks pass (PASS on T5 with P5) | S2 | open |
+| Target | Specification | Measured (S2) | State |
+|---|---|---|---|
+| Clock, setup at SS 0.63 V 100 C, 5% OCV | 800 MHz, WNS >= 0 | -3.8 ps (top), +0.9 ps (partition); flat -15.1 ps | open |
+| Hold at FF, 8 ps uncertainty | >= 0 | +2.3 ps (top), +3.1 ps (partition) in sign-off; flat -59.5 ps at the partition's outputs | open |
+| Modes func, pf_off, shift | SIGNOFF PASS | partition SIGNOFF OPEN, top SIGNOFF FAIL | open |
+| Throughput | 16 bytes and 1 event per cycle | 16.0 and 1.0 (bench workload) | met |
+| Verdict latency | <= 19 cycles | 10 (workload), 19 (dense worst case) | met |
+| Size | about 50,000 instances | 97,757 cells at synthesis (T3, P3: 84,434 top, 13,323 partition) | open: about twice the target |
+| Starting utilization | 52% | 52.8% flat at placement (T3), 57.5% flat at the end | met |
+| SLVT share | <= 25% | 0.8% (top), 0.6% (partition) | met |
+| Static IR drop per rail at 1.25 x peak | <= 3% | VDD 2.37%, VDD_PF 2.43%, VSS 3.48% (both levels added) | open on VSS |
+| Every instance in its domain's region and rail | all | all | met |
+| Coverage, lines and branches | >= 90% | 99.7% and 99.6% (T5; the RTL is unchanged and the item passed in S2) | met |
+| Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 and 18 of 20, partition 29 of 30 and 18 of 20 (the item passed at both levels in S2) | met |
+| Scan shift through every chain | every chain shifts | SCAN PASS, 16 chains of the final netlists | met |
+| Four-state, VDD_PF off, power-up and reload | no always-on flop or output unknown, verdicts match | FOUR-STATE PASS on S2's netlists with the corrected flop models (the run's own check failed on a simulation race) | met |
 
 ## What is closed and what is open
 
@@ -56,32 +61,33 @@ changes need a reason from a report, a review finding or a failing test.
 
 Closed: the specification and review table, the reference model and filter
 compiler, the RTL at size, the bench with eleven runs, the constraints of
-every mode, the UPF, and the flow of both levels from synthesis to GDS with
-the repair on the routed wires. The partition reaches GDS with setup and
-hold met in sign-off (S2), and the top routes clean with hold met in
-sign-off and setup 3.8 ps short (S2). The scan shift and the region and rail
-check pass on the final netlists of S2, and the four-state simulation passed
-on those of T5 with P5 but not on S2's.
+every mode, the UPF, the flow of both levels from synthesis to GDS with the
+repair on the routed wires, and a complete pass of `make signoff` (S2). The
+scan shift, the region and rail check and the four-state simulation pass on
+S2's final netlists.
 
-Open, with figures in [signoff/pending](signoff/pending):
+Open, with figures in [signoff/pending](signoff/pending). The flow changes
+made for each item after S2 (commits 6b0c302 to c8b1f01) are not yet
+confirmed by a full run:
 
-- a complete `make signoff`: in run S2 the SRAMs' clock taps, chosen by
-  slack, took the flow context's hold from -148 ps to +16.6 ps before repair
-  and its square from 2,228 buffers to 198, and the top routed clean to
-  GDS; its sign-off run, IR per rail and flat timing had not finished
-- the top's setup, -3.8 ps on three ingress endpoints (S2)
-- static IR drop: VSS 2.45% at the top against 2.1% (VDD and VDD_PF pass
-  with M8 and M9 straps at 10 and 20 um), and the partition's 0.35%
-- the four-state check's verdict after power-up and reload on S2
-- clock slew (partition 247 ps, top 106.7 ps in S2, against 60 ps) and port
-  register skew (top 74.2 ps against 62.5 ps in S2)
-- four slow pins at the top (worst 0.363 ns at the partition clock gate's
-  output, S2), and five slow nets in the partition (worst 0.475 ns), where
-  the detailed router took a 15 um scan net round 203 um of wire
-- the RTL comparison of the classifier's registers, where 42 netlist
-  registers have no RTL partner, probably registers that synthesis merged;
-  equivalence and the bench on the netlist pass
-- flat timing across the levels, and the size, about twice the target
+- the top's setup, -3.8 ps on three ingress endpoints, repaired with no
+  margin (now 10 ps)
+- hold across the levels: the partition's fast view gives each
+  clock-to-output arc its latest path, so the top saw hold met where flat
+  timing finds -59.5 ps (the fast view now takes the earliest path)
+- VSS drop, 2.45% at the top against its 2.1% share (M9 straps now at a
+  fifth of the bump pitch, so that every bump feeds two), and the
+  partition's 0.35% against 0.3%
+- clock slew (partition 247 ps, top 106.7 ps, against 60 ps) and port
+  register skew (top 74.2 ps against 62.5 ps), where 97 leaf buffers of the
+  top sat at SRAM edges away from their flops (now moved back to them)
+- four slow pins at the top (worst 0.363 ns at the partition's clock gate,
+  now an ICGx4 chosen before the tree), and five slow nets in the partition
+  (worst 0.475 ns), where the detailed router took a 15 um scan net round
+  203 um of wire
+- the RTL comparison: 341 classifier registers differ and 515 are
+  undecided, while equivalence and the bench on the netlist pass
+- the size, about twice the target, and unbalanced scan chains
 
 ## Building and testing
 
