@@ -63,7 +63,7 @@ pessimistic, so the top's hold repair now sees it.
 3. Repair on the routed wires
 =============================
 
-Each round of ``route_eco.tcl`` used to route every signal net again, 35 to
+Each round of ``route_eco.tcl`` routes every signal net again, 35 to
 45 minutes a round at the top and 20 in the partition, and each full reroute
 put new detours on nets that had met the slew limit (partition: 18 slew pins
 before round 1, 24 before round 2).
@@ -91,10 +91,41 @@ Round 2 start                   -2.3 / +0.7 ps, 24 pins      +5.5 / +5.0 ps, 9 p
 
 Round 2 then only swapped the pins of one gate, which left two nets without
 wires, and the stage stopped with ``Design has unrouted nets``: the old
-script took a round that changed no cell for one that changed nothing. The
-round now also counts nets left without wires and nets whose pins changed.
+script took a round that changed no cell for one that changed nothing. A
+round now also counts the nets that the repair left without wires.
 
-4. Placement density of the partition
+A full partition build with this repair (trial P8, below) routed clean. The
+same repair at the top (trial T7, from the tree and global route of
+section 1) did not hold: round 1 started at -2.9 / -12.1 ps with 105 slew
+pins, changed 233 cells and rerouted 480 nets, and round 2 started at
+-80.8 ps of setup; its repair then crashed with signal 11. The routed-wire
+repair was therefore put back to routing every signal net again after each
+round, keeping the 10 ps setup margin and the count of stripped nets.
+
+5. Partition built with the changes
+===================================
+
+Trial P8 built the partition from a clean clone of commit c8b1f01 to GDS
+(6 threads) and ran its sign-off, SIGNOFF OPEN with 24 passed:
+
+==============================  ============  ============
+Figure                          S2            P8
+==============================  ============  ============
+Sign-off setup (ps)             +0.9          +7.3
+Sign-off hold (ps)              +3.1          +5.1
+Slew pins over 0.32 ns at SS    5 (0.475)     7 (0.395)
+Clock pins over 60 ps at TT     41 (247)      56 (258)
+Port register skew (ps)         63.8          91.5
+VDD_PF drop                     0.354%        0.352%
+Routing stage (minutes)         69            78, on a loaded machine
+==============================  ============  ============
+
+The port register skew rose with the 34 leaf buffers that the partition
+moved, so the move is now made at the top alone. The slow clock leaf is the
+same one as in S2 (``u_state_file.g_entry[54]``), whose route crosses the
+congested band along the SRAMs' lower edge.
+
+6. Placement density of the partition
 =====================================
 
 The partition's congestion map shows its cells packed into one block beside
@@ -105,7 +136,7 @@ not from the packing. The 15 routing cells left congested lie along the
 SRAMs' lower edge (y = 57 to 58 um), where horizontal capacity is zero. The
 density was left at 0.60.
 
-5. Grid and margins
+7. Grid and margins
 ===================
 
 * M9 strap pairs outside the partition at a fifth of the bump pitch (8 um)

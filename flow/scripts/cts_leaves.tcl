@@ -9,7 +9,10 @@
 # file's at its east edge, 38 um from theirs. Their leaf nets broke the
 # 60 ps clock slew limit and set the worst port register skew. Each leaf
 # buffer that far from its flops is moved to their median, with its dummy
-# loads, and the legalizer then finds the nearest free sites.
+# loads, and the legalizer then finds the nearest free sites. The top level
+# alone does this: in the partition, whose leaves stood within 10 um of their
+# flops but one, moving 34 of them raised port register skew from 63.8 to
+# 91.5 ps in a trial.
 set block     [ord::get_db_block]
 set threshold [ord::microns_to_dbu $::env(XFP_LEAF_DISTANCE)]
 
@@ -75,4 +78,3 @@ foreach net [$block getNets] {
 }
 utl::info FLW 975 "$moved leaf clock buffers moved to their flops."
 detailed_placement
-set ::xfp_leaves_placed 1

@@ -1,14 +1,15 @@
 # ----------------------------------------------------------------------------
 # route_eco.tcl: timing repair on the routed database
 # ----------------------------------------------------------------------------
-# Each round extracts the routed wires, repairs slew, setup and hold on those
+# Each round extracts the routed wires, repairs setup and then hold on those
 # parasitics, and places the new and resized cells while the others stay
-# locked. Only the nets whose pins changed, and any net whose global route
-# the round moved, lose their wires, and the detailed router routes those
-# and keeps the rest. Routing every net again, as runs S1 and S2 did, took
-# 35 to 45 minutes a round at the top and put new detours on nets that had
-# met the slew limit. A net whose wires stayed while its global route moved
-# stopped the router on the partition of run P5 (checkConnectivity).
+# locked. The detailed router then routes every signal net again from the
+# global routes, because routing only the changed nets stopped on the old
+# wires of 1,888 nets whose global routes had moved (checkConnectivity, then
+# a crash, on the partition of run P5). Keeping every wire but those of the
+# changed nets worked in the partition, but at the top the second round's
+# repair crashed (signal 11) after the first round's reroute had left setup
+# at -80.8 ps (trial T7).
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 
@@ -31,79 +32,6 @@ proc instance_state { block } {
   return $state
 }
 
-# Pins of every routed signal net, with each pin's cell, place and
-# orientation
-proc pin_state { block } {
-  set state [dict create]
-  foreach net [$block getNets] {
-    if { [$net isSpecial] || [$net getWire] == "NULL" } {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-                      [$inst getLocation] [$inst getOrient]]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [list port [$bterm getName]]
-    }
-    dict set state [$net getName] [lsort $pins]
-  }
-  return $state
-}
-
-# Global route of every routed signal net
-proc guide_state { block } {
-  set state [dict create]
-  foreach net [$block getNets] {
-    if { [$net isSpecial] || [$net getWire] == "NULL" } {
-      continue
-    }
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    dict set state [$net getName] [lsort $guides]
-  }
-  return $state
-}
-
-# Nets whose entry differs between two states, or that the first lacks
-proc changed_nets { block before after } {
-  set nets {}
-  dict for { name entry } $after {
-    if { ![dict exists $before $name] || [dict get $before $name] != $entry } {
-      lappend nets [$block findNet $name]
-    }
-  }
-  return $nets
-}
-
-# Signal nets with two or more pins and no wires
-proc open_nets { block } {
-  set nets {}
-  foreach net [$block getNets] {
-    if { ![$net isSpecial] && [$net getWire] == "NULL"
-         && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-
-proc destroy_wires { nets } {
-  set count 0
-  foreach net $nets {
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  return $count
-}
-
 # The router is first run once over the routed design, so that every net has
 # a complete global route for the repair's estimates of the nets it changes.
 # Without it the repair stopped on a net whose route the detailed router had
@@ -119,7 +47,6 @@ for { set round 1 } { $round <= $::env(XFP_ECO_ROUNDS) } { incr round } {
   if { $setup >= 0 && $hold >= 0 && $slew_pins == 0 } {
     break
   }
-  set pins_before [pin_state $block]
   global_route -start_incremental
 
   # Long nets that the extracted wires show over the slew limit first
@@ -138,29 +65,42 @@ for { set round 1 } { $round <= $::env(XFP_ECO_ROUNDS) } { incr round } {
       $inst setPlacementStatus LOCKED
     }
   }
-  if { [llength $changed] > 0 } {
-    detailed_placement
+  # The setup repair can swap a gate's pins, which strips the wires of the
+  # nets that it edits without changing a cell
+  set open 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] == "NULL"
+         && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      incr open
+    }
   }
+  if { [llength $changed] == 0 && $open == 0 } {
+    utl::info FLW 971 "ECO round $round changed nothing."
+    global_route -end_incremental -allow_congestion
+    foreach inst [$block getInsts] {
+      if { [$inst getPlacementStatus] == "LOCKED" && ![[$inst getMaster] isBlock] } {
+        $inst setPlacementStatus PLACED
+      }
+    }
+    break
+  }
+  detailed_placement
   foreach inst [$block getInsts] {
     if { [$inst getPlacementStatus] == "LOCKED" && ![[$inst getMaster] isBlock] } {
       $inst setPlacementStatus PLACED
     }
   }
 
-  # Nets with new pins lose their wires before the global route, and nets
-  # that it moved without a change of pins lose them after. A round can
-  # change nets without changing a cell: the setup repair swaps the pins of
-  # a gate, and the nets that it edits lose their wires.
-  set open     [llength [open_nets $block]]
-  set rerouted [destroy_wires [changed_nets $block $pins_before [pin_state $block]]]
-  if { [llength $changed] == 0 && $rerouted == 0 && $open == 0 } {
-    utl::info FLW 971 "ECO round $round changed nothing."
-    global_route -end_incremental -allow_congestion
-    break
+  # Route every signal net again
+  set nets [$block getNets]
+  set rerouted 0
+  foreach net $nets {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
   }
-  set guides_before [guide_state $block]
+  utl::info FLW 972 "ECO round $round: [llength $changed] cells new or resized, $rerouted nets routed again."
   global_route -end_incremental -allow_congestion
-  set moved [destroy_wires [changed_nets $block $guides_before [guide_state $block]]]
-  utl::info FLW 972 "ECO round $round: [llength $changed] cells new or resized, $open nets left without wires by the repair, $rerouted nets with new pins and $moved nets with moved global routes routed again."
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 }
