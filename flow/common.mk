@@ -94,9 +94,8 @@ export XFP_TREE_MACROS        = fakeram*
 export XFP_TREE_MACRO_PIN     = clk
 export XFP_FREE_PORTS         = scan_en
 
-# Leaf buffers farther than this (um) from the median of their flops are
-# moved there (cts_leaves.tcl)
-export XFP_LEAF_DISTANCE      = 10
+# A clock gate that drives a partition's clock pin alone gets this master
+# (cts_detach.tcl)
 export XFP_BLOCK_GATE_MASTER  = ICGx4_ASAP7_75t_R
 
 # Every clock gate gets a tree of its own, and where the gates' registers
@@ -164,7 +163,7 @@ $(XFP_RESULTS)/2_1_floorplan.odb:       $(FLOW_BUILD)/outline.mk $(PRE_FLOORPLAN
 $(XFP_RESULTS)/2_2_floorplan_macro.odb: $(MACRO_PLACEMENT_TCL) $(XFP_SCRIPTS)/macro_procs.tcl
 $(XFP_RESULTS)/2_4_floorplan_pdn.odb:   $(PDN_TCL)
 $(XFP_RESULTS)/3_3_place_gp.odb:        $(POST_GLOBAL_PLACE_TCL) $(SCAN_PROCS)
-$(XFP_RESULTS)/4_1_cts.odb:             $(PRE_CTS_TCL) $(POST_CTS_TCL) $(XFP_SCRIPTS)/cts_leaves.tcl
+$(XFP_RESULTS)/4_1_cts.odb:             $(PRE_CTS_TCL) $(POST_CTS_TCL)
 $(XFP_RESULTS)/5_1_grt.odb:             $(PRE_GLOBAL_ROUTE_TCL)
 $(XFP_RESULTS)/5_2_route.odb:           $(POST_DETAIL_ROUTE_TCL)
 

@@ -35,6 +35,11 @@ S2     xfp              e32ea21   GDS           -2.3       -2.3      +2.3       
 S2     xfp_automaton    19b722c   sign-off      +0.9       0         +3.1       n/a       0     15,492      58.5        102.6 x 100.4
 S2     xfp              e32ea21   sign-off      -3.8       -7.6      +2.3       n/a       0     90,471      57.5 flat   432.0 x 108.0
 S2     both             e32ea21   flat timing   -15.1      -104.8    -59.5      n/a       n/a   105,976     n/a         432.0 x 108.0
+T6     xfp              c8b1f01   clock tree    +3.3       0         +3.5       n/a       n/a   88,702      67.1        432.0 x 108.0
+T6     xfp              c8b1f01   global route  -11.2      -27.1     +3.0       0         n/a   89,305      67.2        432.0 x 108.0
+T7     xfp              c8b1f01   routing       -80.8      n/a       +4.4       n/a       n/a   n/a         n/a         432.0 x 108.0
+P8     xfp_automaton    c8b1f01   global route  -67.2      -155.2    -41.5      390       n/a   16,338      59.1        102.6 x 100.4
+P8     xfp_automaton    c8b1f01   sign-off      +7.3       0         +5.1       n/a       0     16,382      59.2        102.6 x 100.4
 =====  ===============  ========  ============  =========  ========  =========  ========  ====  ==========  ==========  ==============
 
 Runs P1 to T2 are at ``FILTER_COUNT`` = 64 and the later ones at 32. Hold
@@ -49,7 +54,12 @@ flat at the end. S2's top GDS row gives the flow's final report, with
 utilization flat at the end from the layout check. S2's sign-off rows are
 the sign-off command's, with its DRC count, and the flat timing row is
 ``scripts/flat_timing.py`` on both final netlists and their SPEF, counting
-the cells of both levels. The cell
+the cells of both levels. T6 and T7 are trials on S2's placed top with
+the partition views of S2 and the flow of commit c8b1f01 from the clock
+tree on (``runs/t6_clock_and_route_trials.rst``). T7's
+row is the routed-wire repair's reading before its second round, where it
+crashed. P8 is the partition from a clean clone of c8b1f01, its global
+route row after that stage's repair. The cell
 count of the top level leaves out the partition, which counts as one macro
 there.
 
@@ -73,3 +83,5 @@ there.
 * ``runs/s2_full_signoff.rst``: ``make signoff`` from a clean clone, with the
   SRAM clock taps chosen by slack and the denser M8 and M9 straps, and the
   causes of its misses.
+* ``runs/t6_clock_and_route_trials.rst``: the leaf moves, the partition's
+  clock gate, the scaled fast view and the routed-wire repair trials.

@@ -45,6 +45,10 @@ export XFP_TREE_MACRO_HOLD_TARGET = -10
 export XFP_HOLD_DELAY_CELLS       =
 export XFP_FREE_PORTS             = scan_en test_mode
 
+# Leaf buffers farther than this (um) from the median of their flops are
+# moved there first (cts_leaves.tcl)
+export XFP_LEAF_DISTANCE          = 10
+
 export POST_PDN_TCL      = $(XFP_SCRIPTS)/pdn_xfp_finish.tcl
 
 # Chains 0 to 10 on clk and chain 11 on reg_clk. Chains 12 to 15 are the
@@ -54,5 +58,5 @@ export XFP_SCAN_CHAINS = clk 11 reg_clk 1
 $(XFP_RESULTS)/1_1_yosys_canonicalize.rtlil: $(SYNTH_CANONICALIZE_TCL)
 $(XFP_RESULTS)/1_synth.odb:                  $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS)
 $(XFP_RESULTS)/2_4_floorplan_pdn.odb:        $(POST_PDN_TCL)
-$(XFP_RESULTS)/4_1_cts.odb:                  $(XFP_SCRIPTS)/cts_repair.tcl
+$(XFP_RESULTS)/4_1_cts.odb:                  $(XFP_SCRIPTS)/cts_repair.tcl $(XFP_SCRIPTS)/cts_leaves.tcl
 

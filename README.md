@@ -67,7 +67,7 @@ scan shift, the region and rail check and the four-state simulation pass on
 S2's final netlists.
 
 Open, with figures in [signoff/pending](signoff/pending). The flow changes
-made for each item after S2 (commits 6b0c302 to the last) are not yet
+made for each item after S2 (commit 6b0c302 and later) are not yet
 confirmed by a full run:
 
 - the top's setup, -3.8 ps on three ingress endpoints, repaired with no
