@@ -3,7 +3,7 @@
 kind = "block"
 kit  = "asap7"
 
-# Planned about 35,000 cells at the top level; ceiling at twice that
+# Size setting of the top level; synthesis may reach 1.5 times it
 cells = 70000
 
 [timing]
@@ -94,3 +94,8 @@ min    = 1.0
 [[goal]]
 figure = "bench_verdict_latency_cycles"
 max    = 19
+
+# Outline at RTL freeze: 432.0 x 108.0 um at 52% flat starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 46656

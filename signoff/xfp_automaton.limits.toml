@@ -3,7 +3,7 @@
 kind = "block"
 kit  = "asap7"
 
-# Planned about 20,000 cells at FILTER_COUNT = 64; ceiling at twice that
+# Size setting of the partition; synthesis may reach 1.5 times it
 cells = 40000
 
 # Clocks
@@ -28,3 +28,8 @@ macro_mw = { fakeram_256x64 = 2.0, fakeram7_256x32 = 1.2 }
 
 [routing]
 top_layer = "M7"
+
+# Outline at RTL freeze: 102.6 x 100.44 um, the east region of the top level
+[[goal]]
+figure = "die_area_um2"
+max    = 10306
