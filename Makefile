@@ -25,8 +25,15 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        CONSTRAINTS_DIR=$(SNAPSHOT)/constraints NUM_CORES=$(NUM_CORES) \
        DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-AUTOMATON         = $(ORFS) DESIGN_CONFIG=$(SNAPSHOT)/flow/xfp_automaton/config.mk
+# Thread counts are pinned per level, because the placer and router give
+# other results at another count. The top's synthesis and placement run
+# beside the partition's routing in make signoff.
+AUTOMATON_CORES  ?= $(NUM_CORES)
+TOP_EARLY_CORES  ?= $(NUM_CORES)
+
+AUTOMATON         = $(ORFS) NUM_CORES=$(AUTOMATON_CORES) DESIGN_CONFIG=$(SNAPSHOT)/flow/xfp_automaton/config.mk
 TOP               = $(ORFS) DESIGN_CONFIG=$(SNAPSHOT)/flow/xfp/config.mk
+TOP_EARLY         = $(ORFS) NUM_CORES=$(TOP_EARLY_CORES) XFP_TOP_VIEWS=place DESIGN_CONFIG=$(SNAPSHOT)/flow/xfp/config.mk
 AUTOMATON_RESULTS = $(FLOW_BUILD)/xfp_automaton/results/asap7/xfp_automaton/base
 TOP_RESULTS       = $(FLOW_BUILD)/xfp/results/asap7/xfp/base
 ABSTRACT_DIR      = $(FLOW_BUILD)/abstract
@@ -47,7 +54,7 @@ synth-automaton: snapshot
 	$(AUTOMATON) $(AUTOMATON_RESULTS)/1_2_yosys.v
 
 synth: snapshot
-	$(TOP) $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_EARLY) $(TOP_RESULTS)/1_2_yosys.v
 
 # Both outlines come from the synthesized areas of both levels
 outline: synth-automaton synth
@@ -62,54 +69,68 @@ place-automaton: floorplan-automaton snapshot
 report-automaton: place-automaton snapshot
 	$(AUTOMATON) XFP_STAGE=3_place $(REPORT_PLACE) run
 
-# The partition's views come from the database of ABSTRACT_STAGE, in one
-# session a corner, because a view written with both corners loaded gets the
-# slow clock-to-output in the fast one too. The top level sees a view again
-# only when its content changes. CI places the top against the placed
-# partition, and sign-off builds it against the finished one. The top's clock
-# tree needs a view from the partition's tree or later: in a placed view the
-# clock pin carries every flop's load (12 fF after the tree, about 3 pF
-# before), and the top's tree then balanced all its registers to the 5 ns
-# that the partition's clock gate took to drive it.
-ABSTRACT_STAGE ?= 3_place
+# The partition's views of a stage are written in one session a corner,
+# because a view written with both corners loaded gets the slow
+# clock-to-output in the fast one too. They are written again only when the
+# stage's database or the scripts and constraints behind them change, since
+# the hold view takes several minutes.
+#
+# The top level is placed against the placed partition's views (abstract_place),
+# so that it can be placed while the partition is routed, and its clock tree
+# and later stages read the views of ABSTRACT_STAGE (abstract). The abstract
+# LEF is the same at every stage. A view that the top reads is copied only
+# when its content changes.
+ABSTRACT_STAGE ?= 6_final
 ABSTRACT_NEEDS_3_place = place-automaton
 ABSTRACT_NEEDS_4_cts   = cts-automaton
 ABSTRACT_NEEDS_6_final = gds-automaton
+ABSTRACT_PLACE_DIR     = $(FLOW_BUILD)/abstract_place
 
-# The views are written again only when the stage, its database or the
-# scripts and constraints behind them change, since the hold view takes
-# several minutes.
-ABSTRACT_STAMP  = $(AUTOMATON_RESULTS)/abstract.stage
-ABSTRACT_INPUTS = $(SNAPSHOT)/flow/scripts/abstract.tcl $(SNAPSHOT)/flow/scripts/hold_view.py \
+VIEW_FILES      = xfp_automaton.lef xfp_automaton_slow.lib xfp_automaton_typical.lib xfp_automaton_fast.lib
+VIEW_INPUTS     = $(SNAPSHOT)/flow/scripts/abstract.tcl $(SNAPSHOT)/flow/scripts/hold_view.py \
                   $(wildcard $(SNAPSHOT)/constraints/xfp_automaton*.sdc)
+VIEWS_OF        = $(AUTOMATON_RESULTS)/views_$(1)
+
+# $(1): stage, $(2): folder that the top reads
+define write-views
+	stamp=$(call VIEWS_OF,$(1))/views.stamp; \
+	if test ! -f $$stamp || \
+	   test -n "`find $(AUTOMATON_RESULTS)/$(1).odb $(VIEW_INPUTS) -newer $$stamp`"; then \
+	  rm -f $$stamp; \
+	  for corner in slow typical fast; do \
+	    $(AUTOMATON) XFP_STAGE=$(1) XFP_VIEW_DIR=$(call VIEWS_OF,$(1)) CORNERS=$$corner $(ABSTRACT) \
+	      RUN_LOG_NAME_STEM=abstract_$(1)_$$corner run || exit 1; \
+	  done; \
+	  touch $$stamp; \
+	fi
+	mkdir -p $(2)
+	for view in $(VIEW_FILES); do \
+	  cmp -s $(call VIEWS_OF,$(1))/$$view $(2)/$$view || cp $(call VIEWS_OF,$(1))/$$view $(2)/$$view; \
+	done
+endef
+
+.PHONY: abstract-place
+abstract-place: place-automaton snapshot
+	$(call write-views,3_place,$(ABSTRACT_PLACE_DIR))
 
 abstract-automaton: $(ABSTRACT_NEEDS_$(ABSTRACT_STAGE)) snapshot
-	if test "`cat $(ABSTRACT_STAMP) 2>/dev/null`" != $(ABSTRACT_STAGE) || \
-	   test -n "`find $(AUTOMATON_RESULTS)/$(ABSTRACT_STAGE).odb $(ABSTRACT_INPUTS) -newer $(ABSTRACT_STAMP)`"; then \
-	  rm -f $(ABSTRACT_STAMP); \
-	  for corner in slow typical fast; do \
-	    $(AUTOMATON) XFP_STAGE=$(ABSTRACT_STAGE) CORNERS=$$corner $(ABSTRACT) RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
-	  done; \
-	  echo $(ABSTRACT_STAGE) > $(ABSTRACT_STAMP); \
-	fi
-	mkdir -p $(ABSTRACT_DIR)
-	for view in xfp_automaton.lef xfp_automaton_slow.lib xfp_automaton_typical.lib xfp_automaton_fast.lib; do \
-	  cmp -s $(AUTOMATON_RESULTS)/$$view $(ABSTRACT_DIR)/$$view || \
-	    cp $(AUTOMATON_RESULTS)/$$view $(ABSTRACT_DIR)/$$view; \
-	done
+	$(call write-views,$(ABSTRACT_STAGE),$(ABSTRACT_DIR))
 	if test $(ABSTRACT_STAGE) = 6_final; then \
 	  cmp -s $(AUTOMATON_RESULTS)/6_final.gds $(ABSTRACT_DIR)/xfp_automaton.gds || \
 	    cp $(AUTOMATON_RESULTS)/6_final.gds $(ABSTRACT_DIR)/xfp_automaton.gds; \
 	fi
+	cmp -s $(ABSTRACT_DIR)/xfp_automaton.lef $(ABSTRACT_PLACE_DIR)/xfp_automaton.lef || \
+	  { echo "The partition's abstract at $(ABSTRACT_STAGE) differs from the placed one: place the top again."; \
+	    cp $(ABSTRACT_DIR)/xfp_automaton.lef $(ABSTRACT_PLACE_DIR)/xfp_automaton.lef; }
 
-floorplan: outline abstract-automaton snapshot
-	$(TOP) floorplan
+floorplan: outline abstract-place snapshot
+	$(TOP_EARLY) floorplan
 
 place: floorplan snapshot
-	$(TOP) place
+	$(TOP_EARLY) place
 
 report: place report-automaton snapshot
-	$(TOP) XFP_STAGE=3_place $(REPORT_PLACE) run
+	$(TOP_EARLY) XFP_STAGE=3_place $(REPORT_PLACE) run
 
 # Stages after placement. Each stage's figures go to its summary in the
 # level's reports folder, rewritten only when the stage's database changes.
@@ -139,7 +160,7 @@ gds-automaton: route-automaton snapshot
 	$(AUTOMATON) $(LATE_STAGES) finish
 	$(MAKE) --no-print-directory $(AUTOMATON_REPORTS)/6_final_summary.txt
 
-cts: place snapshot
+cts: place abstract-automaton snapshot
 	test "$(ABSTRACT_STAGE)" != 3_place || { echo "The top's clock tree needs ABSTRACT_STAGE 4_cts or later."; false; }
 	$(TOP) $(LATE_STAGES) cts
 	$(MAKE) --no-print-directory $(TOP_REPORTS)/4_cts_summary.txt
@@ -194,9 +215,12 @@ function-automaton:
 	signoff run signoff/xfp_automaton.toml --only lock,design,bench,mutants \
 	  -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/xfp_automaton.function
 
+# The top's sign-off configuration reads the views in abstract/, which this
+# fills with the placed partition's (a later clock tree then runs again).
 early: place
 	signoff run signoff/xfp_automaton.toml --early $(PLACED_AUTOMATON) \
 	  --out $(SIGNOFF_BUILD)/xfp_automaton.early
+	$(MAKE) --no-print-directory ABSTRACT_STAGE=3_place abstract-automaton
 	signoff run signoff/xfp.toml --early $(PLACED_TOP) \
 	  --out $(SIGNOFF_BUILD)/xfp.early
 
@@ -276,6 +300,7 @@ four-state: $(CHECK_NEEDS_$(CHECK_STAGE))
 TOP_SIGNOFF_CORES ?= $(SIGNOFF_CORES)
 
 signoff:
+	$(MAKE) --no-print-directory -j 2 place gds-automaton
 	$(MAKE) --no-print-directory ABSTRACT_STAGE=6_final abstract-automaton
 	$(MAKE) --no-print-directory -j 2 -k signoff-automaton top-signoff
 

@@ -31,7 +31,9 @@ if { [file exists $spef] } {
 # Each view is a library of its own name, so that the top level can load
 # both corners
 set corner [lindex $::env(CORNERS) 0]
-set view   $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set views  $::env(XFP_VIEW_DIR)
+file mkdir $views
+set view   $views/$::env(DESIGN_NAME)_$corner.lib
 write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner $view
 
 # ----------------------------------------------------------------------------
@@ -49,7 +51,7 @@ write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner $vie
 if { $corner in $::env(XFP_HOLD_VIEWS) && ![string match {[123]_*} $::env(XFP_STAGE)] } {
   unset_timing_derate
   set registers [all_registers -clock_pins]
-  set arrivals  [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_${corner}_arrivals.txt w]
+  set arrivals  [open $views/$::env(DESIGN_NAME)_${corner}_arrivals.txt w]
   foreach port [get_ports -filter "direction == output"] {
     set times {}
     foreach delay { min max } {
@@ -64,7 +66,35 @@ if { $corner in $::env(XFP_HOLD_VIEWS) && ![string match {[123]_*} $::env(XFP_ST
   }
   close $arrivals
   exec python3 $::env(XFP_SCRIPTS)/hold_view.py $view \
-    $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_${corner}_arrivals.txt >@ stdout
+    $views/$::env(DESIGN_NAME)_${corner}_arrivals.txt >@ stdout
 }
 
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+# The obstruction covers the whole outline on every layer up to M6. The
+# written one follows the shapes of the stage (99.383 um high when placed,
+# 100.337 um when routed, and implant layers that change with the cells), and
+# the top's placement reads the placed partition's abstract while the
+# partition is routed beside it, so the two must be the same file.
+set lef $views/$::env(DESIGN_NAME).lef
+write_abstract_lef -bloat_occupied_layers $lef
+
+set die    [[ord::get_db_block] getDieArea]
+set width  [ord::dbu_to_microns [expr { [$die xMax] - [$die xMin] }]]
+set height [ord::dbu_to_microns [expr { [$die yMax] - [$die yMin] }]]
+set obstruction "  OBS\n"
+foreach layer { M1 M2 M3 M4 M5 M6 } {
+  append obstruction "    LAYER $layer ;\n     RECT  0 0 $width $height ;\n"
+}
+append obstruction "  END\n"
+
+set channel [open $lef r]
+set text    [read $channel]
+close $channel
+if { ![regsub {  OBS\n.*?\n  END\n} $text $obstruction text] } {
+  utl::error FLW 925 "No obstruction section in $lef."
+}
+set channel [open $lef w]
+puts -nonewline $channel $text
+close $channel

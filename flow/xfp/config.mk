@@ -16,10 +16,16 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_BLACKBOXES        = xfp_automaton
 export SYNTH_CANONICALIZE_TCL  = $(XFP_SCRIPTS)/synth_blackbox.tcl
 
-ABSTRACT_DIR     = $(FLOW_BUILD)/abstract
-BLOCK_SLOW_LIBS  = $(ABSTRACT_DIR)/xfp_automaton_slow.lib
-BLOCK_FAST_LIBS  = $(ABSTRACT_DIR)/xfp_automaton_fast.lib
-export ADDITIONAL_LEFS += $(ABSTRACT_DIR)/xfp_automaton.lef
+# Synthesis to placement read the placed partition's views, and the clock
+# tree and later stages the finished ones. The abstract is the same in both.
+ABSTRACT_PLACE_DIR = $(FLOW_BUILD)/abstract_place
+ABSTRACT_DIR       = $(FLOW_BUILD)/abstract
+XFP_TOP_VIEWS     ?= final
+VIEW_DIR_place     = $(ABSTRACT_PLACE_DIR)
+VIEW_DIR_final     = $(ABSTRACT_DIR)
+BLOCK_SLOW_LIBS    = $(VIEW_DIR_$(XFP_TOP_VIEWS))/xfp_automaton_slow.lib
+BLOCK_FAST_LIBS    = $(VIEW_DIR_$(XFP_TOP_VIEWS))/xfp_automaton_fast.lib
+export ADDITIONAL_LEFS += $(ABSTRACT_PLACE_DIR)/xfp_automaton.lef
 
 # The partition's layout is merged into the top's GDS
 export ADDITIONAL_GDS  += $(ABSTRACT_DIR)/xfp_automaton.gds
@@ -56,7 +62,10 @@ export POST_PDN_TCL      = $(XFP_SCRIPTS)/pdn_xfp_finish.tcl
 export XFP_SCAN_CHAINS = clk 11 reg_clk 1
 
 $(XFP_RESULTS)/1_1_yosys_canonicalize.rtlil: $(SYNTH_CANONICALIZE_TCL)
-$(XFP_RESULTS)/1_synth.odb:                  $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS)
+$(XFP_RESULTS)/1_synth.odb:                  $(ABSTRACT_PLACE_DIR)/xfp_automaton_slow.lib \
+                                             $(ABSTRACT_PLACE_DIR)/xfp_automaton_fast.lib
 $(XFP_RESULTS)/2_4_floorplan_pdn.odb:        $(POST_PDN_TCL)
-$(XFP_RESULTS)/4_1_cts.odb:                  $(XFP_SCRIPTS)/cts_repair.tcl $(XFP_SCRIPTS)/cts_leaves.tcl
+$(XFP_RESULTS)/4_1_cts.odb:                  $(XFP_SCRIPTS)/cts_repair.tcl $(XFP_SCRIPTS)/cts_leaves.tcl \
+                                             $(ABSTRACT_DIR)/xfp_automaton_slow.lib \
+                                             $(ABSTRACT_DIR)/xfp_automaton_fast.lib
 
