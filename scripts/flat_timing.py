@@ -18,10 +18,14 @@ MODES     = ("func", "pf_off", "shift")
 TIMEOUT_S = 1200
 JOBS      = 2
 
-# Corner, the side of the check timed there, and the library list of the flow
+# Corners with the library list of the flow, and the checks timed at each
 CORNERS = (
-    ("SS", "max", "setup", "WC_NLDM_LIB_FILES"),
-    ("FF", "min", "hold",  "BC_NLDM_LIB_FILES"),
+    ("SS", "WC_NLDM_LIB_FILES"),
+    ("FF", "BC_NLDM_LIB_FILES"),
+)
+CHECKS = (
+    ("max", "setup"),
+    ("min", "hold"),
 )
 
 # Warnings are accepted only while the libraries are read. The ASAP7 views
@@ -228,12 +232,12 @@ def flow_variable(level, names, work_dir):
 
 
 def library_lists(work_dir):
-    names = [corner[3] for corner in CORNERS] + ["MACRO_LIBS"]
+    names = [variable for _, variable in CORNERS] + ["MACRO_LIBS"]
     top = flow_variable(TOP, names, work_dir)
     partition = flow_variable(PARTITION, ["MACRO_LIBS"], work_dir)
     macros = list(dict.fromkeys(top["MACRO_LIBS"] + partition["MACRO_LIBS"]))
     lists = {}
-    for corner, _, _, variable in CORNERS:
+    for corner, variable in CORNERS:
         lists[corner] = [require_readable(path, "Liberty file") for path in top[variable] + macros]
     return lists
 
@@ -244,9 +248,9 @@ def level_inputs(out_dir, netlist, spef, level):
     if netlist is None:
         netlist = os.path.join(out_dir, "layout", "final.v")
     if spef is None:
-        spef = [os.path.join(out_dir, "parasitics", f"{corner}.spef") for corner, _, _, _ in CORNERS]
+        spef = [os.path.join(out_dir, "parasitics", f"{corner}.spef") for corner, _ in CORNERS]
     files = {"netlist": require_readable(netlist, f"{level} netlist")}
-    for (corner, _, _, _), path in zip(CORNERS, spef):
+    for (corner, _), path in zip(CORNERS, spef):
         files[corner] = require_readable(path, f"{level} SPEF")
     return files
 
@@ -278,8 +282,8 @@ def read_log(path):
     return results, problems
 
 
-def run_session(args, mode, corner, side, libraries, top_files, partition_files):
-    work_dir = os.path.join(args.work, f"{mode}_{corner}")
+def run_session(args, mode, corner, side, check, libraries, top_files, partition_files):
+    work_dir = os.path.join(args.work, f"{mode}_{corner}_{check}")
     os.makedirs(work_dir, exist_ok=True)
     for name in ("sta.log", "paths.txt", "unannotated.txt", "unconstrained.txt", "unclocked.txt"):
         if os.path.exists(os.path.join(work_dir, name)):
@@ -382,11 +386,12 @@ def main():
         partition_files = level_inputs(args.partition, args.partition_netlist, args.partition_spef, PARTITION)
         libraries = library_lists(args.work)
 
-        sessions = [(mode,) + corner[:3] for mode in MODES for corner in CORNERS]
+        sessions = [(mode, corner, side, check) for mode in MODES for corner, _ in CORNERS
+                    for side, check in CHECKS]
         with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-            futures = [pool.submit(run_session, args, mode, corner, side, libraries[corner], top_files,
+            futures = [pool.submit(run_session, args, mode, corner, side, check, libraries[corner], top_files,
                                    partition_files)
-                       for mode, corner, side, _ in sessions]
+                       for mode, corner, side, check in sessions]
             for (mode, corner, _, check), future in zip(sessions, futures):
                 report(*judge(mode, corner, check, future.result()))
     except CheckError as error:

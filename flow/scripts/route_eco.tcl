@@ -1,15 +1,19 @@
 # ----------------------------------------------------------------------------
 # route_eco.tcl: timing repair on the routed database
 # ----------------------------------------------------------------------------
-# Each round extracts the routed wires, repairs setup and then hold on those
+# Each round extracts the routed wires, repairs slew, setup and hold on those
 # parasitics, and places the new and resized cells while the others stay
-# locked. The detailed router then routes every signal net again from the
-# global routes, because routing only the changed nets stopped on the old
-# wires of 1,888 nets whose global routes had moved (checkConnectivity, then
-# a crash, on the partition of run P5). Keeping every wire but those of the
-# changed nets worked in the partition, but at the top the second round's
-# repair crashed (signal 11) after the first round's reroute had left setup
-# at -80.8 ps (trial T7).
+# locked. Only the nets whose pins changed lose their wires and get new
+# global routes. Every other net keeps its wires and the global route that
+# they were drawn in, which the repair's own global route replaces.
+#
+# Routing every net again, as runs S1 and S2 did, took 35 to 45 minutes a
+# round at the top. Keeping the wires without their old global routes did
+# not hold: at the top (trial T7) the router's first pass found 3,494
+# violations and redrew nets far from the changed ones, setup fell from
+# -2.9 to -80.8 ps, and the next round's repair crashed (signal 11); on a
+# routed top read into a new session the router stopped on nets whose wires
+# no longer met their global routes (checkConnectivity, trial E1).
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 
@@ -32,12 +36,93 @@ proc instance_state { block } {
   return $state
 }
 
-# The router is first run once over the routed design, so that every net has
-# a complete global route for the repair's estimates of the nets it changes.
-# Without it the repair stopped on a net whose route the detailed router had
-# already changed (RSZ-0074). Each round then reads the extracted parasitics
-# before the router starts to track the repair's changes.
-global_route -allow_congestion -congestion_iterations $::env(XFP_CONGESTION_ITERATIONS)
+# Pins of every signal net, with each pin's cell, place and orientation
+proc pin_state { block } {
+  set state [dict create]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                      [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [list port [$bterm getName]]
+    }
+    dict set state [$net getName] [lsort $pins]
+  }
+  return $state
+}
+
+# Global route of every signal net, as the router reads it
+proc guide_state { block } {
+  set state [dict create]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set via [$guide getViaLayer]
+      lappend guides [list [$guide getLayer] [expr { $via == "NULL" ? "" : $via }] [$guide getBox] \
+                        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    dict set state [$net getName] $guides
+  }
+  return $state
+}
+
+proc restore_guides { net guides } {
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  foreach entry $guides {
+    lassign $entry layer via box congested term jumper
+    set guide [odb::dbGuide_create $net $layer [expr { $via == "" ? "NULL" : $via }] $box $congested]
+    $guide setIsConnectedToTerm $term
+    $guide setIsJumper $jumper
+  }
+}
+
+# Nets whose entry differs between two states, or that the first lacks
+proc changed_nets { block before after } {
+  set nets {}
+  dict for { name entry } $after {
+    if { ![dict exists $before $name] || [dict get $before $name] != $entry } {
+      lappend nets [$block findNet $name]
+    }
+  }
+  return $nets
+}
+
+# Signal nets with two or more pins and no wires
+proc open_nets { block } {
+  set nets {}
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] == "NULL"
+         && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc destroy_wires { nets } {
+  set count 0
+  foreach net $nets {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
+# Global routes that the wires were drawn in
+set drawn [guide_state $block]
 
 for { set round 1 } { $round <= $::env(XFP_ECO_ROUNDS) } { incr round } {
   lassign [extracted_slack $block] setup hold
@@ -47,6 +132,12 @@ for { set round 1 } { $round <= $::env(XFP_ECO_ROUNDS) } { incr round } {
   if { $setup >= 0 && $hold >= 0 && $slew_pins == 0 } {
     break
   }
+
+  # The repair estimates the nets that it changes from a global route of
+  # the whole design, made afresh each round. Without it the repair stopped
+  # on a net whose route the detailed router had changed (RSZ-0074).
+  global_route -allow_congestion -congestion_iterations $::env(XFP_CONGESTION_ITERATIONS)
+  set pins_before [pin_state $block]
   global_route -start_incremental
 
   # Long nets that the extracted wires show over the slew limit first
@@ -65,42 +156,45 @@ for { set round 1 } { $round <= $::env(XFP_ECO_ROUNDS) } { incr round } {
       $inst setPlacementStatus LOCKED
     }
   }
-  # The setup repair can swap a gate's pins, which strips the wires of the
-  # nets that it edits without changing a cell
-  set open 0
-  foreach net [$block getNets] {
-    if { ![$net isSpecial] && [$net getWire] == "NULL"
-         && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
-      incr open
-    }
+  if { [llength $changed] > 0 } {
+    detailed_placement
   }
-  if { [llength $changed] == 0 && $open == 0 } {
-    utl::info FLW 971 "ECO round $round changed nothing."
-    global_route -end_incremental -allow_congestion
-    foreach inst [$block getInsts] {
-      if { [$inst getPlacementStatus] == "LOCKED" && ![[$inst getMaster] isBlock] } {
-        $inst setPlacementStatus PLACED
-      }
-    }
-    break
-  }
-  detailed_placement
   foreach inst [$block getInsts] {
     if { [$inst getPlacementStatus] == "LOCKED" && ![[$inst getMaster] isBlock] } {
       $inst setPlacementStatus PLACED
     }
   }
 
-  # Route every signal net again
-  set nets [$block getNets]
-  set rerouted 0
-  foreach net $nets {
-    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
+  # A round can change nets without changing a cell: the setup repair swaps
+  # the pins of a gate, and the nets that it edits lose their wires.
+  set reroute [changed_nets $block $pins_before [pin_state $block]]
+  set open    [llength [open_nets $block]]
+  destroy_wires $reroute
+  if { [llength $changed] == 0 && [llength $reroute] == 0 && $open == 0 } {
+    utl::info FLW 971 "ECO round $round changed nothing."
+    global_route -end_incremental -allow_congestion
+    foreach net [$block getNets] {
+      if { ![$net isSpecial] && [dict exists $drawn [$net getName]] } {
+        restore_guides $net [dict get $drawn [$net getName]]
+      }
+    }
+    break
+  }
+  global_route -end_incremental -allow_congestion
+
+  # Nets with wires get back the global routes that they were drawn in, and
+  # the others keep their new ones for the next round.
+  set kept 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    if { [$net getWire] != "NULL" && [dict exists $drawn [$net getName]] } {
+      restore_guides $net [dict get $drawn [$net getName]]
+      incr kept
     }
   }
-  utl::info FLW 972 "ECO round $round: [llength $changed] cells new or resized, $rerouted nets routed again."
-  global_route -end_incremental -allow_congestion
+  set drawn [guide_state $block]
+  utl::info FLW 972 "ECO round $round: [llength $changed] cells new or resized, [llength $reroute] nets with new pins and $open without wires routed again, $kept nets kept."
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 }
