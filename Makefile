@@ -86,7 +86,8 @@ ABSTRACT_NEEDS_4_cts   = cts-automaton
 ABSTRACT_NEEDS_6_final = gds-automaton
 ABSTRACT_PLACE_DIR     = $(FLOW_BUILD)/abstract_place
 
-VIEW_FILES      = xfp_automaton.lef xfp_automaton_slow.lib xfp_automaton_typical.lib xfp_automaton_fast.lib
+VIEW_FILES      = xfp_automaton.lef xfp_automaton_slow.lib xfp_automaton_slow_hold.lib \
+                  xfp_automaton_typical.lib xfp_automaton_fast.lib
 VIEW_INPUTS     = $(SNAPSHOT)/flow/scripts/abstract.tcl $(SNAPSHOT)/flow/scripts/hold_view.py \
                   $(wildcard $(SNAPSHOT)/constraints/xfp_automaton*.sdc)
 VIEWS_OF        = $(AUTOMATON_RESULTS)/views_$(1)

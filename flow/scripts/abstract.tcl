@@ -37,18 +37,39 @@ set view   $views/$::env(DESIGN_NAME)_$corner.lib
 write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner $view
 
 # ----------------------------------------------------------------------------
-# Hold view
+# Hold views
 # ----------------------------------------------------------------------------
 # write_timing_model gives each clock-to-output arc the delay of the latest
 # register path. At FF the view of run S2 read 399 ps from clk to
 # push_state[7], whose earliest path takes 205 ps, and flat timing found the
 # top's hold 59.5 ps short at those outputs where the view showed it met.
 # The corners named in XFP_HOLD_VIEWS time hold only, so their clock-to-output
-# arcs are scaled down to the earliest register path of each output. Both
-# paths are timed without derates, which the top applies to the view again.
-# A placed partition's views serve the top's placement alone and keep the
-# latest paths.
-if { $corner in $::env(XFP_HOLD_VIEWS) && ![string match {[123]_*} $::env(XFP_STAGE)] } {
+# arcs are scaled down to the earliest register path of each output. A corner
+# named in XFP_SPLIT_VIEWS times both, so its view keeps the latest paths and
+# a copy of it (NAME_CORNER_hold.lib) gets the earliest, which the top reads
+# for hold alone: at SS, flat timing of run S2 missed hold by 27.4 ps at
+# outputs whose view showed it met. Both paths are timed without derates,
+# which the top applies to the view again. A placed partition's views serve
+# the top's placement alone and keep the latest paths.
+set late_stage [expr { ![string match {[123]_*} $::env(XFP_STAGE)] }]
+set split      [expr { $corner in $::env(XFP_SPLIT_VIEWS) }]
+if { $split } {
+  set hold_view $views/$::env(DESIGN_NAME)_${corner}_hold.lib
+  set channel [open $view r]
+  set text    [read $channel]
+  close $channel
+  set name $::env(DESIGN_NAME)_$corner
+  if { ![regsub "library \\(\\s*$name\\s*\\)" $text "library (${name}_hold)" text] } {
+    utl::error FLW 926 "No library $name in $view."
+  }
+  set channel [open $hold_view w]
+  puts -nonewline $channel $text
+  close $channel
+} else {
+  set hold_view $view
+}
+
+if { $late_stage && ($split || $corner in $::env(XFP_HOLD_VIEWS)) } {
   unset_timing_derate
   set registers [all_registers -clock_pins]
   set arrivals  [open $views/$::env(DESIGN_NAME)_${corner}_arrivals.txt w]
@@ -65,7 +86,7 @@ if { $corner in $::env(XFP_HOLD_VIEWS) && ![string match {[123]_*} $::env(XFP_ST
     }
   }
   close $arrivals
-  exec python3 $::env(XFP_SCRIPTS)/hold_view.py $view \
+  exec python3 $::env(XFP_SCRIPTS)/hold_view.py $hold_view \
     $views/$::env(DESIGN_NAME)_${corner}_arrivals.txt >@ stdout
 }
 

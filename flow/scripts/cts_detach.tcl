@@ -45,6 +45,7 @@ utl::info FLW 961 "Took [llength $::xfp_detached] macro clock pins off the tree.
 # after it, on a trial top, the worst setup into the partition before repair
 # fell from -128.5 to -232.8 ps.
 set block       [ord::get_db_block]
+source $::env(XFP_SCRIPTS)/hold_views.tcl
 set strong_gate [[ord::get_db] findMaster $::env(XFP_BLOCK_GATE_MASTER)]
 foreach inst [$block getInsts] {
   if { ![string match ICG* [[$inst getMaster] getName]] } {

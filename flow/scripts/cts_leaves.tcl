@@ -121,7 +121,7 @@ while { [llength $queue] > 0 } {
 if { $splits > 0 } {
   global_connect
 }
-utl::info FLW 976 "$splits leaf clock buffers added to split wide leaves."
+utl::info FLW 977 "$splits leaf clock buffers added to split wide leaves."
 
 set moved 0
 foreach net [$block getNets] {

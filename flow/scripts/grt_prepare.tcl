@@ -5,6 +5,8 @@
 # wire model assumes. Run P5 routed them on M2 to M5, and the gated trees'
 # skew then grew until shift paths missed hold by 76 ps.
 
+source $::env(XFP_SCRIPTS)/hold_views.tcl
+
 # ----------------------------------------------------------------------------
 # Overflow left to the detailed router
 # ----------------------------------------------------------------------------

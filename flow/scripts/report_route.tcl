@@ -7,6 +7,7 @@ load_design $stage.odb $stage.sdc
 set_propagated_clock [all_clocks]
 
 set block   [ord::get_db_block]
+source $::env(XFP_SCRIPTS)/hold_views.tcl
 set summary [open $::env(REPORTS_DIR)/${stage}_summary.txt w]
 
 proc record { channel key value } {

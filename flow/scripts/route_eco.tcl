@@ -16,6 +16,7 @@
 # no longer met their global routes (checkConnectivity, trial E1).
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
+source $::env(XFP_SCRIPTS)/hold_views.tcl
 
 proc extracted_slack { block } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -27,6 +27,10 @@ BLOCK_SLOW_LIBS    = $(VIEW_DIR_$(XFP_TOP_VIEWS))/xfp_automaton_slow.lib
 BLOCK_FAST_LIBS    = $(VIEW_DIR_$(XFP_TOP_VIEWS))/xfp_automaton_fast.lib
 export ADDITIONAL_LEFS += $(ABSTRACT_PLACE_DIR)/xfp_automaton.lef
 
+# Hold at SS reads the partition's copy of the slow view with the earliest
+# register paths (hold_views.tcl)
+export XFP_MIN_VIEWS = slow $(VIEW_DIR_$(XFP_TOP_VIEWS))/xfp_automaton_slow_hold.lib
+
 # The partition's layout is merged into the top's GDS
 export ADDITIONAL_GDS  += $(ABSTRACT_DIR)/xfp_automaton.gds
 
@@ -69,5 +73,6 @@ $(XFP_RESULTS)/1_synth.odb:                  $(ABSTRACT_PLACE_DIR)/xfp_automaton
 $(XFP_RESULTS)/2_4_floorplan_pdn.odb:        $(POST_PDN_TCL)
 $(XFP_RESULTS)/4_1_cts.odb:                  $(XFP_SCRIPTS)/cts_repair.tcl $(XFP_SCRIPTS)/cts_leaves.tcl \
                                              $(ABSTRACT_DIR)/xfp_automaton_slow.lib \
-                                             $(ABSTRACT_DIR)/xfp_automaton_fast.lib
+                                             $(ABSTRACT_DIR)/xfp_automaton_fast.lib \
+                                             $(ABSTRACT_DIR)/xfp_automaton_slow_hold.lib
 

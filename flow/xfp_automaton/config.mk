@@ -22,8 +22,10 @@ export IO_PLACER_H       = M4
 export IO_PLACER_V       = M5
 
 # The fast view times the top's hold alone, so its clock-to-output arcs take
-# the earliest register path (abstract.tcl)
-export XFP_HOLD_VIEWS = fast
+# the earliest register path, and the slow one gets a copy that does for
+# the top's hold at SS (abstract.tcl)
+export XFP_HOLD_VIEWS  = fast
+export XFP_SPLIT_VIEWS = slow
 
 # Four chains on scan_in[3:0] and scan_out[3:0], all on the partition clock
 export XFP_SCAN_CHAINS = clk 4
