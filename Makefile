@@ -225,9 +225,29 @@ early: place
 	signoff run signoff/xfp.toml --early $(PLACED_TOP) \
 	  --out $(SIGNOFF_BUILD)/xfp.early
 
-# The check must refuse a file that is no database before it is trusted
+# The check must refuse a file that is no database, and a partition that
+# shifts in one chain too few, before it is trusted
+SCAN_BALANCE_BAD      = tests/cases/scan_balance_bad
+SCAN_BALANCE_BAD_EDIT = $(SCAN_BALANCE_BAD)/four_chains.tcl
+SCAN_BALANCE_BAD_ODB  = $(FLOW_BUILD)/scan_balance_bad/xfp_automaton.odb
+
 floorplan-check: place
 	! python3 scripts/check_floorplan.py tests/cases/floorplan_bad/not_a_database.odb
+	mkdir -p $(dir $(SCAN_BALANCE_BAD_ODB))
+	XFP_DATABASE=$(PLACED_AUTOMATON) XFP_BAD_DATABASE=$(SCAN_BALANCE_BAD_ODB) \
+	  openroad -no_init -no_splash -exit $(SCAN_BALANCE_BAD)/write_bad.tcl
+	if python3 scripts/check_floorplan.py $(SCAN_BALANCE_BAD_ODB) --level xfp_automaton \
+	     > $(SCAN_BALANCE_BAD_ODB).xfp_automaton.log; then \
+	  false; \
+	else \
+	  grep "^FAIL  scan/balance" $(SCAN_BALANCE_BAD_ODB).xfp_automaton.log; \
+	fi
+	if python3 scripts/check_floorplan.py $(PLACED_TOP) --level xfp --partition $(SCAN_BALANCE_BAD_ODB) \
+	     > $(SCAN_BALANCE_BAD_ODB).xfp.log; then \
+	  false; \
+	else \
+	  grep "^FAIL  scan/balance" $(SCAN_BALANCE_BAD_ODB).xfp.log; \
+	fi
 	python3 scripts/check_floorplan.py $(PLACED_AUTOMATON) --level xfp_automaton
 	python3 scripts/check_floorplan.py $(PLACED_TOP) --level xfp --partition $(PLACED_AUTOMATON)
 
@@ -267,6 +287,12 @@ scan-shift: $(CHECK_NEEDS_$(CHECK_STAGE))
 	  false; \
 	else \
 	  grep "^FAIL .* chain .* seen" $(CHECKS_BUILD)/scan_bad.log; \
+	fi
+	if python3 scripts/scan_shift.py $(CHECK_ARGS) --level xfp_automaton --edit $(SCAN_BALANCE_BAD_EDIT) \
+	     --work $(CHECKS_BUILD)/scan_balance_bad > $(CHECKS_BUILD)/scan_balance_bad.log; then \
+	  false; \
+	else \
+	  grep "^FAIL .* balance " $(CHECKS_BUILD)/scan_balance_bad.log; \
 	fi
 	python3 scripts/scan_shift.py $(CHECK_ARGS) --work $(CHECKS_BUILD)/scan
 

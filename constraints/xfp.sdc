@@ -68,20 +68,20 @@ set_input_delay  {*}$register_outside -min 0                $register_inputs
 set_output_delay {*}$register_outside -max $register_budget $register_outputs
 set_output_delay {*}$register_outside -min 0                $register_outputs
 
-# Test ports. Chain 11 holds the flip-flops on reg_clk, so its ends count
+# Test ports. Chain 10 holds the flip-flops on reg_clk, so its ends count
 # from that clock.
 set core_scan_in  {}
 set core_scan_out {}
 for {set chain 0} {$chain < 16} {incr chain} {
-  if {$chain != 11} {
+  if {$chain != 10} {
     lappend core_scan_in  "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
   }
 }
 set core_test_inputs      [get_ports [concat test_mode scan_en $core_scan_in]]
 set core_test_outputs     [get_ports $core_scan_out]
-set register_test_inputs  [get_ports {scan_in[11]}]
-set register_test_outputs [get_ports {scan_out[11]}]
+set register_test_inputs  [get_ports {scan_in[10]}]
+set register_test_outputs [get_ports {scan_out[10]}]
 set_input_delay  {*}$core_outside     -max $core_test_budget     $core_test_inputs
 set_input_delay  {*}$core_outside     -min 0                     $core_test_inputs
 set_output_delay {*}$core_outside     -max $core_test_budget     $core_test_outputs

@@ -136,11 +136,10 @@ synchronizers, opens the clamps and the partition clock gate, and forces
 ``pf_power_req`` high. The tester waits for ``pf_power_ack`` to rise before it
 shifts, so that the partition's chains are powered. The 16 chains then shift
 from ``scan_in`` to ``scan_out`` with ``scan_en`` high, at up to 100 MHz on
-``clk`` and ``reg_clk``. Chains 12 to 15 run through the VDD_PF partition and
-chain 11 holds the ``reg_clk`` flip-flops. The chains are very unbalanced. At
-``FILTER_COUNT`` = 64 (runs P2 and T2) chains 12 to 15 hold about 2,270
-flip-flops each, chains 0 to 10 about 1,090 and chain 11 holds 87, so a load
-takes about 2,270 shift cycles, about 23 us at 100 MHz.
+``clk`` and ``reg_clk``. Chains 11 to 15 run through the VDD_PF partition and
+chain 10 holds the ``reg_clk`` flip-flops (interface specification, section
+11). At ``FILTER_COUNT`` = 32 the longest chain holds 1,195 flip-flops, so a
+load takes 1,195 shift cycles, about 12 us at 100 MHz.
 
 Test mode is left through a core reset. The tester asserts ``rst_n``, lowers
 ``test_mode`` and releases ``rst_n``. The power control then completes the

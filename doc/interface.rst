@@ -54,8 +54,8 @@ Port                      Dir    Clock    Function
 ``pf_power_ack``          in     async    VDD_PF power acknowledge from the chip
 ``test_mode``             in     static   test mode
 ``scan_en``               in     clk      scan shift enable
-``scan_in[15:0]``         in     clk      scan chain inputs, bit 11 on ``reg_clk``
-``scan_out[15:0]``        out    clk      scan chain outputs, bit 11 on ``reg_clk``
+``scan_in[15:0]``         in     clk      scan chain inputs, bit 10 on ``reg_clk``
+``scan_out[15:0]``        out    clk      scan chain outputs, bit 10 on ``reg_clk``
 ========================  =====  =======  =============================================
 
 ``rst_n``, ``reg_rst_n`` and ``por_n`` may be asserted at any time. Each is
@@ -650,8 +650,20 @@ core, its registers and its traffic are unaffected.
 =============
 
 In test mode with ``scan_en`` high, the sixteen chains shift from
-``scan_in`` to ``scan_out``, one bit per ``clk`` cycle. Chains 12 to 15 run
-through the partition and the others through the always-on logic, so that
-no chain crosses a domain or a clock. Chain 11 holds the flip-flops on
-``reg_clk``. ``test_mode`` bypasses the reset synchronizers, and ``scan_en``
-opens every clock gate during shift.
+``scan_in`` to ``scan_out``, one bit per clock cycle. Chain N runs from
+``scan_in[N]`` to ``scan_out[N]``, and no chain crosses a domain or a clock.
+``test_mode`` bypasses the reset synchronizers, and ``scan_en`` opens every
+clock gate during shift. Each scan flip-flop inverts the bit that it shifts,
+so a chain of odd length inverts its pattern. The chains and their lengths
+at ``FILTER_COUNT`` = 32 are given in the table below.
+
+==========  ===========  ========  ==============  ===============================================
+Chains      Clock        Domain    Flip-flops      Contents
+==========  ===========  ========  ==============  ===============================================
+0 to 9      ``clk``      VDD       1,157 to 1,160  top level
+10          ``reg_clk``  VDD       87              register port handshake and holding registers
+11 to 15    ``clk``      VDD_PF    1,194 or 1,195  partition chains 0 to 4, through the clamps
+==========  ===========  ========  ==============  ===============================================
+
+The flow writes the order and length of every chain to ``scan_chains.json``
+in each level's reports folder.

@@ -209,13 +209,13 @@ module xfp
   logic                  partition_table_done;
   logic [31:0]           partition_table_read_data;
   logic                  partition_busy_raw;
-  logic [3:0]            partition_scan_out;
+  logic [4:0]            partition_scan_out;
 
   xfp_automaton u_automaton (
     .clk              (partition_clk),
     .rst_n            (partition_rst_n),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[15:12]),
+    .scan_in          (scan_in[15:11]),
     .scan_out         (partition_scan_out),
     .event_valid      (event_valid),
     .event_flow       (event_flow),
@@ -246,11 +246,11 @@ module xfp
   logic                  table_done;
   logic [31:0]           table_read_data;
 
-  // Kept for the scan chains 12 to 15, which are stitched through the
+  // Kept for the scan chains 11 to 15, which are stitched through the
   // partition after synthesis and leave through these clamps.
   // verilator lint_off UNUSEDSIGNAL
   (* keep *)
-  logic [3:0]            partition_scan_clamped;
+  logic [4:0]            partition_scan_clamped;
   // verilator lint_on UNUSEDSIGNAL
 
   xfp_clamp #(
@@ -302,7 +302,7 @@ module xfp
   );
 
   xfp_clamp #(
-    .WIDTH (4)
+    .WIDTH (5)
   ) u_clamp_scan_out (
     .clamp (clamp_enable),
     .d     (partition_scan_out),

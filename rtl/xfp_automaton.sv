@@ -8,9 +8,9 @@ module xfp_automaton
   input  logic                    rst_n,
   input  logic                    scan_en,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [3:0]              scan_in,
+  input  logic [4:0]              scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [3:0]              scan_out,
+  output logic [4:0]              scan_out,
 
   input  logic                    event_valid,
   input  logic [FLOW_BITS-1:0]    event_flow,

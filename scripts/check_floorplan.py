@@ -34,10 +34,15 @@ TOP_LAYER = {"xfp": "M7", PARTITION: "M5"}
 
 # Chains of each level by clock, as the flow settings give them, and all the
 # chains from scan_in to scan_out, the partition's included at the top
-OWN_CHAINS       = {"xfp": {"clk": 11, "reg_clk": 1}, PARTITION: {"clk": 4}}
-CHAIN_COUNT      = {"xfp": 16, PARTITION: 4}
-REGISTER_CHAIN   = 11
-PARTITION_CHAINS = range(12, 16)
+OWN_CHAINS       = {"xfp": {"clk": 10, "reg_clk": 1}, PARTITION: {"clk": 5}}
+CHAIN_COUNT      = {"xfp": 16, PARTITION: 5}
+REGISTER_CHAIN   = 10
+PARTITION_CHAINS = range(11, 16)
+
+# The longest chain sets the shift time, so no chain on the core clock may
+# exceed the mean of the core clock's chains, the partition's included at the
+# top, by more than this
+CHAIN_BALANCE_PCT = 5.0
 
 
 class Report:
@@ -507,7 +512,7 @@ def trace_chain(block, bterm):
             return chain
         if kind == "partition":
             inst, bit = item
-            chain["partitions"].append(inst.getName())
+            chain["partitions"].append((inst.getName(), bit))
             outputs = [i for i in inst.getITerms() if i.getMTerm().getName() == f"scan_out[{bit}]"]
             net = outputs[0].getNet() if outputs else None
             continue
@@ -520,7 +525,23 @@ def trace_chain(block, bterm):
         net = outputs[0].getNet() if outputs else None
 
 
-def check_scan(report, level, block, settings):
+def check_balance(report, lengths):
+    # lengths: flops of each core clock chain by index, None where untraced
+    untraced = sorted(index for index, length in lengths.items() if length is None)
+    if untraced or not lengths:
+        report.item(False, "scan/balance", "core clock chains not all traced"
+                    + (f" (chains {', '.join(str(index) for index in untraced)})" if untraced else ""))
+        return
+    mean = sum(lengths.values()) / len(lengths)
+    longest = max(lengths, key=lambda index: lengths[index])
+    excess = 100.0 * (lengths[longest] / mean - 1.0) if mean else float("inf")
+    report.item(excess <= CHAIN_BALANCE_PCT, "scan/balance",
+                f"longest core clock chain {longest} holds {lengths[longest]} flops, {excess:.1f}% over "
+                f"the mean of {len(lengths)} chains ({mean:.1f}), limit {CHAIN_BALANCE_PCT:.0f}%; "
+                f"{min(lengths.values())} to {lengths[longest]} flops")
+
+
+def check_scan(report, level, block, settings, partition_block=None):
     words = settings.get("XFP_SCAN_CHAINS", "").split()
     try:
         configured = {words[i]: int(words[i + 1]) for i in range(0, len(words), 2)}
@@ -532,15 +553,30 @@ def check_scan(report, level, block, settings):
 
     inputs = sorted((b for b in block.getBTerms() if bus_bit(b.getName(), "scan_in") is not None),
                     key=lambda b: bus_bit(b.getName(), "scan_in"))
+    partition_lengths = {}
+    if partition_block is not None:
+        for bterm in partition_block.getBTerms():
+            bit = bus_bit(bterm.getName(), "scan_in")
+            if bit is not None:
+                inner = trace_chain(partition_block, bterm)
+                partition_lengths[bit] = None if inner["fault"] else len(inner["flops"])
+
     stitched = 0
+    core_lengths = {}
     for bterm in inputs:
         index = bus_bit(bterm.getName(), "scan_in")
         chain = trace_chain(block, bterm)
         name = f"scan/chain{index}"
+        core_clock = not (level == "xfp" and index == REGISTER_CHAIN)
         if chain["fault"]:
             report.item(False, name, chain["fault"])
+            if core_clock:
+                core_lengths[index] = None
             continue
         stitched += 1
+        if core_clock:
+            inner = [partition_lengths.get(bit) for _, bit in chain["partitions"]]
+            core_lengths[index] = None if None in inner else len(chain["flops"]) + sum(inner)
         clocks = {clock_root(flop) for flop in chain["flops"]}
         last = chain["flops"][-1].getName() if chain["flops"] else ""
         problems = []
@@ -549,7 +585,7 @@ def check_scan(report, level, block, settings):
         if chain["flops"] and chain["partitions"]:
             problems.append("crosses from VDD into VDD_PF")
         if level == "xfp" and (index in PARTITION_CHAINS) != bool(chain["partitions"]):
-            problems.append("partition chains are 12 to 15")
+            problems.append(f"partition chains are {PARTITION_CHAINS[0]} to {PARTITION_CHAINS[-1]}")
         if len(clocks) > 1:
             problems.append(f"mixes clocks {sorted(str(c) for c in clocks)}")
         expected_clock = "reg_clk" if level == "xfp" and index == REGISTER_CHAIN else "clk"
@@ -557,10 +593,13 @@ def check_scan(report, level, block, settings):
             problems.append(f"clocked by {sorted(str(c) for c in clocks)}, not {expected_clock}")
         if "stage_one" in last:
             problems.append("ends on a synchronizer's first stage")
-        where = f"{len(chain['flops'])} flops" + (f", through {', '.join(chain['partitions'])}" if chain["partitions"] else "")
+        through = [f"{inst} chain {bit} of {partition_lengths.get(bit, 'unknown')} flops"
+                   for inst, bit in chain["partitions"]]
+        where = f"{len(chain['flops'])} flops" + (f", through {', '.join(through)}" if through else "")
         report.item(not problems, name, where + ("; " + "; ".join(problems) if problems else ""))
     report.item(stitched == CHAIN_COUNT[level], "scan/count",
                 f"{stitched} chains from scan_in to scan_out (expected {CHAIN_COUNT[level]})")
+    check_balance(report, core_lengths)
 
 
 # ----------------------------------------------------------------------------
@@ -631,7 +670,7 @@ def main():
     check_keepouts(report, block, settings)
     check_pins(report, level, block)
     check_orientation(report, block)
-    check_scan(report, level, block, settings)
+    check_scan(report, level, block, settings, partition_block)
     check_layers(report, level, db, block, settings)
 
     if report.failed:

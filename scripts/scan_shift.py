@@ -13,6 +13,8 @@ import subprocess
 import sys
 import time
 
+from check_floorplan import CHAIN_BALANCE_PCT
+
 PROJECT_DIR = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLOW_HOME   = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 STDCELL_DIR = os.path.join(FLOW_HOME, "platforms", "asap7", "verilog", "stdcell")
@@ -26,6 +28,7 @@ SCAN_FLOP          = re.compile(r"^\s+(SDFH\w+)\s+(\\\S+|\w+)\s*\(")
 INSTANCE           = re.compile(r"^\s+([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\(")
 NOT_MASTERS        = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule"}
 TIMEOUT_S          = 1200
+CORE_CLOCK         = "clk"
 
 # ----------------------------------------------------------------------------
 # Shift pattern
@@ -263,6 +266,33 @@ def shift_distances(stream, output, pattern_length):
     return found
 
 
+# The longest chain on the core clock sets the shift time. The mean comes
+# from the chain report, whose flops the netlist check has matched, and the
+# shift runs long enough to see any chain that the limit allows, so a core
+# clock chain seen at no single distance is too long or broken.
+def balance_limit(chains):
+    lengths = [length for _, clock, length, _ in chains if clock == CORE_CLOCK]
+    if not lengths:
+        return 0.0, 0
+    mean = sum(lengths) / len(lengths)
+    return mean, int(mean * (1.0 + CHAIN_BALANCE_PCT / 100.0))
+
+
+def report_balance(report, level, chains, shifted):
+    mean, allowed = balance_limit(chains)
+    unseen = sorted(index for index, length in shifted.items() if length is None)
+    if unseen or not shifted:
+        report(False, f"{level} balance  {CORE_CLOCK} chains {unseen or 'none'} seen at no single distance up to "
+               f"{allowed}, the limit of {CHAIN_BALANCE_PCT:.0f}% over the mean of {mean:.1f}")
+        return
+    mean = sum(shifted.values()) / len(shifted)
+    longest = max(shifted, key=lambda index: shifted[index])
+    excess = 100.0 * (shifted[longest] / mean - 1.0)
+    report(excess <= CHAIN_BALANCE_PCT,
+           f"{level} balance  longest {CORE_CLOCK} chain {longest} shifts {shifted[longest]}, {excess:.1f}% over "
+           f"the mean of {len(shifted)} chains ({mean:.1f}), limit {CHAIN_BALANCE_PCT:.0f}%")
+
+
 # ----------------------------------------------------------------------------
 # One level
 # ----------------------------------------------------------------------------
@@ -292,7 +322,7 @@ def shift_level(args, level, report):
     models = cell_models(os.path.join(args.work, "cells")) + macro_models()
     check_models(netlists, models)
 
-    longest = max(chain[2] for chain in chains)
+    longest = max(max(chain[2] for chain in chains), balance_limit(chains)[1])
     pattern_length = len(chain_pattern(0))
     cycles = longest + pattern_length + TAIL_CYCLES
     stimulus = os.path.join(work_dir, "stimulus.txt")
@@ -309,12 +339,16 @@ def shift_level(args, level, report):
     power_request, outputs = read_trace(trace, len(chains), cycles)
     if level == TOP:
         report(power_request == "1", f"{level} pf_power_req  {power_request} in test mode")
+    shifted = {}
     for (index, clock, length, through), stream, output in zip(chains, streams, outputs):
         found = shift_distances(stream, output, pattern_length)
         seen = ", ".join(f"{distance} {POLARITY[polarity]}" for distance, polarity in found)
         text = (f"{level} chain {index:2}  {clock:7}  length {length:5} {POLARITY[length % 2]:8}"
                 f"  seen {seen or 'none':14}  {through}")
         report(found == [(length, length % 2)], text.rstrip())
+        if clock == CORE_CLOCK:
+            shifted[index] = found[0][0] if len(found) == 1 else None
+    report_balance(report, level, chains, shifted)
     print(f"time   {level}: netlists {netlist_s:.0f} s, compile {compile_s:.0f} s, "
           f"{cycles} shift cycles {simulate_s:.0f} s")
 

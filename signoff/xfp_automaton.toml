@@ -68,7 +68,7 @@ reason = "table accesses are whole 32-bit words, so the byte address bits are no
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the four chains are stitched to the scan ports after synthesis"
+reason = "the five chains are stitched to the scan ports after synthesis"
 
 # ----------------------------------------------------------------------------
 # Port budgets, the top level's share of each cycle

@@ -8,7 +8,7 @@ module scan_shift_tb #(
   parameter int CYCLES    = 4096
 );
 
-  localparam int  CHAINS       = TOP_LEVEL ? 16 : 4;
+  localparam int  CHAINS       = TOP_LEVEL ? 16 : 5;
   localparam real PERIOD       = 10.0;
   localparam int  RESET_CYCLES = 8;
   localparam int  SETUP_CYCLES = 4;

@@ -63,9 +63,9 @@ export XFP_LEAF_DISTANCE          = 10
 
 export POST_PDN_TCL      = $(XFP_SCRIPTS)/pdn_xfp_finish.tcl
 
-# Chains 0 to 10 on clk and chain 11 on reg_clk. Chains 12 to 15 are the
+# Chains 0 to 9 on clk and chain 10 on reg_clk. Chains 11 to 15 are the
 # partition's own, wired to their ports at the floorplan.
-export XFP_SCAN_CHAINS = clk 11 reg_clk 1
+export XFP_SCAN_CHAINS = clk 10 reg_clk 1
 
 $(XFP_RESULTS)/1_1_yosys_canonicalize.rtlil: $(SYNTH_CANONICALIZE_TCL)
 $(XFP_RESULTS)/1_synth.odb:                  $(ABSTRACT_PLACE_DIR)/xfp_automaton_slow.lib \

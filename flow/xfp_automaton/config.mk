@@ -27,8 +27,8 @@ export IO_PLACER_V       = M5
 export XFP_HOLD_VIEWS  = fast
 export XFP_SPLIT_VIEWS = slow
 
-# Four chains on scan_in[3:0] and scan_out[3:0], all on the partition clock
-export XFP_SCAN_CHAINS = clk 4
+# Five chains on scan_in[4:0] and scan_out[4:0], all on the partition clock
+export XFP_SCAN_CHAINS = clk 5
 
 # The final report's drop analysis runs on the partition's own rail
 export PWR_NETS_VOLTAGES = VDD_PF 0.63

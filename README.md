@@ -87,7 +87,7 @@ confirmed by a full run:
   203 um of wire
 - the RTL comparison: 341 classifier registers differ and 515 are
   undecided, while equivalence and the bench on the netlist pass
-- the size, about twice the target, and unbalanced scan chains
+- the size, about twice the target
 
 ## Building and testing
 
