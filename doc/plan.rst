@@ -59,10 +59,10 @@ Stack exchange       out        ``push_state[12:0]``
 Matches              out        ``match_valid``, ``match_vector[95:0]``
 Table port           in         ``table_request``, ``table_write``, ``table_address[13:0]``, ``table_write_data``
 Table port           out        ``table_done``, ``table_read_data[31:0]``, ``busy``
-Clock, reset, scan   in / out   ``clk``, ``rst_n``, ``scan_en``, ``scan_in[3:0]`` / ``scan_out[3:0]``
+Clock, reset, scan   in / out   ``clk``, ``rst_n``, ``scan_en``, ``scan_in[4:0]`` / ``scan_out[4:0]``
 ===================  =========  ==================================================================================
 
-That is 122 input and 148 output pins, so the clamps take 148 AND gates.
+That is 123 input and 149 output pins, so the clamps take 149 AND gates.
 
 ``FILTER_COUNT`` is the one constant that moves size much. Each filter adds 64
 match bits (one per flow) and 31 accept-mask bits in the partition and 8 bits
@@ -101,7 +101,7 @@ Clock                Period    Enters               Reaches
 ===================  ========  ===================  ================================================================
 ``clk``              1.25 ns   north, west third    every register but the register port's handshake registers
 partition clock      1.25 ns   top's clock gate     partition registers and the four partition SRAMs
-``reg_clk``          10 ns     west edge            register port handshake and holding registers, scan chain 11
+``reg_clk``          10 ns     west edge            register port handshake and holding registers, scan chain 10
 ===================  ========  ===================  ================================================================
 
 Each 64-entry flow file has one clock gate per flow, so a write clocks only the
@@ -535,21 +535,43 @@ latest register path. ``flow/scripts/abstract.tcl`` now scales the fast
 view's clock-to-output arcs to each output's earliest register path, since
 the top times hold alone with it. ``signoff/pending`` gives the figures.
 
-Scan uses 16 chains. Chains 12 to 15 run through the partition, chain 11 holds
-the ``reg_clk`` flip-flops, and chains 0 to 10 the rest of the top level, so no
-chain crosses a domain or a clock. Synthesis maps without SLVT cells, and
-``flow/scripts/scan_replace.tcl`` swaps every flip-flop for the ``SDFH`` scan
-flip-flop of the same drive. At ``FILTER_COUNT`` = 32 the partition's four
-chains hold 1,493 or 1,494 flip-flops, chains 0 to 10 hold 1,052 to 1,056 and
-chain 11 holds 87. The partition's chains set the shift time, about 15 us per
-load at 100 MHz. Five partition chains and ten top chains of about 1,200 would
-balance them, which needs one more partition scan port.
+Scan uses 16 chains, and no chain crosses a domain or a clock. Synthesis maps
+without SLVT cells, and ``flow/scripts/scan_replace.tcl`` swaps every
+flip-flop for the ``SDFH`` scan flip-flop of the same drive. The longest
+chain sets the shift time, so the flip-flops on the core clock of both levels
+are shared out over 15 chains of nearly equal length. At ``FILTER_COUNT`` = 32
+the partition holds 5,974 of them and the top level 11,575, and the
+partition's share of the chains follows from the mean of 1,169.9 flip-flops a
+chain, as the table below shows.
+
+=====================  ==========  ======  ==================  =================
+Level                  Flip-flops  Chains  Flip-flops a chain  Longest over mean
+=====================  ==========  ======  ==================  =================
+partition, at freeze   5,974       4       1,493 or 1,494      27.7%
+partition              5,974       5       1,194 or 1,195      2.1%
+top level, ``clk``     11,575      10      1,157 to 1,160      -0.8%
+=====================  ==========  ======  ==================  =================
+
+The partition therefore has five chains on ``scan_in[4:0]`` and
+``scan_out[4:0]`` and the top level ten on ``clk``, chains 0 to 9, with chain
+10 on ``reg_clk`` and chains 11 to 15 through the partition.
+``scripts/check_floorplan.py`` and ``scripts/scan_shift.py`` fail when the
+longest chain on the core clock exceeds the mean of those chains by more
+than 5%. A load takes 1,195 shift cycles, about 12 us at 100 MHz, against
+15 us with four partition chains.
 
 9.1 RTL freeze
 --------------
 
-The RTL is frozen at commit b807974. The files under ``rtl/`` have not
-changed since, and a later change needs a reason from a report, a review
-finding or a failing test. At the freeze the bench passes all eleven runs,
-line and branch coverage are 99.7% and 99.6%, and the top's mutant run
-catches 28 of 30 and 18 of 20.
+The RTL is frozen at commit b807974, and a later change needs a reason from
+a report, a review finding or a failing test. Two changes have been made
+since. The partition's scan ports grew from four to five bits, with their
+clamp in the top level, because the partition's four chains were 27.7%
+longer than the mean and set the shift time (section 9). The classifier's
+``beat_second`` array is declared packed, because synthesis built it as a
+memory, merged its write ports and widened its words, so that its flip-flops
+took names that mean other bits in the RTL, and the sign-off comparison of
+registers paired the wrong ones (177 differences in run S2, none on a netlist
+synthesized after the change). At the freeze the
+bench passes all eleven runs, line and branch coverage are 99.7% and 99.6%,
+and the top's mutant run catches 28 of 30 and 18 of 20.

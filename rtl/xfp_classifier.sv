@@ -195,8 +195,11 @@ module xfp_classifier
   // --------------------------------------------------------------------------
   // Class register, loaded from the port beside the ingress register
   // --------------------------------------------------------------------------
-  logic [3:0] beat_class  [BYTE_LANES];
-  logic [3:0] beat_second [QUARTERS][STATES];
+  logic [3:0] beat_class [BYTE_LANES];
+
+  // Packed, so that synthesis builds plain flip-flops rather than a memory
+  // whose words it may widen and renumber
+  logic [QUARTERS-1:0][STATES-1:0][3:0] beat_second;
 
   // The first two bytes of each quarter are stepped here already, from
   // every start state, which leaves two steps for stage 1
