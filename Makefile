@@ -185,11 +185,12 @@ $(AUTOMATON_REPORTS)/%_summary.txt: $(AUTOMATON_RESULTS)/%.odb
 $(TOP_REPORTS)/%_summary.txt: $(TOP_RESULTS)/%.odb
 	$(TOP) $(LATE_STAGES) XFP_STAGE=$* $(REPORT_ROUTE) RUN_LOG_NAME_STEM=$*_report run
 
-# Picture of the finished top level for the documents, scaled down from the
-# flow's final report image
+# Picture of the finished top level for the README: macros, the partition,
+# the placed cells and the pin sides, without wires or the supply grid
 .PHONY: pictures
 pictures:
-	convert $(TOP_REPORTS)/final_all.webp.png -resize 1200x1200 doc/xfp_routed.png
+	QT_QPA_PLATFORM=offscreen XFP_PICTURE_DB=$(TOP_RESULTS)/6_final.odb XFP_PICTURE=$(CURDIR)/doc/xfp_layout.png \
+	  openroad -no_init -exit flow/scripts/picture.tcl
 
 # ----------------------------------------------------------------------------
 # Tests and sign-off

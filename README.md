@@ -11,11 +11,14 @@ VDD_PF; everything else is the top level `xfp` on VDD. The specification is
 [doc/interface.rst](doc/interface.rst) and the plan
 [doc/plan.rst](doc/plan.rst).
 
-![Routed top level, run S2](doc/xfp_routed.png)
+![Top level of run S2, placed cells without wires or supply grid](doc/xfp_layout.png)
 
-The picture is the routed top level of run S2: front end in the west, the
-stack banks in two columns, the flow context on the south edge, and the
-partition in the east (made by `make pictures` from the flow's final image).
+The picture shows the finished top level of run S2 (432 x 108 um) without
+wires or supply grid: the front end in the west, the stack SRAMs in two rows
+with their logic between them, the flow context SRAM on the south edge, and
+the partition `u_automaton` in the east. The labels give each interface's
+pin side and pin count. `make pictures` draws it from the final database
+(flow/scripts/picture.tcl).
 
 ## Targets and results
 
