@@ -269,6 +269,7 @@ CHECK_ARGS           = --flow-build $(FLOW_BUILD) --stage $(CHECK_STAGE)
 SCAN_BAD_CASE        = tests/cases/scan_bad/skip_flop.tcl
 FOUR_STATE_BAD_CASE  = tests/cases/four_state_bad/bypass_clamps.tcl
 FOUR_STATE_HOLD_CASE = tests/cases/four_state_bad/hold_matches.tcl
+FOUR_STATE_OPEN_CASE = tests/cases/four_state_bad/open_clamps_in_reset.tcl
 
 FINAL_AUTOMATON      = $(AUTOMATON_RESULTS)/6_final.odb
 FINAL_TOP            = $(TOP_RESULTS)/6_final.odb
@@ -309,7 +310,13 @@ four-state: $(CHECK_NEEDS_$(CHECK_STAGE))
 	     --work $(CHECKS_BUILD)/four_state_hold > $(CHECKS_BUILD)/four_state_hold.log; then \
 	  false; \
 	else \
-	  grep "^FAIL   up   verdicts" $(CHECKS_BUILD)/four_state_hold.log; \
+	  grep "^FAIL   up  *verdicts" $(CHECKS_BUILD)/four_state_hold.log; \
+	fi
+	if python3 scripts/four_state.py $(CHECK_ARGS) --edit $(FOUR_STATE_OPEN_CASE) \
+	     --work $(CHECKS_BUILD)/four_state_open > $(CHECKS_BUILD)/four_state_open.log; then \
+	  false; \
+	else \
+	  grep "^FAIL   off  *rst_n .* [1-9][0-9]* known bits unknown" $(CHECKS_BUILD)/four_state_open.log; \
 	fi
 	python3 scripts/four_state.py $(CHECK_ARGS) --work $(CHECKS_BUILD)/four_state
 

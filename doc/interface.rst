@@ -595,17 +595,34 @@ Code   State            Leaves when                                            R
 1      ``UP_WAIT``      the acknowledge is high                                high      closed  stopped     held
 2      ``RESET``        16 cycles have passed                                  high      closed  running     held
 3      ``ON``           POWER_REQUEST is 0                                     high      open    running     released
-4      ``DRAIN``        no event is inside the partition                       high      open    running     released
+4      ``DRAIN``        16 cycles have passed and no event is inside the       high      open    running     released
+                        partition
 5      ``DOWN_WAIT``    the acknowledge is low                                 low       closed  stopped     held
 6      ``RECOVER``      the handshake is back at rest (below)                  held      closed  stopped     held
 =====  ===============  =====================================================  ========  ======  ==========  ==============
 
-Power-up: software writes ``POWER_REQUEST`` 1, waits for ``POWER_STATE`` ON,
-loads the dictionary, transition, default and accept tables and
-``START_STATE``, and then writes ``FILTER_ENABLE`` 1. Power-down: software
-writes ``CONTROL`` with ``POWER_REQUEST`` 0, which also clears
-``FILTER_ENABLE``, and waits for ``POWER_STATE`` OFF. The tables are lost at
-power-down and must be loaded again after every power-up.
+The request, the clamps, the partition clock and the partition reset of a
+state all change at the clock edge that enters it. The acknowledge passes a
+two-stage synchronizer, so a state that waits for it leaves two or three
+cycles after ``pf_power_ack`` changes.
+
+Power-up: software writes ``CONTROL`` with ``POWER_REQUEST`` 1, and
+``pf_power_req`` rises as the control enters ``UP_WAIT``. Once
+``pf_power_ack`` is high, the partition clock runs for 16 cycles with its
+reset held (``RESET``), and then the reset is released and the clamps open
+in the same cycle (``ON``). Software waits for ``POWER_STATE`` ON, loads the
+dictionary, transition, default and accept tables and ``START_STATE``, and
+then writes ``FILTER_ENABLE`` 1.
+
+Power-down: software writes ``CONTROL`` with ``POWER_REQUEST`` 0, which also
+clears ``FILTER_ENABLE``, and the control enters ``DRAIN``. When the events
+already inside the partition have left it, the clamps close, the partition
+reset is asserted, its clock stops and ``pf_power_req`` falls, all in one
+cycle (``DOWN_WAIT``). The control enters ``OFF`` once ``pf_power_ack`` has
+fallen, and software waits for ``POWER_STATE`` OFF. The chip must not remove
+VDD_PF before ``pf_power_req`` falls, nor raise ``pf_power_ack`` before
+VDD_PF is back. The tables are lost at power-down and must be loaded again
+after every power-up.
 
 9.3 Resets and the power handshake
 ----------------------------------

@@ -24,13 +24,28 @@ from model.xfp_model import (ADDRESS_ACCEPT, ADDRESS_CONFIG, ADDRESS_CONTROL,
 
 CONTROLS      = ("s_axis_tready", "m_axis_tvalid", "m_axis_tlast", "reg_ack", "pf_power_req")
 OUTPUT_FIELDS = (("m_axis_tdata", 128), ("reg_rdata", 32), ("scan_out", 16))
-PHASES        = ("idle", "off", "up", "down")
+PHASES        = ("idle", "off", "up", "down", "again", "recover")
 RESET_CYCLES  = 128
 QUIET_CYCLES  = 320
-POWER_DELAY   = 40
 POLL_LIMIT    = 16
 LISTED_NAMES  = 5
 POWER_MASK    = 0x7
+
+# Core cycles that the modelled power controller takes to answer, long enough
+# for a few STATUS reads to see UP_WAIT and DOWN_WAIT
+POWER_DELAY   = 200
+
+# Resets alone: pulse lengths in cycles of their own clock, the read that the
+# register port reset abandons, and the core cycles after each release in
+# which the ports must stay known
+CORE_PULSE     = 12
+POR_PULSE      = 24
+PORT_PULSE     = 4
+PORT_HOLD      = 2
+RESET_SETTLE   = 3
+REGISTER_RATIO = 8
+AFTER_RESET    = 256
+RESETS_ALONE   = (("off", "por_n"), ("off", "rst_n"), ("again", "reg_rst_n"), ("recover", "rst_n"))
 
 # Core cycles after the resets' release by which every control output must be
 # known: four register port cycles, for its two-stage reset synchronizer.
@@ -38,6 +53,24 @@ SETTLE_CYCLES = 32
 
 # Output delay of every flop and latch model, in ns (one 10 ps step)
 STATE_OUTPUT_DELAY = 0.01
+
+# ----------------------------------------------------------------------------
+# Power sequence
+# ----------------------------------------------------------------------------
+# Each cycle is written as pf_power_req, pf_power_ack, the clamps (o open,
+# c closed, x mixed or unknown), the partition reset (1 released) and its
+# clock (1 running), the columns of the power sequence's state table. The
+# steps of each phase must follow exactly.
+SEQUENCES = {
+    "idle":    (("00c00", "OFF"),),
+    "off":     (("00c00", "OFF"),),
+    "up":      (("00c00", "OFF"), ("10c00", "UP_WAIT"), ("11c00", "UP_WAIT"), ("11c01", "RESET"),
+                ("11o11", "ON")),
+    "down":    (("11o11", "ON"), ("01c00", "DOWN_WAIT"), ("00c00", "OFF")),
+    "recover": (("11o11", "ON"), ("11c00", "RECOVER"), ("01c00", "RECOVER"), ("00c00", "OFF")),
+}
+SEQUENCES["again"] = SEQUENCES["up"]
+RESET_STATE_CYCLES = 16
 
 # ----------------------------------------------------------------------------
 # Filters, flows and messages
@@ -87,6 +120,7 @@ class Program:
         self.expected = {phase: {"reads": [], "polls": [], "verdicts": []} for phase in PHASES}
         self.verdicts = 0
         self.holding  = [None] * FLOW_WORDS
+        self.undefined = 0
 
     def start(self, phase):
         self.phase = phase
@@ -117,14 +151,18 @@ class Program:
             self.verdicts += 1
 
     def messages(self, group):
-        queues = [(flow, message_beats(text)) for flow, text in group]
-        for position in range(max(len(beats) for _, beats in queues)):
-            for flow, beats in queues:
-                if position < len(beats):
-                    self.beat(flow, *beats[position])
+        for beat in interleaved(group):
+            self.beat(*beat)
 
     def drain(self):
         self.lines.append(f"drain {self.verdicts}")
+
+    def core_reset(self):
+        # The model clears its count of unwritten table reads at a core reset
+        self.undefined += self.model.undefined_lookups
+        self.lines.append(f"assert rst_n {CORE_PULSE}")
+        self.model.core_reset()
+        self.lines.append("released rst_n")
 
     def flow_row(self, flow, row):
         # Only the holding register words that change are written
@@ -137,6 +175,17 @@ class Program:
 
     def text(self):
         return "\n".join(self.lines + ["end"]) + "\n"
+
+
+def interleaved(group):
+    # Beats of a message group, one message a flow, taken in turn
+    queues = [(flow, message_beats(text)) for flow, text in group]
+    beats = []
+    for position in range(max(len(queue) for _, queue in queues)):
+        for flow, queue in queues:
+            if position < len(queue):
+                beats.append((flow, *queue[position]))
+    return beats
 
 
 class LookupRecorder(Model):
@@ -229,6 +278,55 @@ def exercise(program):
     program.read(ADDRESS_ERROR_COUNT)
 
 
+def load_key(program):
+    for word, value in enumerate(key_schedule(HASH_KEY)):
+        program.write(ADDRESS_KEY1 + 4 * word, value)
+    program.write(ADDRESS_CONTROL, CONTROL_KEY_SELECT)
+
+
+def power_up(program, writes):
+    # Request, UP_WAIT while the acknowledge is awaited, ON, then the tables
+    powered = CONTROL_POWER_REQUEST | CONTROL_KEY_SELECT
+    program.write(ADDRESS_CONTROL, powered)
+    program.poll(ADDRESS_STATUS, POWER_MASK, int(Power.UP_WAIT))
+    program.poll(ADDRESS_STATUS, POWER_MASK, int(Power.ON))
+    program.read(ADDRESS_STATUS)
+    for address, value in writes:
+        program.write(address, value)
+    for low, high in ((ADDRESS_DICTIONARY, ADDRESS_TRANSITION), (ADDRESS_TRANSITION, ADDRESS_ACCEPT)):
+        program.read(next(address for address, value in writes if value and low <= address < high))
+    program.read(ADDRESS_START_STATE)
+
+
+def por_alone(program):
+    # Beats go on through the pulse, and one is offered as it ends
+    beats = interleaved(MESSAGE_GROUPS[0])
+    for beat in beats[:3]:
+        program.beat(*beat)
+    program.operation(f"assert por_n {POR_PULSE}")
+    for beat in beats[3:6]:
+        program.beat(*beat)
+    program.operation("released por_n")
+    for beat in beats[6:]:
+        program.beat(*beat)
+    program.read(ADDRESS_STATUS)
+    program.read(ADDRESS_CONTROL)
+    program.drain()
+
+
+def core_reset_off(program):
+    # Messages open on every flow of the group, none with its last beat in
+    opening = [beat for beat in interleaved(MESSAGE_GROUPS[0]) if not beat[3]][:len(MESSAGE_GROUPS[0])]
+    for beat in opening:
+        program.beat(*beat)
+    program.core_reset()
+    program.messages(MESSAGE_GROUPS[1])
+    program.read(ADDRESS_CONTROL)
+    program.read(ADDRESS_STATUS)
+    program.drain()
+    load_key(program)
+
+
 def build_program(filter_count):
     model = Model(filter_count)
     program = Program(model)
@@ -251,21 +349,24 @@ def build_program(filter_count):
     exercise(program)
     program.operation(f"idle {QUIET_CYCLES}")
 
-    # Domain off, partition unknown
+    # Domain off, partition unknown, then the power-on and core resets alone
     program.start("off")
     program.operation("unpowered")
     exercise(program)
+    por_alone(program)
+    core_reset_off(program)
     program.operation(f"idle {QUIET_CYCLES}")
     program.operation("snapshot")
 
     # Power-up, reload with a message in flight, filter enable in the middle
     # of a message, then filtered traffic
     program.start("up")
+    writes = table_writes(tables, filter_count)
     program.write(ADDRESS_CONTROL, powered)
+    program.poll(ADDRESS_STATUS, POWER_MASK, int(Power.UP_WAIT))
     program.poll(ADDRESS_STATUS, POWER_MASK, int(Power.ON))
     program.read(ADDRESS_STATUS)
     program.messages((RELOAD_MESSAGE,))
-    writes = table_writes(tables, filter_count)
     for address, value in writes:
         program.write(address, value)
     for low, high in ((ADDRESS_DICTIONARY, ADDRESS_TRANSITION), (ADDRESS_TRANSITION, ADDRESS_ACCEPT)):
@@ -283,18 +384,60 @@ def build_program(filter_count):
         program.read(address)
     program.operation("snapshot")
 
-    # Power-down, then unfiltered traffic with the partition unknown
+    # Power-down as the power sequence gives it: POWER_REQUEST cleared with
+    # FILTER_ENABLE, DOWN_WAIT until the acknowledge falls, then OFF. Then
+    # unfiltered traffic with the partition unknown.
     program.start("down")
     program.write(ADDRESS_CONTROL, selected)
+    program.poll(ADDRESS_STATUS, POWER_MASK, int(Power.DOWN_WAIT))
     program.poll(ADDRESS_STATUS, POWER_MASK, int(Power.OFF))
     exercise(program)
     program.operation(f"idle {QUIET_CYCLES}")
     program.operation("snapshot")
 
-    if model.undefined_lookups:
-        raise CheckError(f"the model read {model.undefined_lookups} table entries that the load "
-                         f"leaves unwritten")
-    matched = sum(1 for verdict in program.expected["up"]["verdicts"] if int(verdict[8:], 16))
+    # Power-up and reload again, and the same filters under a register port
+    # reset alone, with an access in its first cycle after
+    program.start("again")
+    power_up(program, writes)
+    program.write(ADDRESS_CONTROL, CONTROL_FILTER_ENABLE | powered)
+    beats = interleaved(MESSAGE_GROUPS[0])
+    for beat in beats[:3]:
+        program.beat(*beat)
+    program.operation(f"assert reg_rst_n {PORT_PULSE} {PORT_HOLD} {ADDRESS_ID:04x}")
+    for beat in beats[3:6]:
+        program.beat(*beat)
+    program.operation("released reg_rst_n")
+    program.read(ADDRESS_ID)
+    for beat in beats[6:]:
+        program.beat(*beat)
+    for group in MESSAGE_GROUPS[1:] + ((STRADDLE_MESSAGE,),):
+        program.messages(group)
+    program.drain()
+    for address in (ADDRESS_MESSAGE_COUNT, ADDRESS_ERROR_COUNT, ADDRESS_STATUS):
+        program.read(address)
+    program.operation("snapshot")
+
+    # Core reset alone with filtered events inside the partition. The access
+    # in its first cycle after sees RECOVER, which lowers the request; the
+    # domain is removed and the traffic after it is unfiltered.
+    program.start("recover")
+    opening = [beat for beat in interleaved(MESSAGE_GROUPS[0]) if not beat[3]][:len(MESSAGE_GROUPS[0])]
+    for beat in opening:
+        program.beat(*beat)
+    program.operation("idle 5")
+    program.core_reset()
+    program.poll(ADDRESS_STATUS, POWER_MASK, int(Power.RECOVER))
+    program.poll(ADDRESS_STATUS, POWER_MASK, int(Power.OFF))
+    program.read(ADDRESS_CONTROL)
+    exercise(program)
+    program.operation(f"idle {QUIET_CYCLES}")
+    program.operation("snapshot")
+
+    undefined = program.undefined + model.undefined_lookups
+    if undefined:
+        raise CheckError(f"the model read {undefined} table entries that the load leaves unwritten")
+    matched = [sum(1 for verdict in program.expected[phase]["verdicts"] if int(verdict[8:], 16))
+               for phase in ("up", "again")]
     return program, len(writes), matched
 
 
@@ -322,6 +465,26 @@ def partition_instance(netlist):
     if len(names) != 1:
         raise CheckError(f"{netlist} holds {len(names)} instances of {PARTITION}, not one")
     return names[0].lstrip("\\")
+
+
+def clamp_cells(netlist, outputs):
+    # The AND-gate clamps keep their wrapper's instance name, u_clamp_ and the
+    # partition output, and pin B is the release. Synthesis removes those of
+    # the match bits from FILTER_COUNT up, which are constant.
+    clamps = []
+    wrappers = set()
+    with open(netlist) as handle:
+        for line in handle:
+            found = INSTANCE.match(line)
+            name = found.group(2).lstrip("\\") if found else ""
+            wrapper = re.fullmatch(r"u_clamp_(\w+)/clamp_and\[\d+\]", name)
+            if wrapper and found.group(1).startswith("AND2"):
+                clamps.append(name)
+                wrappers.add(wrapper.group(1))
+    missing = sorted({port for port, _ in outputs} - wrappers)
+    if missing:
+        raise CheckError(f"{netlist} holds no clamp for the partition outputs {', '.join(missing)}")
+    return clamps
 
 
 def delay_state_outputs(cell_paths):
@@ -392,9 +555,14 @@ def state_cells(netlist, notified, depths):
     return flops, cells, macros
 
 
-def write_probes(path, top_flops, instance, outputs, partition_flops, cells, macros):
+def write_probes(path, top_flops, instance, outputs, partition_flops, cells, macros, clamps):
     block = f"dut.\\{instance} "
     lines = ["// four_state_probes.svh: written by scripts/four_state.py", ""]
+    lines.append(f"wire partition_clock   = {block}.clk;")
+    lines.append(f"wire partition_reset_n = {block}.rst_n;")
+    lines.append(f"wire [{len(clamps) - 1}:0] clamp_release = {{")
+    lines.append(",\n".join(f"  dut.\\{name} .B" for name in clamps))
+    lines.append("};")
     lines.append(f"wire [{len(top_flops) - 1}:0] always_on_flops = {{")
     lines.append(",\n".join(f"  dut.\\{name} .{pin}" for name, pin in top_flops))
     lines.append("};")
@@ -482,7 +650,14 @@ class Trace:
         self.outputs     = Watch(output_names)
         self.flops       = Watch(top_flops)
         self.unknown_end = [None] * len(CONTROLS)
-        self.partition   = {"held low": True, "off unknown": True, "down unknown": True}
+        self.partition   = {"held low": True, "off unknown": True, "down unknown": True,
+                            "recover unknown": True}
+        self.controls    = {}
+        self.steps       = {phase: [] for phase in PHASES}
+        self.step_cycles = {}
+        self.pending     = None
+        self.resets      = []
+        self.firsts      = []
         self.request_low = True
         self.released    = 0
         self.last_flops  = None
@@ -491,9 +666,33 @@ class Trace:
         self.up_outputs  = None
         self.width       = None
 
-    def sample(self, phase, cycle, controls, outputs, partition, flops):
+    def step(self, phase, cycle, sequence):
+        # The clock of a sample is that of the next one, see the testbench
+        if self.pending is not None:
+            last_phase, last_cycle, last_sequence = self.pending
+            self.record_step(last_phase, last_cycle, last_sequence[:4] + sequence[4])
+        self.pending = (phase, cycle, sequence)
+
+    def record_step(self, phase, cycle, sequence):
+        self.step_cycles[cycle] = sequence
+        if phase == "reset":
+            return
+        steps = self.steps[phase]
+        if steps and steps[-1][0] == sequence:
+            steps[-1][1] += 1
+        else:
+            steps.append([sequence, 1])
+
+    def finish_steps(self):
+        if self.pending is not None:
+            self.record_step(*self.pending)
+            self.pending = None
+
+    def sample(self, phase, cycle, controls, outputs, partition, sequence, flops):
         self.counts[phase] += 1
         self.width = len(partition)
+        self.controls[cycle] = controls
+        self.step(phase, cycle, sequence)
         if flops != "-":
             self.last_flops = flops
             self.flops_fresh = True
@@ -505,9 +704,10 @@ class Trace:
             self.partition["held low"] = False
         if phase == "off" and not all_unknown(partition):
             self.partition["off unknown"] = False
-        removed = [power for power in self.powers if power[1] == "down"]
-        if phase == "down" and removed and cycle > removed[-1][2] and not all_unknown(partition):
-            self.partition["down unknown"] = False
+        removed = [power for power in self.powers if power[1] == "down" and power[0] == phase]
+        if phase in ("down", "recover") and removed and cycle > removed[-1][2] \
+                and not all_unknown(partition):
+            self.partition[f"{phase} unknown"] = False
         if phase == "up":
             self.up_outputs = partition
         if phase in ("idle", "off") and controls[CONTROLS.index("pf_power_req")] != "0":
@@ -533,9 +733,15 @@ class Trace:
             for line in handle:
                 fields = line.split()
                 if fields == ["end"]:
+                    self.finish_steps()
                     return
-                if len(fields) == 6 and fields[0] in ("reset",) + PHASES:
+                if len(fields) == 7 and fields[0] in ("reset",) + PHASES:
                     self.sample(fields[0], int(fields[1]), *fields[2:])
+                elif len(fields) == 5 and fields[0] == "alone" and fields[1] in PHASES \
+                        and fields[3] in ("asserted", "released"):
+                    self.resets.append((fields[1], fields[2], fields[3], int(fields[4])))
+                elif len(fields) == 4 and fields[0] == "first" and fields[1] in PHASES:
+                    self.firsts.append((fields[1], fields[2], int(fields[3])))
                 elif len(fields) >= 3 and fields[0] in ("read", "poll", "verdict", "timeout") \
                         and fields[1] in PHASES:
                     self.events.append(fields)
@@ -572,32 +778,113 @@ def check_partition(report, trace, partition_flops):
            f"partition      {trace.width} outputs low through reset and idle, unknown through off")
     ups = [power for power in trace.powers if power[1] == "up"]
     downs = [power for power in trace.powers if power[1] == "down"]
-    report([power[0] for power in ups] == ["up"] and [power[0] for power in downs] == ["down"],
+    report([power[0] for power in ups] == ["up", "again"]
+           and [power[0] for power in downs] == ["down", "recover"],
            "power          " + (", ".join(f"{kind} in {phase} at cycle {cycle}"
                                            for phase, kind, cycle in trace.powers) or "no handshake"))
-    report(bool(downs) and trace.partition["down unknown"],
-           "partition      outputs unknown in down from the power removal to the end")
+    for phase in ("down", "recover"):
+        report(phase in [power[0] for power in downs] and trace.partition[f"{phase} unknown"],
+               f"partition      outputs unknown in {phase} from the power removal to the end")
     report(trace.request_low, "pf_power_req   low through idle and off")
+
+    # VDD_PF must come and go only behind closed clamps and a held reset
+    exposed = [f"{kind} in {phase} at cycle {cycle} ({trace.step_cycles.get(cycle, 'no sample')})"
+               for phase, kind, cycle in trace.powers
+               if trace.step_cycles.get(cycle, "")[2:4] != "c0"]
+    report(bool(trace.powers) and not exposed,
+           "isolation      clamps closed and partition reset held as VDD_PF " + (
+               "returns and goes" if not exposed else "changes: " + "; ".join(exposed)))
 
     # Power-up must leave the partition's state unknown until its reset
     unknown = [bits.translate(KNOWN).count("0") for bits in trace.restored]
-    report(unknown == [len(partition_flops)],
-           "up   flops     " + (f"{unknown[0]} of {len(partition_flops)} partition flops unknown as VDD_PF "
-                                f"returns" if unknown else "VDD_PF never returned"))
+    report(unknown == [len(partition_flops)] * 2,
+           "up     flops   " + (", ".join(f"{count} of {len(partition_flops)}" for count in unknown)
+                                + " partition flops unknown as VDD_PF returns" if unknown
+                                else "VDD_PF never returned"))
 
     for phase, bits in trace.snapshots:
         known = len(bits) - bits.translate(KNOWN).count("0")
-        if phase == "up":
-            print(f"note   {known} of {len(bits)} partition flops known at the end of up")
+        if phase in ("up", "again"):
+            print(f"note   {known} of {len(bits)} partition flops known at the end of {phase}")
         else:
-            report(known == 0, f"{phase:4} flops     {len(bits) - known} of {len(partition_flops)} "
+            report(known == 0, f"{phase:7} flops   {len(bits) - known} of {len(partition_flops)} "
                                f"partition flops unknown at the end of the phase")
     snapshot_phases = [phase for phase, _ in trace.snapshots]
-    if snapshot_phases != ["off", "up", "down"]:
+    if snapshot_phases != ["off", "up", "down", "again", "recover"]:
         report(False, f"snapshots      taken in {', '.join(snapshot_phases) or 'no phase'}")
     if trace.up_outputs is not None:
         known = len(trace.up_outputs) - trace.up_outputs.translate(KNOWN).count("0")
         print(f"note   {known} of {len(trace.up_outputs)} partition outputs known at the end of up")
+
+
+def check_sequence(report, trace):
+    # The steps of each phase against the state table of the power sequence
+    for phase in PHASES:
+        steps = trace.steps[phase]
+        expected = SEQUENCES[phase]
+        names = dict(expected)
+        seen = ", ".join(f"{names.get(sequence, sequence)} {cycles}" for sequence, cycles in steps)
+        matched = [sequence for sequence, _ in steps] == [sequence for sequence, _ in expected]
+        short = [cycles for sequence, cycles in steps if sequence == "11c01" and cycles < RESET_STATE_CYCLES]
+        report(matched and not short,
+               f"{phase:7} steps   {seen or 'none'} cycles"
+               + ("" if matched else "; expected " + ", ".join(name for _, name in expected))
+               + (f"; RESET under {RESET_STATE_CYCLES} cycles" if short else ""))
+
+
+def check_resets(report, trace):
+    # Each reset alone: the ports quiet as the interface specification gives,
+    # every control known, an operation at its release, and no known output
+    # or always-on flop unknown until AFTER_RESET cycles after it or the next
+    # reset
+    pulses = []
+    for phase, name, edge, cycle in trace.resets:
+        if edge == "asserted":
+            pulses.append([phase, name, cycle, None])
+        elif pulses and pulses[-1][1] == name and pulses[-1][3] is None:
+            pulses[-1][3] = cycle
+    report([(phase, name) for phase, name, _, _ in pulses] == list(RESETS_ALONE)
+           and all(released is not None for *_, released in pulses),
+           "resets alone   " + (", ".join(f"{name} in {phase}" for phase, name, _, _ in pulses) or "none"))
+
+    lost = []
+    for watch in (trace.outputs, trace.flops):
+        for phase in PHASES:
+            lost += [(cycle, watch.names[index]) for index, cycle in watch.lost[phase].items()]
+    for number, (phase, name, asserted, released) in enumerate(pulses):
+        if released is None:
+            continue
+        following = [pulse[2] for pulse in pulses[number + 1:]]
+        window = range(asserted, min([released + AFTER_RESET] + following))
+        controls = [trace.controls[cycle] for cycle in window if cycle in trace.controls]
+        unknown = [cycle for cycle in window if cycle in trace.controls
+                   and any(bit not in "01" for bit in trace.controls[cycle])]
+
+        # Ports that the reset must hold low, from its own settle point
+        settle = RESET_SETTLE * (REGISTER_RATIO if name == "reg_rst_n" else 1)
+        held = {"rst_n": ("s_axis_tready", "m_axis_tvalid"), "reg_rst_n": ("reg_ack",), "por_n": ()}[name]
+        loud = [CONTROLS[position] for position in map(CONTROLS.index, held)
+                if any(trace.controls.get(cycle, "0" * len(CONTROLS))[position] != "0"
+                       for cycle in range(asserted + settle, released))]
+
+        # A power-on reset alone with the domain off leaves the request low
+        request = CONTROLS.index("pf_power_req")
+        if name == "por_n" and any(trace.controls.get(cycle, "")[request:request + 1] != "0"
+                                   for cycle in window):
+            loud.append("pf_power_req")
+
+        firsts = [(kind, cycle) for first_phase, kind, cycle in trace.firsts
+                  if first_phase == phase and released <= cycle <= released + 1]
+        gone = sorted(item for item in lost if item[0] in window)
+        passed = len(controls) == len(window) and not unknown and not loud and firsts and not gone
+        text = (f"{phase:7} {name:9} {released - asserted} cycles from cycle {asserted}: "
+                + (f"{len(unknown)} cycles with a control unknown, " if unknown else "controls known, ")
+                + (f"{', '.join(loud)} not as specified, " if loud else "ports as specified, ")
+                + (f"{firsts[0][0]} in the first cycle after, " if firsts else "nothing driven at its release, ")
+                + f"{len(gone)} known bits unknown to {len(window) - (released - asserted)} cycles after"
+                + (f" ({'; '.join(f'{bit} at cycle {cycle}' for cycle, bit in gone[:LISTED_NAMES])})"
+                   if gone else ""))
+        report(passed, text)
 
 
 def check_controls(report, trace):
@@ -615,12 +902,12 @@ def check_traffic(report, trace, program):
 
         reads = [tuple(event[2:]) for event in events if event[0] == "read"]
         if reads == expected["reads"]:
-            report(True, f"{phase:4} reads     {len(reads)} equal the model: "
+            report(True, f"{phase:7} reads   {len(reads)} equal the model: "
                          + ", ".join(f"{address} {data}" for address, data in reads))
         else:
             wrong = [f"{address} {data}" for address, data in reads
                      if (address, data) not in expected["reads"]]
-            report(False, f"{phase:4} reads     " + ", ".join(f"{address} {data}" for address, data in reads)
+            report(False, f"{phase:7} reads   " + ", ".join(f"{address} {data}" for address, data in reads)
                    + "; expected " + ", ".join(f"{address} {data}" for address, data in expected["reads"])
                    + (f" (first wrong {wrong[0]})" if wrong else ""))
 
@@ -630,14 +917,14 @@ def check_traffic(report, trace, program):
             and int(seen[1], 16) & mask == value
             for seen, (address, mask, value) in zip(polls, expected["polls"]))
         if expected["polls"] or polls:
-            report(settled, f"{phase:4} polls     " + ", ".join(f"{address} {data} after {count} reads"
+            report(settled, f"{phase:7} polls   " + ", ".join(f"{address} {data} after {count} reads"
                                                               for address, data, count in polls))
 
         verdicts = [event[2] for event in events if event[0] == "verdict"]
         wanted = expected["verdicts"]
         if verdicts == wanted:
             filtered = sum(1 for verdict in verdicts if int(verdict[-26], 16) & 4)
-            report(True, f"{phase:4} verdicts  {len(verdicts)} equal the model word for word, "
+            report(True, f"{phase:7} verdicts {len(verdicts)} equal the model word for word, "
                          f"{filtered} filtered")
         else:
             first = next((index for index, (seen, word) in enumerate(zip(verdicts, wanted)) if seen != word),
@@ -645,11 +932,11 @@ def check_traffic(report, trace, program):
             differ = sum(1 for seen, word in zip(verdicts, wanted) if seen != word)
             seen = verdicts[first] if first < len(verdicts) else "none"
             word = wanted[first] if first < len(wanted) else "none"
-            report(False, f"{phase:4} verdicts  {len(verdicts)} seen, {len(wanted)} expected, "
+            report(False, f"{phase:7} verdicts {len(verdicts)} seen, {len(wanted)} expected, "
                           f"{differ} differ; verdict {first} is {seen}, the model gives {word}")
 
         timeouts = [" ".join(event[2:]) for event in events if event[0] == "timeout"]
-        report(not timeouts, f"{phase:4} waits     {len(timeouts)} timed out"
+        report(not timeouts, f"{phase:7} waits   {len(timeouts)} timed out"
                + (f" ({'; '.join(timeouts)})" if timeouts else ""))
 
 
@@ -658,7 +945,7 @@ def check_unknowns(report, trace):
         ever_known = bin(watch.seen).count("1")
         for phase in PHASES:
             lost = watch.lost[phase]
-            report(not lost, f"{phase:4} phase     {len(lost)} of {ever_known} known {label} became unknown"
+            report(not lost, f"{phase:7} phase   {len(lost)} of {ever_known} known {label} became unknown"
                    + (f" ({watch.describe(phase)})" if lost else ""))
 
 
@@ -685,7 +972,8 @@ def main():
         with open(stimulus, "w") as handle:
             handle.write(program.text())
         print(f"note   {len(program.lines)} operations, {program.verdicts} messages, "
-              f"{load_writes} table writes, {matched} filtered verdicts with matches")
+              f"{load_writes} table writes, {matched[0]} and {matched[1]} verdicts with matches "
+              f"after the first and second power-up")
 
         # Netlists and probes
         netlists = []
@@ -712,8 +1000,9 @@ def main():
                   f"{scan_flops[0]} and {scan_flops[1]} of them scan flops")
         outputs = partition_ports(netlists[1])
         instance = partition_instance(netlists[0])
+        clamps = clamp_cells(netlists[0], outputs)
         write_probes(os.path.join(args.work, "four_state_probes.svh"), top_flops, instance, outputs,
-                     partition_flops, state, memories)
+                     partition_flops, state, memories, clamps)
 
         # Simulation
         trace_path = os.path.join(args.work, "trace.txt")
@@ -731,7 +1020,9 @@ def main():
         # Phases, the partition in each, control outputs, traffic and unknowns
         check_phases(report, trace)
         check_partition(report, trace, partition_flops)
+        check_sequence(report, trace)
         check_controls(report, trace)
+        check_resets(report, trace)
         check_traffic(report, trace, program)
         check_unknowns(report, trace)
 

@@ -82,6 +82,32 @@ module four_state_tb #(
   wire [175:0] outputs  = {m_axis_tdata, reg_rdata, scan_out};
 
   // --------------------------------------------------------------------------
+  // Power sequence as the partition sees it
+  // --------------------------------------------------------------------------
+  // The partition clock is sampled in the high phase of clk, so a sample
+  // shows the enable that the gate latched in the cycle before.
+  logic partition_clock_seen = 1'b0;
+
+  always @(posedge clk) begin
+    #(CORE_PERIOD / 4);
+    partition_clock_seen = partition_clock;
+  end
+
+  function automatic string clamp_state();
+    if (clamp_release === '1) begin
+      return "o";
+    end else if (clamp_release === '0) begin
+      return "c";
+    end
+    return "x";
+  endfunction
+
+  function automatic string power_sequence();
+    return $sformatf("%b%b%s%b%b", pf_power_req, pf_power_ack, clamp_state(), partition_reset_n,
+                     partition_clock_seen);
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Trace
   // --------------------------------------------------------------------------
   string trace_file;
@@ -101,12 +127,13 @@ module four_state_tb #(
   always @(negedge clk) begin
     if (phase != "") begin
       if (flops_first || always_on_flops !== flops_written) begin
-        $fdisplay(trace, "%s %0d %b %b %b %b", phase, cycle, controls, outputs,
-                  partition_outputs, always_on_flops);
+        $fdisplay(trace, "%s %0d %b %b %b %s %b", phase, cycle, controls, outputs,
+                  partition_outputs, power_sequence(), always_on_flops);
         flops_written = always_on_flops;
         flops_first   = 1'b0;
       end else begin
-        $fdisplay(trace, "%s %0d %b %b %b -", phase, cycle, controls, outputs, partition_outputs);
+        $fdisplay(trace, "%s %0d %b %b %b %s -", phase, cycle, controls, outputs, partition_outputs,
+                  power_sequence());
       end
       cycle++;
     end
@@ -145,6 +172,77 @@ module four_state_tb #(
   end
 
   // --------------------------------------------------------------------------
+  // Resets alone
+  // --------------------------------------------------------------------------
+  // Each pulse runs beside the stimulus, so that beats go on through it. The
+  // operation after "released" drives at the edge that releases the reset,
+  // so that the design sees it in the first cycle after the reset.
+  int          core_pulse    = 0;
+  int          por_pulse     = 0;
+  int          port_pulse    = 0;
+  int          port_hold     = 0;
+  logic [15:0] port_address  = '0;
+  bit          drive_at_once = 1'b0;
+
+  initial begin
+    forever begin
+      wait (core_pulse != 0);
+      @(negedge clk);
+      rst_n = 1'b0;
+      $fdisplay(trace, "alone %s rst_n asserted %0d", phase, cycle);
+      repeat (core_pulse) @(negedge clk);
+      rst_n = 1'b1;
+      $fdisplay(trace, "alone %s rst_n released %0d", phase, cycle);
+      core_pulse = 0;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (por_pulse != 0);
+      @(negedge clk);
+      por_n = 1'b0;
+      $fdisplay(trace, "alone %s por_n asserted %0d", phase, cycle);
+      repeat (por_pulse) @(negedge clk);
+      por_n = 1'b1;
+      $fdisplay(trace, "alone %s por_n released %0d", phase, cycle);
+      por_pulse = 0;
+    end
+  end
+
+  // A read held for port_hold cycles is abandoned by the port reset
+  initial begin
+    forever begin
+      wait (port_pulse != 0);
+      @(negedge reg_clk);
+      if (port_hold != 0) begin
+        reg_req  = 1'b1;
+        reg_we   = 1'b0;
+        reg_addr = port_address;
+        repeat (port_hold) @(negedge reg_clk);
+      end
+      reg_rst_n = 1'b0;
+      reg_req   = 1'b0;
+      $fdisplay(trace, "alone %s reg_rst_n asserted %0d", phase, cycle);
+      repeat (port_pulse) @(negedge reg_clk);
+      reg_rst_n = 1'b1;
+      $fdisplay(trace, "alone %s reg_rst_n released %0d", phase, cycle);
+      port_pulse = 0;
+    end
+  end
+
+  task automatic drive_edge(input logic register_clock, input string kind);
+    if (drive_at_once) begin
+      drive_at_once = 1'b0;
+      $fdisplay(trace, "first %s %s %0d", phase, kind, cycle);
+    end else if (register_clock) begin
+      @(negedge reg_clk);
+    end else begin
+      @(negedge clk);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Register port
   // --------------------------------------------------------------------------
   task automatic wait_acknowledge(input logic level);
@@ -160,7 +258,7 @@ module four_state_tb #(
 
   task automatic register_access(input logic write, input logic [15:0] address, input logic [31:0] data,
                                  output logic [31:0] read_data);
-    @(negedge reg_clk);
+    drive_edge(1'b1, "access");
     reg_req   = 1'b1;
     reg_we    = write;
     reg_addr  = address;
@@ -189,7 +287,7 @@ module four_state_tb #(
   task automatic send_beat(input logic [5:0] flow, input logic [15:0] keep, input logic last,
                            input logic [127:0] data);
     int waited = 0;
-    @(negedge clk);
+    drive_edge(1'b0, "beat");
     s_axis_tvalid = 1'b1;
     s_axis_tuser  = flow;
     s_axis_tkeep  = keep;
@@ -227,7 +325,8 @@ module four_state_tb #(
   // --------------------------------------------------------------------------
   // One operation a line: phase NAME, write ADDRESS DATA, read ADDRESS,
   // poll ADDRESS MASK VALUE LIMIT, beat FLOW KEEP LAST DATA, drain VERDICTS,
-  // idle CYCLES, unpowered, snapshot, end
+  // idle CYCLES, unpowered, snapshot, assert rst_n|por_n CYCLES,
+  // assert reg_rst_n CYCLES HOLD ADDRESS, released NAME, end
   task automatic run_stimulus();
     string        operation;
     string        name;
@@ -276,6 +375,28 @@ module four_state_tb #(
         hold_partition_unknown();
       end else if (operation == "snapshot") begin
         $fdisplay(trace, "flops %s %b", phase, partition_flops);
+      end else if (operation == "assert") begin
+        fields = $fscanf(stimulus, "%s %d", name, count);
+        if (name == "rst_n") begin
+          core_pulse = count;
+        end else if (name == "por_n") begin
+          por_pulse = count;
+        end else if (name == "reg_rst_n") begin
+          fields = $fscanf(stimulus, "%d %h", port_hold, port_address);
+          port_pulse = count;
+        end else begin
+          $fatal(1, "%s asserts an unknown reset %s", stimulus_file, name);
+        end
+      end else if (operation == "released") begin
+        fields = $fscanf(stimulus, "%s", name);
+        if (name == "rst_n") begin
+          wait (core_pulse == 0);
+        end else if (name == "por_n") begin
+          wait (por_pulse == 0);
+        end else begin
+          wait (port_pulse == 0);
+        end
+        drive_at_once = 1'b1;
       end else begin
         $fatal(1, "%s has an unknown operation %s", stimulus_file, operation);
       end

@@ -24,6 +24,7 @@ module xfp_tb;
   localparam logic [7:0] STREAM_IDLE        = 8'h08;
   localparam logic [7:0] STREAM_POWER_DELAY = 8'h09;
   localparam logic [7:0] STREAM_WINDOW      = 8'h0A;
+  localparam logic [7:0] STREAM_POR_RESET   = 8'h0B;
 
   localparam logic [7:0] REGISTER_END    = 8'h00;
   localparam logic [7:0] REGISTER_WRITE  = 8'h01;
@@ -123,6 +124,7 @@ module xfp_tb;
   bit           por_done      = 1'b0;
   bit           register_done = 1'b0;
   bit           finished      = 1'b0;
+  bit           por_pending   = 1'b0;
 
   string        test_name;
   real          period_ns;
@@ -140,6 +142,7 @@ module xfp_tb;
   bit           register_marks [256];
 
   // Resets as seen on each clock
+  logic [63:0]  por_argument;
   int           core_reset_edges;
   int           core_reset_reg_edges;
   int           port_reset_edges;
@@ -654,9 +657,21 @@ module xfp_tb;
         REGISTER_SIGNAL:
           register_marks[data[7:0]] = 1'b1;
 
-        REGISTER_WAIT:
-          while (!stream_marks[data[7:0]])
-            @(posedge reg_clk);
+        // With flags bit 0 the mark is watched on every falling clk edge, which
+        // never meets a rising reg_clk edge, and the next access drives at
+        // that edge, so that it starts in the first reg_clk cycle after the
+        // mark
+        REGISTER_WAIT: begin
+          if (flags[0]) begin
+            do
+              @(negedge clk);
+            while (!stream_marks[data[7:0]]);
+            register_drive_point = 1'b1;
+          end else begin
+            while (!stream_marks[data[7:0]])
+              @(posedge reg_clk);
+          end
+        end
 
         // The access is abandoned by a reset of the port alone, and the next
         // record drives in the first reg_clk cycle after the reset ends
@@ -687,6 +702,25 @@ module xfp_tb;
       endcase
     end
     register_done = 1'b1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Power-on reset alone
+  // --------------------------------------------------------------------------
+  initial begin : power_on_reset_pulse
+    forever begin
+      wait (por_pending);
+      @(negedge clk);
+      por_n = 1'b0;
+      if (por_argument[31:24] != 0)
+        stream_marks[por_argument[31:24]] = 1'b1;
+      repeat (int'(por_argument[15:0])) @(negedge clk);
+      por_n = 1'b1;
+      if (por_argument[39:32] != 0)
+        stream_marks[por_argument[39:32]] = 1'b1;
+      por_pending   = 1'b0;
+      last_progress = cycle;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -839,9 +873,19 @@ module xfp_tb;
           s_axis_tvalid = 1'b0;
           test_mode     = argument[16];
           repeat (int'(argument[15:0])) @(negedge clk);
-          rst_n              = 1'b1;
+          rst_n = 1'b1;
+          if (argument[39:32] != 0)
+            stream_marks[argument[39:32]] = 1'b1;
           stream_drive_point = 1'b1;
           last_progress      = cycle;
+        end
+
+        // The pulse runs beside the stream, so that beats go on through it
+        STREAM_POR_RESET: begin
+          if (por_pending)
+            report_error("power-on reset asked for while the previous one runs");
+          por_argument = argument;
+          por_pending  = 1'b1;
         end
 
         STREAM_DRAIN: begin
@@ -886,7 +930,7 @@ module xfp_tb;
     stream_release();
 
     // End of run
-    while (!register_done)
+    while (!register_done || por_pending)
       @(posedge clk);
     ready_random = 1'b0;
     ready_hold   = 0;

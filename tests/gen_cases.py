@@ -15,7 +15,7 @@ sys.path.insert(0, str(ROOT))
 
 from model.xfp_filters import (TableOverflow, compile_filters, dictionary_slot, single_accept,
                                transition_set)
-from model.xfp_hash import key_schedule
+from model.xfp_hash import key_schedule, name_hash
 from model.xfp_model import Lex, Model, message_beats
 
 # ----------------------------------------------------------------------------
@@ -75,6 +75,7 @@ STREAM_READY       = 0x07
 STREAM_IDLE        = 0x08
 STREAM_POWER_DELAY = 0x09
 STREAM_WINDOW      = 0x0A
+STREAM_POR_RESET   = 0x0B
 
 BEAT_LAST      = 1 << 0
 BEAT_PACED     = 1 << 1
@@ -240,15 +241,31 @@ class Case:
     def power_on(self, cycles=16, test_mode=False):
         self._stream(STREAM_POWER_ON, cycles | int(test_mode) << 16 | self.filter_count << 32)
 
-    def core_reset(self, cycles=12, test_mode=False, signal=False):
-        # With signal, the register program may go on once rst_n is low
+    def core_reset(self, cycles=12, test_mode=False, signal=False, released=False):
+        # With signal, the register program may go on once rst_n is low, and
+        # with released, once it is high again
         mark = self._mark() if signal else 0
-        self._stream(STREAM_CORE_RESET, cycles | int(test_mode) << 16 | mark << 24)
+        after = self._mark() if released else 0
+        self._stream(STREAM_CORE_RESET, cycles | int(test_mode) << 16 | mark << 24 | after << 32)
         if signal:
             self._register(REGISTER_WAIT, data=mark)
         for model in self._models():
             model.core_reset()
         self.control = 0
+        return after
+
+    def power_on_reset(self, cycles):
+        # por_n alone, beside the stream; the model has no state that it clears.
+        # Returns the marks raised as por_n falls and as it rises.
+        falling = self._mark()
+        rising = self._mark()
+        self._stream(STREAM_POR_RESET, cycles | falling << 24 | rising << 32)
+        return falling, rising
+
+    def wait_mark(self, mark, at_once=False):
+        # With at_once, the next access starts in the first reg_clk cycle
+        # after the mark
+        self._register(REGISTER_WAIT, data=mark, flags=int(at_once))
 
     def drain(self):
         self._stream(STREAM_DRAIN)
@@ -407,15 +424,17 @@ class Case:
     def disable_filter(self):
         self.set_control(self.control & ~FILTER_ENABLE)
 
-    def load_tables(self, tables):
+    def load_tables(self, tables, names=None):
         # The banks power up unknown, so every set that traffic can read is
         # written, empty ones too. The first pass writes every set and records
-        # the names that traffic brings.
+        # the names that traffic brings, unless the names of the filtered
+        # traffic are given.
+        touched = self.touched if names is None else names
         dictionary_sets = set(range(256))
         transition_sets = set(range(256))
-        if self.touched is not None:
-            dictionary_sets = {(digest & 0xFF) ^ length for digest, length in self.touched}
-            transition_sets = reachable_sets(tables, self.touched)
+        if touched is not None:
+            dictionary_sets = {(digest & 0xFF) ^ length for digest, length in touched}
+            transition_sets = reachable_sets(tables, touched)
             for way in range(2):
                 for index in range(256):
                     if tables.dictionary[way][index]:
@@ -1546,6 +1565,59 @@ def case_resets(case):
     case.load_key(key)
     case.register_to_stream()
     case.interleave([(flow, random_document(rng, names)) for flow in range(0, 64, 5)])
+    case.drain()
+
+    # Power-on reset alone in mid-traffic with the domain off. Beats go on
+    # through it and in the first cycle after it, one access runs during it,
+    # and the next starts in the first reg_clk cycle after it.
+    case.stream_to_register()
+    for flow in range(16):
+        case.beat(flow, b"<Envelope><Body>", 0xFFFF, False)
+    falling, rising = case.power_on_reset(cycles=160)
+    case.wait_mark(falling)
+    case.read(CONTROL)
+    case.wait_mark(rising, at_once=True)
+    case.read(STATUS, POWER_MASK | ACCESS_ERROR)
+    case.power_up()
+    for flow in range(16):
+        case.beat(flow, b"<a><b/></a><item", 0xFFFF, False)
+    case.interleave([(flow, b"/></Body></Envelope>") for flow in range(16)]
+                    + [(flow, random_document(rng, names, size=20)) for flow in range(16, 64)])
+    case.drain()
+
+    # Core reset alone with the domain on and filtered events inside the
+    # partition; an access starts in the first reg_clk cycle after it
+    filters = ["//item", "/a/b", "//Body/*", "/Envelope//a"]
+    tables = compile_filters(filters, key, case.filter_count)
+    filtered_names = {(name_hash(name, key), len(name)) for name in names}
+    case.stream_to_register()
+    case.load_tables(tables, filtered_names)
+    case.enable_filter()
+    case.register_to_stream()
+    documents = [b"<Envelope><Body><item/><a/></Body></Envelope>", b"<a><b><item/></b></a>"]
+    case.interleave([(flow, documents[flow % 2]) for flow in range(24)])
+    case.drain()
+    for flow in range(24):
+        case.beat(flow, b"<Envelope><Body>", 0xFFFF, False)
+    for index in range(8):
+        case.beat(index, b"<item/><a><b/>  ", 0xFFFF, False)
+    case.beat(8, b"<item/><a><b/>  ", 0xFFFF, False, abandoned=True)
+    released = case.core_reset(cycles=12, released=True)
+    case.wait_mark(released, at_once=True)
+    case.poll(STATUS, POWER_OFF, POWER_MASK, 16)
+    case.read(CONTROL)
+    case.send(9, b"<a/>")
+    case.interleave([(flow, documents[flow % 2]) for flow in range(24)])
+    case.drain()
+
+    # Up again, reload, and the same filters match again
+    case.stream_to_register()
+    case.load_key(key)
+    case.power_up()
+    case.load_tables(tables, filtered_names)
+    case.enable_filter()
+    case.register_to_stream()
+    case.interleave([(flow, documents[flow % 2]) for flow in range(24)])
     case.finish()
 
 
