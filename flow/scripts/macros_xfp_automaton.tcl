@@ -47,3 +47,50 @@ foreach {inst orientation} $row gap $gaps {
   set x [expr { $x + [micron_width $inst] }]
   incr position
 }
+
+# ----------------------------------------------------------------------------
+# Keep-outs along the row's lower edge
+# ----------------------------------------------------------------------------
+# In run P8 the placer packed the dictionary channel's mouth and the band
+# under the row to 85 to 99%, and global routing left an overflow of 390
+# there, with clock and scan nets sent round it (one clock leaf of 28 x 23 um
+# took 210 um of wire). The band under the dictionary pair is held to half
+# density, and the lower corner of every pin edge is kept free for the pin
+# escapes. Across the full width, the band drew the transition logic 6.3 um
+# behind its SRAM's centre.
+#
+# Both are soft blockages, which the global placer reads with their density
+# and the legalizer ignores. Hard corners covered the channel rows' endcaps
+# and stopped detailed placement (DPL-0033).
+set bottom $core_north
+foreach {inst orientation} $row {
+  set bottom [expr { min($bottom, [ord::dbu_to_microns [[$inst getBBox] yMin]]) }]
+}
+set band_east [$core xMin]
+foreach inst $dictionary {
+  set band_east [expr { max($band_east, [[$inst getBBox] xMax]) }]
+}
+set band     $::env(XFP_SRAM_BAND)
+set blockage [odb::dbBlockage_create $block [$core xMin] [ord::microns_to_dbu [expr { $bottom - $band }]] \
+                $band_east [ord::microns_to_dbu [expr { $bottom + $band }]]]
+$blockage setSoft
+$blockage setMaxDensity $::env(XFP_SRAM_BAND_DENSITY)
+
+set halo   [lindex $::env(MACRO_PLACE_HALO) 0]
+set corner $::env(XFP_SRAM_CORNER)
+foreach {inst orientation} $row {
+  set box [$inst getBBox]
+  if { $orientation == "MY" } {
+    set x1 [ord::dbu_to_microns [$box xMax]]
+    set x2 [expr { $x1 + $halo + $corner }]
+  } else {
+    set x2 [ord::dbu_to_microns [$box xMin]]
+    set x1 [expr { $x2 - $halo - $corner }]
+  }
+  set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x1] \
+                  [ord::microns_to_dbu [expr { $bottom - $corner }]] \
+                  [ord::microns_to_dbu $x2] [ord::microns_to_dbu [expr { $bottom + $corner }]]]
+  $blockage setSoft
+}
+utl::info FLW 922 [format "Half-density band %.1f um either side of y = %.2f um up to x = %.2f um, corner keep-outs of %.1f um." \
+  $band $bottom [ord::dbu_to_microns $band_east] $corner]

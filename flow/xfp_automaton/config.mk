@@ -32,3 +32,15 @@ export XFP_SCAN_CHAINS = clk 5
 
 # The final report's drop analysis runs on the partition's own rail
 export PWR_NETS_VOLTAGES = VDD_PF 0.63
+
+# Placement keep-outs along the SRAM row's lower edge, in um and percent
+# (macros_xfp_automaton.tcl)
+export XFP_SRAM_BAND         = 6.0
+export XFP_SRAM_BAND_DENSITY = 50
+export XFP_SRAM_CORNER       = 3.0
+
+# The local straps at the SRAM pin edges are shaped by temporary obstructions,
+# which this hook removes after pdngen (pdn_xfp_automaton.tcl)
+export POST_PDN_TCL = $(XFP_SCRIPTS)/pdn_xfp_automaton_finish.tcl
+
+$(XFP_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
