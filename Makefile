@@ -200,7 +200,15 @@ SIGNOFF_CORES    ?= 4
 PLACED_AUTOMATON  = $(AUTOMATON_RESULTS)/3_place.odb
 PLACED_TOP        = $(TOP_RESULTS)/3_place.odb
 
-.PHONY: test-model cases function-top function-automaton early floorplan-check ci
+# Cores of each sign-off run in CI. The top's early run times three modes at
+# three corners, one session each.
+FUNCTION_TOP_CORES       ?= $(SIGNOFF_CORES)
+FUNCTION_AUTOMATON_CORES ?= $(SIGNOFF_CORES)
+EARLY_AUTOMATON_CORES    ?= $(SIGNOFF_CORES)
+EARLY_TOP_CORES          ?= 9
+
+.PHONY: test-model cases function-top function-automaton early early-automaton early-top
+.PHONY: floorplan-check ci
 
 test-model:
 	python3 -m pytest -q -p no:cacheprovider tests/model
@@ -211,20 +219,24 @@ cases:
 
 function-top:
 	signoff run signoff/xfp.toml --only lock,design,bench,mutants,coverage \
-	  -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/xfp.function
+	  -j $(FUNCTION_TOP_CORES) --out $(SIGNOFF_BUILD)/xfp.function
 
 function-automaton:
 	signoff run signoff/xfp_automaton.toml --only lock,design,bench,mutants \
-	  -j $(SIGNOFF_CORES) --out $(SIGNOFF_BUILD)/xfp_automaton.function
+	  -j $(FUNCTION_AUTOMATON_CORES) --out $(SIGNOFF_BUILD)/xfp_automaton.function
+
+early: early-automaton early-top
+
+early-automaton: place-automaton
+	signoff run signoff/xfp_automaton.toml --early $(PLACED_AUTOMATON) \
+	  -j $(EARLY_AUTOMATON_CORES) --out $(SIGNOFF_BUILD)/xfp_automaton.early
 
 # The top's sign-off configuration reads the views in abstract/, which this
 # fills with the placed partition's (a later clock tree then runs again).
-early: place
-	signoff run signoff/xfp_automaton.toml --early $(PLACED_AUTOMATON) \
-	  --out $(SIGNOFF_BUILD)/xfp_automaton.early
+early-top: place
 	$(MAKE) --no-print-directory ABSTRACT_STAGE=3_place abstract-automaton
 	signoff run signoff/xfp.toml --early $(PLACED_TOP) \
-	  --out $(SIGNOFF_BUILD)/xfp.early
+	  -j $(EARLY_TOP_CORES) --out $(SIGNOFF_BUILD)/xfp.early
 
 # The check must refuse a file that is no database, and a partition that
 # shifts in one chain too few, before it is trusted
@@ -252,11 +264,22 @@ floorplan-check: place
 	python3 scripts/check_floorplan.py $(PLACED_AUTOMATON) --level xfp_automaton
 	python3 scripts/check_floorplan.py $(PLACED_TOP) --level xfp --partition $(PLACED_AUTOMATON)
 
-# Function checks and the flow through placement run side by side
+# All of CI is one make, so that the function checks, the flow of both levels
+# and the early runs overlap wherever their inputs allow. Both levels are
+# synthesized at once, and the partition's early run goes beside the top's
+# floorplan and placement. The counts fit 15 cores: 6 and 5 for the function
+# checks beside the flow's 4 until the partition is placed, then 4 for the
+# partition's early run, and 9 for the top's at the end.
+#
+# The placement stages skip the stock metrics, as the later stages do. CI
+# reads none of them, and on the top they take several minutes in each stage
+# that reports the electrical checks.
+CI_SETTINGS = FUNCTION_TOP_CORES=6 FUNCTION_AUTOMATON_CORES=5 EARLY_AUTOMATON_CORES=4 \
+              EARLY_TOP_CORES=9 YOSYS_MAX_THREADS=$(NUM_CORES) SKIP_REPORT_METRICS=1
+
 ci:
-	$(MAKE) --no-print-directory test-model
-	$(MAKE) --no-print-directory -j 3 function-top function-automaton floorplan-check
-	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory -j 8 $(CI_SETTINGS) test-model function-top function-automaton \
+	  floorplan-check early-automaton early-top
 
 # ----------------------------------------------------------------------------
 # Project checks
