@@ -55,10 +55,8 @@ export XFP_TREE_MACRO_HOLD_TARGET = -10
 export XFP_HOLD_DELAY_CELLS       =
 export XFP_FREE_PORTS             = scan_en test_mode
 
-# Leaves whose sinks spread wider than this (um, width plus height) are
-# split, and leaf buffers farther than the distance (um) from the median of
-# their flops are then moved there (cts_leaves.tcl)
-export XFP_LEAF_SPAN              = 30
+# Leaf buffers farther than this (um) from the median of their flops are
+# moved there first (cts_leaves.tcl)
 export XFP_LEAF_DISTANCE          = 10
 
 export POST_PDN_TCL      = $(XFP_SCRIPTS)/pdn_xfp_finish.tcl
