@@ -81,11 +81,26 @@ Chosen ``FILTER_COUNT``     64            32
 ==========================  ============  ==============================================
 
 ``FILTER_COUNT`` is set to 32, the accepted value nearest 50,000, but at
-about 200 cells per filter that removes only a small part of the excess, and
-the total remains about twice the specification's 50,000. The front end is the
-bulk, about 58,000 to 73,000 cells depending on the mapping script, mostly its
-two hash product arrays, the lexer's start-state maps and the 8-entry beat
-queue. Its area is an open item.
+about 200 cells per filter that removes only a small part of the excess. The
+planned size is therefore the synthesized one, 97,757 cells at
+``FILTER_COUNT`` = 32 (runs T3 and P3), about twice the specification's
+estimate of 50,000. The design is neither padded nor cut to reach the
+estimate. The table gives the cells of each unit in the synthesis of run S2
+(84,001 at the top level and 13,323 in the partition, 97,324 in all).
+
+=====================================  ======  ==================================================
+Unit                                   Cells   Main content
+=====================================  ======  ==================================================
+``u_front.u_tokenizer``                44,445  name hash product arrays, token and hash files
+``u_front.u_classifier``               28,078  lexer start-state maps, beat queue
+``xfp_automaton`` (partition)          13,323  automaton, accept masks, state and flow files
+``u_stack``                            3,674   tag-stack engine around the stack SRAMs
+``u_regport``                          2,397   register port and holding registers
+``u_verdict``                          2,256   verdict assembly and flow context queue
+``u_front.u_key_schedule``             2,173   hash key registers
+``u_front.u_ingress``                  689     ingress beat register and pacing
+clamps, power control, resets, glue    275
+=====================================  ======  ==================================================
 
 3. Clocks, resets and modes
 ===========================

@@ -40,6 +40,12 @@ T6     xfp              c8b1f01   global route  -11.2      -27.1     +3.0       
 T7     xfp              c8b1f01   routing       -80.8      n/a       +4.4       n/a       n/a   n/a         n/a         432.0 x 108.0
 P8     xfp_automaton    c8b1f01   global route  -67.2      -155.2    -41.5      390       n/a   16,338      59.1        102.6 x 100.4
 P8     xfp_automaton    c8b1f01   sign-off      +7.3       0         +5.1       n/a       0     16,382      59.2        102.6 x 100.4
+S2     both             973f457   flat timing   -15.1      -104.8    -59.5      n/a       n/a   105,976     n/a         432.0 x 108.0
+T8     xfp              973f457   clock tree    -26.8      -47.0     +1.5       n/a       n/a   89,972      67.7        432.0 x 108.0
+T8     xfp              973f457   global route  -10.1      -16.6     +2.2       0         n/a   90,642      67.8        432.0 x 108.0
+T9     xfp              26bd48b*  clock tree    n/a        n/a       -139.5     n/a       n/a   n/a         n/a         432.0 x 108.0
+P9     xfp_automaton    4aabab1   global route  +40.3      0         +5.2       0         n/a   15,433      58.3        102.6 x 100.4
+P9     xfp_automaton    4aabab1   routing       -5.6       n/a       -4.1       n/a       0     n/a         n/a         102.6 x 100.4
 =====  ===============  ========  ============  =========  ========  =========  ========  ====  ==========  ==========  ==============
 
 Runs P1 to T2 are at ``FILTER_COUNT`` = 64 and the later ones at 32. Hold
@@ -59,7 +65,17 @@ the partition views of S2 and the flow of commit c8b1f01 from the clock
 tree on (``runs/t6_clock_and_route_trials.rst``). T7's
 row is the routed-wire repair's reading before its second round, where it
 crashed. P8 is the partition from a clean clone of c8b1f01, its global
-route row after that stage's repair. The cell
+route row after that stage's repair. The second flat timing row of S2
+times setup and hold at SS and at FF in every mode; its hold is the worst
+of both corners (-27.4 ps at SS, -59.5 ps at FF). T8 and T9 are trials on
+S2's placed top with S2's partition views: T8 with split clock leaves, its
+hold at the clock tree after repair; T9 with split leaves and moved branch
+buffers (26bd48b with that change, which was never committed), stopped in
+its hold repair, its hold before repair. P9 is the
+partition with the band under its SRAM row, from a clean clone of 4aabab1;
+its routing row is the routed-wire repair's reading before its first round,
+and the run stopped in the second round (``runs/p9_partition_row_edge.rst``,
+``runs/t8_run_time_and_boundary.rst``). The cell
 count of the top level leaves out the partition, which counts as one macro
 there.
 
@@ -85,3 +101,9 @@ there.
   causes of its misses.
 * ``runs/t6_clock_and_route_trials.rst``: the leaf moves, the partition's
   clock gate, the scaled fast view and the routed-wire repair trials.
+* ``runs/t8_run_time_and_boundary.rst``: the wall time of S2's stages, the
+  top placed beside the partition's routing, the routed-wire repair that
+  keeps the drawn global routes, flat timing at both corners, the hold copy
+  of the slow view, and the leaf and branch trials T8 and T9.
+* ``runs/p9_partition_row_edge.rst``: the partition's band under its SRAM
+  row, the pin-edge corners and the straps at the channel row ends.
