@@ -364,7 +364,7 @@ signoff:
 
 top-signoff:
 	$(MAKE) --no-print-directory ABSTRACT_STAGE=6_final gds
-	$(MAKE) --no-print-directory -k signoff-top final-checks
+	$(MAKE) --no-print-directory -k signoff-top final-checks views
 
 signoff-automaton:
 	signoff run signoff/xfp_automaton.toml --record -j $(SIGNOFF_CORES)
@@ -414,3 +414,79 @@ flat-timing:
 	done
 	python3 scripts/flat_timing.py --top $(SIGNOFF_REPORTS)/xfp --partition $(SIGNOFF_REPORTS)/xfp_automaton \
 	  --work $(CHECKS_BUILD)/flat_timing --jobs 4
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Views of both levels for chip integration, from the final databases of
+# FLOW_BUILD and the extracted parasitics of the last full sign-off run. Each
+# view is read back by a tool other than the one that wrote it, and each
+# read-back must first fail on its bad case.
+VIEWS_BUILD    ?= $(CURDIR)/build/views
+VIEWS_JOBS     ?= 3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+VIEWS_BAD       = $(VIEWS_BUILD)/bad
+VIEWS_CHECKS    = $(VIEWS_BUILD)/checks
+VIEWS_FROM      = --views $(VIEWS_BUILD) --flow-build $(FLOW_BUILD)
+
+.PHONY: views views-write views-abstract views-models views-parasitics views-power
+
+views:
+	$(MAKE) --no-print-directory views-write
+	$(MAKE) --no-print-directory -k views-abstract views-models views-parasitics views-power
+
+views-write:
+	python3 scripts/views/write_views.py $(VIEWS_FROM) --signoff $(SIGNOFF_REPORTS) --jobs $(VIEWS_JOBS)
+	python3 tests/cases/views_bad/make_bad.py --views $(VIEWS_BUILD) --output $(VIEWS_BAD)
+
+# LEF against the GDS, in KLayout
+views-abstract:
+	mkdir -p $(VIEWS_CHECKS)
+	if $(KLAYOUT_PYTHON) scripts/views/check_abstract.py --views $(VIEWS_BUILD) --lef $(VIEWS_BAD)/moved_pin.lef \
+	     > $(VIEWS_CHECKS)/abstract_bad.log; then \
+	  false; \
+	else \
+	  grep "^FAIL   pins .*m_axis_tvalid on M4" $(VIEWS_CHECKS)/abstract_bad.log; \
+	fi
+	$(KLAYOUT_PYTHON) scripts/views/check_abstract.py --views $(VIEWS_BUILD)
+
+# Timing models against flat timing of both netlists, in OpenSTA. The flat
+# figures are timed once and serve the bad case too.
+views-models:
+	mkdir -p $(VIEWS_CHECKS)
+	python3 scripts/views/check_models.py flat $(VIEWS_FROM) --work $(VIEWS_CHECKS)/models --jobs $(VIEWS_JOBS)
+	if python3 scripts/views/check_models.py compare $(VIEWS_FROM) --work $(VIEWS_CHECKS)/models \
+	     --model func SS $(VIEWS_BAD)/late_output.lib > $(VIEWS_CHECKS)/models_bad.log; then \
+	  false; \
+	else \
+	  grep "^ *xfp_func_slow setup m_axis_tvalid " $(VIEWS_CHECKS)/models_bad.log; \
+	fi
+	python3 scripts/views/check_models.py compare $(VIEWS_FROM) --work $(VIEWS_CHECKS)/models --jobs $(VIEWS_JOBS)
+
+# Netlists, SPEF and SDC of each level timed in OpenSTA
+views-parasitics:
+	mkdir -p $(VIEWS_CHECKS)
+	if python3 scripts/views/check_parasitics.py $(VIEWS_FROM) --work $(VIEWS_CHECKS)/parasitics_bad \
+	     --only xfp_automaton func SS --spef $(VIEWS_BAD)/short.spef > $(VIEWS_CHECKS)/spef_bad.log; then \
+	  false; \
+	else \
+	  grep "^FAIL .*short.spef .*\(stopped in parasitics\|unannotated [1-9]\)" $(VIEWS_CHECKS)/spef_bad.log; \
+	fi
+	if python3 scripts/views/check_parasitics.py $(VIEWS_FROM) --work $(VIEWS_CHECKS)/parasitics_bad \
+	     --only xfp_automaton func SS --sdc $(VIEWS_BAD)/missing_pin.sdc > $(VIEWS_CHECKS)/sdc_bad.log; then \
+	  false; \
+	else \
+	  grep "^FAIL .*missing_pin.sdc .*no_such_register" $(VIEWS_CHECKS)/sdc_bad.log; \
+	fi
+	python3 scripts/views/check_parasitics.py $(VIEWS_FROM) --work $(VIEWS_CHECKS)/parasitics --jobs $(VIEWS_JOBS)
+
+# Power intent of both levels against the supply pins of their netlists
+views-power:
+	mkdir -p $(VIEWS_CHECKS)
+	if python3 scripts/views/check_power.py $(VIEWS_FROM) --work $(VIEWS_CHECKS)/power \
+	     --upf xfp $(VIEWS_BAD)/wrong_supply.upf > $(VIEWS_CHECKS)/power_bad.log; then \
+	  false; \
+	else \
+	  grep "^FAIL   xfp  *supply pins .* [1-9][0-9]* not on their domain's primary supplies" $(VIEWS_CHECKS)/power_bad.log; \
+	fi
+	python3 scripts/views/check_power.py $(VIEWS_FROM) --work $(VIEWS_CHECKS)/power

@@ -149,26 +149,146 @@ the request flip-flop.
 6. Hand-off views
 =================
 
-The views below are built from the signed-off database into
-``build/handoff/`` by a ``make handoff`` target that the Makefile does not
-have yet. The flow now stops after placement. The clock tree, routing, the GDS
-and sign-off have not been run, so none of these views exists yet.
+The views are written by ``make views`` into ``build/views/`` from the final
+databases of both levels and the parasitics of the last ``make signoff``.
+They are not committed. ``FLOW_BUILD``, ``SIGNOFF_REPORTS`` and
+``VIEWS_BUILD`` select other build, sign-off and output folders. Each view
+is read back once by a tool other than the one that wrote it, and a view
+that cannot be read back fails the target.
 
-=========  ===============================================================================
-View       Contents
-=========  ===============================================================================
-GDS        layout of the whole block, partition included
-LEF        abstract with the signal pins on M4 and M5, the supply pins on M9, and
-           obstructions on every layer
-Liberty    timing model of the block at the slow (SS) and fast (FF) corners
-Netlist    Verilog of both levels after routing, with the scan chains stitched
-SPEF       parasitics of each level at the slow and fast corners
-SDC        constraints for each mode (``func``, ``pf_off``, ``shift``)
-UPF        the domains, supplies, power states and the isolation done by the clamps
-=========  ===============================================================================
+6.1 Views
+---------
 
-The SRAM models exist only for the typical corner, so the timing of paths
-through the SRAMs in these views is an estimate.
+The views are listed below by folder of ``build/views/``. ``LEVEL`` is
+``xfp`` or ``xfp_automaton``.
+
+====================================  ==========================================  ==============================
+File                                  Contents                                    Written by
+====================================  ==========================================  ==============================
+``gds/xfp.gds``                       top level with the partition merged in      flow's final stage, copied
+``gds/xfp_automaton.gds``             partition alone                             flow's final stage, copied
+``lef/xfp.lef``                       abstract of the top level: outline, signal  OpenROAD
+                                      pins on M4 (west) and M5 (north, south),
+                                      VDD, VDD_PF and VSS pins on the M9 straps,
+                                      obstructions on every layer
+``lib/xfp_MODE_slow.lib``             timing model at SS, for setup, in           OpenROAD
+                                      ``func`` and ``pf_off``
+``lib/xfp_MODE_fast.lib``             timing model at FF, for hold, in            OpenROAD
+                                      ``func`` and ``pf_off``
+``verilog/LEVEL.v``, ``LEVEL.pg.v``   final netlist without and with supply       OpenROAD
+                                      pins, without fill and tap cells
+``spef/LEVEL_CORNER.spef``            extracted parasitics at SS, TT and FF       sign-off, copied
+``sdc/LEVEL_MODE_CORNER.sdc``         constraints of each mode at SS and FF,      OpenROAD
+                                      port budgets included
+``upf/xfp.upf``                       power intent of the top level               ``upf/xfp.upf``, copied
+``upf/xfp_automaton.upf``             power intent of the partition alone         ``scripts/views/write_views.py``
+====================================  ==========================================  ==============================
+
+6.2 Use
+-------
+
+The timing models are written from the top level's final database with its
+sign-off SPEF, in one OpenROAD session for each mode and corner, and the
+partition enters through its own timing views as in the top level's flow.
+The slow model serves setup and the fast model hold. In the fast model each
+clock-to-output arc is moved to the earliest register path of its port,
+rise and fall apart, because ``write_timing_model`` gives every such arc its
+latest path. The
+models hold no driver, load or derate, so the chip applies its own, with the
+5% derate of the specification. Each model carries the block's clock
+insertion delay on ``clk`` and ``reg_clk``, and its clocks must be
+propagated at the chip level: with an ideal clock OpenSTA subtracts that
+delay from every arc.
+
+The constraints are those that sign-off reads, written by ``write_sdc`` after
+they were read on the extracted database at the corner named. Every port
+budget counts from the clock pin of the register nearest the mean clock
+arrival at that corner (``-reference_pin``), so these files serve timing of
+the netlists with their SPEF and not of the timing models. The typical
+corner uses the budgets written at SS. The SS, TT and FF parasitics come
+from the one extraction rule file of the PDK and are equal in content.
+
+The top level's power intent places ``u_automaton`` in PD_PF on VDD_PF and
+describes the clamps in the top level as the domain's output isolation. The
+partition's own file holds PD_PF alone and no isolation. The SRAM views are
+typical only, so every timing figure through an SRAM is an estimate.
+
+6.3 Read-back checks
+--------------------
+
+The checks below run in ``make views`` after the views are written. Each
+must first fail on its bad case, which ``tests/cases/views_bad/make_bad.py``
+writes from the views.
+
+===============  ==============================  ==================================================  ===========================
+View             Read by                         Check                                               Bad case
+===============  ==============================  ==================================================  ===========================
+LEF, GDS         KLayout                         outline equal to the die area, every pin on the     ``m_axis_tvalid`` moved to
+                 (``check_abstract.py``)         metal and rectangle of its labelled GDS pin, the    the west edge on M4
+                                                 same supply straps, every metal's drawing inside
+                                                 its obstruction, the merged partition equal to
+                                                 its own GDS
+Liberty          OpenSTA, a wrapper netlist      each port's setup slack at SS and hold slack at     a clock-to-output arc
+                 (``check_models.py``)           FF within 3 ps of flat timing of both netlists      20 ps late
+                                                 with their SPEF
+Netlist, SPEF,   OpenSTA                         both levels link, every loaded driver is            a SPEF cut in a net, a
+SDC              (``check_parasitics.py``)       annotated, every mode's constraints read without    budget counted from a
+                                                 a warning, and timing runs at SS, TT and FF         missing register
+UPF              Tcl and the netlists            the supply ports, every supply pin on its           PD_PF given VDD
+                 (``check_power.py``)            domain's primary supply, and every PD_PF output
+                                                 loaded by clamps alone
+===============  ==============================  ==================================================  ===========================
+
+Both sessions of the model check time the same ports under the same
+conditions: the budget's clock at each port with no external delay, no
+driver, the 5 fF loads, no derate and propagated clocks. The 3 ps tolerance
+covers the model's own approximations, the linear interpolation of each
+output table over load between its points around 5 fF and one check value
+for each input. In run S2 these leave at most 1.5 ps at every port outside
+the scan chains through the partition whose route is below 10 fF.
+
+6.4 Results of run S2
+---------------------
+
+``make views`` ran on the final databases and sign-off outputs of run S2 in
+22 minutes with three sessions at a time. Every view was written, and the
+results of the checks are given below.
+
+===============  ======  ===============================================================
+Check            Result  Figures
+===============  ======  ===============================================================
+LEF, GDS         pass    408 signal pins (north M5 155, south M5 133, west M4 120), VDD 16,
+                         VDD_PF 4 and VSS 20 straps on M9, no metal outside the
+                         obstructions, the partition merged unchanged
+Netlist, SPEF,   pass    12 sessions, no unannotated driver, every constraint read; top
+SDC                      setup at SS -3.8 ps in ``func`` and ``pf_off``, hold at FF
+                         +2.3 ps; partition +0.9 ps and +3.1 ps
+Liberty          fail    ports within 3 ps of flat timing: 294 of 329 at SS (setup) and
+                         291 at FF (hold) in ``func``, 294 and 288 of 325 in
+                         ``pf_off``; the misses are described below
+UPF              fail    every supply pin on its domain's primary supply; 34 of the loads
+                         of the 148 PD_PF outputs are hold buffers ahead of the clamps
+===============  ======  ===============================================================
+
+The model misses have two causes. Chains 12 to 15 run into and out of the
+partition, whose timing view keeps one check value for each input pin,
+taken with no input slew. Flat timing sees 339 ps of slew at the
+partition's ``scan_in[0]`` behind 50 fF of route, so at ``scan_in[12]``
+the model shows 92.2 ps more setup slack and 47.9 ps less hold slack than
+flat timing. The outputs of the register port and some chain ends sit
+behind long routes, which each output table lumps into one pin
+capacitance, so the model arrives early at ``reg_rdata[13]`` (34 fF and
+338 ps of slew at the port) by 10.7 ps at SS and 14.5 ps at FF. Every other
+miss is one of ``reg_rdata``, ``reg_ack`` and ``scan_out[12]`` to
+``scan_out[15]``. These ports must be timed from the netlists and their SPEF
+at the chip level.
+
+The isolation miss is in the netlist and not in the power intent. The
+flow's hold repair placed buffers on VDD between 34 partition outputs
+(``match_valid``, ``table_done`` and the 32 bits of ``table_read_data``) and
+their clamp gates, so those buffers see a floating input while VDD_PF is
+off. The four-state simulation cannot show it, because the clamps still
+hold their outputs at 0.
 
 7. Floorplan neighbours
 =======================
