@@ -21,11 +21,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Drivers, loads and derates
 # ----------------------------------------------------------------------------
 # Timing views of this block are written with XFP_VIEW set and no driving
-# cells, because a view counts the driver into every arc of its pin.
+# cells or loads, because a view counts the driver into every arc of its
+# input pin and the load into every arc of its output pin, and the top adds
+# its own.
 if {![info exists ::env(XFP_VIEW)]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+  set_load 5 [all_outputs]
 }
-set_load 5 [all_outputs]
 
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay

@@ -99,3 +99,18 @@ place_macro [lindex $context 0] $context_x $south_y MY
 # ----------------------------------------------------------------------------
 lassign $::env(XFP_AUTOMATON_ORIGIN) automaton_x automaton_y
 place_macro [lindex $automaton 0] $automaton_x $automaton_y R0
+
+# The partition's outputs float while VDD_PF is off, so each must reach its
+# clamp directly. Run S2's hold repair put a buffer on VDD between the pin and
+# the clamp on match_valid, table_done and all 32 bits of table_read_data,
+# whose input then floated. Those nets get no buffer, and hold is repaired
+# behind the clamps.
+set isolated 0
+foreach iterm [[lindex $automaton 0] getITerms] {
+  set net [$iterm getNet]
+  if { [$iterm isOutputSignal] && $net != "NULL" && ![$net isSpecial] } {
+    $net setDoNotTouch 1
+    incr isolated
+  }
+}
+utl::info FLW 932 "$isolated partition output nets held free of buffers up to their clamps."
