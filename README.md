@@ -94,6 +94,12 @@ for each since S2 are confirmed by trials only, not by a full run:
   since 107fae7, and the check passes on a synthesized netlist, not yet on a
   final one
 - CI takes about 52 minutes on the shared machine against an aim of 30
+- the hand-off views (`make views`, doc/integration.rst section 6): on S2
+  the LEF, SPEF and SDC read back clean, while the top's models miss flat
+  timing by more than 3 ps at 35 to 41 ports (worst 92.2 ps on the
+  partition's scan chains), and 34 partition outputs reached a hold buffer
+  on VDD before their clamp (those nets are kept free of buffers since
+  c9ce051, not yet run)
 
 ## Building and testing
 
@@ -113,6 +119,8 @@ when any of them fails. Other targets: `make signoff`
 sign-off command at each level and the project's own checks; run S2 took
 about seven hours; pin the thread counts, for example
 `make signoff AUTOMATON_CORES=6 TOP_EARLY_CORES=8 NUM_CORES=12 SIGNOFF_CORES=4 TOP_SIGNOFF_CORES=12`), `make place` (both levels through placement),
+`make views` (the hand-off views from the final databases, each read back
+by another tool, also run by `make signoff`),
 `make cases` (regenerate the bench cases from the model), `make pictures`,
 `make test-model`.
 
