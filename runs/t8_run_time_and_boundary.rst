@@ -141,4 +141,51 @@ which pin access 19 and repair 29, on a machine at a load of about 22.
 5. Routed-wire repair in T8
 ===========================
 
-RESULTS_T8_ROUTE
+T8 routed its global route with the router's ``Number of violations = 0``
+after 74 minutes of routing (load about 20 on 15 cores, 8 threads), and
+the repair of 973f457 then ran on the extracted wires:
+
+::
+
+   [INFO FLW-0970] ECO round 1: setup -18.6 ps, hold -21.5 ps, 79 pins over the slew limit.
+   [INFO FLW-0972] ECO round 1: 345 cells new or resized, 706 nets with new pins and 315 without wires routed again, 89205 nets kept.
+   [INFO DRT-0199]   Number of violations = 4539.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0970] ECO round 2: setup 11.2 ps, hold -5.5 ps, 0 pins over the slew limit.
+
+The router's first pass over the kept wires still found 4,539 violations
+and redrew nets around them, but the nets kept their global routes, and
+setup after the round is +11.2 ps where T7 read -80.8 ps:
+
+=================================  ==========  ==========  ==========
+After the first repair round       S2 (full)   T7          T8
+=================================  ==========  ==========  ==========
+Nets routed again                  all         480         1,021
+Router, first pass violations      n/a         3,494       4,539
+Setup (ps)                         -12.5       -80.8       +11.2
+Hold (ps)                          0.0         +4.4        -5.5
+Pins over the slew limit           36          0           0
+Round's routing time               about 45    about 25    32.6
+=================================  ==========  ==========  ==========
+
+Of T8's 32.6 minutes, 14.3 went to the router's pin access, which it does
+for the whole design in every call, and 18.3 to routing, on a machine at
+about twice its cores. The second round repaired hold at 21 endpoints; it
+had not ended when this record was written, so T8's final figures and its
+GDS are not known. T8's clock tree still had the split leaves of section 4,
+which were taken out afterwards.
+
+6. Hand-off views and the clamps
+================================
+
+``make views`` (c09ee64) on S2's databases found 34 partition outputs
+(``match_valid``, ``table_done`` and ``table_read_data[31:0]``) that reach
+a hold buffer on VDD before their clamp, whose input floats while VDD_PF is
+off. The four-state simulation did not show it, since an unknown input
+through the buffer is still forced to 0 by the clamp. From c9ce051 the 149
+partition output nets are do-not-touch from the floorplan (CI's placement
+of c9ce051 logs ``149 partition output nets held free of buffers up to
+their clamps``), so hold is repaired behind the clamps. The views check
+also showed that the partition's views counted the constraints' 5 fF output
+load into each output arc, which the top adds again (13.8 ps on one arc);
+the views are now written without it.

@@ -73,8 +73,10 @@ for each since S2 are confirmed by trials only, not by a full run:
 
 - run time: S2 took about seven hours. The top is now placed beside the
   partition's routing, and the repair on the routed wires reroutes only
-  changed nets while the others keep the global routes they were drawn in
-  (trial T8); the target of five hours is not yet shown
+  changed nets while the others keep the global routes they were drawn in;
+  in trial T8 its first round rerouted 1,021 nets in 33 minutes on a loaded
+  machine and left setup at +11.2 ps (T7, without the kept routes: -80.8
+  ps). The target of five hours is not yet shown
 - hold and setup across the levels (flat timing above): the partition's
   views gave every clock-to-output arc its latest register path. The fast
   view and a new copy of the slow view now give the top's hold the
@@ -93,7 +95,9 @@ for each since S2 are confirmed by trials only, not by a full run:
   widened memory, so register names meant other bits; the array is packed
   since 107fae7, and the check passes on a synthesized netlist, not yet on a
   final one
-- CI takes about 52 minutes on the shared machine against an aim of 30
+- CI: `.ci/run` passed in a clean clone of c9ce051 with an empty HOME in
+  2,157 s (36 minutes) on a machine loaded to about twice its cores, against
+  an aim of 30 minutes; earlier runs took 49 to 52 minutes
 - the hand-off views (`make views`, doc/integration.rst section 6): on S2
   the LEF, SPEF and SDC read back clean, while the top's models miss flat
   timing by more than 3 ps at 35 to 41 ports (worst 92.2 ps on the
