@@ -414,6 +414,12 @@ in M4, so macros that face each other share a pin channel.
   spacing, as two pairs that each face a common channel holding their lookup
   logic. The dictionary pair is in the west, where the event record enters,
   and the transition pair in the east. The logic fills the 60 um below them.
+  A soft blockage holds the 6 um on either side of the row's lower edge
+  under the dictionary pair to half density, and the lower 3 um corner of
+  every pin edge is kept free of cells for the pin escapes. Without them
+  the placer packed the dictionary channel's mouth to 85 to 99%, and global
+  routing left an overflow of 390 there (trial P9,
+  ``runs/p9_partition_row_edge.rst``).
 
 7.3 Pins and layers
 -------------------
@@ -458,6 +464,16 @@ bump overstates the drop.
 
 The stack band is the densest load. Its eight banks draw 16 mW, about
 1.3 W/mm2 of SRAM alone over the 112 x 112 um band of run T2.
+
+Inside the partition, M1 and M2 rails meet M5 strap pairs at a 5.4 um pitch
+and M6 straps, which are its supply pins. The channel rows stop at the
+SRAMs' 1.5 um halo, and with that pitch the rows at the east end of the
+dictionary channel and the west end of the transition channel lay 4.5 and
+4.9 um from their first strap pair, fed from one side only, where sign-off
+found the partition's worst drop in run S2 (0.354% against 0.3%). Those
+row ends get a strap pair of their own (x = 32.50 and 61.50 um), and the
+straps inside the halos, which cross no rail, are cut above the row (trial
+P9, not yet measured in sign-off).
 
 7.5 Clock distribution
 ----------------------
