@@ -170,9 +170,13 @@ Round's routing time               about 45    about 25    32.6
 
 Of T8's 32.6 minutes, 14.3 went to the router's pin access, which it does
 for the whole design in every call, and 18.3 to routing, on a machine at
-about twice its cores. The second round repaired hold at 21 endpoints; it
-had not ended when this record was written, so T8's final figures and its
-GDS are not known. T8's clock tree still had the split leaves of section 4,
+about twice its cores. The second round changed 14 cells and rerouted 61
+nets, and took 26.2 minutes (pin access 12.4, routing 13.8) to end with
+``Number of violations = 0``: with the kept wires the router still passes
+over the whole design, so a round costs about the same however little it
+changes. The routing stage took 2 h 53 min in all. T8's slack after the
+second round and its GDS were not measured before this record was
+written. T8's clock tree still had the split leaves of section 4,
 which were taken out afterwards.
 
 6. Hand-off views and the clamps
