@@ -174,9 +174,11 @@ about twice its cores. The second round changed 14 cells and rerouted 61
 nets, and took 26.2 minutes (pin access 12.4, routing 13.8) to end with
 ``Number of violations = 0``: with the kept wires the router still passes
 over the whole design, so a round costs about the same however little it
-changes. The routing stage took 2 h 53 min in all. T8's slack after the
-second round and its GDS were not measured before this record was
-written. T8's clock tree still had the split leaves of section 4,
+changes. The routing stage took 2 h 53 min in all. After the second
+round the stage report on the extracted wires reads setup +11.2 ps and
+hold +5.0 ps (+5.1 ps in shift), 3,028 hold buffers, router DRC 0 and no
+antenna net, against S2's partition views without the hold-scaled copies.
+T8 was not taken to GDS or sign-off. T8's clock tree still had the split leaves of section 4,
 which were taken out afterwards.
 
 6. Hand-off views and the clamps

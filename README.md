@@ -76,7 +76,8 @@ for each since S2 are confirmed by trials only, not by a full run:
   changed nets while the others keep the global routes they were drawn in;
   in trial T8 its first round rerouted 1,021 nets in 33 minutes on a loaded
   machine and left setup at +11.2 ps (T7, without the kept routes: -80.8
-  ps). The target of five hours is not yet shown
+  ps); after its second round T8's routed top reads setup +11.2 ps and hold
+  +5.0 ps with router DRC 0. The target of five hours is not yet shown
 - hold and setup across the levels (flat timing above): the partition's
   views gave every clock-to-output arc its latest register path. The fast
   view and a new copy of the slow view now give the top's hold the
