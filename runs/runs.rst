@@ -43,7 +43,7 @@ P8     xfp_automaton    c8b1f01   sign-off      +7.3       0         +5.1       
 S2     both             973f457   flat timing   -15.1      -104.8    -59.5      n/a       n/a   105,976     n/a         432.0 x 108.0
 T8     xfp              973f457   clock tree    -26.8      -47.0     +1.5       n/a       n/a   89,972      67.7        432.0 x 108.0
 T8     xfp              973f457   global route  -10.1      -16.6     +2.2       0         n/a   90,642      67.8        432.0 x 108.0
-T8     xfp              973f457   routing       +11.2      0         +5.0       n/a       0     90,971      68.0        432.0 x 108.0
+T8     xfp              973f457   routing       +11.2      0         +5.0       n/a       0     90,971      67.9        432.0 x 108.0
 T9     xfp              26bd48b*  clock tree    n/a        n/a       -139.5     n/a       n/a   n/a         n/a         432.0 x 108.0
 P9     xfp_automaton    4aabab1   global route  +40.3      0         +5.2       0         n/a   15,433      58.3        102.6 x 100.4
 P9     xfp_automaton    4aabab1   routing       -5.6       n/a       -4.1       n/a       0     n/a         n/a         102.6 x 100.4
