@@ -54,8 +54,8 @@ an estimate.
 | SLVT share | <= 25% | 0.8% (top), 0.6% (partition) | S2 | met |
 | Static IR drop per rail at 1.25 x the workload | <= 3% | VDD 2.37%, VDD_PF 2.43%, VSS 3.48% (both levels added) | S2 | open on VSS |
 | Every instance in its domain's region and rail | all | all | S2 | met |
-| Coverage, lines and branches | >= 90% | 99.7% and 99.6% | CI at c8b1f01 | met |
-| Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 and 18 of 20 (128bf6c), partition 29 of 30 and 18 of 20 | CI at c8b1f01 | met |
+| Coverage, lines and branches | >= 90% | 99.7% and 99.6% (1,216 of 1,220 lines, 556 of 558 branches) | CI at c9ce051 | met |
+| Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 and 18 of 20, partition 29 of 30 and 18 of 20 | CI at c9ce051 | met |
 | Scan chains | every chain shifts; longest core-clock chain within 5% of the mean | SCAN PASS on S2's netlists (16 chains); with five partition chains the longest holds 1,195 flops, 2.1% over the mean, at placement | S2; placement at acc257b | met at placement |
 | Four-state, VDD_PF off, power sequence, each reset alone | no always-on flop or output unknown, verdicts match | FOUR-STATE PASS on S2's netlists | S2, check at 128bf6c | met |
 
