@@ -124,6 +124,7 @@ proc destroy_wires { nets } {
 
 # Global routes that the wires were drawn in
 set drawn [guide_state $block]
+set last_slew_pins 0
 
 for { set round 1 } { $round <= $::env(XFP_ECO_ROUNDS) } { incr round } {
   lassign [extracted_slack $block] setup hold
@@ -134,6 +135,14 @@ for { set round 1 } { $round <= $::env(XFP_ECO_ROUNDS) } { incr round } {
     break
   }
 
+  # repair_design often leaves slew pins on routed wires (EST-0027), so a
+  # round for slew alone is run only while the count still falls.
+  if { $setup >= 0 && $hold >= 0 && $round > 1 && $slew_pins >= $last_slew_pins } {
+    utl::info FLW 973 "ECO round $round: timing met and $slew_pins slew pins left after the last round, no further round."
+    break
+  }
+  set last_slew_pins $slew_pins
+
   # The repair estimates the nets that it changes from a global route of
   # the whole design, made afresh each round. Without it the repair stopped
   # on a net whose route the detailed router had changed (RSZ-0074).
@@ -141,11 +150,19 @@ for { set round 1 } { $round <= $::env(XFP_ECO_ROUNDS) } { incr round } {
   set pins_before [pin_state $block]
   global_route -start_incremental
 
-  # Long nets that the extracted wires show over the slew limit first
+  # The repair can stop on a net whose fresh global route misses some of its
+  # pins (RSZ-0074, partition of run S3, second round). What it changed up
+  # to then is legalized and routed, and the rounds end there. Long nets
+  # that the extracted wires show over the slew limit go first.
   set before [instance_state $block]
-  repair_design
-  repair_timing -setup -setup_margin $::env(XFP_ECO_SETUP_MARGIN) -repair_tns 100 -max_buffer_percent 5
-  repair_timing -hold -hold_margin $::env(XFP_ECO_HOLD_MARGIN) -max_buffer_percent 5
+  set stopped [catch {
+    repair_design
+    repair_timing -setup -setup_margin $::env(XFP_ECO_SETUP_MARGIN) -repair_tns 100 -max_buffer_percent 5
+    repair_timing -hold -hold_margin $::env(XFP_ECO_HOLD_MARGIN) -max_buffer_percent 5
+  } message]
+  if { $stopped } {
+    utl::warn FLW 974 "ECO round $round: repair stopped: $message"
+  }
 
   # Legalize only the new and resized cells
   set changed {}
@@ -198,4 +215,7 @@ for { set round 1 } { $round <= $::env(XFP_ECO_ROUNDS) } { incr round } {
   set drawn [guide_state $block]
   utl::info FLW 972 "ECO round $round: [llength $changed] cells new or resized, [llength $reroute] nets with new pins and $open without wires routed again, $kept nets kept."
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+  if { $stopped } {
+    break
+  }
 }
