@@ -108,3 +108,5 @@ there.
   of the slow view, and the leaf and branch trials T8 and T9.
 * ``runs/p9_partition_row_edge.rst``: the partition's band under its SRAM
   row, the pin-edge corners and the straps at the channel row ends.
+* ``runs/m1_top_mutant_survivors.rst``: the four survivors of the top's
+  mutant run, none of which reaches a port, so none takes a test.
