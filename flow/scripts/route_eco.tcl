@@ -111,6 +111,48 @@ proc open_nets { block } {
   return $nets
 }
 
+# Drivers of the nets whose pins the extracted wires show over the slew limit
+proc slew_drivers { } {
+  with_output_to_variable report { report_check_types -max_slew -violators }
+  set drivers [dict create]
+  foreach line [split $report "\n"] {
+    if { ![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin_name] } {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if { $pin == "" } {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  return [dict keys $drivers]
+}
+
+# The next drive strength of the same function, as the cell names give it
+proc stronger_cell { master } {
+  if { ![regexp {^(.*)x(\d+)(_ASAP7_.*)$} $master -> stem strength tail] } {
+    return ""
+  }
+  foreach step {2 3 4 5 6 8 10 12 16} {
+    if { $step <= $strength } {
+      continue
+    }
+    set name ${stem}x${step}${tail}
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if { [string match $pattern $name] } {
+        set barred 1
+      }
+    }
+    if { !$barred && [get_lib_cells -quiet */$name] != "" } {
+      return $name
+    }
+  }
+  return ""
+}
+
 proc destroy_wires { nets } {
   set count 0
   foreach net $nets {
@@ -163,6 +205,20 @@ for { set round 1 } { $round <= $::env(XFP_ECO_ROUNDS) } { incr round } {
   if { $stopped } {
     utl::warn FLW 974 "ECO round $round: repair stopped: $message"
   }
+
+  # repair_design leaves some slew pins that the extraction shows (S3's
+  # partition: an AO22x1 behind 0.337 ns at SS through round 1), so the
+  # drivers still over the limit go one size up.
+  set sized 0
+  foreach name [slew_drivers] {
+    set inst [get_cells $name]
+    set cell [stronger_cell [get_name [get_lib_cells -of_objects $inst]]]
+    if { $cell != "" && ![[[ord::get_db_block] findInst $name] isDoNotTouch] } {
+      replace_cell $inst $cell
+      incr sized
+    }
+  }
+  utl::info FLW 977 "ECO round $round: $sized slew drivers sized up."
 
   # Legalize only the new and resized cells
   set changed {}
