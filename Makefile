@@ -357,10 +357,13 @@ four-state: $(CHECK_NEEDS_$(CHECK_STAGE))
 # does not stop the top under make -k.
 TOP_SIGNOFF_CORES ?= $(SIGNOFF_CORES)
 
+# The drop per rail adds both levels' sign-off reports, so it runs after both.
 signoff:
 	$(MAKE) --no-print-directory -j 2 place gds-automaton
 	$(MAKE) --no-print-directory ABSTRACT_STAGE=6_final abstract-automaton
-	$(MAKE) --no-print-directory -j 2 -k signoff-automaton top-signoff
+	$(MAKE) --no-print-directory -j 2 -k signoff-automaton top-signoff; status=$$?; \
+	$(MAKE) --no-print-directory ir-per-rail || status=1; \
+	exit $$status
 
 top-signoff:
 	$(MAKE) --no-print-directory ABSTRACT_STAGE=6_final gds
@@ -374,7 +377,7 @@ signoff-top:
 
 final-checks:
 	$(MAKE) --no-print-directory -k -o gds ABSTRACT_STAGE=6_final CHECK_STAGE=6_final \
-	  scan-shift four-state layout-check ir-per-rail flat-timing
+	  scan-shift four-state layout-check flat-timing
 
 # Regions, rails and SLVT share of the final databases, and flat utilization
 # at placement and at the end. The planted faults must give four misses.

@@ -15,6 +15,8 @@ foreach inst [$block getInsts] {
     if { ![$output isOutputSignal] || $raw == "NULL" } {
       continue
     }
+    # The flow marks these nets do-not-touch, which also refuses new loads
+    $raw setDoNotTouch 0
     foreach load [$raw getITerms] {
       set clamp [$load getInst]
       if { ![string match AND2* [[$clamp getMaster] getName]] } {
