@@ -82,9 +82,10 @@ built against that partition's views (``runs/s1_t5_signoff.rst``).
      - ``+test=filters``, with a sibling after a pop on one flow at four
        levels. The loop crosses the boundary of the levels, which flat timing
        of both final netlists covers (``scripts/flat_timing.py``, setup and
-       hold at SS and FF in every mode). On run S2 it is not met: setup
-       -15.1 ps and hold -27.4 ps at SS, hold -59.5 ps at FF
-       (``runs/t8_run_time_and_boundary.rst``, section 3)
+       hold at SS and FF in every mode). On run S3 it is not met: setup
+       -14.9 ps and hold -4.1 ps at SS, hold -6.3 ps at FF
+       (``runs/s3_closure_run.rst``, section 3; S2 had -15.1, -27.4 and
+       -59.5 ps)
    * - R7
      - Writing a new key while flow 3 had ``<Envelope>`` open under the old
        one made ``</Envelope>`` hash under the new key, and a well-formed
@@ -169,13 +170,11 @@ built against that partition's views (``runs/s1_t5_signoff.rst``).
        under the bumps, the drop came from spreading current sideways, so M8
        and M9 carry strap pairs at 10 and 8 um (plan, section 7.4).
      - ``signoff`` IR at both levels and ``scripts/ir_per_rail.py``, last
-       run on run S2 (``runs/s2_full_signoff.rst``). Not met there: VDD and
-       VDD_PF pass at the top (1.90% and 1.59%), VSS drops 2.45% there and
-       the partition 0.35%, and per rail VDD 2.37%, VDD_PF 2.43% and VSS
-       3.48% at 1.25 times the workload. The 8 um M9 pitch at the top
-       (6b0c302) and the partition's straps at its channel row ends
-       (trial P9, ``runs/p9_partition_row_edge.rst``) came after S2 and are
-       not yet confirmed by a run
+       run on run S3 (``runs/s3_closure_run.rst``). Per rail it is met:
+       VDD 2.46%, VDD_PF 2.28% and VSS 2.93% at 1.25 times the workload, and
+       the partition meets its share (VDD_PF 0.233%, VSS 0.220%). The top's
+       VSS drops 2.123% against its 2.1% share (VDD 1.97%, VDD_PF 1.59%), so
+       the split is not met there
    * - C1
      - Pacing on raw ``>`` bytes stalled legal input. Beats that each held
        one tag close and one ``>`` inside an attribute value were accepted

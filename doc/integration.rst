@@ -7,10 +7,9 @@ dhulikhel-xfp integration notes
 
 dhulikhel-xfp is the XML well-formedness and path-filter parser of the XML/SOAP
 security gateway processor, which holds four of them. Each is a hard block in
-ASAP7 for 800 MHz, a 4:1 strip that measured 449.3 x 112.3 um in run T2 at
-``FILTER_COUNT`` = 64 (plan, section 7.1). The outline follows the synthesized
-area at 52% utilization, so it moves with ``FILTER_COUNT``, now 32, and it is
-fixed at RTL freeze. The block has two supplies, VDD and the switched VDD_PF,
+ASAP7 for 800 MHz, a 4:1 strip of 432.0 x 108.0 um (plan, section 7.1). The
+outline follows the synthesized area at 52% utilization at ``FILTER_COUNT`` =
+32, and it was fixed at RTL freeze. The block has two supplies, VDD and the switched VDD_PF,
 and one ground. Its behaviour at the ports and registers is given in the
 interface specification.
 
@@ -79,8 +78,8 @@ specification, sections 9.3 and 10.1).
 ----------------------
 
 VDD and VDD_PF have the same voltage and share VSS. VDD_PF feeds only the
-filter automaton, which fills the east region of the strip (from 0.715 of the
-width in run T2, about the east 128 um). The chip's bumps at a 40 um pitch feed
+filter automaton, which fills the east region of the strip (102.6 x 100.44 um
+from x = 328.32 um, 0.760 of the width). The chip's bumps at a 40 um pitch feed
 the block's M8 and M9 straps, which lie under the bump rows and columns. Over
 the east region the bumps are VDD_PF and VSS, and elsewhere VDD and VSS. In run
 T2 the block lies under eleven columns and two rows of bumps, three columns of
@@ -247,48 +246,35 @@ output table over load between its points around 5 fF and one check value
 for each input. In run S2 these leave at most 1.5 ps at every port outside
 the scan chains through the partition whose route is below 10 fF.
 
-6.4 Results of run S2
+6.4 Results of run S3
 ---------------------
 
-``make views`` ran on the final databases and sign-off outputs of run S2 in
-22 minutes with three sessions at a time. Every view was written, and the
-results of the checks are given below.
+``make views`` ran on the final databases and sign-off outputs of run S3.
+Every view was written, and the results of the checks are given below.
 
 ===============  ======  ===============================================================
 Check            Result  Figures
 ===============  ======  ===============================================================
-LEF, GDS         pass    408 signal pins (north M5 155, south M5 133, west M4 120), VDD 16,
-                         VDD_PF 4 and VSS 20 straps on M9, no metal outside the
-                         obstructions, the partition merged unchanged
-Netlist, SPEF,   pass    12 sessions, no unannotated driver, every constraint read; top
-SDC                      setup at SS -3.8 ps in ``func`` and ``pf_off``, hold at FF
-                         +2.3 ps; partition +0.9 ps and +3.1 ps
-Liberty          fail    ports within 3 ps of flat timing: 294 of 329 at SS (setup) and
-                         291 at FF (hold) in ``func``, 294 and 288 of 325 in
-                         ``pf_off``; the misses are described below
-UPF              fail    every supply pin on its domain's primary supply; 34 of the loads
-                         of the 148 PD_PF outputs are hold buffers ahead of the clamps
+LEF, GDS         pass    408 signal pins (north M5 155, south M5 132, west M4 120), no
+                         metal outside the obstructions, the partition merged unchanged
+Netlist, SPEF,   pass    no unannotated driver, every constraint read; top setup at SS
+SDC                      +3.5 ps in ``func`` and ``pf_off``, hold at FF +4.6 ps;
+                         partition +13.9 ps and +5.0 ps
+Liberty          fail    ports within 3 ps of flat timing: 312 of 329 at SS (setup) and
+                         297 at FF (hold) in ``func``, 312 and 297 of 324 in ``pf_off``
+UPF              pass    every supply pin on its domain's primary supply, and the 149
+                         PD_PF outputs load only their clamps
 ===============  ======  ===============================================================
 
-The model misses have two causes. Chains 12 to 15 run into and out of the
+The model misses have two causes. Chains 11 to 15 run into and out of the
 partition, whose timing view keeps one check value for each input pin,
-taken with no input slew. Flat timing sees 339 ps of slew at the
-partition's ``scan_in[0]`` behind 50 fF of route, so at ``scan_in[12]``
-the model shows 92.2 ps more setup slack and 47.9 ps less hold slack than
-flat timing. The outputs of the register port and some chain ends sit
-behind long routes, which each output table lumps into one pin
-capacitance, so the model arrives early at ``reg_rdata[13]`` (34 fF and
-338 ps of slew at the port) by 10.7 ps at SS and 14.5 ps at FF. Every other
-miss is one of ``reg_rdata``, ``reg_ack`` and ``scan_out[12]`` to
-``scan_out[15]``. These ports must be timed from the netlists and their SPEF
-at the chip level.
-
-The isolation miss is in the netlist and not in the power intent. The
-flow's hold repair placed buffers on VDD between 34 partition outputs
-(``match_valid``, ``table_done`` and the 32 bits of ``table_read_data``) and
-their clamp gates, so those buffers see a floating input while VDD_PF is
-off. The four-state simulation cannot show it, because the clamps still
-hold their outputs at 0.
+taken with no input slew, while flat timing sees the slew of the route to
+the pin, so at ``scan_in[14]`` the model shows 93.7 ps more setup slack and
+46.5 ps less hold slack than flat timing. The outputs of the register port
+sit behind long routes, which each output table lumps into one pin
+capacitance. Every miss is one of ``reg_rdata``, ``scan_in[15:11]`` and
+``scan_out[15:11]``. These ports must be timed from the netlists and their
+SPEF at the chip level.
 
 7. Floorplan neighbours
 =======================

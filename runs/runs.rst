@@ -12,42 +12,55 @@ at the fast corner before the clock tree, with nothing repaired. Figures that
 time the SRAMs rest on their typical-only views and are estimates. Overflow
 and DRC count have no value before global routing.
 
-=====  ===============  ========  ============  =========  ========  =========  ========  ====  ==========  ==========  ==============
-Run    Level            RTL       Stage         WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC   Cells       Util. (%)   Die (um)
-=====  ===============  ========  ============  =========  ========  =========  ========  ====  ==========  ==========  ==============
-P1     xfp_automaton    50c7d84   placement     +109.0     0         -3.1       n/a       n/a   18,855      52.6        128.5 x 102.6
-T1     xfp              50c7d84   placement     -3,949.6   -445,411  n/a        n/a       n/a   76,673      52.7 flat   440.6 x 110.2
-P2     xfp_automaton    534105e   placement     +98.4      0         -5.7       n/a       n/a   18,873      52.2        126.8 x 104.8
-T2     xfp              534105e   placement     -53.3      -64.1     -10.4      n/a       n/a   83,211      52.2 flat   449.3 x 112.3
-P3     xfp_automaton    59a5169   placement     +100.6     0         +4.8       n/a       n/a   13,126      52.7        102.6 x 100.4
-T3     xfp              59a5169   placement     -41.5      -465.1    -10.2      n/a       n/a   82,194      52.8 flat   432.0 x 108.0
-B1     xfp_automaton    59a5169   global route  -147.1     -6,204    -149.0     1,663     211   20,056      62.0        102.6 x 100.4
-P5     xfp_automaton    59a5169   GDS           -71.8      -675.4    -63.1      n/a       1     16,105      58.7        102.6 x 100.4
-P6     xfp_automaton    59a5169   routing       -206.3     n/a       -24.5      n/a       19    16,442      59.2        102.6 x 100.4
-T5     xfp              b807974   global route  -5.8       -11.7     +4.9       0         n/a   91,793      67.6        432.0 x 108.0
-T5     xfp              b807974   routing       -14.7      n/a       -3.6       n/a       0     n/a         n/a         432.0 x 108.0
-T5     xfp              b807974   sign-off      +0.5       0         +3.7       n/a       0     92,110      57.8 flat   432.0 x 108.0
-S1     xfp_automaton    897d8e6   GDS           +3.1       0         +3.1       n/a       1     15,492      58.5        102.6 x 100.4
-S1     xfp              897d8e6   global route  -12.2      -14.8     +3.7       0         n/a   93,573      67.9        432.0 x 108.0
-S2     xfp_automaton    19b722c   GDS           +3.1       0         +3.1       n/a       1     15,492      58.5        102.6 x 100.4
-S2     xfp              e32ea21   global route  -27.7      -120.3    +5.0       0         n/a   90,203      67.4        432.0 x 108.0
-S2     xfp              e32ea21   GDS           -2.3       -2.3      +2.3       n/a       0     90,471      57.5 flat   432.0 x 108.0
-S2     xfp_automaton    19b722c   sign-off      +0.9       0         +3.1       n/a       0     15,492      58.5        102.6 x 100.4
-S2     xfp              e32ea21   sign-off      -3.8       -7.6      +2.3       n/a       0     90,471      57.5 flat   432.0 x 108.0
-S2     both             e32ea21   flat timing   -15.1      -104.8    -59.5      n/a       n/a   105,976     n/a         432.0 x 108.0
-T6     xfp              c8b1f01   clock tree    +3.3       0         +3.5       n/a       n/a   88,702      67.1        432.0 x 108.0
-T6     xfp              c8b1f01   global route  -11.2      -27.1     +3.0       0         n/a   89,305      67.2        432.0 x 108.0
-T7     xfp              c8b1f01   routing       -80.8      n/a       +4.4       n/a       n/a   n/a         n/a         432.0 x 108.0
-P8     xfp_automaton    c8b1f01   global route  -67.2      -155.2    -41.5      390       n/a   16,338      59.1        102.6 x 100.4
-P8     xfp_automaton    c8b1f01   sign-off      +7.3       0         +5.1       n/a       0     16,382      59.2        102.6 x 100.4
-S2     both             973f457   flat timing   -15.1      -104.8    -59.5      n/a       n/a   105,976     n/a         432.0 x 108.0
-T8     xfp              973f457   clock tree    -26.8      -47.0     +1.5       n/a       n/a   89,972      67.7        432.0 x 108.0
-T8     xfp              973f457   global route  -10.1      -16.6     +2.2       0         n/a   90,642      67.8        432.0 x 108.0
-T8     xfp              973f457   routing       +11.2      0         +5.0       n/a       0     90,971      67.9        432.0 x 108.0
-T9     xfp              26bd48b*  clock tree    n/a        n/a       -139.5     n/a       n/a   n/a         n/a         432.0 x 108.0
-P9     xfp_automaton    4aabab1   global route  +40.3      0         +5.2       0         n/a   15,433      58.3        102.6 x 100.4
-P9     xfp_automaton    4aabab1   routing       -5.6       n/a       -4.1       n/a       0     n/a         n/a         102.6 x 100.4
-=====  ===============  ========  ============  =========  ========  =========  ========  ====  ==========  ==========  ==============
+===  =============  ========  ============  ========  ========  =========  ========  ======  =======  =========  =============
+Run  Level          RTL       Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC     Cells    Util. (%)  Die (um)
+===  =============  ========  ============  ========  ========  =========  ========  ======  =======  =========  =============
+P1   xfp_automaton  50c7d84   placement     +109.0    0         -3.1       n/a       n/a     18,855   52.6       128.5 x 102.6
+T1   xfp            50c7d84   placement     -3,949.6  -445,411  n/a        n/a       n/a     76,673   52.7 flat  440.6 x 110.2
+P2   xfp_automaton  534105e   placement     +98.4     0         -5.7       n/a       n/a     18,873   52.2       126.8 x 104.8
+T2   xfp            534105e   placement     -53.3     -64.1     -10.4      n/a       n/a     83,211   52.2 flat  449.3 x 112.3
+P3   xfp_automaton  59a5169   placement     +100.6    0         +4.8       n/a       n/a     13,126   52.7       102.6 x 100.4
+T3   xfp            59a5169   placement     -41.5     -465.1    -10.2      n/a       n/a     82,194   52.8 flat  432.0 x 108.0
+B1   xfp_automaton  59a5169   global route  -147.1    -6,204    -149.0     1,663     211     20,056   62.0       102.6 x 100.4
+P5   xfp_automaton  59a5169   GDS           -71.8     -675.4    -63.1      n/a       1       16,105   58.7       102.6 x 100.4
+P6   xfp_automaton  59a5169   routing       -206.3    n/a       -24.5      n/a       19      16,442   59.2       102.6 x 100.4
+T5   xfp            b807974   global route  -5.8      -11.7     +4.9       0         n/a     91,793   67.6       432.0 x 108.0
+T5   xfp            b807974   routing       -14.7     n/a       -3.6       n/a       0       n/a      n/a        432.0 x 108.0
+T5   xfp            b807974   sign-off      +0.5      0         +3.7       n/a       0       92,110   57.8 flat  432.0 x 108.0
+S1   xfp_automaton  897d8e6   GDS           +3.1      0         +3.1       n/a       1       15,492   58.5       102.6 x 100.4
+S1   xfp            897d8e6   global route  -12.2     -14.8     +3.7       0         n/a     93,573   67.9       432.0 x 108.0
+S2   xfp_automaton  19b722c   GDS           +3.1      0         +3.1       n/a       1       15,492   58.5       102.6 x 100.4
+S2   xfp            e32ea21   global route  -27.7     -120.3    +5.0       0         n/a     90,203   67.4       432.0 x 108.0
+S2   xfp            e32ea21   GDS           -2.3      -2.3      +2.3       n/a       0       90,471   57.5 flat  432.0 x 108.0
+S2   xfp_automaton  19b722c   sign-off      +0.9      0         +3.1       n/a       0       15,492   58.5       102.6 x 100.4
+S2   xfp            e32ea21   sign-off      -3.8      -7.6      +2.3       n/a       0       90,471   57.5 flat  432.0 x 108.0
+S2   both           e32ea21   flat timing   -15.1     -104.8    -59.5      n/a       n/a     105,976  n/a        432.0 x 108.0
+T6   xfp            c8b1f01   clock tree    +3.3      0         +3.5       n/a       n/a     88,702   67.1       432.0 x 108.0
+T6   xfp            c8b1f01   global route  -11.2     -27.1     +3.0       0         n/a     89,305   67.2       432.0 x 108.0
+T7   xfp            c8b1f01   routing       -80.8     n/a       +4.4       n/a       n/a     n/a      n/a        432.0 x 108.0
+P8   xfp_automaton  c8b1f01   global route  -67.2     -155.2    -41.5      390       n/a     16,338   59.1       102.6 x 100.4
+P8   xfp_automaton  c8b1f01   sign-off      +7.3      0         +5.1       n/a       0       16,382   59.2       102.6 x 100.4
+S2   both           973f457   flat timing   -15.1     -104.8    -59.5      n/a       n/a     105,976  n/a        432.0 x 108.0
+T8   xfp            973f457   clock tree    -26.8     -47.0     +1.5       n/a       n/a     89,972   67.7       432.0 x 108.0
+T8   xfp            973f457   global route  -10.1     -16.6     +2.2       0         n/a     90,642   67.8       432.0 x 108.0
+T8   xfp            973f457   routing       +11.2     0         +5.0       n/a       0       90,971   67.9       432.0 x 108.0
+T9   xfp            26bd48b*  clock tree    n/a       n/a       -139.5     n/a       n/a     n/a      n/a        432.0 x 108.0
+P9   xfp_automaton  4aabab1   global route  +40.3     0         +5.2       0         n/a     15,433   58.3       102.6 x 100.4
+P9   xfp_automaton  4aabab1   routing       -5.6      n/a       -4.1       n/a       0       n/a      n/a        102.6 x 100.4
+S3   xfp_automaton  25451d1   global route  n/a       n/a       n/a        0         n/a     n/a      n/a        102.6 x 100.4
+S3   xfp_automaton  bd4fab5   GDS           +14.1     0         +5.0       n/a       0       15,402   58.3       102.6 x 100.4
+S3   xfp_automaton  bd4fab5   sign-off      +13.9     0         +5.0       n/a       12,792  15,402   58.3       102.6 x 100.4
+S3   xfp            25451d1   placement     n/a       n/a       n/a        n/a       n/a     n/a      52.6 flat  432.0 x 108.0
+S3   xfp            bd4fab5   clock tree    +6.2      0         -94.8      n/a       n/a     88,704   67.1       432.0 x 108.0
+S3   xfp            bd4fab5   global route  -1.8      -1.8      -56.1      0         n/a     90,481   67.4       432.0 x 108.0
+S3   xfp            bd4fab5   GDS           +7.9      0         +4.6       n/a       0       91,209   67.5       432.0 x 108.0
+S3   xfp            bd4fab5   sign-off      +3.5      0         +4.6       n/a       0       91,209   67.5       432.0 x 108.0
+S3   both           bd4fab5   flat timing   -14.9     -25.4     -6.3       n/a       n/a     106,624  n/a        432.0 x 108.0
+T10  xfp            25451d1*  clock tree    n/a       n/a       -259.7     n/a       n/a     n/a      n/a        432.0 x 108.0
+P10  xfp_automaton  bd4fab5*  routing       +15.2     n/a       +5.0       n/a       0       n/a      n/a        102.6 x 100.4
+P11  xfp_automaton  bd4fab5   GDS           -17.3     n/a       -8.1       n/a       0       n/a      n/a        102.6 x 100.4
+P12  xfp_automaton  bd4fab5*  sign-off      +12.8     0         +2.1       n/a       12,697  n/a      n/a        102.6 x 100.4
+===  =============  ========  ============  ========  ========  =========  ========  ======  =======  =========  =============
 
 Runs P1 to T2 are at ``FILTER_COUNT`` = 64 and the later ones at 32. Hold
 after the clock tree is with the tree propagated and repaired. P5's final
@@ -80,6 +93,21 @@ and the run stopped in the second round (``runs/p9_partition_row_edge.rst``,
 count of the top level leaves out the partition, which counts as one macro
 there.
 
+S3 is ``make signoff`` from a clean clone of 25451d1, restarted in the same
+clone at bd4fab5 after the partition's routing stage stopped; its
+partition global route and top placement rows are from the first start,
+with the partition's figures after global route not recorded and the top's
+placement utilization flat from the outline step. The partition's sign-off
+DRC column counts the markers of the routing check (the DRC deck had 7,960
+in its sampled windows), and the top's counts both checks. T10 (a script
+never committed on 25451d1) gives the worst hold of the first port register
+leaf it tried, before repair, with placement RC. P10 (bd4fab5 with the slew
+sizing), P11 (bd4fab5 without repair rounds) and P12 (P10 with every net
+rerouted in the rounds, never committed) rerun the partition's routing
+stage from S3's global route; P10's row is the second round's reading, P11's
+the first round's reading with no round run, and P12's the sign-off
+command's timing and routing check (``runs/s3_closure_run.rst``).
+
 2. Records
 ==========
 
@@ -108,5 +136,8 @@ there.
   of the slow view, and the leaf and branch trials T8 and T9.
 * ``runs/p9_partition_row_edge.rst``: the partition's band under its SRAM
   row, the pin-edge corners and the straps at the channel row ends.
+* ``runs/s3_closure_run.rst``: ``make signoff`` in one clone with its stage
+  times, both levels' sign-off, and the trials on the partition's repair
+  rounds and the top's port register leaves.
 * ``runs/m1_top_mutant_survivors.rst``: the four survivors of the top's
   mutant run, none of which reaches a port, so none takes a test.

@@ -3,32 +3,32 @@ xfp,bench_bytes_per_cycle,16
 xfp,bench_cycles,39236
 xfp,bench_events_per_cycle,1
 xfp,bench_verdict_latency_cycles,10
-xfp,cell_area_um2,13040.5
+xfp,cell_area_um2,13086.3
 xfp,core_area_um2,45494.3
 xfp,die_area_um2,46656
 xfp,excepted_endpoints,526
 xfp,exceptions,16
-xfp,hold_slack_ns,0.002285
+xfp,hold_slack_ns,0.004574
 xfp,max_delays_ns,1.25
 xfp,period_ns,1.25
-xfp,power_mw,66.0275
-xfp,setup_slack_ns,-0.003764
-xfp,synth_cells,83991
-xfp,timed_endpoints,73976
-xfp,wire_length_um,687210
+xfp,power_mw,65.8984
+xfp,setup_slack_ns,0.003463
+xfp,synth_cells,84071
+xfp,timed_endpoints,73978
+xfp,wire_length_um,686827
 xfp_automaton,bench_bytes_per_cycle,16
 xfp_automaton,bench_cycles,39236
 xfp_automaton,bench_events_per_cycle,1
 xfp_automaton,bench_verdict_latency_cycles,10
-xfp_automaton,cell_area_um2,3624.75
+xfp_automaton,cell_area_um2,3608.13
 xfp_automaton,core_area_um2,9871.24
 xfp_automaton,die_area_um2,10305.1
 xfp_automaton,excepted_endpoints,0
 xfp_automaton,exceptions,2
-xfp_automaton,hold_slack_ns,0.003056
+xfp_automaton,hold_slack_ns,0.005041
 xfp_automaton,period_ns,1.25
-xfp_automaton,power_mw,14.1554
-xfp_automaton,setup_slack_ns,0.000895
-xfp_automaton,synth_cells,13319
-xfp_automaton,timed_endpoints,24908
-xfp_automaton,wire_length_um,201417
+xfp_automaton,power_mw,14.1721
+xfp_automaton,setup_slack_ns,0.013879
+xfp_automaton,synth_cells,13320
+xfp_automaton,timed_endpoints,24910
+xfp_automaton,wire_length_um,194356
