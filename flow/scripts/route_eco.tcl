@@ -19,6 +19,7 @@ define_process_corner -ext_model_index 0 X
 source $::env(XFP_SCRIPTS)/hold_views.tcl
 
 proc extracted_slack { block } {
+  set ::xfp_extracted_last 1
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/5_2_eco.spef
   write_spef $spef
@@ -167,6 +168,7 @@ proc destroy_wires { nets } {
 # Global routes that the wires were drawn in
 set drawn [guide_state $block]
 set last_slew_pins 0
+set ::xfp_extracted_last 0
 
 for { set round 1 } { $round <= $::env(XFP_ECO_ROUNDS) } { incr round } {
   lassign [extracted_slack $block] setup hold
@@ -271,7 +273,18 @@ for { set round 1 } { $round <= $::env(XFP_ECO_ROUNDS) } { incr round } {
   set drawn [guide_state $block]
   utl::info FLW 972 "ECO round $round: [llength $changed] cells new or resized, [llength $reroute] nets with new pins and $open without wires routed again, $kept nets kept."
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+  set ::xfp_extracted_last 0
   if { $stopped } {
     break
   }
+}
+
+# Extraction rewrites every wire and drops the router's minimum-area patches.
+# Run S3's partition ended its rounds on an extraction, and its layout then
+# held 7,266 M2 minimum-area and 3,585 corner-spacing markers that sign-off
+# found and the router had never counted. The router runs once more to put
+# them back.
+if { $::xfp_extracted_last } {
+  utl::info FLW 978 "Routing again after the last extraction."
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 }
