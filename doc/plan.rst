@@ -572,8 +572,9 @@ levels in one clone in about 3 h 25 min. The scan shift, the four-state
 simulation, the layout check and the drop per rail passed (VSS 2.93%), and
 flat timing came within 15 ps (setup -14.9 ps at SS, hold -6.3 ps at FF).
 Both levels met setup and hold in sign-off, and the top's RTL comparison
-passed. The partition's layout holds router markers that only the sign-off
-checks see, which come with its repair rounds' routing.
+passed. The partition's layout held router markers that only the sign-off
+checks saw, because its repair rounds ended on an extraction, which drops
+the router's minimum-area patches; the router now runs once more after it.
 
 Scan uses 16 chains, and no chain crosses a domain or a clock. Synthesis maps
 without SLVT cells, and ``flow/scripts/scan_replace.tcl`` swaps every

@@ -66,9 +66,9 @@ passed. What failed:
   ``step_symbol[6]``'s D input, on a net driven by an ``AO22x1`` that the
   repair did not resize (5 pins, 0.475 ns in S2)
 
-The router had counted no violation at the end of either pass. The cause
-was found with the two trials of section 4: the incremental reroute of the
-repair rounds.
+The router had counted no violation at the end of either pass. The cause,
+found with the trials of section 4, is the extraction that ended the repair
+rounds, which drops the router's patches.
 
 3. Top
 ======
@@ -216,8 +216,21 @@ P11's final database was read into a new session and given to
 its wires. The sign-off routing check passed on the result. A second
 routing pass alone, in its own session, does not make the markers.
 
-The markers therefore arise only where the repair round's steps (the
-global route made afresh, the repairs, the legalization of the changed
-cells) and the second routing pass run in one session. Which of these is
-the cause was not found in this session. The top's layout, made by the
-same steps, passed.
+P14, extraction alone
+---------------------
+
+P11's final database was read into a new session and extracted with
+``extract_parasitics`` as the repair rounds do, and written as DEF. Its
+nets held 35,483 patch rectangles before and none after, with 33,286 wire
+segments written against 487,140: the extraction rewrites every wire and
+drops the router's minimum-area patches. The first marker of S3's routing
+check, M2 minimum area on ``_00008_`` at (2.601, 33.399) um, is the place
+of the first patch in P11's DEF.
+
+This is the cause of the markers. Each repair round starts with an
+extraction, and in S3 the partition's rounds ended on the reading that
+found timing met, so the routing stage wrote the stripped wires. The top's
+rounds ended on a detailed route, which had put every patch back (its
+second round's router started with 6,430 violations), and the top passed.
+The repair now runs the router once more whenever an extraction was the
+last change to the wires (commit ca8dd85).

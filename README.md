@@ -30,8 +30,8 @@ routing stage after 42 minutes (RSZ-0074 in a repair round), and the run was
 started again in the same clone at bd4fab5, which changes only the repair
 script; every earlier stage was up to date by content, so the figures are
 those of bd4fab5. The second start took 2 h 43 min, about 3 h 25 min in
-all. The partition ended SIGNOFF FAIL (routing, DRC and LVS from the repair
-rounds' routing, slew, clock slew) and the top SIGNOFF FAIL (slew, port
+all. The partition ended SIGNOFF FAIL (routing, DRC and LVS from wires that
+the repair's last extraction stripped, slew, clock slew) and the top SIGNOFF FAIL (slew, port
 register skew and clock slew, VSS drop, levels; its rtl and slack checks
 passed and failed only on their stale pending rows). SRAM timing rests on
 typical-only views, so every figure that times an SRAM is an estimate.
@@ -72,10 +72,10 @@ Open, with figures in [signoff/pending](signoff/pending):
 
 - the partition's routing and DRC: its final layout holds 12,792 markers of
   the router's own checker and 7,960 DRC markers that the router never
-  counted; they come with the detailed routing of the repair rounds, since
-  the partition routed once passed both checks (trial P11) and rerouting
-  every net in the rounds did not help (P12). The top, repaired the same
-  way, passed both. The cause is not found
+  counted. Its repair rounds ended on an extraction, and extraction drops
+  the router's minimum-area patches (trial P14); the top's rounds ended on a
+  detailed route and passed. The router now runs once more in that case
+  (ca8dd85), not yet confirmed by a full run
 - signal slew: 3 partition pins and 23 top pins (register port read data,
   0.420 ns); the repair rounds now size up the drivers that the extraction
   still shows over the limit (0 pins in trials P10 and P12)
