@@ -234,3 +234,20 @@ rounds ended on a detailed route, which had put every patch back (its
 second round's router started with 6,430 violations), and the top passed.
 The repair now runs the router once more whenever an extraction was the
 last change to the wires (commit ca8dd85).
+
+P16, the fix on S3's partition
+------------------------------
+
+P10's stage again with ca8dd85: after the second round's reading (setup
++15.2 ps, hold +5.0 ps, no slew pin) the router ran once more::
+
+   [INFO FLW-0978] Routing again after the last extraction.
+
+The sign-off command (``--only routing,drc,lvs,electrical,clocks,slack``)
+then passed routing, DRC (3 of 3 items, the 6 missing wires gone too),
+LVS, slack (setup +15.0 ps, hold +5.0 ps) and electrical, which failed only
+on its stale pending row. The one item left open was clock slew at TT:
+95.3 ps on 3 of 5,974 pins, at ``u_tables.start_state[10]``, [8] and [11],
+the far flops of the leaf ``clkbuf_leaf_15_clk_regs`` (a ``BUFx24``), which
+also clocks both transition SRAMs, 32 and 50 um away, hung there after the
+tree by ``cts_repair.tcl``.

@@ -75,7 +75,9 @@ Open, with figures in [signoff/pending](signoff/pending):
   counted. Its repair rounds ended on an extraction, and extraction drops
   the router's minimum-area patches (trial P14); the top's rounds ended on a
   detailed route and passed. The router now runs once more in that case
-  (ca8dd85), not yet confirmed by a full run
+  (ca8dd85). On S3's partition (trial P16) routing, DRC, LVS, slack and
+  electrical then passed, and clock slew on 3 pins was the one item left;
+  not yet confirmed by a full run
 - signal slew: 3 partition pins and 23 top pins (register port read data,
   0.420 ns); the repair rounds now size up the drivers that the extraction
   still shows over the limit (0 pins in trials P10 and P12)
