@@ -66,7 +66,8 @@ wall time in two starts), setup and hold of each level in sign-off, the RTL
 comparison at the top (every register, clock, reset and output proved or
 simulated equal), the partition's IR drop, IR per rail, and the scan shift,
 region and rail check, four-state simulation and power-intent read-back on
-S3's final netlists.
+S3's final netlists. CI: `.ci/run` passed in a clean clone of 6b5c887 with
+an empty HOME in 1,076 s (17.9 minutes), beside a 6-thread trial.
 
 Open, with figures in [signoff/pending](signoff/pending):
 
@@ -91,8 +92,6 @@ Open, with figures in [signoff/pending](signoff/pending):
 - flat timing across the levels (above)
 - the top's Liberty models at the partition's scan inputs, whose view keeps
   one check value per pin at no input slew
-- CI: `.ci/run` passed in a clean clone of c9ce051 with an empty HOME in
-  2,157 s (36 minutes) on a loaded machine, against an aim of 30 minutes
 - release 1.0 waits for a closing run
 
 ## Building and testing
