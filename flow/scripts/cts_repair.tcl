@@ -51,6 +51,10 @@ foreach net [$block getNets] {
   }
 }
 
+# One SRAM at most on each leaf. In trial P16 both transition SRAMs hung on
+# one BUFx24 leaf, 32 and 50 um away, and its farthest flops saw 95.3 ps of
+# clock slew at TT against 60.
+set clocking_sram [dict create]
 foreach entry $::xfp_detached {
   lassign $entry pin old_net_name
   set name [[$pin getInst] getName]
@@ -66,12 +70,19 @@ foreach entry $::xfp_detached {
   foreach leaf [dict get $leaves $root] {
     lassign [[lindex $leaf 0] getLocation] x y
     set dist [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+    if { [dict exists $clocking_sram [[lindex $leaf 1] getName]] } {
+      continue
+    }
     if { $best == {} || $dist < $best_dist } {
       set best      $leaf
       set best_dist $dist
     }
   }
+  if { $best == {} } {
+    utl::error FLW 979 "No leaf under $root is free of SRAMs for $name."
+  }
   lassign $best leaf leaf_net
+  dict set clocking_sram [$leaf_net getName] 1
   $pin connect $leaf_net
   utl::info FLW 963 [format "%s clocked from %s under %s, %.1f um away." $name [$leaf getName] \
     $root [ord::dbu_to_microns $best_dist]]

@@ -29,12 +29,13 @@ project's checks and the hand-off views. Its partition stopped in the
 routing stage after 42 minutes (RSZ-0074 in a repair round), and the run was
 started again in the same clone at bd4fab5, which changes only the repair
 script; every earlier stage was up to date by content, so the figures are
-those of bd4fab5. The second start took 2 h 43 min, about 3 h 25 min in
-all. The partition ended SIGNOFF FAIL (routing, DRC and LVS from wires that
-the repair's last extraction stripped, slew, clock slew) and the top SIGNOFF FAIL (slew, port
-register skew and clock slew, VSS drop, levels; its rtl and slack checks
-passed and failed only on their stale pending rows). SRAM timing rests on
-typical-only views, so every figure that times an SRAM is an estimate.
+those of bd4fab5. The second start took 2 h 43 min, about 3 h 25 min in all.
+The partition ended SIGNOFF FAIL (routing, DRC and LVS from wires that the
+repair's last extraction stripped, slew, clock slew) and the top SIGNOFF
+FAIL (slew, port register skew and clock slew, VSS drop, levels; its rtl and
+slack checks passed and failed only on their stale pending rows). SRAM
+timing rests on typical-only views, so every figure that times an SRAM is an
+estimate.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
