@@ -60,6 +60,8 @@ T10  xfp            25451d1*  clock tree    n/a       n/a       -259.7     n/a  
 P10  xfp_automaton  bd4fab5*  routing       +15.2     n/a       +5.0       n/a       0       n/a      n/a        102.6 x 100.4
 P11  xfp_automaton  bd4fab5   GDS           -17.3     n/a       -8.1       n/a       0       n/a      n/a        102.6 x 100.4
 P12  xfp_automaton  bd4fab5*  sign-off      +12.8     0         +2.1       n/a       12,697  n/a      n/a        102.6 x 100.4
+P16  xfp_automaton  ca8dd85   sign-off      +15.0     0         +5.0       n/a       0       n/a      n/a        102.6 x 100.4
+P17  xfp_automaton  a7c43e6   sign-off      +19.9     0         +5.2       n/a       0       n/a      n/a        102.6 x 100.4
 ===  =============  ========  ============  ========  ========  =========  ========  ======  =======  =========  =============
 
 Runs P1 to T2 are at ``FILTER_COUNT`` = 64 and the later ones at 32. Hold
@@ -105,8 +107,10 @@ leaf it tried, before repair, with placement RC. P10 (bd4fab5 with the slew
 sizing), P11 (bd4fab5 without repair rounds) and P12 (P10 with every net
 rerouted in the rounds, never committed) rerun the partition's routing
 stage from S3's global route; P10's row is the second round's reading, P11's
-the first round's reading with no round run, and P12's the sign-off
-command's timing and routing check (``runs/s3_closure_run.rst``).
+the first round's reading with no round run, and P12's, P16's and P17's
+the sign-off command's timing and routing checks; P16 and P17 rerun the
+partition's routing stage and P17 its clock tree too
+(``runs/s3_closure_run.rst``).
 
 2. Records
 ==========

@@ -251,3 +251,27 @@ on its stale pending row. The one item left open was clock slew at TT:
 the far flops of the leaf ``clkbuf_leaf_15_clk_regs`` (a ``BUFx24``), which
 also clocks both transition SRAMs, 32 and 50 um away, hung there after the
 tree by ``cts_repair.tcl``.
+
+P17, one SRAM on each leaf
+--------------------------
+
+S3's partition again from the clock tree on, with ca8dd85 and with
+``cts_repair.tcl`` giving each SRAM the nearest leaf that clocks no SRAM
+yet (a7c43e6), so ``g_transition[1]`` moved to ``clkbuf_leaf_16_clk_regs``,
+58.1 um away. The routing stage's rounds read setup -4.6 ps and hold
+-8.3 ps with 16 slew pins, then setup +22.9 ps and hold -6.6 ps with none,
+and ended on a detailed route. The sign-off command (``--only
+routing,drc,lvs,electrical,clocks,slack,ir``) passed routing, DRC, LVS,
+slack (setup +19.9 ps, hold +5.2 ps), electrical and IR, the last two
+failing only on stale pending rows. Clock slew at TT fell from 95.3 to
+64.2 ps, on 3 pins of another leaf, at ``u_state_file.g_entry[60]``.
+
+================================  ==========  ==========  ==========
+Partition sign-off item           S3          P16         P17
+================================  ==========  ==========  ==========
+Routing markers                   12,792      0           0
+DRC deck markers                  7,960       0           0
+Slew pins at SS                   3           0           0
+Clock slew at TT, worst           95.3 ps     95.3 ps     64.2 ps
+Setup / hold (ps)                 +13.9/+5.0  +15.0/+5.0  +19.9/+5.2
+================================  ==========  ==========  ==========

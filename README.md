@@ -85,7 +85,8 @@ Open, with figures in [signoff/pending](signoff/pending):
   still shows over the limit (0 pins in trials P10 and P12)
 - clocks: the top's port register skew 73.9 ps against 62.5 ps at the
   verdict queue, clock slew 95.3 ps (partition, 3 pins) and 63.2 ps (top,
-  4 pins) against 60 ps. The stream's input registers are clocked about
+  4 pins) against 60 ps; with one SRAM on each partition leaf (trial P17)
+  the partition's fell to 64.2 ps on 3 pins, the one item it still missed. The stream's input registers are clocked about
   130 ps after the mean, which leaves hold repair stuck at -94.8 ps after
   the tree (RSZ-0064); four attempts on the tree (T6, T8, T9, T10) have not
   fixed that
