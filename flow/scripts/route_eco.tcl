@@ -215,7 +215,7 @@ for { set round 1 } { $round <= $::env(XFP_ECO_ROUNDS) } { incr round } {
   foreach name [slew_drivers] {
     set inst [get_cells $name]
     set cell [stronger_cell [get_name [get_lib_cells -of_objects $inst]]]
-    if { $cell != "" && ![[[ord::get_db_block] findInst $name] isDoNotTouch] } {
+    if { $cell != "" && ![[$block findInst $name] isDoNotTouch] } {
       replace_cell $inst $cell
       incr sized
     }
