@@ -173,6 +173,7 @@ set ::xfp_extracted_last 0
 for { set round 1 } { $round <= $::env(XFP_ECO_ROUNDS) } { incr round } {
   lassign [extracted_slack $block] setup hold
   set slew_pins [sta::max_slew_violation_count]
+  set over_slew [slew_drivers]
   utl::info FLW 970 [format "ECO round %d: setup %.1f ps, hold %.1f ps, %d pins over the slew limit." \
     $round [expr { 1e12 * $setup }] [expr { 1e12 * $hold }] $slew_pins]
   if { $setup >= 0 && $hold >= 0 && $slew_pins == 0 } {
@@ -210,12 +211,23 @@ for { set round 1 } { $round <= $::env(XFP_ECO_ROUNDS) } { incr round } {
 
   # repair_design leaves some slew pins that the extraction shows (S3's
   # partition: an AO22x1 behind 0.337 ns at SS through round 1), so the
-  # drivers still over the limit go one size up.
+  # drivers over the limit go one size up unless the repair resized them.
+  # They are taken from the extraction at the start of the round: read
+  # after the repair, the estimated wires of the nets that it touched hid
+  # both pins that trial P18's last round showed and sign-off found
+  # (0.340 ns).
   set sized 0
-  foreach name [slew_drivers] {
-    set inst [get_cells $name]
+  foreach name $over_slew {
+    set inst [get_cells -quiet $name]
+    if { $inst == "" } {
+      continue
+    }
+    set odb_inst [sta::sta_to_db_inst $inst]
+    if { [$odb_inst isDoNotTouch] || [dict get $before [$odb_inst getName]] != [[$odb_inst getMaster] getName] } {
+      continue
+    }
     set cell [stronger_cell [get_name [get_lib_cells -of_objects $inst]]]
-    if { $cell != "" && ![[$block findInst $name] isDoNotTouch] } {
+    if { $cell != "" } {
       replace_cell $inst $cell
       incr sized
     }
