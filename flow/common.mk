@@ -106,9 +106,11 @@ export XFP_BLOCK_GATE_MASTER  = ICGx4_ASAP7_75t_R
 #
 # Each per-entry clock gate drives 26 to 32 flops. Clustered 30 at a time,
 # they got no leaf buffer, and in run P5 one gate's flops lay far enough
-# apart that its clock slew reached 350 ps against sign-off's 60 ps, so the
-# clusters are kept smaller.
-export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 16 \
+# apart that its clock slew reached 350 ps against sign-off's 60 ps. At 16
+# a leaf, the partition's state file entries still spread over up to 56 um
+# and one reached 64.2 ps (trial P17), and the top's hash file 63.2 ps (run
+# S3). At 12 a leaf the partition met the limit (trial P18).
+export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 12 \
                                 -sink_clustering_max_diameter 25 -repair_clock_nets -apply_ndr none
 
 # Margins in ps. Hold inside a block reads a few ps worse in flat timing of
