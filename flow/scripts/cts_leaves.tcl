@@ -77,4 +77,73 @@ foreach net [$block getNets] {
   incr moved
 }
 utl::info FLW 975 "$moved leaf clock buffers moved to their flops."
+
+# ----------------------------------------------------------------------------
+# Branch buffers left at a channel
+# ----------------------------------------------------------------------------
+# A branch point that falls on the SRAM stack is legalized to the nearest
+# channel. In run S3 the four level-4 buffers of the register tree's east
+# half stood at x = 204 um, 50 to 100 um from every leaf that they drove,
+# and those leaves clocked the verdict queue's output registers 74 ps after
+# the mean of the port registers. A buffer that drives two or more clock
+# buffers and stands farther than the distance from their median is moved
+# there. Trial T9 moved every branch buffer 20 um out and hold before
+# repair fell to -139.5 ps; at 45 um, 18 buffers moved on S3's placed top
+# (trial T13), the port registers' arrivals spread over -24.7 to +33.1 ps
+# of their mean against -35.6 to +53.1, and hold after the tree's repair
+# read -33.2 ps against -94.8.
+set branch_threshold [ord::microns_to_dbu $::env(XFP_BRANCH_DISTANCE)]
+set branches 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    continue
+  }
+  set buffer [$driver getInst]
+  if { ![string match BUF* [[$buffer getMaster] getName]] || [$buffer getPlacementStatus] != "PLACED" } {
+    continue
+  }
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set xs    {}
+  set ys    {}
+  set other 0
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [string match clkload* [$inst getName]] } {
+      lappend loads $inst
+      continue
+    }
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      incr other
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if { $other > 0 || [llength $xs] < 2 } {
+    continue
+  }
+  set x [median $xs]
+  set y [median $ys]
+  if { abs($x - $buffer_x) + abs($y - $buffer_y) <= $branch_threshold } {
+    continue
+  }
+  foreach inst [concat $buffer $loads] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  utl::info FLW 985 [format "%s moved from (%.1f, %.1f) to (%.1f, %.1f) um, %d loads." [$buffer getName] \
+    [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $buffer_y] [ord::dbu_to_microns $x] \
+    [ord::dbu_to_microns $y] [llength $xs]]
+  incr branches
+}
+utl::info FLW 986 "$branches branch clock buffers moved to their loads."
 detailed_placement

@@ -59,7 +59,17 @@ export XFP_FREE_PORTS             = scan_en test_mode
 # moved there first (cts_leaves.tcl)
 export XFP_LEAF_DISTANCE          = 10
 
+# Branch buffers farther than this (um) from the median of their loads are
+# moved there (cts_leaves.tcl)
+export XFP_BRANCH_DISTANCE        = 45
+
 export POST_PDN_TCL      = $(XFP_SCRIPTS)/pdn_xfp_finish.tcl
+
+# Rows narrower than this (um) are SRAM channels, and a channel end farther
+# than XFP_CHANNEL_END (um) from the M5 pattern gets a strap pair of its own
+# (pdn_xfp.tcl)
+export XFP_CHANNEL_WIDTH = 15
+export XFP_CHANNEL_END   = 2
 
 # Chains 0 to 9 on clk and chain 10 on reg_clk. Chains 11 to 15 are the
 # partition's own, wired to their ports at the floorplan.
