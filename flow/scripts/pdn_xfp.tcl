@@ -122,6 +122,47 @@ add_pdn_stripe  -grid core -layer M9 -width $strap_width -spacing $strap_space -
   -offset $first_column \
   -number_of_straps [expr { int(($automaton_x - 1.5 - $core_x - $first_column - 2 * $strap_offset - $strap_width / 2.0) / $core_column_pitch) + 1 }] \
   -nets {VDD VSS}
+# Channel ends. The rails of a narrow channel between SRAMs end at the
+# channel's rows, and the M5 pattern above falls where it will, so a rail's
+# end can lie up to a pitch from its last M2 to M5 via. In run S3 the rails
+# of the stack's east channel ended 5.3 um past their last via, and a clock
+# buffer at that end dropped VSS by 2.123% against the level's 2.1% share
+# (1.1% in the rest of the channel). Each channel end that stands more than
+# XFP_CHANNEL_END um from the pattern's nearest pair inside the rows gets a
+# pair of its own, 0.6 um in from the end. pdngen moves the pattern's straps
+# up to 0.06 um onto its grid, so a pair counts as inside only with 0.1 um to
+# spare.
+set m5_first [expr { $core_x + 0.3 }]
+set m5_pair  [expr { 0.12 + 0.072 + 0.12 }]
+set channel_rows [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_width [ord::dbu_to_microns [$box dx]]
+  if { $row_width < $::env(XFP_CHANNEL_WIDTH) } {
+    dict set channel_rows "[ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]" 1
+  }
+}
+dict for {span unused} $channel_rows {
+  lassign $span west east
+  set inside {}
+  for { set x $m5_first } { $x < $east } { set x [expr { $x + 5.4 }] } {
+    if { $x - 0.1 >= $west && $x + $m5_pair + 0.1 <= $east } {
+      lappend inside $x
+    }
+  }
+  set ends {}
+  if { [llength $inside] == 0 || [lindex $inside 0] - $west > $::env(XFP_CHANNEL_END) } {
+    lappend ends [expr { $west + 0.6 }]
+  }
+  if { [llength $inside] == 0 || $east - ([lindex $inside end] + $m5_pair) > $::env(XFP_CHANNEL_END) } {
+    lappend ends [expr { $east - 0.6 - $m5_pair }]
+  }
+  foreach x $ends {
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
+      -offset [expr { $x - $core_x }] -number_of_straps 1
+    utl::info FLW 984 [format "M5 pair at x = %.3f um for the channel rows from %.3f to %.3f um." $x $west $east]
+  }
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
