@@ -62,6 +62,12 @@ P11  xfp_automaton  bd4fab5   GDS           -17.3     n/a       -8.1       n/a  
 P12  xfp_automaton  bd4fab5*  sign-off      +12.8     0         +2.1       n/a       12,697  n/a      n/a        102.6 x 100.4
 P16  xfp_automaton  ca8dd85   sign-off      +15.0     0         +5.0       n/a       0       n/a      n/a        102.6 x 100.4
 P17  xfp_automaton  a7c43e6   sign-off      +19.9     0         +5.2       n/a       0       n/a      n/a        102.6 x 100.4
+S4   xfp_automaton  d9b12a5   routing       +22.9     n/a       -6.6       n/a       n/a     n/a      n/a        102.6 x 100.4
+S4   xfp            d9b12a5   clock tree    +10.2     n/a       -93.2      n/a       n/a     n/a      n/a        432.0 x 108.0
+T11  xfp            d9b12a5*  clock tree    +7.2      n/a       -31.7      n/a       n/a     n/a      n/a        432.0 x 108.0
+T12  xfp            d9b12a5*  clock tree    +10.0     n/a       -82.2      n/a       n/a     n/a      n/a        432.0 x 108.0
+T13  xfp            c158848   clock tree    +10.0     n/a       -33.2      n/a       n/a     n/a      n/a        432.0 x 108.0
+P18  xfp_automaton  59b9e84   sign-off      +17.5     0         +5.5       n/a       0       n/a      n/a        102.6 x 100.4
 ===  =============  ========  ============  ========  ========  =========  ========  ======  =======  =========  =============
 
 Runs P1 to T2 are at ``FILTER_COUNT`` = 64 and the later ones at 32. Hold
@@ -112,6 +118,18 @@ the sign-off command's timing and routing checks; P16 and P17 rerun the
 partition's routing stage and P17 its clock tree too
 (``runs/s3_closure_run.rst``).
 
+S4 is ``make signoff`` from a clean clone of d9b12a5, stopped during the
+top's global route; its partition row is the reading before the second
+repair round, the same as P17's, and its top row is the clock tree stage's
+own. T11 to T13 rebuild the top's tree on S3's placed top with S3's
+partition views, at 4 threads: T11 with the SRAM group blocked while the
+builder ran and T12 with five branch buffers moved (both never committed),
+T13 with the branch moves of c158848; their setup is read at SS with
+placement RC and their hold is the tree stage's own after repair. P18 is
+the partition from its clock tree with 12 sinks a leaf, P19 the same from
+its global route with the slew drivers of 30f6163
+(``runs/t11_clock_branches.rst``).
+
 2. Records
 ==========
 
@@ -145,3 +163,6 @@ partition's routing stage and P17 its clock tree too
   rounds and the top's port register leaves.
 * ``runs/m1_top_mutant_survivors.rst``: the four survivors of the top's
   mutant run, none of which reaches a port, so none takes a test.
+* ``runs/t11_clock_branches.rst``: the top's branch clock buffers and port
+  register skew, the channel ends of the top's grid, the partition's leaf
+  size and slew drivers, and the stopped run S4.
