@@ -131,23 +131,31 @@ proc slew_drivers { } {
   return [dict keys $drivers]
 }
 
-# The next drive strength of the same function, as the cell names give it
+proc usable_cell { name } {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if { [string match $pattern $name] } {
+      return 0
+    }
+  }
+  return [expr { [get_lib_cells -quiet */$name] != "" }]
+}
+
+# The next drive strength of the same function, as the cell names give it.
+# Many complex gates (OAI21, AO32) stop at x1, so the same size in a faster
+# threshold voltage comes next: P18's two slew pins were on an OAI21x1.
 proc stronger_cell { master } {
-  if { ![regexp {^(.*)x(\d+)(_ASAP7_.*)$} $master -> stem strength tail] } {
+  if { ![regexp {^(.*)x(\d+)(_ASAP7_75t_)(R|L|SL)$} $master -> stem strength library vt] } {
     return ""
   }
   foreach step {2 3 4 5 6 8 10 12 16} {
-    if { $step <= $strength } {
-      continue
+    set name ${stem}x${step}${library}${vt}
+    if { $step > $strength && [usable_cell $name] } {
+      return $name
     }
-    set name ${stem}x${step}${tail}
-    set barred 0
-    foreach pattern $::env(DONT_USE_CELLS) {
-      if { [string match $pattern $name] } {
-        set barred 1
-      }
-    }
-    if { !$barred && [get_lib_cells -quiet */$name] != "" } {
+  }
+  foreach faster [lrange {R L SL} [expr { [lsearch {R L SL} $vt] + 1 }] end] {
+    set name ${stem}x${strength}${library}${faster}
+    if { [usable_cell $name] } {
       return $name
     }
   }
