@@ -126,9 +126,9 @@ partition views, at 4 threads: T11 with the SRAM group blocked while the
 builder ran and T12 with five branch buffers moved (both never committed),
 T13 with the branch moves of c158848; their setup is read at SS with
 placement RC and their hold is the tree stage's own after repair. P18 is
-the partition from its clock tree with 12 sinks a leaf, P19 the same from
-its global route with the slew drivers of 30f6163
-(``runs/t11_clock_branches.rst``).
+the partition from its clock tree with 12 sinks a leaf; P19, the same from
+its global route with the slew drivers of 30f6163, repeated P18's readings
+and was stopped before sign-off (``runs/t11_clock_branches.rst``).
 
 2. Records
 ==========

@@ -127,9 +127,20 @@ sized none::
 
 Sign-off then found both (``_18682_/B2`` at 0.340 ns against 0.32). The
 drivers were read after ``repair_design``, whose touched nets carry
-estimated wires, so the extraction's violations no longer showed. Commit
-30f6163 takes them from the round's extraction. P19 repeats P18's routing
-stage with it.
+estimated wires, so the extraction's violations could hide. Commit 30f6163
+takes them from the round's extraction. P19 repeated P18's routing stage
+with it, read the same two pins in its second round, and still sized
+nothing::
+
+   [INFO FLW-0970] ECO round 2: setup 19.1 ps, hold 4.3 ps, 2 pins over the slew limit.
+   [INFO FLW-0977] ECO round 2: 0 slew drivers sized up.
+
+Their driver ``_18681_`` is an ``OAI21x1``, and the library has no larger
+OAI21, so the sizing found no cell. Commit a16fda3 gives such a driver the
+same size in the next faster flavor. On P18's final database with its SPEF
+at SS, ``OAI21x1_ASAP7_75t_L`` left no pin over the limit (0.282 ns at
+``_18682_/B2``). P19 was stopped before its sign-off, since its layout
+repeats P18's.
 
 5. Run S4
 =========
