@@ -85,15 +85,18 @@ utl::info FLW 975 "$moved leaf clock buffers moved to their flops."
 # channel. In run S3 the four level-4 buffers of the register tree's east
 # half stood at x = 204 um, 50 to 100 um from every leaf that they drove,
 # and those leaves clocked the verdict queue's output registers 74 ps after
-# the mean of the port registers. A buffer that drives two or more clock
-# buffers and stands farther than the distance from their median is moved
-# there. Trial T9 moved every branch buffer 20 um out and hold before
-# repair fell to -139.5 ps; at 45 um, 18 buffers moved on S3's placed top
-# (trial T13), the port registers' arrivals spread over -24.7 to +33.1 ps
-# of their mean against -35.6 to +53.1, and hold after the tree's repair
-# read -33.2 ps against -94.8.
+# the mean of the port registers. A buffer that drives a clock buffer among
+# two or more loads and stands farther than the distance from their centre
+# is moved there, the lowest branches first, so that a parent sees where
+# its children went. Run S5 moved them in net order and to the median of their
+# loads, which for two loads is the farther corner: a level-4 buffer went
+# 94 um east of a child that then drove leaves 94 um back east of itself,
+# and the verdict queue's registers came 102 ps after the port registers'
+# mean at the tree.
 set branch_threshold [ord::microns_to_dbu $::env(XFP_BRANCH_DISTANCE)]
-set branches 0
+
+# Clock buffers that drive other clock buffers, with every load they drive
+set branch_loads [dict create]
 foreach net [$block getNets] {
   if { [$net getSigType] != "CLOCK" } {
     continue
@@ -106,43 +109,72 @@ foreach net [$block getNets] {
   if { ![string match BUF* [[$buffer getMaster] getName]] || [$buffer getPlacementStatus] != "PLACED" } {
     continue
   }
-  lassign [$buffer getLocation] buffer_x buffer_y
-  set xs    {}
-  set ys    {}
-  set other 0
-  set loads {}
+  set sinks   {}
+  set dummies {}
+  set buffers 0
   foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] } {
       continue
     }
     set inst [$iterm getInst]
     if { [string match clkload* [$inst getName]] } {
-      lappend loads $inst
+      lappend dummies $inst
       continue
     }
-    if { ![string match BUF* [[$inst getMaster] getName]] } {
-      incr other
-      continue
+    lappend sinks $inst
+    if { [string match BUF* [[$inst getMaster] getName]] } {
+      incr buffers
     }
-    lassign [$inst getLocation] x y
-    lappend xs $x
-    lappend ys $y
   }
-  if { $other > 0 || [llength $xs] < 2 } {
-    continue
+  if { $buffers > 0 && [llength $sinks] >= 2 } {
+    dict set branch_loads [$buffer getName] [list $buffer $sinks $dummies]
   }
-  set x [median $xs]
-  set y [median $ys]
+}
+
+# Height above the leaves: a branch that drives no other branch is 1
+set height [dict create]
+proc branch_height { name } {
+  upvar 1 height height branch_loads branch_loads
+  if { [dict exists $height $name] } {
+    return [dict get $height $name]
+  }
+  set level 1
+  foreach load [lindex [dict get $branch_loads $name] 1] {
+    if { [dict exists $branch_loads [$load getName]] } {
+      set level [expr { max($level, [branch_height [$load getName]] + 1) }]
+    }
+  }
+  dict set height $name $level
+  return $level
+}
+set order {}
+foreach name [dict keys $branch_loads] {
+  lappend order [list [branch_height $name] $name]
+}
+
+set branches 0
+foreach entry [lsort -integer -index 0 $order] {
+  lassign [dict get $branch_loads [lindex $entry 1]] buffer sinks dummies
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set sum_x 0
+  set sum_y 0
+  foreach load $sinks {
+    lassign [$load getLocation] x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+  }
+  set x [expr { $sum_x / [llength $sinks] }]
+  set y [expr { $sum_y / [llength $sinks] }]
   if { abs($x - $buffer_x) + abs($y - $buffer_y) <= $branch_threshold } {
     continue
   }
-  foreach inst [concat $buffer $loads] {
+  foreach inst [concat $buffer $dummies] {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
   }
   utl::info FLW 985 [format "%s moved from (%.1f, %.1f) to (%.1f, %.1f) um, %d loads." [$buffer getName] \
     [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $buffer_y] [ord::dbu_to_microns $x] \
-    [ord::dbu_to_microns $y] [llength $xs]]
+    [ord::dbu_to_microns $y] [llength $sinks]]
   incr branches
 }
 utl::info FLW 986 "$branches branch clock buffers moved to their loads."

@@ -59,7 +59,7 @@ export XFP_FREE_PORTS             = scan_en test_mode
 # moved there first (cts_leaves.tcl)
 export XFP_LEAF_DISTANCE          = 10
 
-# Branch buffers farther than this (um) from the median of their loads are
+# Branch buffers farther than this (um) from the centre of their loads are
 # moved there (cts_leaves.tcl)
 export XFP_BRANCH_DISTANCE        = 45
 
