@@ -88,11 +88,13 @@ utl::info FLW 975 "$moved leaf clock buffers moved to their flops."
 # the mean of the port registers. A buffer that drives a clock buffer among
 # two or more loads and stands farther than the distance from their centre
 # is moved there, the lowest branches first, so that a parent sees where
-# its children went. Run S5 moved them in net order and to the median of their
-# loads, which for two loads is the farther corner: a level-4 buffer went
-# 94 um east of a child that then drove leaves 94 um back east of itself,
-# and the verdict queue's registers came 102 ps after the port registers'
-# mean at the tree.
+# its children went. Run S5 moved only buffers of buffers, in net order and
+# to the median of their loads, which for two loads is the farther one: a
+# level-4 buffer went 94 um east of a child that also drove a flip-flop and
+# stayed in the channel, 80 um west of its leaves, and the verdict queue's
+# registers came 102 ps after the port registers' mean at the tree. On S5's
+# placement this order and centre (trial T15) kept them within -34.3 to
+# +23.4 ps.
 set branch_threshold [ord::microns_to_dbu $::env(XFP_BRANCH_DISTANCE)]
 
 # Clock buffers that drive other clock buffers, with every load they drive
