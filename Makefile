@@ -89,6 +89,7 @@ ABSTRACT_PLACE_DIR     = $(FLOW_BUILD)/abstract_place
 VIEW_FILES      = xfp_automaton.lef xfp_automaton_slow.lib xfp_automaton_slow_hold.lib \
                   xfp_automaton_typical.lib xfp_automaton_fast.lib
 VIEW_INPUTS     = $(SNAPSHOT)/flow/scripts/abstract.tcl $(SNAPSHOT)/flow/scripts/hold_view.py \
+                  $(SNAPSHOT)/flow/scripts/slew_tables.py \
                   $(wildcard $(SNAPSHOT)/constraints/xfp_automaton*.sdc)
 VIEWS_OF        = $(AUTOMATON_RESULTS)/views_$(1)
 

@@ -575,6 +575,13 @@ Both levels met setup and hold in sign-off, and the top's RTL comparison
 passed. The partition's layout held router markers that only the sign-off
 checks saw, because its repair rounds ended on an extraction, which drops
 the router's minimum-area patches; the router now runs once more after it.
+The setup miss lay behind a partition input driven with 93 ps of
+transition, which the partition's timing views did not see, because
+``write_timing_model`` gave each check one value, timed with no input
+transition. ``flow/scripts/abstract.tcl`` now writes each corner's view at
+eight transitions from 0 to 320 ps, and ``flow/scripts/slew_tables.py``
+merges the checks into tables over the transition at the pin and the
+input-to-output delays into tables over transition and load.
 
 Scan uses 16 chains, and no chain crosses a domain or a clock. Synthesis maps
 without SLVT cells, and ``flow/scripts/scan_replace.tcl`` swaps every

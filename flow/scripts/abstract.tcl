@@ -34,7 +34,34 @@ set corner [lindex $::env(CORNERS) 0]
 set views  $::env(XFP_VIEW_DIR)
 file mkdir $views
 set view   $views/$::env(DESIGN_NAME)_$corner.lib
-write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner $view
+
+# ----------------------------------------------------------------------------
+# Input transitions
+# ----------------------------------------------------------------------------
+# write_timing_model times each input with the transition that the
+# constraints give it, which is none, and writes one value for each check.
+# In run S3 the top drove an event input with 93 ps at SS, and flat timing
+# missed setup by 14.9 ps where the top's sign-off with the view found
+# +3.5 ps. The view is therefore written at eight transitions up to the
+# 320 ps slew limit at SS, and slew_tables.py merges the setup and hold
+# values into tables over the pin's transition and the input-to-output
+# delays into tables over transition and load. Every other arc is the one
+# written at 0 ps. The points lie closer at the low end, where the checks
+# bend most.
+set inputs      [all_inputs -no_clocks]
+set transitions { 0 10 20 40 80 160 240 320 }
+set written     {}
+foreach transition $transitions {
+  set_input_transition $transition $inputs
+  set part $views/$::env(DESIGN_NAME)_${corner}_$transition.lib
+  write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner $part
+  lappend written $transition=$part
+}
+set_input_transition 0 $inputs
+exec python3 $::env(XFP_SCRIPTS)/slew_tables.py $view {*}$written >@ stdout
+foreach part $written {
+  file delete [lindex [split $part =] 1]
+}
 
 # ----------------------------------------------------------------------------
 # Hold views

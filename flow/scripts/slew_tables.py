@@ -1,0 +1,195 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# slew_tables.py: timing view tables over the input transition
+# ----------------------------------------------------------------------------
+import argparse
+import re
+import sys
+
+PIN    = re.compile(r'\n    pin\("([^"]+)"\) \{\n')
+TIMING = re.compile(r"\n      timing\(\) \{\n.*?\n      \}", re.S)
+SCALAR = re.compile(r'(rise|fall)_constraint\(scalar\) \{\n\s*values\("([^"]*)"\);\n\s*\}')
+TABLE  = re.compile(r'(cell_rise|rise_transition|cell_fall|fall_transition)\((\w+)\) \{\n'
+                    r'\s*index_1\("([^"]*)"\);\n\s*values\("([^"]*)"\);\n\s*\}')
+CHECKS = ("setup_rising", "hold_rising")
+
+TEMPLATE = "input_transition"
+
+
+def numbers(text):
+    return [float(value) for value in text.split(",")]
+
+
+def row(values):
+    return ", ".join(f"{value:.5f}" for value in values)
+
+
+def read_view(path):
+    with open(path) as handle:
+        return handle.read()
+
+
+def timing_groups(text, path):
+    # (pin, related pin, timing type) -> (start, end) of the timing group
+    groups = {}
+    for pin in PIN.finditer(text):
+        end = text.find("\n    }\n", pin.end())
+        if end < 0:
+            sys.exit(f"{path}: pin {pin.group(1)} has no end")
+        for group in TIMING.finditer(text, pin.end() - 1, end + 1):
+            body = group.group(0)
+            related = re.search(r'related_pin : "([^"]+)";', body)
+            kind = re.search(r"timing_type : (\w+);", body)
+            if not kind:
+                sys.exit(f"{path}: a timing group of pin {pin.group(1)} has no type")
+            key = (pin.group(1), related.group(1) if related else "", kind.group(1))
+            if key in groups:
+                sys.exit(f"{path}: two {key[2]} groups from {key[1]} on pin {key[0]}")
+            groups[key] = (group.start(), group.end())
+    if not groups:
+        sys.exit(f"{path}: no timing groups")
+    return groups
+
+
+def load_templates(text):
+    templates = {}
+    for match in re.finditer(r"lu_table_template\((\w+)\) \{\n\s*variable_1 : (\w+);\n"
+                             r'\s*index_1\("([^"]*)"\);\n\s*\}', text):
+        if match.group(2) == "total_output_net_capacitance":
+            templates[match.group(1)] = numbers(match.group(3))
+    return templates
+
+
+def merged_checks(key, bodies, transitions, path):
+    # One value per input edge and transition, in transition order
+    columns = {}
+    for body in bodies:
+        found = dict(SCALAR.findall(body))
+        if not found:
+            sys.exit(f"{path}: {key[2]} of {key[0]} has no scalar constraint")
+        if columns and set(found) != set(columns):
+            sys.exit(f"{path}: {key[2]} of {key[0]} has other edges at another transition")
+        for edge, value in found.items():
+            columns.setdefault(edge, []).append(float(value))
+    body = bodies[0]
+    for edge, values in columns.items():
+        table = (f"{edge}_constraint({TEMPLATE}) {{\n"
+                 f'          index_1("{row(transitions)}");\n'
+                 f'          values("{row(values)}");\n'
+                 f"        }}")
+        body, count = re.subn(rf'{edge}_constraint\(scalar\) \{{\n\s*values\("[^"]*"\);\n\s*\}}',
+                              lambda match: table, body)
+        if count != 1:
+            sys.exit(f"{path}: {key[2]} of {key[0]} has {count} {edge} constraints")
+    return body
+
+
+def merged_delays(key, bodies, transitions, templates, path):
+    # Rows over the input transition, columns over the output load
+    rows = {}
+    for body in bodies:
+        found = TABLE.findall(body)
+        if len(found) != 4:
+            sys.exit(f"{path}: combinational arc {key[1]} to {key[0]} has {len(found)} load tables, not 4")
+        for name, template, index, values in found:
+            if template not in templates or numbers(index) != templates[template]:
+                sys.exit(f"{path}: {name} of {key[1]} to {key[0]} is not on a load template")
+            rows.setdefault((name, template, index), []).append(numbers(values))
+    if len(rows) != 4:
+        sys.exit(f"{path}: combinational arc {key[1]} to {key[0]} changes its loads with the transition")
+    body = bodies[0]
+    for (name, template, index), table_rows in rows.items():
+        lines = ", \\\n                 ".join(f'"{row(values)}"' for values in table_rows)
+        table = (f"{name}({template}_{TEMPLATE}) {{\n"
+                 f'          index_1("{row(transitions)}");\n'
+                 f'          index_2("{index}");\n'
+                 f"          values({lines});\n"
+                 f"        }}")
+        body, count = re.subn(rf'{name}\({template}\) \{{\n\s*index_1\("[^"]*"\);\n\s*values\("[^"]*"\);\n\s*\}}',
+                              lambda match: table, body)
+        if count != 1:
+            sys.exit(f"{path}: combinational arc {key[1]} to {key[0]} has {count} {name} tables")
+    return body
+
+
+def new_templates(transitions, templates):
+    text = (f"  lu_table_template({TEMPLATE}) {{\n"
+            f"    variable_1 : constrained_pin_transition;\n"
+            f'    index_1("{row(transitions)}");\n'
+            f"  }}\n")
+    for name, loads in templates.items():
+        text += (f"  lu_table_template({name}_{TEMPLATE}) {{\n"
+                 f"    variable_1 : input_net_transition;\n"
+                 f"    variable_2 : total_output_net_capacitance;\n"
+                 f'    index_1("{row(transitions)}");\n'
+                 f'    index_2("{row(loads)}");\n'
+                 f"  }}\n")
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Merge timing views written at several input transitions")
+    parser.add_argument("output", help="merged view")
+    parser.add_argument("views", nargs="+", metavar="TRANSITION=VIEW",
+                        help="input transition in ps and the view written with it")
+    args = parser.parse_args()
+
+    points = []
+    for item in args.views:
+        transition, _, path = item.partition("=")
+        try:
+            points.append((float(transition), path))
+        except ValueError:
+            sys.exit(f"'{item}' is not TRANSITION=VIEW")
+    points.sort()
+    transitions = [transition for transition, _ in points]
+    if len(points) < 2 or len(set(transitions)) != len(transitions):
+        sys.exit("at least two views at distinct transitions are needed")
+
+    # Every view has the same arcs, and the first one gives all but the merged
+    texts = [read_view(path) for _, path in points]
+    groups = [timing_groups(text, path) for text, (_, path) in zip(texts, points)]
+    for other, (_, path) in zip(groups[1:], points[1:]):
+        if set(other) != set(groups[0]):
+            difference = sorted(set(other) ^ set(groups[0]))
+            sys.exit(f"{path}: arcs differ from {points[0][1]}, first {difference[0]}")
+    base = texts[0]
+    templates = load_templates(base)
+
+    replaced = {"setup_rising": 0, "hold_rising": 0, "combinational": 0}
+    pieces = []
+    position = 0
+    for key, (start, end) in sorted(groups[0].items(), key=lambda item: item[1][0]):
+        kind = key[2]
+        if kind not in replaced:
+            continue
+        bodies = [text[slice(*group[key])] for text, group in zip(texts, groups)]
+        if kind in CHECKS:
+            body = merged_checks(key, bodies, transitions, points[0][1])
+        else:
+            body = merged_delays(key, bodies, transitions, templates, points[0][1])
+        pieces.append(base[position:start])
+        pieces.append(body)
+        position = end
+        replaced[kind] += 1
+    pieces.append(base[position:])
+    text = "".join(pieces)
+
+    # The new templates follow the written ones
+    anchor = text.find("  type (")
+    cell = text.find("  cell (")
+    if anchor < 0 or (0 <= cell < anchor):
+        anchor = cell
+    if anchor < 0:
+        sys.exit(f"{points[0][1]}: no cell group")
+    text = text[:anchor] + new_templates(transitions, templates) + text[anchor:]
+
+    with open(args.output, "w") as handle:
+        handle.write(text)
+    print(f"{args.output}: {replaced['setup_rising']} setup, {replaced['hold_rising']} hold and "
+          f"{replaced['combinational']} combinational arcs over {len(transitions)} input transitions "
+          f"from {transitions[0]:g} to {transitions[-1]:g} ps")
+
+
+if __name__ == "__main__":
+    main()
