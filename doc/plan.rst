@@ -581,7 +581,11 @@ transition, which the partition's timing views did not see, because
 transition. ``flow/scripts/abstract.tcl`` now writes each corner's view at
 eight transitions from 0 to 320 ps, and ``flow/scripts/slew_tables.py``
 merges the checks into tables over the transition at the pin and the
-input-to-output delays into tables over transition and load.
+input-to-output delays into tables over transition and load. The hold
+views scale each row of the delay tables to the earliest path of its edge.
+``write_timing_model`` takes the latest path, and in S3's hold views the
+arcs from ``stack_push`` to ``push_state`` were up to 97 ps (SS) and 44 ps
+(FF) longer than the partition's earliest path.
 
 Scan uses 16 chains, and no chain crosses a domain or a clock. Synthesis maps
 without SLVT cells, and ``flow/scripts/scan_replace.tcl`` swaps every

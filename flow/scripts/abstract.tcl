@@ -78,6 +78,12 @@ foreach part $written {
 # outputs whose view showed it met. Both paths are timed without derates,
 # which the top applies to the view again. A placed partition's views serve
 # the top's placement alone and keep the latest paths.
+#
+# The input-to-output arcs carry the latest path too, so their tables over
+# the input transition would show the top more hold margin than it has. At
+# FF in run S3 the earliest path from stack_push to push_state[12] was 53 ps
+# shorter than the latest at 320 ps. The hold views scale each row of these
+# tables to the earliest path of its edge at its transition.
 set late_stage [expr { ![string match {[123]_*} $::env(XFP_STAGE)] }]
 set split      [expr { $corner in $::env(XFP_SPLIT_VIEWS) }]
 if { $split } {
@@ -110,6 +116,36 @@ if { $late_stage && ($split || $corner in $::env(XFP_HOLD_VIEWS)) } {
     }
     if { [llength $times] == 2 } {
       puts $arrivals "[get_full_name $port] [join $times]"
+    }
+  }
+
+  # Earliest and latest path of each input-to-output arc at each transition
+  unset_input_delay $inputs
+  set_input_delay 0 -clock clk $inputs
+  set through {}
+  foreach port $inputs {
+    if { [llength [find_timing_paths -from $port -to [all_outputs]]] > 0 } {
+      lappend through $port
+    }
+  }
+  foreach transition $transitions {
+    set_input_transition $transition $inputs
+    foreach port $through {
+      foreach edge { rise fall } {
+        set times {}
+        foreach delay { min max } {
+          foreach path [find_timing_paths -from $port -${edge}_to [all_outputs] -path_delay $delay \
+                          -group_path_count 1000 -endpoint_path_count 1] {
+            set output [get_full_name [get_property $path endpoint]]
+            dict lappend times $output [get_property [lindex [get_property $path points] end] arrival]
+          }
+        }
+        dict for {output pair} $times {
+          if { [llength $pair] == 2 } {
+            puts $arrivals "$output [get_full_name $port] $edge $transition [join $pair]"
+          }
+        }
+      }
     }
   }
   close $arrivals
