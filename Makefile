@@ -301,8 +301,11 @@ LAYOUT_BAD           = $(CHECKS_BUILD)/layout_bad
 SIGNOFF_REPORTS      = $(CURDIR)/build/signoff
 
 FLAT_TIMING_BAD      = $(CHECKS_BUILD)/flat_timing_bad
+VIEW_SLEWS           = $(CHECKS_BUILD)/view_slews
+VIEW_SLEWS_BAD       = $(CHECKS_BUILD)/view_slews_bad
+VIEW_TRANSITIONS     = 5 15 30 60 120 200 280
 
-.PHONY: scan-shift four-state layout-check ir-per-rail flat-timing
+.PHONY: scan-shift four-state layout-check ir-per-rail flat-timing view-slews
 
 # Each check must first fail on its bad case, and on a failed chain or leak
 # rather than on a run that could not start.
@@ -344,6 +347,30 @@ four-state: $(CHECK_NEEDS_$(CHECK_STAGE))
 	fi
 	python3 scripts/four_state.py $(CHECK_ARGS) --work $(CHECKS_BUILD)/four_state
 
+# The partition's views of ABSTRACT_STAGE against its own timing at input
+# transitions between the tables' points. A view with one value for each
+# check must fail first.
+view-slews: abstract-automaton snapshot
+	mkdir -p $(VIEW_SLEWS) $(VIEW_SLEWS_BAD)
+	for corner in slow typical fast; do \
+	  $(AUTOMATON) XFP_STAGE=$(ABSTRACT_STAGE) XFP_VIEW_DIR=$(VIEW_SLEWS) CORNERS=$$corner \
+	    XFP_CHECK_TRANSITIONS='$(VIEW_TRANSITIONS)' RUN_SCRIPT=$(SNAPSHOT)/flow/scripts/view_slews.tcl \
+	    RUN_LOG_NAME_STEM=view_slews_$$corner run > $(VIEW_SLEWS)/$$corner.log || exit 1; \
+	done
+	python3 tests/cases/view_slews_bad/make_bad.py $(ABSTRACT_DIR)/xfp_automaton_slow.lib $(VIEW_SLEWS_BAD)/scalar.lib
+	if python3 flow/scripts/check_view_slews.py $(VIEW_SLEWS)/xfp_automaton_slow_slews.txt \
+	     $(VIEW_SLEWS_BAD)/scalar.lib > $(VIEW_SLEWS_BAD)/check.log; then \
+	  false; \
+	else \
+	  grep "^FAIL .* setup values off" $(VIEW_SLEWS_BAD)/check.log; \
+	fi
+	python3 flow/scripts/check_view_slews.py $(VIEW_SLEWS)/xfp_automaton_slow_slews.txt \
+	  $(ABSTRACT_DIR)/xfp_automaton_slow.lib --hold-views $(ABSTRACT_DIR)/xfp_automaton_slow_hold.lib
+	python3 flow/scripts/check_view_slews.py $(VIEW_SLEWS)/xfp_automaton_typical_slews.txt \
+	  $(ABSTRACT_DIR)/xfp_automaton_typical.lib
+	python3 flow/scripts/check_view_slews.py $(VIEW_SLEWS)/xfp_automaton_fast_slews.txt \
+	  --hold-views $(ABSTRACT_DIR)/xfp_automaton_fast.lib
+
 # ----------------------------------------------------------------------------
 # Full build and sign-off
 # ----------------------------------------------------------------------------
@@ -378,7 +405,7 @@ signoff-top:
 
 final-checks:
 	$(MAKE) --no-print-directory -k -o gds ABSTRACT_STAGE=6_final CHECK_STAGE=6_final \
-	  scan-shift four-state layout-check flat-timing
+	  scan-shift four-state layout-check flat-timing view-slews
 
 # Regions, rails and SLVT share of the final databases, and flat utilization
 # at placement and at the end. The planted faults must give four misses.

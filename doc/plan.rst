@@ -585,7 +585,9 @@ input-to-output delays into tables over transition and load. The hold
 views scale each row of the delay tables to the earliest path of its edge.
 ``write_timing_model`` takes the latest path, and in S3's hold views the
 arcs from ``stack_push`` to ``push_state`` were up to 97 ps (SS) and 44 ps
-(FF) longer than the partition's earliest path.
+(FF) longer than the partition's earliest path. ``make view-slews``, part
+of the final checks, compares every view with the partition's own timing at
+transitions between the tables' points.
 
 Scan uses 16 chains, and no chain crosses a domain or a clock. Synthesis maps
 without SLVT cells, and ``flow/scripts/scan_replace.tcl`` swaps every
