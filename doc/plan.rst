@@ -589,6 +589,15 @@ arcs from ``stack_push`` to ``push_state`` were up to 97 ps (SS) and 44 ps
 of the final checks, compares every view with the partition's own timing at
 transitions between the tables' points.
 
+``write_timing_model`` also sets the timing derates aside, and the top's
+``set_timing_derate`` scales a view's delay arcs but leaves its setup and
+hold values as written, so the views' checks lacked the partition's own
+derates. ``abstract.tcl`` now times every check again with the derates, and
+the tables hold these values. On S3's routed partition the derates add 12.8
+to 47.8 ps to the setup values and 13.1 to 33.5 ps to the hold values at SS.
+The delay arcs stay underated, because the top derates them. ``make
+view-slews`` compares the checks with the partition's derated timing.
+
 Scan uses 16 chains, and no chain crosses a domain or a clock. Synthesis maps
 without SLVT cells, and ``flow/scripts/scan_replace.tcl`` swaps every
 flip-flop for the ``SDFH`` scan flip-flop of the same drive. The longest

@@ -57,8 +57,63 @@ foreach transition $transitions {
   write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner $part
   lappend written $transition=$part
 }
+
+# ----------------------------------------------------------------------------
+# Derated checks
+# ----------------------------------------------------------------------------
+# write_timing_model sets the derates aside, and the top's set_timing_derate
+# scales the view's delay arcs but leaves its setup and hold values as they
+# are written. Every check is therefore timed again here with the
+# partition's derates and without clock uncertainty, as the top's timer
+# would time the path (late data and early clock for setup, early data and
+# late clock for hold), and slew_tables.py puts these values in the tables.
+# The delay arcs stay underated. In run S3 the underated checks were up to
+# 46.7 ps (setup) and 29.9 ps (hold) short at 93 ps and SS.
+#
+# A path group for each input and edge gives every worst path in one
+# search, which took 0.7 s for one transition on run S3's database at TT
+# where a search from each input and edge took 21.5 s. The groups stay in
+# the session, so a later search from an input returns a path for each edge
+# of the input.
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold  0 [all_clocks]
+unset_input_delay $inputs
+set_input_delay 0 -clock clk $inputs
+set_false_path -to [all_outputs]
+set period [get_property [get_clocks clk] period]
+set names  {}
+foreach port $inputs {
+  set name [get_full_name $port]
+  dict set names $name 1
+  foreach edge { rise fall } {
+    group_path -name "$name $edge" -${edge}_from $port
+  }
+}
+
+set checks [open $views/$::env(DESIGN_NAME)_${corner}_checks.txt w]
+foreach transition $transitions {
+  set_input_transition $transition $inputs
+  foreach path [find_timing_paths -path_delay min_max] {
+    set start [lindex [get_property $path points] 0]
+    set name  [get_full_name [get_property $start pin]]
+    if { ![dict exists $names $name] } {
+      continue
+    }
+    set edge [dict get { ^ rise v fall } [$start edge]]
+    set slack [get_property $path slack]
+    if { [$path min_max] eq "max" } {
+      puts $checks "setup $name $edge $transition [expr { $period - $slack }]"
+    } else {
+      puts $checks "hold $name $edge $transition [expr { -$slack }]"
+    }
+  }
+}
+close $checks
+unset_path_exceptions -to [all_outputs]
 set_input_transition 0 $inputs
-exec python3 $::env(XFP_SCRIPTS)/slew_tables.py $view {*}$written >@ stdout
+
+exec python3 $::env(XFP_SCRIPTS)/slew_tables.py $view {*}$written \
+  --checks $views/$::env(DESIGN_NAME)_${corner}_checks.txt >@ stdout
 foreach part $written {
   file delete [lindex [split $part =] 1]
 }
@@ -132,12 +187,21 @@ if { $late_stage && ($split || $corner in $::env(XFP_HOLD_VIEWS)) } {
     set_input_transition $transition $inputs
     foreach port $through {
       foreach edge { rise fall } {
+        # A path for each input edge, from its own path group
         set times {}
         foreach delay { min max } {
+          set found {}
           foreach path [find_timing_paths -from $port -${edge}_to [all_outputs] -path_delay $delay \
                           -group_path_count 1000 -endpoint_path_count 1] {
-            set output [get_full_name [get_property $path endpoint]]
-            dict lappend times $output [get_property [lindex [get_property $path points] end] arrival]
+            set output  [get_full_name [get_property $path endpoint]]
+            set arrival [get_property [lindex [get_property $path points] end] arrival]
+            if { [dict exists $found $output] } {
+              set arrival [tcl::mathfunc::$delay $arrival [dict get $found $output]]
+            }
+            dict set found $output $arrival
+          }
+          dict for {output arrival} $found {
+            dict lappend times $output $arrival
           }
         }
         dict for {output pair} $times {

@@ -13,6 +13,9 @@ TABLE  = re.compile(r'(cell_rise|rise_transition|cell_fall|fall_transition)\((\w
                     r'\s*index_1\("([^"]*)"\);\n\s*values\("([^"]*)"\);\n\s*\}')
 CHECKS = ("setup_rising", "hold_rising")
 
+# Rounding of write_timing_model's values against the timed ones
+ROUNDING_PS = 0.01
+
 TEMPLATE = "input_transition"
 
 
@@ -60,7 +63,23 @@ def load_templates(text):
     return templates
 
 
-def merged_checks(key, bodies, transitions, path):
+def read_checks(path, transitions):
+    # (check, pin, edge) -> value at each transition
+    checks = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if len(fields) != 5 or fields[0] not in ("setup", "hold") or fields[2] not in ("rise", "fall"):
+                sys.exit(f"{path}:{number}: expected check, pin, edge, transition and value, "
+                         f"got '{line.strip()}'")
+            checks.setdefault(tuple(fields[:3]), {})[float(fields[3])] = float(fields[4])
+    for key, values in checks.items():
+        if sorted(values) != transitions:
+            sys.exit(f"{path}: {' '.join(key)} is timed at {sorted(values)}, not at {transitions}")
+    return checks
+
+
+def merged_checks(key, bodies, transitions, path, timed, added):
     # One value per input edge and transition, in transition order
     columns = {}
     for body in bodies:
@@ -71,6 +90,21 @@ def merged_checks(key, bodies, transitions, path):
             sys.exit(f"{path}: {key[2]} of {key[0]} has other edges at another transition")
         for edge, value in found.items():
             columns.setdefault(edge, []).append(float(value))
+
+    # The timed values replace the written ones, which lack the derates and
+    # so can only be smaller
+    check = key[2].split("_")[0]
+    for edge, written in columns.items():
+        values = timed.pop((check, key[0], edge), None)
+        if values is None:
+            sys.exit(f"{path}: {check} {edge} of {key[0]} was not timed")
+        columns[edge] = [values[transition] for transition in transitions]
+        for transition, old, new in zip(transitions, written, columns[edge]):
+            if new < old - ROUNDING_PS:
+                sys.exit(f"{path}: {check} {edge} of {key[0]} at {transition:g} ps is {new:.3f} ps "
+                         f"timed, below the {old:.3f} ps written")
+            added.setdefault(check, []).append(new - old)
+
     body = bodies[0]
     for edge, values in columns.items():
         table = (f"{edge}_constraint({TEMPLATE}) {{\n"
@@ -132,6 +166,8 @@ def main():
     parser.add_argument("output", help="merged view")
     parser.add_argument("views", nargs="+", metavar="TRANSITION=VIEW",
                         help="input transition in ps and the view written with it")
+    parser.add_argument("--checks", required=True,
+                        help="setup and hold values timed with derates: check, pin, edge, transition, value")
     args = parser.parse_args()
 
     points = []
@@ -155,6 +191,8 @@ def main():
             sys.exit(f"{path}: arcs differ from {points[0][1]}, first {difference[0]}")
     base = texts[0]
     templates = load_templates(base)
+    timed = read_checks(args.checks, transitions)
+    added = {}
 
     replaced = {"setup_rising": 0, "hold_rising": 0, "combinational": 0}
     pieces = []
@@ -165,7 +203,7 @@ def main():
             continue
         bodies = [text[slice(*group[key])] for text, group in zip(texts, groups)]
         if kind in CHECKS:
-            body = merged_checks(key, bodies, transitions, points[0][1])
+            body = merged_checks(key, bodies, transitions, points[0][1], timed, added)
         else:
             body = merged_delays(key, bodies, transitions, templates, points[0][1])
         pieces.append(base[position:start])
@@ -174,6 +212,9 @@ def main():
         replaced[kind] += 1
     pieces.append(base[position:])
     text = "".join(pieces)
+    if timed:
+        left = sorted(timed)
+        sys.exit(f"{args.checks}: {len(left)} timed checks have no arc in the views, first {' '.join(left[0])}")
 
     # The new templates follow the written ones
     anchor = text.find("  type (")
@@ -189,6 +230,9 @@ def main():
     print(f"{args.output}: {replaced['setup_rising']} setup, {replaced['hold_rising']} hold and "
           f"{replaced['combinational']} combinational arcs over {len(transitions)} input transitions "
           f"from {transitions[0]:g} to {transitions[-1]:g} ps")
+    for check, differences in sorted(added.items(), reverse=True):
+        print(f"{args.output}: derates add {min(differences):.2f} to {max(differences):.2f} ps "
+              f"to the {check} values")
 
 
 if __name__ == "__main__":

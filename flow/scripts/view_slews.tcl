@@ -3,9 +3,11 @@
 # ----------------------------------------------------------------------------
 # Writes the setup and hold values and the earliest and latest
 # input-to-output delays that the timing views should hold at each
-# transition of XFP_CHECK_TRANSITIONS, for check_view_slews.py. They are
-# timed as write_timing_model times them: without derates and clock
-# uncertainty, from an input delay of 0.
+# transition of XFP_CHECK_TRANSITIONS, for check_view_slews.py. Everything
+# is timed without clock uncertainty and from an input delay of 0. The
+# checks are timed with the partition's derates, because the top's derates
+# leave a view's checks alone, and the delays without them, as
+# write_timing_model writes them.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 source $::env(PLATFORM_TCL)
@@ -26,8 +28,6 @@ if { [file exists $spef] } {
   estimate_parasitics -placement
 }
 
-# Timing as the view sees it
-unset_timing_derate
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold  0 [all_clocks]
 set inputs [all_inputs -no_clocks]
@@ -38,7 +38,46 @@ set period [get_property [get_clocks clk] period]
 set corner [lindex $::env(CORNERS) 0]
 set channel [open $::env(XFP_VIEW_DIR)/$::env(DESIGN_NAME)_${corner}_slews.txt w]
 
-# Earliest and latest input-to-output delays, with the output budgets in place
+# ----------------------------------------------------------------------------
+# Setup and hold values
+# ----------------------------------------------------------------------------
+# Each is the worst over the register and macro pins that the input reaches.
+# They come from a search from each input and edge, apart from the path
+# groups through which abstract.tcl finds them.
+set_false_path -to [all_outputs]
+foreach transition $::env(XFP_CHECK_TRANSITIONS) {
+  set_input_transition $transition $inputs
+  foreach port $inputs {
+    set name [get_full_name $port]
+    foreach edge { rise fall } {
+      set worst {}
+      foreach path [find_timing_paths -${edge}_from $port -path_delay min_max] {
+        set slack [get_property $path slack]
+        if { [$path min_max] eq "max" } {
+          set check setup
+          set value [expr { $period - $slack }]
+        } else {
+          set check hold
+          set value [expr { -$slack }]
+        }
+        if { ![dict exists $worst $check] || $value > [dict get $worst $check] } {
+          dict set worst $check $value
+        }
+      }
+      dict for {check value} $worst {
+        puts $channel "$check $name clk $edge $transition $value"
+      }
+    }
+  }
+}
+
+unset_timing_derate
+unset_path_exceptions -to [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Input-to-output delays
+# ----------------------------------------------------------------------------
+# Earliest and latest, with the output budgets in place
 foreach transition $::env(XFP_CHECK_TRANSITIONS) {
   set_input_transition $transition $inputs
   foreach port $inputs {
@@ -51,26 +90,6 @@ foreach transition $::env(XFP_CHECK_TRANSITIONS) {
           set output  [get_full_name [get_property $path endpoint]]
           puts $channel "$kind $name $output $edge $transition $arrival"
         }
-      }
-    }
-  }
-}
-
-# Setup and hold values, each the worst over the register and macro pins
-set_false_path -to [all_outputs]
-foreach transition $::env(XFP_CHECK_TRANSITIONS) {
-  set_input_transition $transition $inputs
-  foreach port $inputs {
-    set name [get_full_name $port]
-    foreach edge { rise fall } {
-      foreach delay { max min } check { setup hold } {
-        set path [lindex [find_timing_paths -${edge}_from $port -path_delay $delay -sort_by_slack] 0]
-        if { $path eq "" } {
-          continue
-        }
-        set slack [get_property $path slack]
-        set value [expr { $check eq "setup" ? $period - $slack : -$slack }]
-        puts $channel "$check $name clk $edge $transition $value"
       }
     }
   }
