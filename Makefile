@@ -303,6 +303,7 @@ SIGNOFF_REPORTS      = $(CURDIR)/build/signoff
 FLAT_TIMING_BAD      = $(CHECKS_BUILD)/flat_timing_bad
 VIEW_SLEWS           = $(CHECKS_BUILD)/view_slews
 VIEW_SLEWS_BAD       = $(CHECKS_BUILD)/view_slews_bad
+VIEW_DERATES_BAD     = $(CHECKS_BUILD)/view_derates_bad
 VIEW_TRANSITIONS     = 5 15 30 60 120 200 280
 
 .PHONY: scan-shift four-state layout-check ir-per-rail flat-timing view-slews
@@ -348,10 +349,11 @@ four-state: $(CHECK_NEEDS_$(CHECK_STAGE))
 	python3 scripts/four_state.py $(CHECK_ARGS) --work $(CHECKS_BUILD)/four_state
 
 # The partition's views of ABSTRACT_STAGE against its own timing at input
-# transitions between the tables' points. A view with one value for each
-# check must fail first.
+# transitions between the tables' points, the checks against its derated
+# timing. A view with one value for each check and a view whose checks lack
+# the derates must fail first.
 view-slews: abstract-automaton snapshot
-	mkdir -p $(VIEW_SLEWS) $(VIEW_SLEWS_BAD)
+	mkdir -p $(VIEW_SLEWS) $(VIEW_SLEWS_BAD) $(VIEW_DERATES_BAD)
 	for corner in slow typical fast; do \
 	  $(AUTOMATON) XFP_STAGE=$(ABSTRACT_STAGE) XFP_VIEW_DIR=$(VIEW_SLEWS) CORNERS=$$corner \
 	    XFP_CHECK_TRANSITIONS='$(VIEW_TRANSITIONS)' RUN_SCRIPT=$(SNAPSHOT)/flow/scripts/view_slews.tcl \
@@ -363,6 +365,15 @@ view-slews: abstract-automaton snapshot
 	  false; \
 	else \
 	  grep "^FAIL .* setup values off" $(VIEW_SLEWS_BAD)/check.log; \
+	fi
+	python3 tests/cases/view_derates_bad/make_bad.py $(ABSTRACT_DIR)/xfp_automaton_slow.lib \
+	  $(VIEW_SLEWS)/xfp_automaton_slow_slews.txt $(VIEW_DERATES_BAD)/underated.lib
+	if python3 flow/scripts/check_view_slews.py $(VIEW_SLEWS)/xfp_automaton_slow_slews.txt \
+	     $(VIEW_DERATES_BAD)/underated.lib > $(VIEW_DERATES_BAD)/check.log; then \
+	  false; \
+	else \
+	  grep "^FAIL .* setup values off" $(VIEW_DERATES_BAD)/check.log && \
+	  grep "^FAIL .* hold values off" $(VIEW_DERATES_BAD)/check.log; \
 	fi
 	python3 flow/scripts/check_view_slews.py $(VIEW_SLEWS)/xfp_automaton_slow_slews.txt \
 	  $(ABSTRACT_DIR)/xfp_automaton_slow.lib --hold-views $(ABSTRACT_DIR)/xfp_automaton_slow_hold.lib

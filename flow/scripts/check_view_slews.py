@@ -13,7 +13,7 @@ import sys
 # transitions from 0 to 320 ps on the database of run S3
 TOLERANCE_PS = 1.5
 WORST_LISTED = 3
-KINDS        = ("setup", "hold", "latest", "earliest")
+KINDS        = ("setup", "hold", "latest", "earliest", "underated_setup", "underated_hold")
 
 PIN    = re.compile(r'\n    pin\("([^"]+)"\) \{\n')
 TIMING = re.compile(r"\n      timing\(\) \{\n.*?\n      \}", re.S)

@@ -7,7 +7,9 @@
 # is timed without clock uncertainty and from an input delay of 0. The
 # checks are timed with the partition's derates, because the top's derates
 # leave a view's checks alone, and the delays without them, as
-# write_timing_model writes them.
+# write_timing_model writes them. The checks are timed without derates as
+# well (underated_setup, underated_hold), which the bad case of a view that
+# lacks the derates is made from.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 source $::env(PLATFORM_TCL)
@@ -42,8 +44,8 @@ set channel [open $::env(XFP_VIEW_DIR)/$::env(DESIGN_NAME)_${corner}_slews.txt w
 # Setup and hold values
 # ----------------------------------------------------------------------------
 # Each is the worst over the register and macro pins that the input reaches.
-# They come from a search from each input and edge, apart from the path
-# groups through which abstract.tcl finds them.
+# The derated values come from a search from each input and edge, apart
+# from the path groups through which abstract.tcl finds them.
 set_false_path -to [all_outputs]
 foreach transition $::env(XFP_CHECK_TRANSITIONS) {
   set_input_transition $transition $inputs
@@ -71,23 +73,57 @@ foreach transition $::env(XFP_CHECK_TRANSITIONS) {
   }
 }
 
+# The underated values through a path group for each input and edge
 unset_timing_derate
+set names {}
+foreach port $inputs {
+  set name [get_full_name $port]
+  dict set names $name 1
+  foreach edge { rise fall } {
+    group_path -name "$name $edge" -${edge}_from $port
+  }
+}
+foreach transition $::env(XFP_CHECK_TRANSITIONS) {
+  set_input_transition $transition $inputs
+  foreach path [find_timing_paths -path_delay min_max] {
+    set start [lindex [get_property $path points] 0]
+    set name  [get_full_name [get_property $start pin]]
+    if { ![dict exists $names $name] } {
+      continue
+    }
+    set edge [dict get { ^ rise v fall } [$start edge]]
+    set slack [get_property $path slack]
+    if { [$path min_max] eq "max" } {
+      puts $channel "underated_setup $name clk $edge $transition [expr { $period - $slack }]"
+    } else {
+      puts $channel "underated_hold $name clk $edge $transition [expr { -$slack }]"
+    }
+  }
+}
 unset_path_exceptions -to [all_outputs]
 
 # ----------------------------------------------------------------------------
 # Input-to-output delays
 # ----------------------------------------------------------------------------
-# Earliest and latest, with the output budgets in place
+# Earliest and latest, with the output budgets in place. Each input edge
+# has its own path group, so the extreme of each output is taken over both.
 foreach transition $::env(XFP_CHECK_TRANSITIONS) {
   set_input_transition $transition $inputs
   foreach port $inputs {
     set name [get_full_name $port]
     foreach edge { rise fall } {
       foreach delay { max min } kind { latest earliest } {
+        set found {}
         foreach path [find_timing_paths -from $port -${edge}_to [all_outputs] -path_delay $delay \
                         -group_path_count 1000 -endpoint_path_count 1] {
-          set arrival [get_property [lindex [get_property $path points] end] arrival]
           set output  [get_full_name [get_property $path endpoint]]
+          set arrival [get_property [lindex [get_property $path points] end] arrival]
+          if { [dict exists $found $output] } {
+            set arrival [tcl::mathfunc::$delay $arrival [dict get $found $output]]
+          }
+          dict set found $output $arrival
+        }
+        dict for {output arrival} $found {
           puts $channel "$kind $name $output $edge $transition $arrival"
         }
       }
