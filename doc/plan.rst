@@ -598,6 +598,24 @@ to 47.8 ps to the setup values and 13.1 to 33.5 ps to the hold values at SS.
 The delay arcs stay underated, because the top derates them. ``make
 view-slews`` compares the checks with the partition's derated timing.
 
+The views were written with no transition on ``clk``, which the top drives
+from the partition clock gate with 94.7 ps at SS in run S3. The
+partition's clock then arrives about 20 ps later, so the views showed the
+top about 20 ps too much hold margin at SS and too little setup margin.
+``abstract.tcl`` now times the checks over both the input and the clock
+transition (0, 40, 80, 120, 160 and 320 ps on ``clk``) and writes the
+clock-to-output arcs again at each clock transition, into tables over the
+clock transition and the load. The hold views scale these to the earliest
+register path of each output edge at each clock transition. On S3's
+routed partition the clock-to-output delays grow by 16.3 to 18.7 ps at
+80 ps on ``clk`` and by 40.8 to 44.0 ps at 320 ps (SS). OpenROAD, timing
+S3's routed top with the new slow view, took the setup value at
+``event_flow[4]`` as 546.9 ps at 94.7 ps on ``clk`` (566.8 ps before) and
+the hold value as 103.5 ps (81.6 ps before). The clock tree path arcs keep
+their value at 0 ps. In the OpenROAD sources, clock tree synthesis looks up
+a block's insertion delay at 0 ps alone, and the timer reads it for ideal
+clocks only.
+
 Scan uses 16 chains, and no chain crosses a domain or a clock. Synthesis maps
 without SLVT cells, and ``flow/scripts/scan_replace.tcl`` swaps every
 flip-flop for the ``SDFH`` scan flip-flop of the same drive. The longest

@@ -45,9 +45,8 @@ set view   $views/$::env(DESIGN_NAME)_$corner.lib
 # +3.5 ps. The view is therefore written at eight transitions up to the
 # 320 ps slew limit at SS, and slew_tables.py merges the setup and hold
 # values into tables over the pin's transition and the input-to-output
-# delays into tables over transition and load. Every other arc is the one
-# written at 0 ps. The points lie closer at the low end, where the checks
-# bend most.
+# delays into tables over transition and load. The points lie closer at the
+# low end, where the checks bend most.
 set inputs      [all_inputs -no_clocks]
 set transitions { 0 10 20 40 80 160 240 320 }
 set written     {}
@@ -57,6 +56,33 @@ foreach transition $transitions {
   write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner $part
   lappend written $transition=$part
 }
+set_input_transition 0 $inputs
+
+# ----------------------------------------------------------------------------
+# Clock transitions
+# ----------------------------------------------------------------------------
+# The views above see 0 ps on clk, where run S3's top drove the pin from its
+# clock gate with 94.7 ps at SS. The partition's clock then arrives about
+# 20 ps later, which moves every check and every clock-to-output arc by about
+# as much. The clock-to-output arcs are therefore written again at each
+# clock transition below, with the inputs at 0 ps, and the checks are timed
+# over both transitions. Between these points, linear interpolation came
+# within 0.6 ps of the partition's timing up to 320 ps at SS and FF on S3's
+# database, where points at 0, 40, 80, 160 and 320 ps left 0.9 ps between
+# 80 and 160 ps. The clock tree path arcs keep their value at 0 ps, since
+# the top's clock tree synthesis looks them up at 0 ps.
+set clock_port        [get_ports clk]
+set clock_transitions { 0 40 80 120 160 320 }
+
+# The view at 0 ps on both is the first of the input sweep
+set clocked 0=[lindex [split [lindex $written 0] =] 1]
+foreach clock_transition [lrange $clock_transitions 1 end] {
+  set_input_transition $clock_transition $clock_port
+  set part $views/$::env(DESIGN_NAME)_${corner}_clock_$clock_transition.lib
+  write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner $part
+  lappend clocked $clock_transition=$part
+}
+set_input_transition 0 $clock_port
 
 # ----------------------------------------------------------------------------
 # Derated checks
@@ -93,28 +119,32 @@ foreach port $inputs {
 set checks [open $views/$::env(DESIGN_NAME)_${corner}_checks.txt w]
 foreach transition $transitions {
   set_input_transition $transition $inputs
-  foreach path [find_timing_paths -path_delay min_max] {
-    set start [lindex [get_property $path points] 0]
-    set name  [get_full_name [get_property $start pin]]
-    if { ![dict exists $names $name] } {
-      continue
-    }
-    set edge [dict get { ^ rise v fall } [$start edge]]
-    set slack [get_property $path slack]
-    if { [$path min_max] eq "max" } {
-      puts $checks "setup $name $edge $transition [expr { $period - $slack }]"
-    } else {
-      puts $checks "hold $name $edge $transition [expr { -$slack }]"
+  foreach clock_transition $clock_transitions {
+    set_input_transition $clock_transition $clock_port
+    foreach path [find_timing_paths -path_delay min_max] {
+      set start [lindex [get_property $path points] 0]
+      set name  [get_full_name [get_property $start pin]]
+      if { ![dict exists $names $name] } {
+        continue
+      }
+      set edge [dict get { ^ rise v fall } [$start edge]]
+      set slack [get_property $path slack]
+      if { [$path min_max] eq "max" } {
+        puts $checks "setup $name $edge $transition $clock_transition [expr { $period - $slack }]"
+      } else {
+        puts $checks "hold $name $edge $transition $clock_transition [expr { -$slack }]"
+      }
     }
   }
 }
 close $checks
 unset_path_exceptions -to [all_outputs]
 set_input_transition 0 $inputs
+set_input_transition 0 $clock_port
 
-exec python3 $::env(XFP_SCRIPTS)/slew_tables.py $view {*}$written \
+exec python3 $::env(XFP_SCRIPTS)/slew_tables.py $view {*}$written --clock-views {*}$clocked \
   --checks $views/$::env(DESIGN_NAME)_${corner}_checks.txt >@ stdout
-foreach part $written {
+foreach part [concat $written [lrange $clocked 1 end]] {
   file delete [lindex [split $part =] 1]
 }
 
@@ -124,15 +154,15 @@ foreach part $written {
 # write_timing_model gives each clock-to-output arc the delay of the latest
 # register path. At FF the view of run S2 read 399 ps from clk to
 # push_state[7], whose earliest path takes 205 ps, and flat timing found the
-# top's hold 59.5 ps short at those outputs where the view showed it met.
-# The corners named in XFP_HOLD_VIEWS time hold only, so their clock-to-output
-# arcs are scaled down to the earliest register path of each output. A corner
-# named in XFP_SPLIT_VIEWS times both, so its view keeps the latest paths and
-# a copy of it (NAME_CORNER_hold.lib) gets the earliest, which the top reads
-# for hold alone: at SS, flat timing of run S2 missed hold by 27.4 ps at
-# outputs whose view showed it met. Both paths are timed without derates,
-# which the top applies to the view again. A placed partition's views serve
-# the top's placement alone and keep the latest paths.
+# top's hold 59.5 ps short at those outputs where the view showed it met. The
+# corners named in XFP_HOLD_VIEWS time hold only, so their clock-to-output
+# arcs are scaled down to the earliest register path of each output edge at
+# each clock transition. A corner named in XFP_SPLIT_VIEWS times both, so its
+# view keeps the latest paths and a copy of it (NAME_CORNER_hold.lib) gets the
+# earliest, which the top reads for hold alone: at SS, flat timing of run S2
+# missed hold by 27.4 ps at outputs whose view showed it met. Both paths are
+# timed without derates, which the top applies to the view again. A placed
+# partition's views serve the top's placement alone and keep the latest paths.
 #
 # The input-to-output arcs carry the latest path too, so their tables over
 # the input transition would show the top more hold margin than it has. At
@@ -160,19 +190,38 @@ if { $split } {
 if { $late_stage && ($split || $corner in $::env(XFP_HOLD_VIEWS)) } {
   unset_timing_derate
   set registers [all_registers -clock_pins]
+  set outputs   [get_ports -filter "direction == output"]
   set arrivals  [open $views/$::env(DESIGN_NAME)_${corner}_arrivals.txt w]
-  foreach port [get_ports -filter "direction == output"] {
-    set times {}
-    foreach delay { min max } {
-      set ends [find_timing_paths -from $registers -to $port -path_delay $delay -group_path_count 1]
-      if { [llength $ends] > 0 } {
-        lappend times [get_property [lindex [get_property [lindex $ends 0] points] end] arrival]
-      }
-    }
-    if { [llength $times] == 2 } {
-      puts $arrivals "[get_full_name $port] [join $times]"
+
+  # Earliest and latest register path of each output edge at each clock
+  # transition. A path group for each output edge gives them all in one
+  # search of about 7 s, where a search to each output took 200 s for one
+  # transition on run S3's database.
+  foreach port $outputs {
+    foreach edge { rise fall } {
+      group_path -name "[get_full_name $port] $edge" -from $registers -${edge}_to $port
     }
   }
+  foreach clock_transition $clock_transitions {
+    set_input_transition $clock_transition $clock_port
+    set found {}
+    foreach path [find_timing_paths -path_delay min_max -to $outputs] {
+      set points [get_property $path points]
+      if { [dict exists $names [get_full_name [get_property [lindex $points 0] pin]]] } {
+        continue
+      }
+      set end  [lindex $points end]
+      set edge [dict get { ^ rise v fall } [$end edge]]
+      dict set found "[get_full_name [get_property $end pin]] $edge" [$path min_max] \
+        [get_property $end arrival]
+    }
+    dict for {key times} $found {
+      if { [dict size $times] == 2 } {
+        puts $arrivals "$key $clock_transition [dict get $times min] [dict get $times max]"
+      }
+    }
+  }
+  set_input_transition 0 $clock_port
 
   # Earliest and latest path of each input-to-output arc at each transition
   unset_input_delay $inputs

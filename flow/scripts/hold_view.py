@@ -14,33 +14,35 @@ def ratio_of(path, number, name, earliest, latest):
 
 
 def read_ratios(path):
-    # Clock-to-output lines hold a port and two arrivals, input-to-output
-    # lines an output, an input, the output edge, a transition and two
-    # arrivals
+    # Clock-to-output lines hold an output, its edge, the clock transition
+    # and two arrivals, input-to-output lines an output, an input, the output
+    # edge, the input transition and two arrivals
     ratios = {}
     through = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
-            if len(fields) == 3:
-                port, earliest, latest = fields[0], float(fields[1]), float(fields[2])
-                ratios[port] = ratio_of(path, number, port, earliest, latest)
+            if len(fields) == 5 and fields[1] in ("rise", "fall"):
+                port, edge, transition = fields[0], fields[1], float(fields[2])
+                name = f"{port} {edge} at {fields[2]} ps on the clock"
+                ratios.setdefault(port, {}).setdefault(edge, {})[transition] = \
+                    ratio_of(path, number, name, float(fields[3]), float(fields[4]))
             elif len(fields) == 6 and fields[2] in ("rise", "fall"):
                 output, port, edge, transition = fields[0], fields[1], fields[2], float(fields[3])
                 name = f"{port} to {output} {edge} at {fields[3]} ps"
                 through.setdefault((output, port), {}).setdefault(edge, {})[transition] = \
                     ratio_of(path, number, name, float(fields[4]), float(fields[5]))
             else:
-                sys.exit(f"{path}:{number}: expected a port and two arrivals, or an output, an input, "
-                         f"an edge, a transition and two arrivals, got '{line.strip()}'")
+                sys.exit(f"{path}:{number}: expected an output, an edge, a clock transition and two arrivals, "
+                         f"or an output, an input, an edge, a transition and two arrivals, got '{line.strip()}'")
     if not ratios:
         sys.exit(f"{path}: no ports")
     return ratios, through
 
 
 def scale_rows(table, ratios, name):
-    # Each row of a table over the input transition takes the ratio of its
-    # transition
+    # Each row of a table over the related pin's transition takes the ratio
+    # of its transition
     index = re.search(r'index_1\("([^"]*)"\)', table)
     rows = re.search(r'values\(((?:\s*"[^"]*",?\s*\\?)+)\)', table)
     if not index or "index_2" not in table:
@@ -58,18 +60,12 @@ def scale_rows(table, ratios, name):
     return table[:rows.start(1)] + joined + table[rows.end(1):]
 
 
-def scale_values(text, ratio):
-    def scale(match):
-        numbers = [float(value) * ratio for value in match.group(1).split(",")]
-        return 'values("' + ",".join(f"{value:.5f}" for value in numbers) + '")'
-    return re.sub(r'values\("([^"]*)"\)', scale, text)
-
-
 def main():
     parser = argparse.ArgumentParser(description="Scale a timing view's delays to the earliest paths")
     parser.add_argument("view", help="Liberty view written by write_timing_model, rewritten in place")
-    parser.add_argument("ratios", help="lines of: output port, earliest and latest register arrival; or "
-                                       "output, input, output edge, input transition, earliest and latest arrival")
+    parser.add_argument("ratios", help="lines of: output, edge, clock transition, earliest and latest register "
+                                       "arrival; or output, input, output edge, input transition, earliest and "
+                                       "latest arrival")
     args = parser.parse_args()
 
     ratios, through = read_ratios(args.ratios)
@@ -93,8 +89,14 @@ def main():
             related = re.search(r'related_pin : "([^"]+)";', group)
             if "timing_type : rising_edge;" in group and name in ratios:
                 scaled.add(name)
-                return re.sub(r"(cell_(?:rise|fall)\([^)]*\) \{.*?\n        \})",
-                              lambda table: scale_values(table.group(1), ratios[name]), group, flags=re.S)
+                def clocked(table):
+                    edge = "rise" if table.group(1).startswith("cell_rise") else "fall"
+                    result = scale_rows(table.group(1), ratios[name].get(edge, {}),
+                                        f"{args.view}: clk to {name} {edge}")
+                    if result is None:
+                        sys.exit(f"{args.view}: the arc from clk to {name} has no table over the clock transition")
+                    return result
+                return re.sub(r"(cell_(?:rise|fall)\([^)]*\) \{.*?\n        \})", clocked, group, flags=re.S)
             if "timing_type : combinational;" in group:
                 key = (name, related.group(1))
                 if key not in through:
@@ -124,8 +126,8 @@ def main():
                  f"first {missing[0][1]} to {missing[0][0]}")
     with open(args.view, "w") as handle:
         handle.write("".join(pieces))
-    print(f"{args.view}: {len(scaled)} clock-to-output arcs scaled by "
-          f"{min(ratios.values()):.2f} to {max(ratios.values()):.2f}")
+    factors = [ratio for edges in ratios.values() for rows in edges.values() for ratio in rows.values()]
+    print(f"{args.view}: {len(scaled)} clock-to-output arcs scaled by {min(factors):.2f} to {max(factors):.2f}")
     if through:
         factors = [ratio for edges in through.values() for rows in edges.values() for ratio in rows.values()]
         print(f"{args.view}: {len(scaled_through)} input-to-output arcs scaled by "

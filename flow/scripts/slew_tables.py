@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# slew_tables.py: timing view tables over the input transition
+# slew_tables.py: timing view tables over input and clock transitions
 # ----------------------------------------------------------------------------
 import argparse
 import re
@@ -16,7 +16,13 @@ CHECKS = ("setup_rising", "hold_rising")
 # Rounding of write_timing_model's values against the timed ones
 ROUNDING_PS = 0.01
 
-TEMPLATE = "input_transition"
+# A clock-to-output arc follows the inputs' transition only where a gate
+# merges its slews, which moved one by 0.05 ps at SS on run S3's database
+INPUT_DRIFT_PS = 0.2
+
+TEMPLATE       = "input_transition"
+CLOCK_TEMPLATE = "clock_transition"
+CHECK_TEMPLATE = "check_transition"
 
 
 def numbers(text):
@@ -63,53 +69,72 @@ def load_templates(text):
     return templates
 
 
-def read_checks(path, transitions):
-    # (check, pin, edge) -> value at each transition
+def read_checks(path, transitions, clocks):
+    # (check, pin, edge) -> value at each (transition, clock transition)
     checks = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
-            if len(fields) != 5 or fields[0] not in ("setup", "hold") or fields[2] not in ("rise", "fall"):
-                sys.exit(f"{path}:{number}: expected check, pin, edge, transition and value, "
-                         f"got '{line.strip()}'")
-            checks.setdefault(tuple(fields[:3]), {})[float(fields[3])] = float(fields[4])
+            if len(fields) != 6 or fields[0] not in ("setup", "hold") or fields[2] not in ("rise", "fall"):
+                sys.exit(f"{path}:{number}: expected check, pin, edge, transition, clock transition and "
+                         f"value, got '{line.strip()}'")
+            checks.setdefault(tuple(fields[:3]), {})[(float(fields[3]), float(fields[4]))] = float(fields[5])
+    grid = sorted((transition, clock) for transition in transitions for clock in clocks)
     for key, values in checks.items():
-        if sorted(values) != transitions:
-            sys.exit(f"{path}: {' '.join(key)} is timed at {sorted(values)}, not at {transitions}")
+        if sorted(values) != grid:
+            missing = sorted(set(grid) - set(values))
+            sys.exit(f"{path}: {' '.join(key)} is not timed at every pair of transitions, "
+                     f"first missing {missing[0] if missing else 'none'}")
     return checks
 
 
-def merged_checks(key, bodies, transitions, path, timed, added):
-    # One value per input edge and transition, in transition order
+def scalar_columns(key, bodies, path):
+    # One written value per edge for each view
     columns = {}
     for body in bodies:
         found = dict(SCALAR.findall(body))
         if not found:
             sys.exit(f"{path}: {key[2]} of {key[0]} has no scalar constraint")
         if columns and set(found) != set(columns):
-            sys.exit(f"{path}: {key[2]} of {key[0]} has other edges at another transition")
+            sys.exit(f"{path}: {key[2]} of {key[0]} has other edges in another view")
         for edge, value in found.items():
             columns.setdefault(edge, []).append(float(value))
+    return columns
+
+
+def merged_checks(key, bodies, clock_bodies, transitions, clocks, path, timed, added):
+    # Rows over the pin's transition, columns over the clock's
+    columns = scalar_columns(key, bodies, path)
+    clock_columns = scalar_columns(key, clock_bodies, path)
+    if set(clock_columns) != set(columns):
+        sys.exit(f"{path}: {key[2]} of {key[0]} has other edges at another clock transition")
 
     # The timed values replace the written ones, which lack the derates and
     # so can only be smaller
     check = key[2].split("_")[0]
-    for edge, written in columns.items():
+    tables = {}
+    for edge in columns:
         values = timed.pop((check, key[0], edge), None)
         if values is None:
             sys.exit(f"{path}: {check} {edge} of {key[0]} was not timed")
-        columns[edge] = [values[transition] for transition in transitions]
-        for transition, old, new in zip(transitions, written, columns[edge]):
+        written = [((transition, 0.0), value) for transition, value in zip(transitions, columns[edge])]
+        written += [((0.0, clock), value) for clock, value in zip(clocks, clock_columns[edge])]
+        for point, old in written:
+            new = values[point]
             if new < old - ROUNDING_PS:
-                sys.exit(f"{path}: {check} {edge} of {key[0]} at {transition:g} ps is {new:.3f} ps "
-                         f"timed, below the {old:.3f} ps written")
-            added.setdefault(check, []).append(new - old)
+                sys.exit(f"{path}: {check} {edge} of {key[0]} at {point[0]:g} ps and {point[1]:g} ps on "
+                         f"the clock is {new:.3f} ps timed, below the {old:.3f} ps written")
+            if point[1] == 0.0:
+                added.setdefault(check, []).append(new - old)
+        tables[edge] = [[values[(transition, clock)] for clock in clocks] for transition in transitions]
 
     body = bodies[0]
-    for edge, values in columns.items():
-        table = (f"{edge}_constraint({TEMPLATE}) {{\n"
+    for edge, rows in tables.items():
+        lines = ", \\\n                 ".join(f'"{row(values)}"' for values in rows)
+        table = (f"{edge}_constraint({CHECK_TEMPLATE}) {{\n"
                  f'          index_1("{row(transitions)}");\n'
-                 f'          values("{row(values)}");\n'
+                 f'          index_2("{row(clocks)}");\n'
+                 f"          values({lines});\n"
                  f"        }}")
         body, count = re.subn(rf'{edge}_constraint\(scalar\) \{{\n\s*values\("[^"]*"\);\n\s*\}}',
                               lambda match: table, body)
@@ -118,83 +143,100 @@ def merged_checks(key, bodies, transitions, path, timed, added):
     return body
 
 
-def merged_delays(key, bodies, transitions, templates, path):
-    # Rows over the input transition, columns over the output load
+def merged_delays(key, bodies, points, suffix, templates, path):
+    # Rows over the transition at the related pin, columns over the output load
     rows = {}
     for body in bodies:
         found = TABLE.findall(body)
         if len(found) != 4:
-            sys.exit(f"{path}: combinational arc {key[1]} to {key[0]} has {len(found)} load tables, not 4")
+            sys.exit(f"{path}: {key[2]} arc {key[1]} to {key[0]} has {len(found)} load tables, not 4")
         for name, template, index, values in found:
             if template not in templates or numbers(index) != templates[template]:
                 sys.exit(f"{path}: {name} of {key[1]} to {key[0]} is not on a load template")
             rows.setdefault((name, template, index), []).append(numbers(values))
     if len(rows) != 4:
-        sys.exit(f"{path}: combinational arc {key[1]} to {key[0]} changes its loads with the transition")
+        sys.exit(f"{path}: {key[2]} arc {key[1]} to {key[0]} changes its loads with the transition")
     body = bodies[0]
     for (name, template, index), table_rows in rows.items():
         lines = ", \\\n                 ".join(f'"{row(values)}"' for values in table_rows)
-        table = (f"{name}({template}_{TEMPLATE}) {{\n"
-                 f'          index_1("{row(transitions)}");\n'
+        table = (f"{name}({template}_{suffix}) {{\n"
+                 f'          index_1("{row(points)}");\n'
                  f'          index_2("{index}");\n'
                  f"          values({lines});\n"
                  f"        }}")
         body, count = re.subn(rf'{name}\({template}\) \{{\n\s*index_1\("[^"]*"\);\n\s*values\("[^"]*"\);\n\s*\}}',
                               lambda match: table, body)
         if count != 1:
-            sys.exit(f"{path}: combinational arc {key[1]} to {key[0]} has {count} {name} tables")
-    return body
+            sys.exit(f"{path}: {key[2]} arc {key[1]} to {key[0]} has {count} {name} tables")
+    return body, rows
 
 
-def new_templates(transitions, templates):
-    text = (f"  lu_table_template({TEMPLATE}) {{\n"
+def new_templates(transitions, clocks, templates):
+    text = (f"  lu_table_template({CHECK_TEMPLATE}) {{\n"
             f"    variable_1 : constrained_pin_transition;\n"
+            f"    variable_2 : related_pin_transition;\n"
             f'    index_1("{row(transitions)}");\n'
+            f'    index_2("{row(clocks)}");\n'
             f"  }}\n")
-    for name, loads in templates.items():
-        text += (f"  lu_table_template({name}_{TEMPLATE}) {{\n"
-                 f"    variable_1 : input_net_transition;\n"
-                 f"    variable_2 : total_output_net_capacitance;\n"
-                 f'    index_1("{row(transitions)}");\n'
-                 f'    index_2("{row(loads)}");\n'
-                 f"  }}\n")
+    for suffix, points in ((TEMPLATE, transitions), (CLOCK_TEMPLATE, clocks)):
+        for name, loads in templates.items():
+            text += (f"  lu_table_template({name}_{suffix}) {{\n"
+                     f"    variable_1 : input_net_transition;\n"
+                     f"    variable_2 : total_output_net_capacitance;\n"
+                     f'    index_1("{row(points)}");\n'
+                     f'    index_2("{row(loads)}");\n'
+                     f"  }}\n")
     return text
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Merge timing views written at several input transitions")
-    parser.add_argument("output", help="merged view")
-    parser.add_argument("views", nargs="+", metavar="TRANSITION=VIEW",
-                        help="input transition in ps and the view written with it")
-    parser.add_argument("--checks", required=True,
-                        help="setup and hold values timed with derates: check, pin, edge, transition, value")
-    args = parser.parse_args()
-
+def sweep(items, what):
     points = []
-    for item in args.views:
+    for item in items:
         transition, _, path = item.partition("=")
         try:
             points.append((float(transition), path))
         except ValueError:
             sys.exit(f"'{item}' is not TRANSITION=VIEW")
     points.sort()
+    values = [transition for transition, _ in points]
+    if len(points) < 2 or len(set(values)) != len(values) or values[0] != 0:
+        sys.exit(f"{what}: at least two views at distinct transitions from 0 ps are needed")
+    return points
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Merge timing views written at several input and clock transitions")
+    parser.add_argument("output", help="merged view")
+    parser.add_argument("views", nargs="+", metavar="TRANSITION=VIEW",
+                        help="input transition in ps and the view written with it, 0 ps on the clock")
+    parser.add_argument("--clock-views", nargs="+", required=True, metavar="TRANSITION=VIEW",
+                        help="clock transition in ps and the view written with it, 0 ps on the inputs")
+    parser.add_argument("--checks", required=True,
+                        help="setup and hold values timed with derates: check, pin, edge, transition, "
+                             "clock transition, value")
+    args = parser.parse_args()
+
+    points = sweep(args.views, "input transitions")
+    clock_points = sweep(args.clock_views, "clock transitions")
     transitions = [transition for transition, _ in points]
-    if len(points) < 2 or len(set(transitions)) != len(transitions):
-        sys.exit("at least two views at distinct transitions are needed")
+    clocks = [transition for transition, _ in clock_points]
 
     # Every view has the same arcs, and the first one gives all but the merged
     texts = [read_view(path) for _, path in points]
     groups = [timing_groups(text, path) for text, (_, path) in zip(texts, points)]
-    for other, (_, path) in zip(groups[1:], points[1:]):
+    clock_texts = [read_view(path) for _, path in clock_points]
+    clock_groups = [timing_groups(text, path) for text, (_, path) in zip(clock_texts, clock_points)]
+    for other, (_, path) in zip(groups[1:] + clock_groups, points[1:] + clock_points):
         if set(other) != set(groups[0]):
             difference = sorted(set(other) ^ set(groups[0]))
             sys.exit(f"{path}: arcs differ from {points[0][1]}, first {difference[0]}")
     base = texts[0]
     templates = load_templates(base)
-    timed = read_checks(args.checks, transitions)
+    timed = read_checks(args.checks, transitions, clocks)
     added = {}
+    moved = {}
 
-    replaced = {"setup_rising": 0, "hold_rising": 0, "combinational": 0}
+    replaced = {"setup_rising": 0, "hold_rising": 0, "combinational": 0, "rising_edge": 0}
     pieces = []
     position = 0
     for key, (start, end) in sorted(groups[0].items(), key=lambda item: item[1][0]):
@@ -202,10 +244,25 @@ def main():
         if kind not in replaced:
             continue
         bodies = [text[slice(*group[key])] for text, group in zip(texts, groups)]
+        clock_bodies = [text[slice(*group[key])] for text, group in zip(clock_texts, clock_groups)]
         if kind in CHECKS:
-            body = merged_checks(key, bodies, transitions, points[0][1], timed, added)
+            body = merged_checks(key, bodies, clock_bodies, transitions, clocks, points[0][1], timed, added)
+        elif kind == "combinational":
+            body, _ = merged_delays(key, bodies, transitions, TEMPLATE, templates, points[0][1])
         else:
-            body = merged_delays(key, bodies, transitions, templates, points[0][1])
+            # The input views all see 0 ps on the clock
+            body, rows = merged_delays(key, clock_bodies, clocks, CLOCK_TEMPLATE, templates, points[0][1])
+            _, input_rows = merged_delays(key, bodies, transitions, TEMPLATE, templates, points[0][1])
+            for (name, _, _), table_rows in input_rows.items():
+                drift = max(abs(value - first) for values in table_rows for value, first in zip(values, table_rows[0]))
+                if drift > INPUT_DRIFT_PS:
+                    sys.exit(f"{points[0][1]}: {name} of clk to {key[0]} moves by {drift:.3f} ps with the "
+                             f"input transition")
+            for (name, _, _), table_rows in rows.items():
+                if name.startswith("cell_"):
+                    for clock, values in zip(clocks, table_rows):
+                        moved.setdefault(clock, []).extend(
+                            value - first for value, first in zip(values, table_rows[0]))
         pieces.append(base[position:start])
         pieces.append(body)
         position = end
@@ -223,16 +280,20 @@ def main():
         anchor = cell
     if anchor < 0:
         sys.exit(f"{points[0][1]}: no cell group")
-    text = text[:anchor] + new_templates(transitions, templates) + text[anchor:]
+    text = text[:anchor] + new_templates(transitions, clocks, templates) + text[anchor:]
 
     with open(args.output, "w") as handle:
         handle.write(text)
-    print(f"{args.output}: {replaced['setup_rising']} setup, {replaced['hold_rising']} hold and "
-          f"{replaced['combinational']} combinational arcs over {len(transitions)} input transitions "
-          f"from {transitions[0]:g} to {transitions[-1]:g} ps")
+    print(f"{args.output}: {replaced['setup_rising']} setup and {replaced['hold_rising']} hold arcs over "
+          f"{len(transitions)} input and {len(clocks)} clock transitions, {replaced['combinational']} "
+          f"combinational arcs over the input transition and {replaced['rising_edge']} clock-to-output "
+          f"arcs over the clock transition")
     for check, differences in sorted(added.items(), reverse=True):
         print(f"{args.output}: derates add {min(differences):.2f} to {max(differences):.2f} ps "
               f"to the {check} values")
+    for clock, differences in sorted(moved.items())[1:]:
+        print(f"{args.output}: clock-to-output delays move by {min(differences):+.2f} to "
+              f"{max(differences):+.2f} ps at {clock:g} ps on the clock")
 
 
 if __name__ == "__main__":
