@@ -300,11 +300,13 @@ FINAL_TOP            = $(TOP_RESULTS)/6_final.odb
 LAYOUT_BAD           = $(CHECKS_BUILD)/layout_bad
 SIGNOFF_REPORTS      = $(CURDIR)/build/signoff
 
-FLAT_TIMING_BAD      = $(CHECKS_BUILD)/flat_timing_bad
-VIEW_SLEWS           = $(CHECKS_BUILD)/view_slews
-VIEW_SLEWS_BAD       = $(CHECKS_BUILD)/view_slews_bad
-VIEW_DERATES_BAD     = $(CHECKS_BUILD)/view_derates_bad
-VIEW_TRANSITIONS     = 5 15 30 60 120 200 280
+FLAT_TIMING_BAD        = $(CHECKS_BUILD)/flat_timing_bad
+VIEW_SLEWS             = $(CHECKS_BUILD)/view_slews
+VIEW_SLEWS_BAD         = $(CHECKS_BUILD)/view_slews_bad
+VIEW_DERATES_BAD       = $(CHECKS_BUILD)/view_derates_bad
+VIEW_CLOCK_BAD         = $(CHECKS_BUILD)/view_clock_bad
+VIEW_TRANSITIONS       = 5 15 30 60 120 200 280
+VIEW_CLOCK_TRANSITIONS = 95 20 140 60 200 100 280
 
 .PHONY: scan-shift four-state layout-check ir-per-rail flat-timing view-slews
 
@@ -349,14 +351,17 @@ four-state: $(CHECK_NEEDS_$(CHECK_STAGE))
 	python3 scripts/four_state.py $(CHECK_ARGS) --work $(CHECKS_BUILD)/four_state
 
 # The partition's views of ABSTRACT_STAGE against its own timing at input
-# transitions between the tables' points, the checks against its derated
-# timing. A view with one value for each check and a view whose checks lack
-# the derates must fail first.
+# transitions between the tables' points, each once with 0 ps on the clock
+# and once with the clock transition of the same place between the clock
+# tables' points, the checks against its derated timing. A view with one
+# value for each check, a view whose checks lack the derates and a view
+# written at 0 ps on the clock alone must fail first.
 view-slews: abstract-automaton snapshot
-	mkdir -p $(VIEW_SLEWS) $(VIEW_SLEWS_BAD) $(VIEW_DERATES_BAD)
+	mkdir -p $(VIEW_SLEWS) $(VIEW_SLEWS_BAD) $(VIEW_DERATES_BAD) $(VIEW_CLOCK_BAD)
 	for corner in slow typical fast; do \
 	  $(AUTOMATON) XFP_STAGE=$(ABSTRACT_STAGE) XFP_VIEW_DIR=$(VIEW_SLEWS) CORNERS=$$corner \
-	    XFP_CHECK_TRANSITIONS='$(VIEW_TRANSITIONS)' RUN_SCRIPT=$(SNAPSHOT)/flow/scripts/view_slews.tcl \
+	    XFP_CHECK_TRANSITIONS='$(VIEW_TRANSITIONS)' XFP_CHECK_CLOCK_TRANSITIONS='$(VIEW_CLOCK_TRANSITIONS)' \
+	    RUN_SCRIPT=$(SNAPSHOT)/flow/scripts/view_slews.tcl \
 	    RUN_LOG_NAME_STEM=view_slews_$$corner run > $(VIEW_SLEWS)/$$corner.log || exit 1; \
 	done
 	python3 tests/cases/view_slews_bad/make_bad.py $(ABSTRACT_DIR)/xfp_automaton_slow.lib $(VIEW_SLEWS_BAD)/scalar.lib
@@ -374,6 +379,15 @@ view-slews: abstract-automaton snapshot
 	else \
 	  grep "^FAIL .* setup values off" $(VIEW_DERATES_BAD)/check.log && \
 	  grep "^FAIL .* hold values off" $(VIEW_DERATES_BAD)/check.log; \
+	fi
+	python3 tests/cases/view_clock_bad/make_bad.py $(ABSTRACT_DIR)/xfp_automaton_slow.lib $(VIEW_CLOCK_BAD)/clock0.lib
+	if python3 flow/scripts/check_view_slews.py $(VIEW_SLEWS)/xfp_automaton_slow_slews.txt \
+	     $(VIEW_CLOCK_BAD)/clock0.lib > $(VIEW_CLOCK_BAD)/check.log; then \
+	  false; \
+	else \
+	  grep "^FAIL .* setup values off" $(VIEW_CLOCK_BAD)/check.log && \
+	  grep "^FAIL .* hold values off" $(VIEW_CLOCK_BAD)/check.log && \
+	  grep "^FAIL .* clock_latest values off" $(VIEW_CLOCK_BAD)/check.log; \
 	fi
 	python3 flow/scripts/check_view_slews.py $(VIEW_SLEWS)/xfp_automaton_slow_slews.txt \
 	  $(ABSTRACT_DIR)/xfp_automaton_slow.lib --hold-views $(ABSTRACT_DIR)/xfp_automaton_slow_hold.lib

@@ -615,6 +615,9 @@ the hold value as 103.5 ps (81.6 ps before). The clock tree path arcs keep
 their value at 0 ps. In the OpenROAD sources, clock tree synthesis looks up
 a block's insertion delay at 0 ps alone, and the timer reads it for ideal
 clocks only.
+``make view-slews`` pairs each input transition that it times with a clock
+transition between the tables' points, compares the clock-to-output arcs
+as well, and must first fail on a view written at 0 ps on ``clk`` alone.
 
 Scan uses 16 chains, and no chain crosses a domain or a clock. Synthesis maps
 without SLVT cells, and ``flow/scripts/scan_replace.tcl`` swaps every
