@@ -614,7 +614,8 @@ S3's routed top with the new slow view, took the setup value at
 the hold value as 103.5 ps (81.6 ps before). The clock tree path arcs keep
 their value at 0 ps. In the OpenROAD sources, clock tree synthesis looks up
 a block's insertion delay at 0 ps alone, and the timer reads it for ideal
-clocks only.
+clocks only, at the ideal clock's transition. The top's constraints set no
+clock transition, so both read the value at 0 ps.
 ``make view-slews`` pairs each input transition that it times with a clock
 transition between the tables' points, compares the clock-to-output arcs
 as well, and must first fail on a view written at 0 ps on ``clk`` alone.

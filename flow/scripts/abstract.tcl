@@ -69,8 +69,14 @@ set_input_transition 0 $inputs
 # over both transitions. Between these points, linear interpolation came
 # within 0.6 ps of the partition's timing up to 320 ps at SS and FF on S3's
 # database, where points at 0, 40, 80, 160 and 320 ps left 0.9 ps between
-# 80 and 160 ps. The clock tree path arcs keep their value at 0 ps, since
-# the top's clock tree synthesis looks them up at 0 ps.
+# 80 and 160 ps.
+#
+# The clock tree path arcs keep their value at 0 ps. The top's clock tree
+# synthesis looks them up at 0 ps, and its timer reads them with ideal
+# clocks only, at the clock's ideal transition, which the top's constraints
+# leave at 0 ps. A top that sets one with set_clock_transition would need
+# them over the clock transition too, because the checks it reads then move
+# without them (at 94.7 ps on clk, 18 ps of setup at event_valid at SS).
 set clock_port        [get_ports clk]
 set clock_transitions { 0 40 80 120 160 320 }
 
