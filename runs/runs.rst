@@ -68,6 +68,9 @@ T11  xfp            d9b12a5*  clock tree    +7.2      n/a       -31.7      n/a  
 T12  xfp            d9b12a5*  clock tree    +10.0     n/a       -82.2      n/a       n/a     n/a      n/a        432.0 x 108.0
 T13  xfp            c158848   clock tree    +10.0     n/a       -33.2      n/a       n/a     n/a      n/a        432.0 x 108.0
 P18  xfp_automaton  59b9e84   sign-off      +17.5     0         +5.5       n/a       0       n/a      n/a        102.6 x 100.4
+T14  xfp            93cd5dd*  clock tree    +10.0     n/a       +3.4       n/a       n/a     n/a      n/a        432.0 x 108.0
+T15  xfp            64b9d0b   clock tree    +10.3     n/a       +3.4       n/a       n/a     n/a      n/a        432.0 x 108.0
+P20  xfp_automaton  a16fda3   sign-off      +14.2     0         +5.2       n/a       0       n/a      n/a        102.6 x 100.4
 ===  =============  ========  ============  ========  ========  =========  ========  ======  =======  =========  =============
 
 Runs P1 to T2 are at ``FILTER_COUNT`` = 64 and the later ones at 32. Hold
@@ -128,7 +131,10 @@ T13 with the branch moves of c158848; their setup is read at SS with
 placement RC and their hold is the tree stage's own after repair. P18 is
 the partition from its clock tree with 12 sinks a leaf; P19, the same from
 its global route with the slew drivers of 30f6163, repeated P18's readings
-and was stopped before sign-off (``runs/t11_clock_branches.rst``).
+and was stopped before sign-off; P20 is the same stage with a16fda3, its
+row the sign-off command's. T14 (never committed) and T15 rebuild the top's
+tree on S5's placed top with S5's partition views
+(``runs/t11_clock_branches.rst``).
 
 2. Records
 ==========

@@ -1,6 +1,6 @@
-===============================================
-Trials T11 to T13, P18 and P19, and run S4
-===============================================
+=====================================================
+Trials T11 to T15, P18 to P20, and run S4
+=====================================================
 
 These trials went for the items that run S3 left open: the top's port
 register skew and its VSS hot spot, the partition's clock slew and the
@@ -63,6 +63,30 @@ All registers, standard deviation (ps)       53.6        50.1        50.9       
 Worst setup (ps)                             +6.2        +7.2        +10.0       +10.0
 Worst hold after repair (ps)                 -94.8       -31.7       -82.2       -33.2
 ===========================================  ==========  ==========  ==========  ==========
+
+Run S5 carried T13's rule with 12 sinks a leaf (commit 59b9e84), on a
+placement that the channel straps of section 2 had changed. Its tree had
+one more level, and the rule made things worse there: it took the median
+of two loads, which is the farther load, and it skipped a buffer that also
+drove a flip-flop, so ``clkbuf_4_10_0_clk_regs`` went to x = 299 um while
+its child ``clkbuf_5_20__f_clk_regs`` stayed at x = 205 um, 75 to 85 um
+west of its five leaves and one flip-flop. T14 and T15 rebuilt the tree on
+S5's placed top with S5's partition views. T14 moved the branch buffers
+lowest first, to the centre of their loads; T15 (commit 64b9d0b) also
+counted flip-flops and clock gates among the loads of a buffer that drives
+a clock buffer.
+
+===========================================  ==========  ==========  ==========
+After the clock tree stage                   S5          T14         T15
+===========================================  ==========  ==========  ==========
+Branch buffers moved                         24          26          27
+Port registers, earliest to latest (ps)      -17.6/101.9 -15.7/72.4  -34.3/23.4
+Port registers over 62.5 ps                  12          12          0
+Verdict queue head_data (ps)                 +17/+101    n/a         -0/+6
+All registers, standard deviation (ps)       53.2        n/a         53.1
+Worst setup (ps)                             -7.2        +10.0       +10.3
+Worst hold after repair (ps)                 +2.9        +3.4        +3.4
+===========================================  ==========  ==========  ==========
 
 T13 is the fifth attempt at this item after T6, T8, T9 and T10, and the
 first that acted on the branches alone with the leaves left as the
@@ -140,7 +164,14 @@ OAI21, so the sizing found no cell. Commit a16fda3 gives such a driver the
 same size in the next faster flavor. On P18's final database with its SPEF
 at SS, ``OAI21x1_ASAP7_75t_L`` left no pin over the limit (0.282 ns at
 ``_18682_/B2``). P19 was stopped before its sign-off, since its layout
-repeats P18's.
+repeats P18's. P20 repeated the stage with a16fda3: its first round
+sized one driver, its second round started with none over the limit, and
+the sign-off command's routing, drc, lvs, electrical, clocks, slack and ir
+checks passed (setup +14.2 ps, hold +5.2 ps, clock slew 57.6 ps), failing
+only on their pending rows, which no longer had anything to cover::
+
+   [INFO FLW-0977] ECO round 1: 1 slew drivers sized up.
+   [INFO FLW-0970] ECO round 2: setup 15.8 ps, hold 4.3 ps, 0 pins over the slew limit.
 
 5. Run S4
 =========
