@@ -68,7 +68,7 @@ T11  xfp            d9b12a5*  clock tree    +7.2      n/a       -31.7      n/a  
 T12  xfp            d9b12a5*  clock tree    +10.0     n/a       -82.2      n/a       n/a     n/a      n/a        432.0 x 108.0
 T13  xfp            c158848   clock tree    +10.0     n/a       -33.2      n/a       n/a     n/a      n/a        432.0 x 108.0
 P18  xfp_automaton  59b9e84   sign-off      +17.5     0         +5.5       n/a       0       n/a      n/a        102.6 x 100.4
-T14  xfp            93cd5dd*  clock tree    +10.0     n/a       +3.4       n/a       n/a     n/a      n/a        432.0 x 108.0
+T14  xfp            ea3bb7c*  clock tree    +10.0     n/a       +3.4       n/a       n/a     n/a      n/a        432.0 x 108.0
 T15  xfp            64b9d0b   clock tree    +10.3     n/a       +3.4       n/a       n/a     n/a      n/a        432.0 x 108.0
 P20  xfp_automaton  a16fda3   sign-off      +14.2     0         +5.2       n/a       0       n/a      n/a        102.6 x 100.4
 ===  =============  ========  ============  ========  ========  =========  ========  ======  =======  =========  =============
