@@ -144,6 +144,12 @@ proc usable_cell { name } {
 # Many complex gates (OAI21, AO32) stop at x1, so the same size in a faster
 # threshold voltage comes next: P18's two slew pins were on an OAI21x1.
 proc stronger_cell { master } {
+  # The routed repair's wire buffers can be HB1xp67 hold buffers, which the
+  # flow bars; run S5's last four slew pins sat behind one
+  if { [regexp {^HB\d+xp\d+(_ASAP7_75t_)(R|L|SL)$} $master -> library vt] } {
+    set name BUFx2${library}${vt}
+    return [expr { [usable_cell $name] ? $name : "" }]
+  }
   if { ![regexp {^(.*)x(\d+)(_ASAP7_75t_)(R|L|SL)$} $master -> stem strength library vt] } {
     return ""
   }
