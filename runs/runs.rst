@@ -71,6 +71,11 @@ P18  xfp_automaton  59b9e84   sign-off      +17.5     0         +5.5       n/a  
 T14  xfp            ea3bb7c*  clock tree    +10.0     n/a       +3.4       n/a       n/a     n/a      n/a        432.0 x 108.0
 T15  xfp            64b9d0b   clock tree    +10.3     n/a       +3.4       n/a       n/a     n/a      n/a        432.0 x 108.0
 P20  xfp_automaton  a16fda3   sign-off      +14.2     0         +5.2       n/a       0       n/a      n/a        102.6 x 100.4
+S5   xfp_automaton  ec81ea1   sign-off      +17.5     0         +5.5       n/a       0       n/a      n/a        102.6 x 100.4
+S5   xfp            ec81ea1   clock tree    -7.2      n/a       +2.9       n/a       n/a     n/a      n/a        432.0 x 108.0
+S5   xfp            ec81ea1   global route  +10.3     0         +5.0       0         n/a     n/a      n/a        432.0 x 108.0
+S5   xfp            ec81ea1   sign-off      +5.4      0         +4.7       n/a       0       n/a      n/a        432.0 x 108.0
+S5   both           ec81ea1   flat timing   -26.4     -57.7     -6.6       n/a       n/a     105,008  n/a        432.0 x 108.0
 ===  =============  ========  ============  ========  ========  =========  ========  ======  =======  =========  =============
 
 Runs P1 to T2 are at ``FILTER_COUNT`` = 64 and the later ones at 32. Hold
@@ -136,6 +141,11 @@ row the sign-off command's. T14 (never committed) and T15 rebuild the top's
 tree on S5's placed top with S5's partition views
 (``runs/t11_clock_branches.rst``).
 
+S5 is ``make signoff`` from a clean clone of ec81ea1 in one invocation;
+its clock tree row is the stage's own reading, its global route row the
+repair's last line, and its sign-off rows the sign-off command's
+(``runs/s5_closure_run.rst``).
+
 2. Records
 ==========
 
@@ -169,6 +179,8 @@ tree on S5's placed top with S5's partition views
   rounds and the top's port register leaves.
 * ``runs/m1_top_mutant_survivors.rst``: the four survivors of the top's
   mutant run, none of which reaches a port, so none takes a test.
+* ``runs/s5_closure_run.rst``: ``make signoff`` in one invocation with the
+  branch moves, channel straps and leaf size, its stage times and results.
 * ``runs/t11_clock_branches.rst``: the top's branch clock buffers and port
   register skew, the channel ends of the top's grid, the partition's leaf
   size and slew drivers, and the stopped run S4.
