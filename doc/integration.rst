@@ -246,31 +246,32 @@ output table over load between its points around 5 fF and one check value
 for each input. In run S2 these leave at most 1.5 ps at every port outside
 the scan chains through the partition whose route is below 10 fF.
 
-6.4 Results of run S3
+6.4 Results of run S5
 ---------------------
 
-``make views`` ran on the final databases and sign-off outputs of run S3.
+``make views`` ran on the final databases and sign-off outputs of run S5.
 Every view was written, and the results of the checks are given below.
 
 ===============  ======  ===============================================================
 Check            Result  Figures
 ===============  ======  ===============================================================
-LEF, GDS         pass    408 signal pins (north M5 155, south M5 132, west M4 120), no
+LEF, GDS         pass    408 signal pins (north M5 155, south M5 133, west M4 120), no
                          metal outside the obstructions, the partition merged unchanged
 Netlist, SPEF,   pass    no unannotated driver, every constraint read; top setup at SS
-SDC                      +3.5 ps in ``func`` and ``pf_off``, hold at FF +4.6 ps;
-                         partition +13.9 ps and +5.0 ps
+SDC                      +5.4 ps in ``func`` and ``pf_off``, hold at FF +4.7 ps
 Liberty          fail    ports within 3 ps of flat timing: 312 of 329 at SS (setup) and
-                         297 at FF (hold) in ``func``, 312 and 297 of 324 in ``pf_off``
-UPF              pass    every supply pin on its domain's primary supply, and the 149
+                         295 at FF (hold) in ``func``, 312 and 295 of 324 in ``pf_off``
+UPF              pass    every supply pin on its domain's primary supply, and the
                          PD_PF outputs load only their clamps
 ===============  ======  ===============================================================
 
 The model misses have two causes. Chains 11 to 15 run into and out of the
 partition, whose timing view keeps one check value for each input pin,
 taken with no input slew, while flat timing sees the slew of the route to
-the pin, so at ``scan_in[14]`` the model shows 93.7 ps more setup slack and
-46.5 ps less hold slack than flat timing. The outputs of the register port
+the pin, so at ``scan_in[11]`` the model differs from flat timing by 101.8 ps
+in setup and 57.1 ps in hold (run S5). The partition's views are now
+written as tables over the input and clock transition, which has not yet
+been through a full run. The outputs of the register port
 sit behind long routes, which each output table lumps into one pin
 capacitance. Every miss is one of ``reg_rdata``, ``scan_in[15:11]`` and
 ``scan_out[15:11]``. These ports must be timed from the netlists and their

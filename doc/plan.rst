@@ -620,6 +620,18 @@ clock transition, so both read the value at 0 ps.
 transition between the tables' points, compares the clock-to-output arcs
 as well, and must first fail on a view written at 0 ps on ``clk`` alone.
 
+The fifth ``make signoff`` (run S5, ``runs/s5_closure_run.rst``) ran as one
+invocation in 172 minutes with 12 sinks a clock leaf, the top's branch
+clock buffers moved off the stack's channels and M5 pairs at the channels'
+ends. Routing, DRC, LVS and IR drop passed in sign-off at both levels (top
+VSS 1.724% against its 2.1% share), and so did the scan shift, the
+four-state simulation, the layout check and the drop per rail (VSS 2.43%).
+The partition missed two slew pins and the top its port register skew and
+clock slew behind one branch buffer that the move had skipped, and four
+slew pins; the flow has changed for each since. Flat timing read setup
+-26.4 ps at SS and hold -6.6 ps at FF with the views of S5, before the
+table views above.
+
 Scan uses 16 chains, and no chain crosses a domain or a clock. Synthesis maps
 without SLVT cells, and ``flow/scripts/scan_replace.tcl`` swaps every
 flip-flop for the ``SDFH`` scan flip-flop of the same drive. The longest
