@@ -95,4 +95,8 @@ still held one value per check, at no input or clock transition and
 without the partition's derates. The views are now written as tables
 over both transitions with derated checks (commits b0c318d to b0bdbc3),
 and ``make view-slews`` compares them with the partition's own timing on
-S3's database within 0.7 ps. They have not yet been through a full run.
+S3's database within 0.7 ps. On S5's routed partition, in a copy of S5's
+build folder at commit 974b116 (``make -o gds-automaton
+ABSTRACT_STAGE=6_final view-slews`` at 4 threads, 15.8 minutes), the
+three bad views failed as required and all four views passed. The top
+has not yet been built or timed against them.
