@@ -87,29 +87,24 @@ def main():
         def arc(match):
             group = match.group(0)
             related = re.search(r'related_pin : "([^"]+)";', group)
+            def scaled_tables(edges, source, over):
+                def one(table):
+                    edge = "rise" if table.group(1).startswith("cell_rise") else "fall"
+                    result = scale_rows(table.group(1), edges.get(edge, {}),
+                                        f"{args.view}: {source} to {name} {edge}")
+                    if result is None:
+                        sys.exit(f"{args.view}: the arc from {source} to {name} has no table over {over}")
+                    return result
+                return re.sub(r"(cell_(?:rise|fall)\([^)]*\) \{.*?\n        \})", one, group, flags=re.S)
             if "timing_type : rising_edge;" in group and name in ratios:
                 scaled.add(name)
-                def clocked(table):
-                    edge = "rise" if table.group(1).startswith("cell_rise") else "fall"
-                    result = scale_rows(table.group(1), ratios[name].get(edge, {}),
-                                        f"{args.view}: clk to {name} {edge}")
-                    if result is None:
-                        sys.exit(f"{args.view}: the arc from clk to {name} has no table over the clock transition")
-                    return result
-                return re.sub(r"(cell_(?:rise|fall)\([^)]*\) \{.*?\n        \})", clocked, group, flags=re.S)
+                return scaled_tables(ratios[name], "clk", "the clock transition")
             if "timing_type : combinational;" in group:
                 key = (name, related.group(1))
                 if key not in through:
                     sys.exit(f"{args.view}: no arrivals for the arc from {key[1]} to {name}")
                 scaled_through.add(key)
-                def rows(table):
-                    edge = "rise" if table.group(1).startswith("cell_rise") else "fall"
-                    result = scale_rows(table.group(1), through[key].get(edge, {}),
-                                        f"{args.view}: {key[1]} to {name} {edge}")
-                    if result is None:
-                        sys.exit(f"{args.view}: the arc from {key[1]} to {name} has no table over the transition")
-                    return result
-                return re.sub(r"(cell_(?:rise|fall)\([^)]*\) \{.*?\n        \})", rows, group, flags=re.S)
+                return scaled_tables(through[key], key[1], "the transition")
             return group
         body = re.sub(r"\n      timing\(\) \{.*?\n      \}", arc, body, flags=re.S)
         pieces.append(text[position:pin.start()])

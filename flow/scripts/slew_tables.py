@@ -130,17 +130,21 @@ def merged_checks(key, bodies, clock_bodies, transitions, clocks, path, timed, a
 
     body = bodies[0]
     for edge, rows in tables.items():
-        lines = ", \\\n                 ".join(f'"{row(values)}"' for values in rows)
-        table = (f"{edge}_constraint({CHECK_TEMPLATE}) {{\n"
-                 f'          index_1("{row(transitions)}");\n'
-                 f'          index_2("{row(clocks)}");\n'
-                 f"          values({lines});\n"
-                 f"        }}")
+        table = table_text(f"{edge}_constraint({CHECK_TEMPLATE})", row(transitions), row(clocks), rows)
         body, count = re.subn(rf'{edge}_constraint\(scalar\) \{{\n\s*values\("[^"]*"\);\n\s*\}}',
                               lambda match: table, body)
         if count != 1:
             sys.exit(f"{path}: {key[2]} of {key[0]} has {count} {edge} constraints")
     return body
+
+
+def table_text(head, index_1, index_2, rows):
+    lines = ", \\\n                 ".join(f'"{row(values)}"' for values in rows)
+    return (f"{head} {{\n"
+            f'          index_1("{index_1}");\n'
+            f'          index_2("{index_2}");\n'
+            f"          values({lines});\n"
+            f"        }}")
 
 
 def merged_delays(key, bodies, points, suffix, templates, path):
@@ -158,12 +162,7 @@ def merged_delays(key, bodies, points, suffix, templates, path):
         sys.exit(f"{path}: {key[2]} arc {key[1]} to {key[0]} changes its loads with the transition")
     body = bodies[0]
     for (name, template, index), table_rows in rows.items():
-        lines = ", \\\n                 ".join(f'"{row(values)}"' for values in table_rows)
-        table = (f"{name}({template}_{suffix}) {{\n"
-                 f'          index_1("{row(points)}");\n'
-                 f'          index_2("{index}");\n'
-                 f"          values({lines});\n"
-                 f"        }}")
+        table = table_text(f"{name}({template}_{suffix})", row(points), index, table_rows)
         body, count = re.subn(rf'{name}\({template}\) \{{\n\s*index_1\("[^"]*"\);\n\s*values\("[^"]*"\);\n\s*\}}',
                               lambda match: table, body)
         if count != 1:
