@@ -455,12 +455,13 @@ ir-per-rail:
 	python3 scripts/ir_per_rail.py $(SIGNOFF_REPORTS)/xfp/report.json $(SIGNOFF_REPORTS)/xfp_automaton/report.json
 
 # Both levels' final netlists and parasitics, as the sign-off command wrote
-# them in its last full run of each level. A cut SPEF and a missing partition
-# must each stop the check.
+# them in its last full run of each level, and the port budget references of
+# the top's run. A cut SPEF and a missing partition must each stop the check,
+# and so must constraints that name no reference register.
 flat-timing:
 	mkdir -p $(FLAT_TIMING_BAD)
-	python3 tests/cases/flat_timing_bad/bad_inputs.py --partition $(SIGNOFF_REPORTS)/xfp_automaton \
-	  --output $(FLAT_TIMING_BAD)
+	python3 tests/cases/flat_timing_bad/bad_inputs.py --top $(SIGNOFF_REPORTS)/xfp \
+	  --partition $(SIGNOFF_REPORTS)/xfp_automaton --output $(FLAT_TIMING_BAD)
 	for case in short_spef no_partition; do \
 	  if python3 scripts/flat_timing.py --top $(SIGNOFF_REPORTS)/xfp --partition $(FLAT_TIMING_BAD)/$$case \
 	       --work $(FLAT_TIMING_BAD)/$$case.run > $(FLAT_TIMING_BAD)/$$case.log; then \
@@ -468,6 +469,12 @@ flat-timing:
 	  fi; \
 	  grep "^FAIL .* sta stopped in \(parasitics\|netlist\)" $(FLAT_TIMING_BAD)/$$case.log || exit 1; \
 	done
+	if python3 scripts/flat_timing.py --top $(FLAT_TIMING_BAD)/no_reference \
+	     --partition $(SIGNOFF_REPORTS)/xfp_automaton --work $(FLAT_TIMING_BAD)/no_reference.run \
+	     > $(FLAT_TIMING_BAD)/no_reference.log; then \
+	  exit 1; \
+	fi
+	grep "^FAIL .*could not run: .* names 0 reference registers for clk" $(FLAT_TIMING_BAD)/no_reference.log
 	python3 scripts/flat_timing.py --top $(SIGNOFF_REPORTS)/xfp --partition $(SIGNOFF_REPORTS)/xfp_automaton \
 	  --work $(CHECKS_BUILD)/flat_timing --jobs 4
 

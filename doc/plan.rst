@@ -553,7 +553,9 @@ with the model, ``scripts/check_layout.py`` checks every instance against its
 domain's region and rail and reports the SLVT share and flat utilization,
 ``scripts/ir_per_rail.py`` adds the two levels' drops on VDD, VDD_PF and VSS
 at 1.25 times the workload's power, and ``scripts/flat_timing.py`` times both final
-netlists with their parasitics in every mode and corner. ``make signoff``
+netlists with their parasitics in every mode and corner, with the top's port
+budgets counted from the reference registers that the top's own sign-off
+chose. ``make signoff``
 builds both levels to GDS and runs the sign-off command and these scripts.
 
 The second ``make signoff`` (run S2, ``runs/s2_full_signoff.rst``) ran every
@@ -631,6 +633,19 @@ clock slew behind one branch buffer that the move had skipped, and four
 slew pins; the flow has changed for each since. Flat timing read setup
 -26.4 ps at SS and hold -6.6 ps at FF with the views of S5, before the
 table views above.
+Every hold miss of that flat timing lay at a top input port (the stream's
+input registers at FF, a scan input at SS). The sign-off command counts the
+port budgets from the register nearest the mean clock arrival of the top's
+registers, the hardened partition left out, while flat timing, with the
+partition's netlist linked in, counted the partition's registers too: they
+are clocked earlier than the top's, so the reference register at FF moved
+from ``u_ingress/beat_data[125]`` to ``u_tokenizer/entry[445]``, clocked
+21.7 ps earlier in the top's sign-off, and every input lost about that much
+hold (``beat_data[72]``: +14.8 ps in sign-off, -6.6 ps flat). Flat timing now takes the reference registers from the
+top's sign-off; timed again on S5's databases, hold passes in every mode
+(+9.9 ps at SS, +4.7 ps at FF, the top sign-off's own figure), and setup
+still misses by 26.4 ps, at the path from ``u_tokenizer/event_flow[4]`` into
+the partition's ``access_state[1]``.
 
 Scan uses 16 chains, and no chain crosses a domain or a clock. Synthesis maps
 without SLVT cells, and ``flow/scripts/scan_replace.tcl`` swaps every

@@ -6,6 +6,7 @@ import argparse
 import concurrent.futures
 import os
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -256,6 +257,68 @@ def level_inputs(out_dir, netlist, spef, level):
 
 
 # ----------------------------------------------------------------------------
+# Port budget references
+# ----------------------------------------------------------------------------
+# The top's port budgets count from the register whose clock arrival lies
+# nearest the mean of the top level's registers. The sign-off command's mean
+# leaves the hardened partition out, since its registers are no sinks of the
+# top's tree; with the partition's netlist linked in, the same rule would
+# count its registers too and pick another register. Each session therefore
+# takes the reference registers that the top's own sign-off run chose at the
+# same mode and corner (its effective.sdc), so that a port path is timed here
+# against the same budget as there, and only the partition's netlist in place
+# of its views changes.
+REFERENCE_CLOCKS = {"clk": "core_outside", "reg_clk": "register_outside"}
+REFERENCE_RE = re.compile(r"^set_(?:input|output)_delay\s.*-clock \[get_clocks \{(\S+)\}\].*"
+                          r"-reference_pin \[get_pins \{([^}]+)\}\]")
+
+
+def signoff_references(top_out, mode, corner):
+    if top_out is None:
+        raise CheckError("give the sign-off output folder of xfp, whose effective.sdc names the port references")
+    path = require_readable(os.path.join(top_out, "timing", mode, corner, "effective.sdc"),
+                            f"effective constraints of {TOP} in {mode} at {corner}")
+    found = {}
+    with open(path) as handle:
+        for line in handle:
+            match = REFERENCE_RE.match(line)
+            if match:
+                found.setdefault(match.group(1), set()).add(match.group(2))
+    references = {}
+    for clock in REFERENCE_CLOCKS:
+        pins = found.get(clock, set())
+        if len(pins) != 1:
+            raise CheckError(f"{path} names {len(pins)} reference registers for {clock}, not one")
+        references[clock] = pins.pop()
+    return references
+
+
+def flat_constraints(work_dir, mode, references):
+    # Copies of the mode's constraints and of the common file, with the
+    # budget references of the top's sign-off in place of the mean arrival
+    folder = os.path.join(work_dir, "constraints")
+    os.makedirs(folder, exist_ok=True)
+    mode_sdc = f"{TOP}_{mode}.sdc"
+    shutil.copyfile(require_readable(os.path.join(PROJECT_DIR, "constraints", mode_sdc), "constraints"),
+                    os.path.join(folder, mode_sdc))
+    with open(require_readable(os.path.join(PROJECT_DIR, "constraints", f"{TOP}.sdc"), "constraints")) as handle:
+        text = handle.read()
+    for clock, variable in REFERENCE_CLOCKS.items():
+        pattern = rf"^set\s+{variable}\s+\[at_mean_arrival\s+{clock}\]\s*$"
+        pin = references[clock]
+        if re.search(r"[{}\\\s]", pin):
+            raise CheckError(f"reference register {pin} is unusable in Tcl")
+        line = f"set {variable} [list -clock {clock} -reference_pin [get_pins {{{pin}}}]]"
+        text, count = re.subn(pattern, lambda _: line, text, flags=re.M)
+        if count != 1:
+            raise CheckError(f"constraints/{TOP}.sdc sets {variable} from the mean arrival of {clock} "
+                             f"{count} times, not once")
+    with open(os.path.join(folder, f"{TOP}.sdc"), "w") as handle:
+        handle.write(text)
+    return os.path.join(folder, mode_sdc)
+
+
+# ----------------------------------------------------------------------------
 # One session
 # ----------------------------------------------------------------------------
 def read_log(path):
@@ -282,12 +345,14 @@ def read_log(path):
     return results, problems
 
 
-def run_session(args, mode, corner, side, check, libraries, top_files, partition_files):
+def run_session(args, mode, corner, side, check, libraries, top_files, partition_files, references):
     work_dir = os.path.join(args.work, f"{mode}_{corner}_{check}")
     os.makedirs(work_dir, exist_ok=True)
     for name in ("sta.log", "paths.txt", "unannotated.txt", "unconstrained.txt", "unclocked.txt"):
         if os.path.exists(os.path.join(work_dir, name)):
             os.remove(os.path.join(work_dir, name))
+
+    sdc = flat_constraints(work_dir, mode, references)
 
     script = os.path.join(work_dir, "session.tcl")
     write_session(script, {
@@ -299,7 +364,7 @@ def run_session(args, mode, corner, side, check, libraries, top_files, partition
         "partition_netlist": partition_files["netlist"],
         "top_spef":          top_files[corner],
         "partition_spef":    partition_files[corner],
-        "sdc":               os.path.join(PROJECT_DIR, "constraints", f"{TOP}_{mode}.sdc"),
+        "sdc":               sdc,
         "mode":              mode,
         "side":              side,
         "work":              os.path.abspath(work_dir),
@@ -386,11 +451,16 @@ def main():
         partition_files = level_inputs(args.partition, args.partition_netlist, args.partition_spef, PARTITION)
         libraries = library_lists(args.work)
 
+        references = {(mode, corner): signoff_references(args.top, mode, corner)
+                      for mode in MODES for corner, _ in CORNERS}
+        for (mode, corner), pins in references.items():
+            print(f"       {mode:6} {corner} port budgets from "
+                  + ", ".join(f"{clock} at {pin}" for clock, pin in pins.items()))
         sessions = [(mode, corner, side, check) for mode in MODES for corner, _ in CORNERS
                     for side, check in CHECKS]
         with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
             futures = [pool.submit(run_session, args, mode, corner, side, check, libraries[corner], top_files,
-                                   partition_files)
+                                   partition_files, references[(mode, corner)])
                        for mode, corner, side, check in sessions]
             for (mode, corner, _, check), future in zip(sessions, futures):
                 report(*judge(mode, corner, check, future.result()))

@@ -9,6 +9,7 @@ import shutil
 import sys
 
 CORNERS   = ("SS", "FF")
+MODES     = ("func", "pf_off", "shift")
 PARTITION = "xfp_automaton"
 
 # Lines kept after the start of the middle net, so that the file ends inside
@@ -51,10 +52,24 @@ def rename_partition(source, target):
         handle.write(text)
 
 
+def drop_references(source, target, clock):
+    # Every port delay of the clock loses its reference register
+    pattern = re.compile(r"(-clock \[get_clocks \{" + re.escape(clock) + r"\}\].*?) -reference_pin \[get_pins \{[^}]+\}\]")
+    with open(source) as handle:
+        text = handle.read()
+    text, count = pattern.subn(r"\1", text)
+    if count == 0:
+        sys.exit(f"{source} gives no port of {clock} a reference register")
+    with open(target, "w") as handle:
+        handle.write(text)
+    return count
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the flat timing failure cases from a partition's sign-off output")
     parser.add_argument("--partition", required=True, metavar="OUT", help="sign-off output folder of xfp_automaton")
-    parser.add_argument("--output", required=True, help="folder for the cases short_spef and no_partition")
+    parser.add_argument("--top", required=True, metavar="OUT", help="sign-off output folder of xfp")
+    parser.add_argument("--output", required=True, help="folder for the cases short_spef, no_partition and no_reference")
     args = parser.parse_args()
 
     netlist = os.path.join(args.partition, "layout", "final.v")
@@ -77,6 +92,22 @@ def main():
     for corner, spef in spefs.items():
         link(spef, os.path.join(missing, "parasitics", f"{corner}.spef"))
     print(f"no_partition  module {PARTITION} renamed to {PARTITION}_renamed")
+
+    # The top's effective constraints name no reference register for clk
+    unreferenced = os.path.join(args.output, "no_reference")
+    fresh_folder(unreferenced)
+    link(os.path.join(args.top, "layout", "final.v"), os.path.join(unreferenced, "layout", "final.v"))
+    for corner in CORNERS:
+        link(os.path.join(args.top, "parasitics", f"{corner}.spef"),
+             os.path.join(unreferenced, "parasitics", f"{corner}.spef"))
+    for mode in MODES:
+        for corner in CORNERS:
+            folder = os.path.join(unreferenced, "timing", mode, corner)
+            os.makedirs(folder)
+            count = drop_references(os.path.join(args.top, "timing", mode, corner, "effective.sdc"),
+                                    os.path.join(folder, "effective.sdc"), "clk")
+    print(f"no_reference  effective.sdc of every mode and corner without reference registers for clk "
+          f"({count} port delays in the last)")
 
 
 if __name__ == "__main__":
