@@ -11,17 +11,27 @@ read_spef $::env(XFP_VIEW_SPEF)
 
 # The mode's constraints as signed off, less the port drivers and loads and
 # the derates. The model's user applies their own, and write_timing_model
-# would count a driver or a load given here into every arc.
+# would count a driver or a load given here into every arc. The derates are
+# kept aside for the checks below. The input budgets are left out as well,
+# because write_timing_model sets them aside and the checks below replace
+# them, which OpenSTA refuses for a budget counted from a reference pin.
 set ::clock_tree_built 1
-set left_out {set_driving_cell set_load set_timing_derate}
+set left_out {set_driving_cell set_load set_timing_derate set_input_delay}
 foreach command $left_out {
   rename ::$command ::view_$command
   proc ::$command {args} {}
+}
+set derates {}
+proc ::set_timing_derate {args} {
+  lappend ::derates $args
 }
 read_sdc $::env(XFP_VIEW_SDC)
 foreach command $left_out {
   rename ::$command {}
   rename ::view_$command ::$command
+}
+if { [llength $derates] == 0 } {
+  error "$::env(XFP_VIEW_SDC) sets no derate"
 }
 
 write_timing_model -library_name $::env(XFP_VIEW_LIBRARY) $::env(XFP_VIEW_OUTPUT)
@@ -57,5 +67,69 @@ if { [info exists ::env(XFP_VIEW_ARRIVALS)] } {
     puts $arrivals "[get_full_name $port] [join $times]"
   }
   close $arrivals
+}
+
+# ----------------------------------------------------------------------------
+# Derated checks
+# ----------------------------------------------------------------------------
+# A chip's set_timing_derate -cell_delay scales the model's delay arcs but
+# leaves its setup and hold values as written, without the derates. Every
+# check is therefore timed again here, without clock uncertainty and once
+# without and once with the constraints' derates, as the chip's timer would
+# time the path (late data and early clock for setup, early data and late
+# clock for hold). derated_checks.py replaces the written values with the
+# derated ones once the underated ones match them. The partition's view
+# enters with its own derated checks, which -cell_delay leaves alone, and its
+# delay arcs, which the derates scale as they do the top's cells.
+#
+# Each input is timed from the clock of its checks, so a path group for each
+# input and edge gives every worst path of a clock in one search. A value is
+# the data arrival less the clock's arrival at the register plus the
+# register's own setup or hold time, as write_timing_model counts it. The
+# period less the slack would give the async inputs their max delay of one
+# core period instead, 701 ps more than the written value at rst_n at SS.
+if { [info exists ::env(XFP_VIEW_CHECKS)] } {
+  set inputs [all_inputs -no_clocks]
+  set_clock_uncertainty -setup 0 [all_clocks]
+  set_clock_uncertainty -hold  0 [all_clocks]
+  set_false_path -to [all_outputs]
+  foreach port $inputs {
+    foreach edge { rise fall } {
+      group_path -name "[get_full_name $port] $edge" -${edge}_from $port
+    }
+  }
+
+  proc timed_checks {channel derated inputs} {
+    foreach clock [all_clocks] {
+      set_input_delay 0 -clock $clock $inputs
+      foreach path [find_timing_paths -path_delay min_max -to $clock] {
+        set start [lindex [get_property $path points] 0]
+        set port  [get_property $start pin]
+        if { ![$port is_top_level_port] } {
+          continue
+        }
+        set edge    [dict get { ^ rise v fall } [$start edge]]
+        set arrival [$path data_arrival_time]
+        set latency [$path target_clk_delay]
+        if { [$path min_max] eq "max" } {
+          set check setup
+          set value [expr { $arrival - $latency + [$path margin] }]
+        } else {
+          set check hold
+          set value [expr { $latency - $arrival + [$path margin] }]
+        }
+        puts $channel "$check [get_full_name $port] $edge [get_name $clock] $derated [sta::time_sta_ui $value]"
+      }
+      unset_input_delay -clock $clock $inputs
+    }
+  }
+
+  set checks [open $::env(XFP_VIEW_CHECKS) w]
+  timed_checks $checks underated $inputs
+  foreach derate $derates {
+    set_timing_derate {*}$derate
+  }
+  timed_checks $checks derated $inputs
+  close $checks
 }
 puts "view_model done"

@@ -62,6 +62,10 @@ def model_view(views, mode, corner):
     return view_path(views, "lib", f"{model_name(mode, corner)}.lib")
 
 
+def checks_file(views, mode, corner):
+    return view_path(views, "logs", f"{model_name(mode, corner)}_checks.txt")
+
+
 def netlist_view(views, level, supplies=False):
     return view_path(views, "verilog", f"{level}{'.pg' if supplies else ''}.v")
 

@@ -11,12 +11,13 @@ import subprocess
 import sys
 
 from views_common import (CORNERS, MODEL_CORNERS, MODEL_MODES, MODES, PARTITION, PROJECT_DIR, SDC_CORNERS, TOP,
-                          VIEWS_DIR, CheckError, gds_view, level_results, lef_view, libraries, log_problems,
-                          model_name, model_view, netlist_view, read_upf, reporter, require_input, require_tools,
-                          run_tool, sdc_view, spef_view, tcl_list, upf_view)
+                          VIEWS_DIR, CheckError, checks_file, gds_view, level_results, lef_view, libraries,
+                          log_problems, model_name, model_view, netlist_view, read_upf, reporter, require_input,
+                          require_tools, run_tool, sdc_view, spef_view, tcl_list, upf_view)
 
 TIMEOUT_S  = 3600
-HOLD_MODEL = os.path.join(VIEWS_DIR, "hold_model.py")
+HOLD_MODEL     = os.path.join(VIEWS_DIR, "hold_model.py")
+DERATED_CHECKS = os.path.join(VIEWS_DIR, "derated_checks.py")
 TOP_UPF    = os.path.join(PROJECT_DIR, "upf", f"{TOP}.upf")
 
 
@@ -89,8 +90,16 @@ def timing_model(args, mode, corner, library_list):
     arrivals = os.path.join(args.views, "logs", f"{name}_arrivals.txt")
     if MODEL_CORNERS[corner] == "min":
         environment["XFP_VIEW_ARRIVALS"] = arrivals
+    checks = checks_file(args.views, mode, corner)
+    environment["XFP_VIEW_CHECKS"] = checks
     elapsed = openroad(args, name, "view_model.tcl", environment, "view_model done")
     text = f"{name} timing model ({elapsed:.0f} s)"
+
+    # Setup and hold values from derated timing
+    result = subprocess.run([sys.executable, DERATED_CHECKS, view, checks], capture_output=True, text=True)
+    if result.returncode != 0:
+        raise CheckError(f"{name}: derated_checks.py failed: {(result.stderr or result.stdout).strip()[-200:]}")
+    text += ", " + result.stdout.strip()
 
     # A hold model's clock-to-output arcs take the earliest register path
     if MODEL_CORNERS[corner] == "min":
