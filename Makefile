@@ -524,6 +524,12 @@ views-models:
 	else \
 	  grep "^ *xfp_func_slow setup m_axis_tvalid " $(VIEWS_CHECKS)/models_bad.log; \
 	fi
+	if python3 scripts/views/check_models.py compare $(VIEWS_FROM) --work $(VIEWS_CHECKS)/models \
+	     --model func SS $(VIEWS_BAD)/underated_checks.lib > $(VIEWS_CHECKS)/models_underated.log; then \
+	  false; \
+	else \
+	  grep "^ *xfp_func_slow setup s_axis_tvalid " $(VIEWS_CHECKS)/models_underated.log; \
+	fi
 	python3 scripts/views/check_models.py compare $(VIEWS_FROM) --work $(VIEWS_CHECKS)/models --jobs $(VIEWS_JOBS)
 
 # Netlists, SPEF and SDC of each level timed in OpenSTA

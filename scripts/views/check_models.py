@@ -26,9 +26,12 @@ WORST_LISTED = 5
 # Sessions
 # ----------------------------------------------------------------------------
 # Both sessions time the same ports in the same way: the budget's clock at
-# every port with no external delay, no driver, the mode's loads, no derate
-# and propagated clocks. Crossings between clocks are left out, because the
-# model has no register of the other clock to time them against.
+# every port with no external delay, no driver, the mode's loads, the
+# sign-off derates and propagated clocks. Crossings between clocks are left
+# out, because the model has no register of the other clock to time them
+# against. The model session gets the derates as a chip would give them
+# (-cell_delay and -net_delay), which scale its delay arcs and leave its
+# checks as written.
 PORT_CONSTRAINTS = r"""
 foreach {port direction clocks} $budgets {
   foreach clock $clocks {
@@ -88,9 +91,9 @@ if {[catch {
   read_spef $top_spef
   read_spef -path $instance $partition_spef
 
-  # The written constraints less their port budgets, drivers and derates
+  # The written constraints less their port budgets and drivers
   stage constraints
-  set left_out {set_input_delay set_output_delay set_driving_cell set_timing_derate}
+  set left_out {set_input_delay set_output_delay set_driving_cell}
   foreach command $left_out {
     rename ::$command ::view_$command
     proc ::$command {args} {}
@@ -233,17 +236,23 @@ def write_wrapper(path, netlist):
 
 
 def model_constraints(path, sdc):
-    # Clocks, uncertainties, constant ports and loads of the written
-    # constraints, which name ports alone
+    # Clocks, uncertainties, constant ports, loads and global derates of the
+    # written constraints, which name ports alone. The SRAMs' own derates
+    # name library cells that the model session does not load.
     kept = []
     for command in sdc_commands(sdc):
         name = command.split()[0]
-        if name in ("create_clock", "set_clock_uncertainty", "set_load", "set_case_analysis"):
-            if "get_pins" in command or "get_cells" in command or "get_nets" in command:
+        if name in ("create_clock", "set_clock_uncertainty", "set_load", "set_case_analysis", "set_timing_derate"):
+            if any(get in command for get in ("get_pins", "get_cells", "get_nets", "get_lib_cells")):
                 continue
+            if name == "set_timing_derate" and "-cell_check" in command:
+                raise CheckError(f"{sdc} derates checks: {command[:120]}")
             kept.append(command)
     if not any(command.startswith("create_clock") for command in kept):
         raise CheckError(f"{sdc} creates no clock")
+    for side in ("-early", "-late"):
+        if not any(command.startswith("set_timing_derate") and side in command.split() for command in kept):
+            raise CheckError(f"{sdc} sets no global {side[1:]} derate")
     with open(path, "w") as handle:
         handle.write("\n".join(kept) + "\n")
 

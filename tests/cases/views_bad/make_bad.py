@@ -7,6 +7,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "scripts", "views"))
+from derated_checks import read_checks, replace_checks  # noqa: E402
+
 TOP       = "xfp"
 PARTITION = "xfp_automaton"
 
@@ -62,6 +65,16 @@ def late_output(views, output):
     return f"late_output.lib   {count} delay tables of {LATE_PORT} {LATE_PS:.0f} ps late"
 
 
+def underated_checks(views, output):
+    # The slow model's setup and hold values as write_timing_model gives them
+    name = f"{TOP}_func_slow"
+    model = os.path.join(views, "lib", f"{name}.lib")
+    checks = read_checks(os.path.join(views, "logs", f"{name}_checks.txt"))
+    text = replace_checks(read(model), model, checks, "derated", "underated")
+    write(os.path.join(output, "underated_checks.lib"), text)
+    return f"underated_checks.lib {len(checks)} check values without derates"
+
+
 def short_spef(views, output):
     # The partition's SPEF ends inside the net in its middle
     with open(os.path.join(views, "spef", f"{PARTITION}_SS.spef")) as handle:
@@ -103,7 +116,7 @@ def main():
     args = parser.parse_args()
 
     os.makedirs(args.output, exist_ok=True)
-    for make in (moved_pin, late_output, short_spef, missing_pin, wrong_supply):
+    for make in (moved_pin, late_output, underated_checks, short_spef, missing_pin, wrong_supply):
         print(make(args.views, args.output))
 
 
