@@ -192,12 +192,26 @@ partition enters through its own timing views as in the top level's flow.
 The slow model serves setup and the fast model hold. In the fast model each
 clock-to-output arc is moved to the earliest register path of its port,
 rise and fall apart, because ``write_timing_model`` gives every such arc its
-latest path. The
-models hold no driver, load or derate, so the chip applies its own, with the
-5% derate of the specification. Each model carries the block's clock
+latest path. Each model carries the block's clock
 insertion delay on ``clk`` and ``reg_clk``, and its clocks must be
 propagated at the chip level: with an ideal clock OpenSTA subtracts that
 delay from every arc.
+
+The models hold no driver or load. Their delay arcs (clock to output) are
+underated, and the chip applies its own derate to them with
+``set_timing_derate -cell_delay``, which leaves setup and hold values as
+written. The setup and hold value of every input is therefore timed with the
+block's own sign-off derates and without clock uncertainty, as the chip
+would time the path inside the block: late data and early clock for setup,
+early data and late clock for hold. The derates are 0.95 and 1.05 on cells
+and nets and 0.90 and 1.10 on the SRAMs. The partition's checks enter
+through its own timing view, whose check values already carry its derates.
+In ``make views`` on run S5's databases with the partition's table views,
+the derates added 8.3 to 68.4 ps to the setup values and 9.1 to 51.2 ps to
+the hold values at SS, and 5.7 to 37.2 ps and 6.3 to 31.6 ps at FF. The
+values are timed in ``scripts/views/view_model.tcl`` and written into the
+model by ``scripts/views/derated_checks.py``, which first requires the
+underated values to equal those of ``write_timing_model`` within 0.01 ps.
 
 The constraints are those that sign-off reads, written by ``write_sdc`` after
 they were read on the extracted database at the corner named. Every port
@@ -228,8 +242,8 @@ LEF, GDS         KLayout                         outline equal to the die area, 
                                                  its obstruction, the merged partition equal to
                                                  its own GDS
 Liberty          OpenSTA, a wrapper netlist      each port's setup slack at SS and hold slack at     a clock-to-output arc
-                 (``check_models.py``)           FF within 3 ps of flat timing of both netlists      20 ps late
-                                                 with their SPEF
+                 (``check_models.py``)           FF within 3 ps of flat timing of both netlists      20 ps late, and every
+                                                 with their SPEF                                     check value underated
 Netlist, SPEF,   OpenSTA                         both levels link, every loaded driver is            a SPEF cut in a net, a
 SDC              (``check_parasitics.py``)       annotated, every mode's constraints read without    budget counted from a
                                                  a warning, and timing runs at SS, TT and FF         missing register
@@ -240,8 +254,11 @@ UPF              Tcl and the netlists            the supply ports, every supply 
 
 Both sessions of the model check time the same ports under the same
 conditions: the budget's clock at each port with no external delay, no
-driver, the 5 fF loads, no derate and propagated clocks. The 3 ps tolerance
-covers the model's own approximations, the linear interpolation of each
+driver, the 5 fF loads, the sign-off derates and propagated clocks. The flat
+session reads the derates of the written constraints, and the model session
+gets the global 0.95 and 1.05 on cell and net delays as a chip would give
+them, so its delay arcs are derated and its check values are not. The 3 ps
+tolerance covers the model's own approximations, the linear interpolation of each
 output table over load between its points around 5 fF and one check value
 for each input. In run S2 these leave at most 1.5 ps at every port outside
 the scan chains through the partition whose route is below 10 fF.
