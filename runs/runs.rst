@@ -76,6 +76,13 @@ S5   xfp            ec81ea1   clock tree    -7.2      n/a       +2.9       n/a  
 S5   xfp            ec81ea1   global route  +10.3     0         +5.0       0         n/a     n/a      n/a        432.0 x 108.0
 S5   xfp            ec81ea1   sign-off      +5.4      0         +4.7       n/a       0       n/a      n/a        432.0 x 108.0
 S5   both           ec81ea1   flat timing   -26.4     -57.7     -6.6       n/a       n/a     105,008  n/a        432.0 x 108.0
+S6   xfp_automaton  6d14877   sign-off      +14.2     0         +5.2       n/a       0       n/a      n/a        102.6 x 100.4
+S6   xfp            6d14877   clock tree    +10.1     n/a       +4.4       n/a       n/a     n/a      n/a        432.0 x 108.0
+S6   xfp            6d14877   global route  +10.1     0         +5.0       0         n/a     n/a      n/a        432.0 x 108.0
+S6   xfp            6d14877   final report  +12.3     0         +5.0       n/a       0       88,265   67.1       432.0 x 108.0
+S6   xfp            6d14877   sign-off      -1.8      -1.8      +5.0       n/a       0       n/a      n/a        432.0 x 108.0
+S6   both           6d14877   flat timing   +12.3     0         +0.2       n/a       n/a     n/a      n/a        432.0 x 108.0
+S6   both           20345ca   flat timing   -1.8      -1.8      +5.0       n/a       n/a     n/a      n/a        432.0 x 108.0
 ===  =============  ========  ============  ========  ========  =========  ========  ======  =======  =========  =============
 
 Runs P1 to T2 are at ``FILTER_COUNT`` = 64 and the later ones at 32. Hold
@@ -181,6 +188,8 @@ repair's last line, and its sign-off rows the sign-off command's
   mutant run, none of which reaches a port, so none takes a test.
 * ``runs/s5_closure_run.rst``: ``make signoff`` in one invocation with the
   branch moves, channel straps and leaf size, its stage times and results.
+* ``runs/s6_closure_run.rst``: ``make signoff`` in one invocation with every
+  fix of S5's misses, its stage times and results.
 * ``runs/t11_clock_branches.rst``: the top's branch clock buffers and port
   register skew, the channel ends of the top's grid, the partition's leaf
   size and slew drivers, and the stopped run S4.

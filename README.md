@@ -22,73 +22,66 @@ pin side and pin count. `make pictures` draws it from the final database
 
 ## Targets and results
 
-The design is not signed off. The last complete `make signoff` is run S5
-([runs/s5_closure_run.rst](runs/s5_closure_run.rst)): both levels from a
-clean clone of ec81ea1 to GDS in one invocation of 172 minutes, the sign-off
-command at each level, the project's checks and the hand-off views. The
-partition ended SIGNOFF FAIL on two slew pins alone (routing, DRC, LVS,
-clocks, slack and IR passed) and the top SIGNOFF FAIL on port register skew
-and clock slew behind one clock buffer, four slew pins and levels (24 checks
-passed, among them rtl, routing, DRC, LVS, slack and IR). Fixes for each of
-these have landed after ec81ea1 and passed trials (P20, T15) but no full
-run yet. SRAM timing rests on typical-only views, so every figure that
-times an SRAM is an estimate.
+The design is not signed off. The last complete `make signoff` is run S6
+([runs/s6_closure_run.rst](runs/s6_closure_run.rst)): both levels from a
+clean clone of 6d14877 to GDS in one invocation of 173 minutes, the sign-off
+command at each level, the project's checks and the hand-off views. Every
+sign-off check of the partition passed, and its run ended SIGNOFF FAIL only
+on a pending row that no longer covered a miss (now removed, not run
+again). The top ended SIGNOFF FAIL with 23 checks passed: setup -1.8 ps at
+one stream input, clock slew 66.4 ps on 4 pins, 5 slew pins, a VDD drop of
+3.126% against its 2.1% share, and levels. Port register skew, flat hold,
+scan, four-state and the partition views passed. SRAM timing rests on
+typical-only views, so every figure that times an SRAM is an estimate.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C, 5% OCV | 800 MHz, WNS >= 0 | +5.4 ps (top), +17.5 ps (partition) in sign-off | S5, ec81ea1 | met in sign-off |
-| Setup and hold across the levels, SS and FF, every mode | >= 0 | SS setup -26.4 ps (6 endpoints), SS hold -5.5 ps, FF hold -6.6 ps (106 endpoints) | flat timing of S5's netlists | open |
-| Hold at FF, 8 ps uncertainty | >= 0 | +4.7 ps (top), +5.5 ps (partition) in sign-off | S5, ec81ea1 | met in sign-off, open flat |
-| Modes func, pf_off, shift | SIGNOFF PASS | partition SIGNOFF FAIL, top SIGNOFF FAIL | S5, ec81ea1 | open |
+| Clock, setup at SS 0.63 V 100 C, 5% OCV | 800 MHz, WNS >= 0 | -1.8 ps at 1 endpoint (top), +14.2 ps (partition) in sign-off | S6, 6d14877 | open at the top |
+| Setup and hold across the levels, SS and FF, every mode | >= 0 | setup -1.8 ps at SS (the top's own miss at `beat_second[196]`), hold +19.8 ps at SS, +5.0 ps at FF | flat timing of S6's netlists, check of 20345ca run by hand | open on the top's setup miss |
+| Hold at FF, 8 ps uncertainty | >= 0 | +5.0 ps (top), +5.2 ps (partition) in sign-off | S6, 6d14877 | met |
+| Modes func, pf_off, shift | SIGNOFF PASS | partition SIGNOFF FAIL on a stale pending row alone, top SIGNOFF FAIL | S6, 6d14877 | open |
 | Throughput | 16 bytes and 1 event per cycle | 16.0 and 1.0 (bench workload) | S5 sign-off bench | met |
 | Verdict latency | <= 19 cycles | 10 (workload), 19 (dense worst case) | bench, 128bf6c | met |
 | Size | about 50,000 instances (estimate) | 97,757 cells at synthesis with `FILTER_COUNT` = 32; the planned size is the synthesized one, by unit in doc/plan.rst section 2 | T3, P3 (59a5169) | planned size |
 | Starting utilization | 52% | 52.6% flat at the floorplan | S3 | met |
 | SLVT share | <= 25% | 0.7% (top), 0.7% (partition) | S5 | met |
-| Static IR drop per rail at 1.25 x the workload | <= 3% | VDD 1.57%, VDD_PF 2.30%, VSS 2.43% (both levels added) | S5 | met |
-| IR drop share of each level | top 2.1%, partition 0.3% | top VSS 1.724%, VDD 1.258%, VDD_PF 1.600%; partition VDD_PF 0.243%, VSS 0.220% | S5 sign-off | met |
+| Static IR drop per rail at 1.25 x the workload | <= 3% | VDD 3.907%, VDD_PF 2.304%, VSS 2.429% (both levels added) | S6 | open on VDD |
+| IR drop share of each level | top 2.1%, partition 0.3% | top VDD 3.126%, VSS 1.723%, VDD_PF 1.600%; partition VDD_PF 0.243%, VSS 0.220% | S6 sign-off | open on the top's VDD |
 | Every instance in its domain's region and rail | all | all | S5 | met |
 | Coverage, lines and branches | >= 90% | top 99.7% and 99.6%, partition 100% and 100% | S3 sign-off | met |
 | Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 and 18 of 20, partition 29 of 30 and 18 of 20 | S5 sign-off | met |
-| Scan chains | every chain shifts; longest core-clock chain within 5% of the mean | SCAN PASS on S5's netlists (16 chains) | S5 | met |
-| Four-state, VDD_PF off, power sequence, each reset alone | no always-on flop or output unknown, verdicts match | FOUR-STATE PASS on S5's netlists | S5 | met |
-| Hand-off views read back | every view | abstract, parasitics, power intent, writing pass; models miss flat timing by more than 3 ps at 17 of 329 ports (setup) and 34 (hold), worst at the partition's scan inputs | S5 | open on models |
+| Scan chains | every chain shifts; longest core-clock chain within 5% of the mean | SCAN PASS on S6's netlists (16 chains) | S6 | met |
+| Four-state, VDD_PF off, power sequence, each reset alone | no always-on flop or output unknown, verdicts match | FOUR-STATE PASS on S6's netlists | S6 | met |
+| Hand-off views read back | every view | abstract, parasitics, power intent, writing and the partition's table views pass; models miss flat timing by more than 3 ps at 23 of 329 ports (setup) and 35 (hold), worst at the partition's scan inputs | S6 | open on models |
 
 ## What is closed and what is open
 
 Closed: the specification and review table, the reference model and filter
 compiler, the RTL at size, the bench with eleven runs (each reset alone in
 mid-traffic included), the constraints of every mode, the UPF, the flow of
-both levels from synthesis to GDS in one `make signoff` invocation (S5, 172
-minutes), setup and hold of each level in sign-off, the RTL comparison at
-the top, both levels' routing, DRC, LVS and IR drop in sign-off (S5), IR
-per rail, and the scan shift, region and rail check, four-state simulation
-and power-intent read-back on S5's final netlists. CI: `.ci/run` passed in
-a clean clone of b0bdbc3 with an empty HOME in 19 minutes, beside a full
-run; later commits change records, one repair-script rule and the README.
+both levels from synthesis to GDS in one `make signoff` invocation (S6, 173
+minutes), every sign-off check of the partition (S6), hold of both levels
+and the top's port register skew, RTL comparison, routing, DRC and LVS in
+sign-off (S6), hold across the levels in flat timing, and the scan shift, region and
+rail check, four-state simulation and power-intent read-back on S6's final
+netlists. CI: `.ci/run` passed in a clean clone of b0bdbc3 with an empty
+HOME in 19 minutes; later commits are listed in the run records.
 
 Open, with figures in [signoff/pending](signoff/pending):
 
-- the partition's two slew pins behind an `OAI21x1`, which has no larger
-  size; the repair rounds now give such a driver a faster flavor (a16fda3),
-  and the partition's routing stage with it (trial P20) then passed every
-  sign-off check it ran (routing, DRC, LVS, electrical, clocks, slack, IR);
-  not yet confirmed by a full run
-- the top's port register skew (76.0 ps against 62.5) and clock slew
-  (86.2 ps on 11 pins against 60), both behind one branch clock buffer left
-  in the stack's channel; the branch moves now count every load and run
-  lowest first (64b9d0b), which on S5's placed top (trial T15) kept the port
-  registers within -34.3 to +23.4 ps of their mean at the tree; not yet
-  confirmed after routing
-- the top's four slew pins behind a barred `HB1xp67` wire buffer, now
-  replaced by a `BUFx2` in the repair rounds (795f3ba, not yet run)
-- levels, which follows the partition
-- flat timing across the levels (above) and the top's Liberty models at the
-  partition's scan inputs: S5 used partition views with one value per
-  check, at no input or clock transition and without the partition's
-  derates. The views are now tables over both transitions with derated
-  checks, within 0.7 ps of the partition's own timing on S3's database
-  (`make view-slews`, part of the final checks); not yet through a full run
+- the top's setup miss of 1.8 ps at one stream input into the classifier
+  (`s_axis_tdata[98]` to `beat_second[196]`), where the flow's final report
+  read +12.3 ps
+- the top's clock slew, 66.4 ps on 4 pins against 60
+- the top's 5 slew pins (0.382 ns) behind a wire buffer on the register
+  port's read data
+- the top's VDD drop, 3.126% against the level's 2.1% share and 3.907% per
+  rail against 3%, where S5 read 1.258% with the same grid; cause not found
+- levels, which follows the partition's run, failed in S6 on its stale
+  pending row alone
+- the top's Liberty models at the partition's scan inputs and the register
+  port's read data; the models now carry derated checks (151a973), not yet
+  run on a full run's databases
 - release 1.0 waits for a closing run
 
 ## Building and testing
@@ -106,8 +99,8 @@ project's floorplan and scan-balance check, and `signoff run --early` on
 both placed levels, the partition's beside the top's placement. It fails
 when any of them fails. Other targets: `make signoff`
 (both levels to GDS, the top placed while the partition is routed, the
-sign-off command at each level and the project's own checks; run S5 took
-172 minutes; pin the thread counts, for example
+sign-off command at each level and the project's own checks; run S6 took
+173 minutes; pin the thread counts, for example
 `make signoff AUTOMATON_CORES=6 TOP_EARLY_CORES=4 NUM_CORES=11 SIGNOFF_CORES=4 TOP_SIGNOFF_CORES=11`), `make place` (both levels through placement),
 `make views` (the hand-off views from the final databases, each read back
 by another tool, also run by `make signoff`),
