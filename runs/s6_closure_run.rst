@@ -41,7 +41,14 @@ pending row of S5's two slew pins no longer covered a miss::
 
    fail pending/*: nothing fails under the pending row xfp_automaton:electrical: remove the row
 
-The row is removed. The partition's sign-off has not been run again since.
+The row is removed (90bec3e). The sign-off command was then run again on
+S6's partition databases, in S6's clone at 90bec3e, with ``signoff run
+signoff/xfp_automaton.toml -j 4`` into a folder of its own (19 min)::
+
+   SIGNOFF PASS xfp_automaton: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+This run is outside S6's ``make signoff`` invocation, and the top's levels
+check of S6 read the partition's first report.
 
 3. Top level
 ============
@@ -127,7 +134,6 @@ path that misses in the top's sign-off.
 5. Not done
 ===========
 
-- The partition's sign-off was not run again without its stale row.
 - make views with the derated model checks (151a973 to 60b456c) was not run
   on S6's databases.
 - The top's VDD hot spot, the 14 ps gap between the flow and sign-off at

@@ -27,8 +27,9 @@ The design is not signed off. The last complete `make signoff` is run S6
 clean clone of 6d14877 to GDS in one invocation of 173 minutes, the sign-off
 command at each level, the project's checks and the hand-off views. Every
 sign-off check of the partition passed, and its run ended SIGNOFF FAIL only
-on a pending row that no longer covered a miss (now removed, not run
-again). The top ended SIGNOFF FAIL with 23 checks passed: setup -1.8 ps at
+on a pending row that no longer covered a miss. With the row removed, the
+sign-off command run again on S6's partition gave SIGNOFF PASS (28 checks,
+outside the make invocation). The top ended SIGNOFF FAIL with 23 checks passed: setup -1.8 ps at
 one stream input, clock slew 66.4 ps on 4 pins, 5 slew pins, a VDD drop of
 3.126% against its 2.1% share, and levels. Port register skew, flat hold,
 scan, four-state and the partition views passed. SRAM timing rests on
@@ -39,7 +40,7 @@ typical-only views, so every figure that times an SRAM is an estimate.
 | Clock, setup at SS 0.63 V 100 C, 5% OCV | 800 MHz, WNS >= 0 | -1.8 ps at 1 endpoint (top), +14.2 ps (partition) in sign-off | S6, 6d14877 | open at the top |
 | Setup and hold across the levels, SS and FF, every mode | >= 0 | setup -1.8 ps at SS (the top's own miss at `beat_second[196]`), hold +19.8 ps at SS, +5.0 ps at FF | flat timing of S6's netlists, check of 20345ca run by hand | open on the top's setup miss |
 | Hold at FF, 8 ps uncertainty | >= 0 | +5.0 ps (top), +5.2 ps (partition) in sign-off | S6, 6d14877 | met |
-| Modes func, pf_off, shift | SIGNOFF PASS | partition SIGNOFF FAIL on a stale pending row alone, top SIGNOFF FAIL | S6, 6d14877 | open |
+| Modes func, pf_off, shift | SIGNOFF PASS | partition SIGNOFF PASS (sign-off run again at 90bec3e on S6's databases), top SIGNOFF FAIL | S6 | met at the partition, open at the top |
 | Throughput | 16 bytes and 1 event per cycle | 16.0 and 1.0 (bench workload) | S5 sign-off bench | met |
 | Verdict latency | <= 19 cycles | 10 (workload), 19 (dense worst case) | bench, 128bf6c | met |
 | Size | about 50,000 instances (estimate) | 97,757 cells at synthesis with `FILTER_COUNT` = 32; the planned size is the synthesized one, by unit in doc/plan.rst section 2 | T3, P3 (59a5169) | planned size |
@@ -64,8 +65,9 @@ minutes), every sign-off check of the partition (S6), hold of both levels
 and the top's port register skew, RTL comparison, routing, DRC and LVS in
 sign-off (S6), hold across the levels in flat timing, and the scan shift, region and
 rail check, four-state simulation and power-intent read-back on S6's final
-netlists. CI: `.ci/run` passed in a clean clone of b0bdbc3 with an empty
-HOME in 19 minutes; later commits are listed in the run records.
+netlists. CI: `.ci/run` ran to its end in a clean clone of 90bec3e with an
+empty HOME in 21 minutes, beside the partition's sign-off, with no failing
+step in its log (its exit status was not captured).
 
 Open, with figures in [signoff/pending](signoff/pending):
 
@@ -77,8 +79,8 @@ Open, with figures in [signoff/pending](signoff/pending):
   port's read data
 - the top's VDD drop, 3.126% against the level's 2.1% share and 3.907% per
   rail against 3%, where S5 read 1.258% with the same grid; cause not found
-- levels, which follows the partition's run, failed in S6 on its stale
-  pending row alone
+- levels, which in S6 read the partition's first report (FAIL on its stale
+  pending row alone); the partition's run again gave SIGNOFF PASS
 - the top's Liberty models at the partition's scan inputs and the register
   port's read data; the models now carry derated checks (151a973), not yet
   run on a full run's databases
