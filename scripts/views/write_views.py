@@ -15,10 +15,10 @@ from views_common import (CORNERS, MODEL_CORNERS, MODEL_MODES, MODES, PARTITION,
                           log_problems, model_name, model_view, netlist_view, read_upf, reporter, require_input,
                           require_tools, run_tool, sdc_view, spef_view, tcl_list, upf_view)
 
-TIMEOUT_S  = 3600
+TIMEOUT_S      = 3600
 HOLD_MODEL     = os.path.join(VIEWS_DIR, "hold_model.py")
 DERATED_CHECKS = os.path.join(VIEWS_DIR, "derated_checks.py")
-TOP_UPF    = os.path.join(PROJECT_DIR, "upf", f"{TOP}.upf")
+TOP_UPF        = os.path.join(PROJECT_DIR, "upf", f"{TOP}.upf")
 
 
 # ----------------------------------------------------------------------------
