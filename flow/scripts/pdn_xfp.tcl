@@ -173,9 +173,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 # SRAMs
 # ----------------------------------------------------------------------------
-# Their supply pins are M4 bars under the M5 straps
+# Their supply pins are M4 bars under the M5 straps. Inside a macro grid's
+# halo the core grid's rails get no vias to M5. The rows end 1.5 um
+# (MACRO_ROWS_HALO_Y) from an SRAM, where the first row's rail, 0.018 um
+# wide, reaches 9 nm into a halo of the same size: over the flow context
+# (north edge 47.904 um) the rail at y = 49.41 um had no via along the
+# SRAM's 36 um and was fed from its east end alone. In run S6 a clock
+# buffer on that row dropped VDD by 3.126% against the level's 2.1% share
+# (1.258% in run S5 with other cells there). The halo is therefore
+# 0.5 um smaller than the rows' halo, which gives the first rail its vias.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_64x256} \
-  -halo {1.5 1.5 1.5 1.5}
+  -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid sram -layers {M4 M5}
 
 # ----------------------------------------------------------------------------
