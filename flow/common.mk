@@ -147,6 +147,13 @@ export XFP_ECO_ROUNDS        = 2
 export XFP_ECO_SETUP_MARGIN  = $(SETUP_SLACK_MARGIN)
 export XFP_ECO_HOLD_MARGIN   = $(HOLD_SLACK_MARGIN)
 
+# Port budgets read again on each round's extraction, and the platform's
+# barred cells kept out of the routed repair_design (route_eco.tcl): the
+# top sets both, and the partition, which met every sign-off check in run
+# S6 without them, keeps its budgets from the tree and its open cell list.
+export XFP_ECO_BUDGETS       ?= 0
+export XFP_ECO_BARRED        ?= 0
+
 # ----------------------------------------------------------------------------
 # Later stages
 # ----------------------------------------------------------------------------

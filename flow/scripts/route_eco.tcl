@@ -18,6 +18,24 @@ set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 source $::env(XFP_SCRIPTS)/hold_views.tcl
 
+# Port budgets count from the mean clock arrival at the port registers,
+# which the constraints measure when they are read. The stage's constraints
+# were read on the tree with placement parasitics, and on the extracted
+# wires of run S6 the top's mean lay later: sign-off chose another reference
+# register and read setup -1.8 ps at s_axis_tdata[98], where the flow's
+# final report read +12.3 ps. Where XFP_ECO_BUDGETS is 1, each round reads
+# the constraints again on its extraction, with the ports that the clock
+# tree stage freed (cts_repair.tcl) freed again. The partition met every
+# sign-off check in run S6 with the budgets of its tree and keeps them.
+proc port_budgets { } {
+  set ::clock_tree_built 1
+  uplevel #0 [list source $::env(XFP_SDC)]
+  foreach port_name $::env(XFP_FREE_PORTS) {
+    unset_case_analysis [get_ports $port_name]
+  }
+  set_false_path -setup -from [get_ports $::env(XFP_FREE_PORTS)]
+}
+
 proc extracted_slack { block } {
   set ::xfp_extracted_last 1
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -26,7 +44,33 @@ proc extracted_slack { block } {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+  if { $::env(XFP_ECO_BUDGETS) } {
+    port_budgets
+  }
   return [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
+}
+
+# The stage's session bars no cell: the stock detailed route stage sets no
+# dont-use list. In run S6 the top's routed repair_design then buffered 28
+# long wires with HB1xp67 delay cells, and sign-off found 5 pins over the
+# slew limit behind one of them (0.382 ns against 0.32). Where
+# XFP_ECO_BARRED is 1, the platform's barred cells (DONT_USE_CELLS) are
+# barred for repair_design, which named every one of those buffers
+# (wire*, load_slew*). The timing repairs keep every cell, as before: the
+# setup repair sized flops up to SDFHx2, and the hold repair took HB4xp67
+# delay cells. The partition met every sign-off check in run S6 with the
+# open list and keeps it.
+set ::xfp_barred {}
+if { $::env(XFP_ECO_BARRED) } {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    foreach cell [get_lib_cells -quiet */$pattern] {
+      lappend ::xfp_barred $cell
+    }
+  }
+  if { [llength $::xfp_barred] == 0 } {
+    utl::error FLW 929 "No library cell matches DONT_USE_CELLS ($::env(DONT_USE_CELLS))."
+  }
+  utl::info FLW 928 "[llength $::xfp_barred] barred cells for repair_design."
 }
 
 # Master of every instance, to find what a round changed
@@ -215,10 +259,19 @@ for { set round 1 } { $round <= $::env(XFP_ECO_ROUNDS) } { incr round } {
   # that the extracted wires show over the slew limit go first.
   set before [instance_state $block]
   set stopped [catch {
+    if { [llength $::xfp_barred] > 0 } {
+      set_dont_use $::xfp_barred
+    }
     repair_design
+    if { [llength $::xfp_barred] > 0 } {
+      unset_dont_use $::xfp_barred
+    }
     repair_timing -setup -setup_margin $::env(XFP_ECO_SETUP_MARGIN) -repair_tns 100 -max_buffer_percent 5
     repair_timing -hold -hold_margin $::env(XFP_ECO_HOLD_MARGIN) -max_buffer_percent 5
   } message]
+  if { [llength $::xfp_barred] > 0 } {
+    unset_dont_use $::xfp_barred
+  }
   if { $stopped } {
     utl::warn FLW 974 "ECO round $round: repair stopped: $message"
   }
