@@ -250,6 +250,81 @@ foreach entry $timed {
 }
 
 # ----------------------------------------------------------------------------
+# Flops beside an SRAM on one leaf
+# ----------------------------------------------------------------------------
+# An SRAM's clock pin takes 25 fF, as much as some forty flops. In run S6 the
+# stack's bank 7 shared clknet_leaf_206_clk_regs with 13 flops spread over
+# 58 um, and sign-off read clock slew of 64.6 to 66.4 ps at TT, against
+# 60 ps, at four of them: two beside the SRAM's pin and two at the far end.
+# Where XFP_TREE_MACRO_OWN_LEAF is 1, the flops and clock gates of a net
+# that clocks an SRAM move to a copy of its buffer, driven from the same
+# net and placed at their median. The SRAM keeps the buffer that it was
+# timed on above, and the flops get the load that the tree built for them.
+if { $::env(XFP_TREE_MACRO_OWN_LEAF) } {
+  set copies 0
+  foreach entry $timed {
+    set pin [lindex $entry 0]
+    set net [$pin getNet]
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set buffer [$driver getInst]
+    set input "NULL"
+    foreach iterm [$buffer getITerms] {
+      if { [$iterm isInputSignal] } {
+        set input [$iterm getNet]
+      }
+    }
+    set flops {}
+    set xs    {}
+    set ys    {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]] } {
+        lappend flops $iterm
+        set box [$inst getBBox]
+        lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+        lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      }
+    }
+    if { [llength $flops] == 0 || $input == "NULL" || ![string match BUF* [[$buffer getMaster] getName]] } {
+      continue
+    }
+    set name [$buffer getName]_flops
+    set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+    set copy_net [odb::dbNet_create $block [$net getName]_flops]
+    $copy_net setSigType CLOCK
+    foreach iterm [$copy getITerms] {
+      if { [$iterm isInputSignal] } {
+        $iterm connect $input
+      } elseif { [$iterm isOutputSignal] } {
+        $iterm connect $copy_net
+      }
+    }
+    foreach iterm $flops {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation [median $xs] [median $ys]
+    $copy setPlacementStatus PLACED
+    utl::info FLW 987 [format "%s gives %d flops on %s to %s at (%.1f, %.1f) um." \
+      [[$pin getInst] getName] [llength $flops] [$net getName] $name \
+      [ord::dbu_to_microns [median $xs]] [ord::dbu_to_microns [median $ys]]]
+    incr copies
+  }
+  if { $copies > 0 } {
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  utl::info FLW 988 "$copies SRAM leaves gave their flops to a copy of their buffer."
+}
+
+# ----------------------------------------------------------------------------
 # Delay cells for hold
 # ----------------------------------------------------------------------------
 # The platform bars every xp67 cell, the delay cells with them, so the hold

@@ -63,6 +63,15 @@ export XFP_LEAF_DISTANCE          = 10
 # moved there (cts_leaves.tcl)
 export XFP_BRANCH_DISTANCE        = 45
 
+# An SRAM that shares a leaf with flops leaves them to a copy of the leaf's
+# buffer (cts_macro_timed.tcl)
+export XFP_TREE_MACRO_OWN_LEAF    = 1
+
+# The routed repair reads the port budgets again on each extraction, and
+# its repair_design uses no barred cell (route_eco.tcl)
+export XFP_ECO_BUDGETS = 1
+export XFP_ECO_BARRED  = 1
+
 export POST_PDN_TCL      = $(XFP_SCRIPTS)/pdn_xfp_finish.tcl
 
 # Rows narrower than this (um) are SRAM channels, and a channel end farther
