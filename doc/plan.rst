@@ -476,6 +476,11 @@ straps inside the halos, which cross no rail, are cut above the row. In the
 sign-off of run S3 the partition dropped 0.233% on VDD_PF and 0.220% on
 VSS.
 
+At the top the SRAMs' own grid keeps a halo of 1.0 um, inside the rows'
+1.5 um. With both at 1.5 um, the first rail above the flow context reached
+9 nm into the grid's halo and got no via to M5 along the SRAM's 36 um, and a
+clock buffer on that row dropped VDD by 3.126% in run S6.
+
 7.5 Clock distribution
 ----------------------
 
@@ -489,8 +494,12 @@ it is built. Each joins its nearest leaf, and one whose inputs then miss
 hold by more than 10 ps moves to a nearby net of flip-flops or clock gates
 that times better (``flow/scripts/cts_macro_timed.tcl``). The flow context's
 write data come from gated holding registers, and its nearest leaf left
--148 ps of hold before repair, against +16.6 ps on the clock gates' net. ``reg_clk`` feeds a small tree
-beside the register port on the west edge.
+-148 ps of hold before repair, against +16.6 ps on the clock gates' net.
+An SRAM's clock pin loads its net with 25 fF, so the flip-flops of the net
+that an SRAM joins move to a copy of that net's buffer. In run S6 four
+flip-flops that shared a leaf with bank 7 saw up to 66.4 ps of clock slew
+at TT. ``reg_clk`` feeds a small tree beside the register port on the west
+edge.
 
 8. Budgets
 ==========
