@@ -189,13 +189,22 @@ File                                  Contents                                  
 The timing models are written from the top level's final database with its
 sign-off SPEF, in one OpenROAD session for each mode and corner, and the
 partition enters through its own timing views as in the top level's flow.
-The slow model serves setup and the fast model hold. In the fast model each
-clock-to-output arc is moved to the earliest register path of its port,
-rise and fall apart, because ``write_timing_model`` gives every such arc its
-latest path. Each model carries the block's clock
-insertion delay on ``clk`` and ``reg_clk``, and its clocks must be
-propagated at the chip level: with an ideal clock OpenSTA subtracts that
+The slow model serves setup and the fast model hold. Each model carries the
+block's clock insertion delay on ``clk`` and ``reg_clk``, and its clocks must
+be propagated at the chip level: with an ideal clock OpenSTA subtracts that
 delay from every arc.
+
+Each output's capacitance in the model is that of its route inside the
+block, and its clock-to-output tables are indexed by the total load, that
+capacitance plus the chip's load. ``write_timing_model`` adds the chip's
+load to the route's driver alone and so leaves out the route's resistance,
+which made ``reg_rdata[28]`` 7.7 ps early at SS with 5 fF in run S6. The
+tables are therefore filled from timing of the port itself with the chip's
+load at 0, 2.5, 5, 10, 20, 40 and 80 fF, the slow model on the latest
+register path and the fast model on the earliest, rise and fall apart. The
+transition tables hold the slew at the port. The outputs are timed in
+``scripts/views/view_model.tcl`` and the tables written by
+``scripts/views/output_tables.py``.
 
 The models hold no driver or load. Their delay arcs (clock to output) are
 underated, and the chip applies its own derate to them with
@@ -258,9 +267,9 @@ driver, the 5 fF loads, the sign-off derates and propagated clocks. The flat
 session reads the derates of the written constraints, and the model session
 gets the global 0.95 and 1.05 on cell and net delays as a chip would give
 them, so its delay arcs are derated and its check values are not. The 3 ps
-tolerance covers the model's own approximations, the linear interpolation of each
-output table over load between its points around 5 fF and one check value
-for each input. In run S2 these leave at most 1.5 ps at every port outside
+tolerance covers the model's own approximations, the linear interpolation of
+each output table over load between its points and one check value for each
+input. Note that the 5 fF of the check is one of the tables' points. In run S2 these leave at most 1.5 ps at every port outside
 the scan chains through the partition whose route is below 10 fF.
 
 6.4 Results of run S5

@@ -37,16 +37,23 @@ if { [llength $derates] == 0 } {
 write_timing_model -library_name $::env(XFP_VIEW_LIBRARY) $::env(XFP_VIEW_OUTPUT)
 
 # ----------------------------------------------------------------------------
-# Register arrivals at the outputs
+# Clock-to-output tables
 # ----------------------------------------------------------------------------
-# write_timing_model gives every clock-to-output arc its latest register
-# path. For a hold model the earliest and latest arrival of each output's
-# rise and fall are listed here, and hold_model.py moves each arc to its
-# earliest path.
-proc output_arrival {port edge delay} {
-  set ends [find_timing_paths -${edge}_to $port -path_delay $delay -group_path_count 1]
+# write_timing_model counts the route from an output's driver to its port
+# as the port's capacitance and adds a chip's load to the driver alone, so
+# the route's resistance to that load is lost, 7.7 ps at reg_rdata[28] with
+# 5 fF at SS in run S6. Every output is therefore timed to its port at each
+# external load of XFP_VIEW_LOADS, the slow model on the latest path and the
+# fast model on the earliest, and output_tables.py writes the tables from
+# these times.
+#
+# OpenSTA keeps a net's reduced parasitics when the load of its port
+# changes, so the SPEF is read again after each change of load. The loads
+# are then taken away again for the checks below.
+proc output_arrival {port edge side} {
+  set ends [find_timing_paths -${edge}_to $port -path_delay $side -group_path_count 1]
   if { [llength $ends] == 0 } {
-    return "-"
+    return {}
   }
   set start [get_property [lindex $ends 0] startpoint]
   if { [$start is_top_level_port] } {
@@ -55,18 +62,43 @@ proc output_arrival {port edge delay} {
   return [get_property [lindex [get_property [lindex $ends 0] points] end] arrival]
 }
 
-if { [info exists ::env(XFP_VIEW_ARRIVALS)] } {
-  set arrivals [open $::env(XFP_VIEW_ARRIVALS) w]
-  foreach port [get_ports -filter "direction == output"] {
-    set times {}
+proc timed_outputs {channel outputs load} {
+  foreach port $outputs {
     foreach edge { rise fall } {
-      foreach delay { min max } {
-        lappend times [output_arrival $port $edge $delay]
+      set side $::env(XFP_VIEW_SIDE)
+      set arrival [output_arrival $port $edge $side]
+      # An output without a hold check has no earliest path
+      if { $arrival eq {} && $side eq "min" } {
+        set side max
+        set arrival [output_arrival $port $edge $side]
       }
+      if { $arrival eq {} } {
+        continue
+      }
+      set slew [get_property $port slew_${side}_$edge]
+      puts $channel "[get_full_name $port] $edge $load $side $arrival $slew"
     }
-    puts $arrivals "[get_full_name $port] [join $times]"
   }
-  close $arrivals
+}
+
+proc output_load {outputs load} {
+  set_load -pin_load $load $outputs
+  read_spef $::env(XFP_VIEW_SPEF)
+}
+
+set outputs [all_outputs]
+set tables [open $::env(XFP_VIEW_OUTPUTS) w]
+set present 0
+foreach load $::env(XFP_VIEW_LOADS) {
+  if { $load != $present } {
+    output_load $outputs $load
+    set present $load
+  }
+  timed_outputs $tables $outputs $load
+}
+close $tables
+if { $present != 0 } {
+  output_load $outputs 0
 }
 
 # ----------------------------------------------------------------------------

@@ -16,9 +16,13 @@ from views_common import (CORNERS, MODEL_CORNERS, MODEL_MODES, MODES, PARTITION,
                           require_tools, run_tool, sdc_view, spef_view, tcl_list, upf_view)
 
 TIMEOUT_S      = 3600
-HOLD_MODEL     = os.path.join(VIEWS_DIR, "hold_model.py")
+OUTPUT_TABLES  = os.path.join(VIEWS_DIR, "output_tables.py")
 DERATED_CHECKS = os.path.join(VIEWS_DIR, "derated_checks.py")
 TOP_UPF        = os.path.join(PROJECT_DIR, "upf", f"{TOP}.upf")
+
+# External loads of the clock-to-output tables in fF, from no load on. The
+# block's budgets assume 5 fF on every output.
+OUTPUT_LOADS   = (0, 2.5, 5, 10, 20, 40, 80)
 
 
 # ----------------------------------------------------------------------------
@@ -79,6 +83,8 @@ def constraint_view(args, level, mode, corner, library_list):
 def timing_model(args, mode, corner, library_list):
     name = model_name(mode, corner)
     view = model_view(args.views, mode, corner)
+    checks = checks_file(args.views, mode, corner)
+    outputs = os.path.join(args.views, "logs", f"{name}_outputs.txt")
     environment = {
         "XFP_VIEW_LIBRARIES": tcl_list(library_list),
         "XFP_VIEW_DATABASE":  os.path.join(level_results(args.flow_build, TOP), "6_final.odb"),
@@ -86,26 +92,21 @@ def timing_model(args, mode, corner, library_list):
         "XFP_VIEW_SDC":       os.path.join(PROJECT_DIR, "constraints", f"{TOP}_{mode}.sdc"),
         "XFP_VIEW_LIBRARY":   name,
         "XFP_VIEW_OUTPUT":    view,
+        "XFP_VIEW_CHECKS":    checks,
+        "XFP_VIEW_OUTPUTS":   outputs,
+        "XFP_VIEW_LOADS":     " ".join(f"{load:g}" for load in OUTPUT_LOADS),
+        "XFP_VIEW_SIDE":      MODEL_CORNERS[corner],
     }
-    arrivals = os.path.join(args.views, "logs", f"{name}_arrivals.txt")
-    if MODEL_CORNERS[corner] == "min":
-        environment["XFP_VIEW_ARRIVALS"] = arrivals
-    checks = checks_file(args.views, mode, corner)
-    environment["XFP_VIEW_CHECKS"] = checks
     elapsed = openroad(args, name, "view_model.tcl", environment, "view_model done")
     text = f"{name} timing model ({elapsed:.0f} s)"
 
-    # Setup and hold values from derated timing
-    result = subprocess.run([sys.executable, DERATED_CHECKS, view, checks], capture_output=True, text=True)
-    if result.returncode != 0:
-        raise CheckError(f"{name}: derated_checks.py failed: {(result.stderr or result.stdout).strip()[-200:]}")
-    text += ", " + result.stdout.strip()
-
-    # A hold model's clock-to-output arcs take the earliest register path
-    if MODEL_CORNERS[corner] == "min":
-        result = subprocess.run([sys.executable, HOLD_MODEL, view, arrivals], capture_output=True, text=True)
+    # Setup and hold values from derated timing, clock-to-output tables from
+    # timed loads
+    for script, timed in ((DERATED_CHECKS, checks), (OUTPUT_TABLES, outputs)):
+        result = subprocess.run([sys.executable, script, view, timed], capture_output=True, text=True)
         if result.returncode != 0:
-            raise CheckError(f"{name}: hold_model.py failed: {(result.stderr or result.stdout).strip()[-200:]}")
+            raise CheckError(f"{name}: {os.path.basename(script)} failed: "
+                             f"{(result.stderr or result.stdout).strip()[-200:]}")
         text += ", " + result.stdout.strip()
     return text
 
