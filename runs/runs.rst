@@ -83,6 +83,13 @@ S6   xfp            6d14877   final report  +12.3     0         +5.0       n/a  
 S6   xfp            6d14877   sign-off      -1.8      -1.8      +5.0       n/a       0       n/a      n/a        432.0 x 108.0
 S6   both           6d14877   flat timing   +12.3     0         +0.2       n/a       n/a     n/a      n/a        432.0 x 108.0
 S6   both           20345ca   flat timing   -1.8      -1.8      +5.0       n/a       n/a     n/a      n/a        432.0 x 108.0
+T16  xfp            b4f177e   routing       -2.4      n/a       +5.0       n/a       n/a     n/a      n/a        432.0 x 108.0
+S7   xfp_automaton  61977b0   sign-off      +14.2     0         +5.2       n/a       0       n/a      n/a        102.6 x 100.4
+S7   xfp            61977b0   clock tree    +10.3     0         +4.4       n/a       n/a     87,485   n/a        432.0 x 108.0
+S7   xfp            61977b0   global route  +9.1      0         +5.0       0         n/a     87,923   n/a        432.0 x 108.0
+S7   xfp            61977b0   final report  +10.4     0         +4.1       n/a       0       88,080   67.1       432.0 x 108.0
+S7   xfp            61977b0   sign-off      +10.4     0         +3.9       n/a       0       88,080   67.1       432.0 x 108.0
+S7   both           61977b0   flat timing   +10.4     0         +3.9       n/a       n/a     103,479  n/a        432.0 x 108.0
 ===  =============  ========  ============  ========  ========  =========  ========  ======  =======  =========  =============
 
 Runs P1 to T2 are at ``FILTER_COUNT`` = 64 and the later ones at 32. Hold
@@ -153,6 +160,14 @@ its clock tree row is the stage's own reading, its global route row the
 repair's last line, and its sign-off rows the sign-off command's
 (``runs/s5_closure_run.rst``).
 
+T16 is the top's routed repair of b4f177e run on S6's routed top in a
+session of its own, its row the first round's reading; the round's route
+then stopped (``runs/t16_top_fixes.rst``). S7 is ``make signoff`` from a
+clean clone of 61977b0 in one invocation, its partition bit-identical to
+S6's; its final report row is the flow's own and its sign-off and flat
+timing rows the sign-off command's and ``scripts/flat_timing.py``'s, the
+flat cell count for both levels (``runs/s7_closure_run.rst``).
+
 2. Records
 ==========
 
@@ -190,6 +205,10 @@ repair's last line, and its sign-off rows the sign-off command's
   branch moves, channel straps and leaf size, its stage times and results.
 * ``runs/s6_closure_run.rst``: ``make signoff`` in one invocation with every
   fix of S5's misses, its stage times and results.
+* ``runs/t16_top_fixes.rst``: the causes of the top's four S6 misses and
+  the trials of their fixes.
+* ``runs/s7_closure_run.rst``: ``make signoff`` in one invocation that ended
+  SIGNOFF PASS at both levels, its stage times and results.
 * ``runs/t11_clock_branches.rst``: the top's branch clock buffers and port
   register skew, the channel ends of the top's grid, the partition's leaf
   size and slew drivers, and the stopped run S4.
