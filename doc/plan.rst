@@ -656,6 +656,18 @@ top's sign-off; timed again on S5's databases, hold passes in every mode
 still misses by 26.4 ps, at the path from ``u_tokenizer/event_flow[4]`` into
 the partition's ``access_state[1]``.
 
+The seventh ``make signoff`` (run S7, ``runs/s7_closure_run.rst``) ran as
+one invocation in 3 h 16 min and ended SIGNOFF PASS at both levels: top
+setup +10.4 ps and hold +3.9 ps, partition +14.2 ps and +5.2 ps, flat timing
+of both netlists +10.4 ps and +3.9 ps, and the drop per rail at most 2.429%
+(VSS). The top's routed repair reads its port budgets again on each
+extraction, because the budgets counted from the tree's placement estimate
+left the flow 14 ps more optimistic than sign-off in run S6, and it keeps the
+platform's barred cells out of its repair_design, whose HB1xp67 wire buffers
+had left five slew pins. With both netlists timed together, the first cells
+on the partition's scan inputs see up to 0.476 ns of slew against 0.32 ns,
+which neither level's sign-off reads. That is still open.
+
 Scan uses 16 chains, and no chain crosses a domain or a clock. Synthesis maps
 without SLVT cells, and ``flow/scripts/scan_replace.tcl`` swaps every
 flip-flop for the ``SDFH`` scan flip-flop of the same drive. The longest
