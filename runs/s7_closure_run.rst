@@ -140,7 +140,10 @@ workload::
 
   The top's sign-off reads the slew at the partition's pin through its view
   and passes, and the partition's sign-off drives these inputs from its
-  assumed driver. No check of the project reads slew across the levels. The
-  route from the top's ``scan_in[15:11]`` pins on the west edge to the
-  partition in the east was not traced.
+  assumed driver. No check of the project reads slew across the levels. In the
+  top's final database each of these five nets is one wire with no
+  repeater, from a buffer near the west pins (``wire3821``, a BUFx12f at
+  x = 1.3 um, or ``place14350``, a BUFx2 at x = 97.6 um) to the partition's
+  pins at x = 328.3 um. Why the top's repair left them unbuffered was not
+  found.
 - Release 1.0 was not made, because of the slew above.

@@ -51,7 +51,9 @@ They are the first cells on the partition's scan inputs `scan_in[4:0]`,
 which the top drives from its `scan_in[15:11]` pins. Neither level's
 sign-off sees them, because each times the other level through a view or
 an assumed driver, and the project's flat timing check reads setup and
-hold only. Release 1.0 waits for a run that fixes these nets. SRAM timing
+hold only. At the top each of these nets is one unbuffered wire from a
+buffer near the west pins to the partition, 230 to 330 um east. Release 1.0
+waits for a run that fixes these nets. SRAM timing
 rests on typical-only views, so every figure that times an SRAM is an
 estimate.
 
