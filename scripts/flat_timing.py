@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# flat_timing.py: setup and hold across both levels in OpenSTA
+# flat_timing.py: setup, hold and slew across both levels in OpenSTA
 # ----------------------------------------------------------------------------
 import argparse
 import concurrent.futures
@@ -33,7 +33,7 @@ CHECKS = (
 # warn about timing groups on output pins, which changes no arc used here.
 QUIET_STAGES = ("liberty",)
 RESULT_KEYS  = ("cells", "partition_cells", "unannotated", "wns_s", "tns_s", "violations",
-                "endpoints", "unconstrained", "unclocked", "done")
+                "endpoints", "unconstrained", "unclocked", "slew_pins", "done")
 NO_SLACK_S   = 1e20
 
 # ----------------------------------------------------------------------------
@@ -47,6 +47,19 @@ proc result {key value} {
 
 proc stage {name} {
   result stage $name
+}
+
+# Pins and slews of a max slew violator report
+proc listed_slew_pins {path} {
+  set channel [open $path]
+  set entries {}
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> pin slew]} {
+      lappend entries "$pin $slew"
+    }
+  }
+  close $channel
+  return $entries
 }
 
 # Pins that a report lists, indented, under its summary lines
@@ -166,6 +179,17 @@ if {[catch {
 
   check_setup -verbose -no_clock > $work/unclocked.txt
   result unclocked [llength [listed_pins $work/unclocked.txt]]
+
+  # Slew across the boundary. Each level's sign-off times the other level
+  # through a view or an assumed driver, and in run S7 only this session
+  # showed the partition's scan inputs at 0.476 ns against 0.32 ns.
+  stage slew
+  report_check_types -max_slew -violators -digits 1 > $work/slew.txt
+  set slew_pins [listed_slew_pins $work/slew.txt]
+  result slew_pins [llength $slew_pins]
+  foreach entry [lrange $slew_pins 0 2] {
+    result slew_pin $entry
+  }
 
   report_checks -path_delay $side -group_path_count 10 -format full_clock_expanded \
     -fields {slew capacitance fanout} -digits 1 > $work/paths.txt
@@ -333,7 +357,7 @@ def read_log(path):
                 key, value = found.groups()
                 if key == "stage":
                     stage = value
-                elif key in ("unannotated_pin", "unconstrained_pin"):
+                elif key in ("unannotated_pin", "unconstrained_pin", "slew_pin"):
                     results.setdefault(key, []).append(value)
                 else:
                     results[key] = value
@@ -348,7 +372,7 @@ def read_log(path):
 def run_session(args, mode, corner, side, check, libraries, top_files, partition_files, references):
     work_dir = os.path.join(args.work, f"{mode}_{corner}_{check}")
     os.makedirs(work_dir, exist_ok=True)
-    for name in ("sta.log", "paths.txt", "unannotated.txt", "unconstrained.txt", "unclocked.txt"):
+    for name in ("sta.log", "paths.txt", "unannotated.txt", "unconstrained.txt", "unclocked.txt", "slew.txt"):
         if os.path.exists(os.path.join(work_dir, name)):
             os.remove(os.path.join(work_dir, name))
 
@@ -406,21 +430,23 @@ def judge(mode, corner, check, outcome):
         wns_s = float(results["wns_s"])
         tns_s = float(results["tns_s"])
         counts = {key: int(results[key]) for key in ("cells", "partition_cells", "unannotated", "violations",
-                                                      "endpoints", "unconstrained", "unclocked")}
+                                                      "endpoints", "unconstrained", "unclocked", "slew_pins")}
     except ValueError as error:
         return False, f"{label} unreadable figure in the report: {error} (log {log})"
 
     text = (f"{label} WNS {wns_s * 1e12:8.1f} ps  TNS {tns_s * 1e12:11.1f} ps  "
             f"{counts['violations']} of {counts['endpoints']} endpoints failing  "
             f"unconstrained {counts['unconstrained']}  unclocked {counts['unclocked']}  "
+            f"slew pins {counts['slew_pins']}  "
             f"unannotated {counts['unannotated']}  ({counts['partition_cells']} of {counts['cells']} cells "
             f"in the partition, {elapsed:.0f} s)")
-    for key in ("unconstrained_pin", "unannotated_pin"):
+    for key in ("unconstrained_pin", "unannotated_pin", "slew_pin"):
         if results.get(key):
             text += f"; {key.split('_')[0]} {', '.join(results[key][:3])}"
     passed = (abs(wns_s) < NO_SLACK_S and wns_s >= 0.0 and counts["violations"] == 0
               and counts["endpoints"] > 0 and counts["partition_cells"] > 0
-              and counts["unconstrained"] == 0 and counts["unclocked"] == 0 and counts["unannotated"] == 0)
+              and counts["unconstrained"] == 0 and counts["unclocked"] == 0 and counts["unannotated"] == 0
+              and counts["slew_pins"] == 0)
     return passed, text
 
 
@@ -428,7 +454,7 @@ def judge(mode, corner, check, outcome):
 # Main
 # ----------------------------------------------------------------------------
 def main():
-    parser = argparse.ArgumentParser(description="Flat setup and hold of the top level with the partition linked in")
+    parser = argparse.ArgumentParser(description="Flat setup, hold and slew of the top level with the partition linked in")
     parser.add_argument("--top", metavar="OUT", help="sign-off output folder of xfp")
     parser.add_argument("--partition", metavar="OUT", help="sign-off output folder of xfp_automaton")
     parser.add_argument("--top-netlist", help="default OUT/layout/final.v")
