@@ -140,7 +140,9 @@ workload::
 
   The top's sign-off reads the slew at the partition's pin through its view
   and passes, and the partition's sign-off drives these inputs from its
-  assumed driver. No check of the project reads slew across the levels. In the
+  assumed driver. The flat timing check reads slew since a4775ec and, run by hand on
+  S7's sign-off output, fails in all 12 sessions with these 5 pins (0.476 ns
+  at SS, 0.391 ns at FF), setup and hold unchanged. In the
   top's final database each of these five nets is one wire with no
   repeater, from a buffer near the west pins (``wire3821``, a BUFx12f at
   x = 1.3 um, or ``place14350``, a BUFx2 at x = 97.6 um) to the partition's

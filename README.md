@@ -50,8 +50,8 @@ limit at SS inside the partition, up to 0.476 ns at `u_automaton/hold3570/A`.
 They are the first cells on the partition's scan inputs `scan_in[4:0]`,
 which the top drives from its `scan_in[15:11]` pins. Neither level's
 sign-off sees them, because each times the other level through a view or
-an assumed driver, and the project's flat timing check reads setup and
-hold only. At the top each of these nets is one unbuffered wire from a
+an assumed driver, and the project's flat timing check of 61977b0 read
+setup and hold only. It reads slew since a4775ec, and fails on S7's output. At the top each of these nets is one unbuffered wire from a
 buffer near the west pins to the partition, 230 to 330 um east. Release 1.0
 waits for a run that fixes these nets. SRAM timing
 rests on typical-only views, so every figure that times an SRAM is an
@@ -67,7 +67,7 @@ over the limit (above), so the design is not signed off.
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Clock, setup at SS 0.63 V 100 C, 5% OCV | 800 MHz, WNS >= 0 | +10.4 ps (top), +14.2 ps (partition) in sign-off | S7, 61977b0 | met |
-| Setup and hold across the levels, SS and FF, every mode | >= 0 | setup +10.4 ps at SS, hold +19.5 ps at SS and +3.9 ps at FF | flat timing of S7's netlists | met |
+| Setup and hold across the levels, SS and FF, every mode | >= 0 | setup +10.4 ps at SS, hold +19.5 ps at SS and +3.9 ps at FF | flat timing of S7's netlists | met (the same check now fails on slew, below) |
 | Hold at FF, 8 ps uncertainty | >= 0 | +3.9 ps (top), +5.2 ps (partition) in sign-off | S7, 61977b0 | met |
 | Modes func, pf_off, shift | SIGNOFF PASS | SIGNOFF PASS at both levels | S7, 61977b0 | met |
 | Clock slew and port register skew | <= 60 ps, <= 62.5 ps | top 52.9 ps and 50.8 ps, partition 57.6 ps and 53.3 ps | S7 sign-off | met |
@@ -102,9 +102,9 @@ Open, with figures in [signoff/pending](signoff/pending) where a check
 covers them:
 
 - slew at the partition's scan inputs `scan_in[4:0]` when both netlists
-  are timed together: 5 pins over 0.32 ns at SS, worst 0.476 ns, seen by a
-  slew report added by hand to the flat timing session; no check of the
-  project covers it yet
+  are timed together: 5 pins over 0.32 ns, worst 0.476 ns at SS and
+  0.391 ns at FF. The flat timing check reads slew since a4775ec and fails on
+  S7's output (run by hand); S7's own flat timing read setup and hold only
 
 - the top's Liberty timing models at the same scan inputs
   `scan_in[15:11]`, 4.8 to 5.3 ps optimistic for setup against flat timing
