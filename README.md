@@ -51,11 +51,11 @@ They are the first cells on the partition's scan inputs `scan_in[4:0]`,
 which the top drives from its `scan_in[15:11]` pins. Neither level's
 sign-off sees them, because each times the other level through a view or
 an assumed driver, and the project's flat timing check of 61977b0 read
-setup and hold only. It reads slew since a4775ec, and fails on S7's output. At the top each of these nets is one unbuffered wire from a
-buffer near the west pins to the partition, 230 to 330 um east. Release 1.0
-waits for a run that fixes these nets. SRAM timing
-rests on typical-only views, so every figure that times an SRAM is an
-estimate.
+setup and hold only. It reads slew since a4775ec, and fails on S7's
+output. At the top each of these nets is one unbuffered wire from a buffer
+near the west pins to the partition, 230 to 330 um east. Release 1.0 waits
+for a run that fixes these nets. SRAM timing rests on typical-only views,
+so every figure that times an SRAM is an estimate.
 
 ## Targets and results
 
@@ -92,8 +92,8 @@ Closed: the specification and review table, the reference model and filter
 compiler, the RTL at size, the bench with eleven runs (each reset alone in
 mid-traffic included), the constraints of every mode, the UPF, the flow of
 both levels from synthesis to GDS in one `make signoff` invocation (S7,
-3 h 16 min), every sign-off check of both levels (S7), flat timing across
-the levels, and the scan shift, region and rail check, four-state
+3 h 16 min), every sign-off check of both levels (S7), setup and hold across
+the levels in flat timing, and the scan shift, region and rail check, four-state
 simulation, drop per rail and power-intent read-back on S7's final
 netlists. CI: `.ci/run` passed (exit status 0) in a clean clone of bcb3020
 with an empty HOME in 25 minutes, beside a 4-job views run.
@@ -105,14 +105,14 @@ covers them:
   are timed together: 5 pins over 0.32 ns, worst 0.476 ns at SS and
   0.391 ns at FF. The flat timing check reads slew since a4775ec and fails on
   S7's output (run by hand); S7's own flat timing read setup and hold only
-
 - the top's Liberty timing models at the same scan inputs
   `scan_in[15:11]`, 4.8 to 5.3 ps optimistic for setup against flat timing
   (scripts of 6dac02d on S7's databases). The models are timed through the
   partition's own timing view, whose clock pin carries 1.1 fF more than the
   partition's clock net, and whose setup tables end at 320 ps of input
   transition, short of these inputs' transition in the models' sessions.
-  Flat timing of both netlists, which passed, does not use that view.
+  Flat timing of both netlists, whose setup and hold pass, does not use
+  that view.
 - release 1.0, which waits for a run with both fixed
 
 ## Building and testing
