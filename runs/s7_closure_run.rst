@@ -146,6 +146,11 @@ workload::
   top's final database each of these five nets is one wire with no
   repeater, from a buffer near the west pins (``wire3821``, a BUFx12f at
   x = 1.3 um, or ``place14350``, a BUFx2 at x = 97.6 um) to the partition's
-  pins at x = 328.3 um. Why the top's repair left them unbuffered was not
-  found.
+  pins at x = 328.3 um. Inside the partition the first cells stand within
+  3 um of its pins, so the slew at the pins is about that at the cells.
+  The partition's timing views (``flow/abstract/xfp_automaton_*.lib``)
+  carry no ``max_transition`` on any pin, so neither the top's repair nor
+  its sign-off holds the partition's input pins to the limit. That is the
+  likely cause, not yet tried: a limit on the views' input pins needs a new
+  top build.
 - Release 1.0 was not made, because of the slew above.

@@ -53,7 +53,9 @@ sign-off sees them, because each times the other level through a view or
 an assumed driver, and the project's flat timing check of 61977b0 read
 setup and hold only. It reads slew since a4775ec, and fails on S7's
 output. At the top each of these nets is one unbuffered wire from a buffer
-near the west pins to the partition, 230 to 330 um east. Release 1.0 waits
+near the west pins to the partition, 230 to 330 um east, and the
+partition's timing views give its input pins no `max_transition`, so the
+top's repair and sign-off hold them to no limit. Release 1.0 waits
 for a run that fixes these nets. SRAM timing rests on typical-only views,
 so every figure that times an SRAM is an estimate.
 
