@@ -1,6 +1,6 @@
-=============================================
+==============================================
 Run S7: SIGNOFF PASS at both levels in one run
-=============================================
+==============================================
 
 Run S7 started ``make signoff AUTOMATON_CORES=6 TOP_EARLY_CORES=4
 NUM_CORES=11 SIGNOFF_CORES=4 TOP_SIGNOFF_CORES=11`` in a clean clone of
@@ -89,9 +89,7 @@ Layout            PASS    regions, rails, SLVT 0.6% (top) and 0.7% (partition)
 Flat timing       PASS    setup +10.4 ps at SS, hold +19.5 ps at SS and
                           +3.9 ps at FF in every mode
 Views: slews      PASS    the four partition views
-Views: abstract,  PASS
-parasitics, power,
-writing
+Views: abstract   PASS    and the parasitics, power intent and writing
 Views: models     FAIL    27 of 329 ports over 3 ps (setup, func), 31 (hold);
                           worst scan_out[11] +5.92 ps, reg_rdata[30] -6.86 ps
 IR per rail       PASS    VDD 1.575%, VDD_PF 2.304%, VSS 2.429%
