@@ -97,8 +97,8 @@ both levels from synthesis to GDS in one `make signoff` invocation (S7,
 3 h 16 min), every sign-off check of both levels (S7), setup and hold across
 the levels in flat timing, and the scan shift, region and rail check, four-state
 simulation, drop per rail and power-intent read-back on S7's final
-netlists. CI: `.ci/run` passed (exit status 0) in a clean clone of bcb3020
-with an empty HOME in 25 minutes, beside a 4-job views run.
+netlists. CI: `.ci/run` passed (exit status 0) in a clean clone of 037d4c2
+with an empty HOME in 24 minutes; the later commits change documents only.
 
 Open, with figures in [signoff/pending](signoff/pending) where a check
 covers them:
