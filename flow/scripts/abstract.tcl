@@ -91,6 +91,54 @@ foreach clock_transition [lrange $clock_transitions 1 end] {
 set_input_transition 0 $clock_port
 
 # ----------------------------------------------------------------------------
+# Input slew limits
+# ----------------------------------------------------------------------------
+# Without a max_transition on its pins the view leaves the top's repair and
+# sign-off no limit at the partition's inputs: in run S7 the top drove
+# scan_in[15:11] over single wires of 230 to 330 um, and flat timing read
+# 476 ps at SS at the first cells inside, against their 320 ps. Every
+# standard cell input has a limit of 320 ps in the libraries of all three
+# corners, the top of the transition sweep above. Each input pin's limit is
+# that less what its own net inside adds at the pin's worst load, read here
+# with 320 ps at every input (up to 22.9 ps on S7's database at SS), so that
+# a top that meets the pin's limit meets the cells' behind it. A port that
+# reaches a macro's pin directly would need that pin's own limit, and stops.
+set cell_limit 320
+set_input_transition $cell_limit $inputs
+set_input_transition $cell_limit $clock_port
+set block  [ord::get_db_block]
+set limits $views/$::env(DESIGN_NAME)_${corner}_limits.txt
+set channel [open $limits w]
+foreach port [concat $inputs $clock_port] {
+  set name  [get_full_name $port]
+  set net   [[$block findBTerm $name] getNet]
+  set worst $cell_limit
+  if { $net ne "NULL" } {
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] ne "INPUT" } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set load "[$inst getName]/[[$iterm getMTerm] getName]"
+      if { [[$inst getMaster] isBlock] } {
+        utl::error FLW 930 "Input $name reaches the macro pin $load directly."
+      }
+      set worst [expr { max($worst, [get_property [sta::find_pin $load] slew_max]) }]
+    }
+  }
+  puts $channel "$name [format %.1f [expr { floor(10 * (2 * $cell_limit - $worst)) / 10 }]]"
+}
+# The view lists the supply pins as inputs too; they take no limit
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in { POWER GROUND } } {
+    puts $channel "[$bterm getName] supply"
+  }
+}
+close $channel
+set_input_transition 0 $inputs
+set_input_transition 0 $clock_port
+
+# ----------------------------------------------------------------------------
 # Derated checks
 # ----------------------------------------------------------------------------
 # write_timing_model sets the derates aside, and the top's set_timing_derate
@@ -149,7 +197,7 @@ set_input_transition 0 $inputs
 set_input_transition 0 $clock_port
 
 exec python3 $::env(XFP_SCRIPTS)/slew_tables.py $view {*}$written --clock-views {*}$clocked \
-  --checks $views/$::env(DESIGN_NAME)_${corner}_checks.txt >@ stdout
+  --checks $views/$::env(DESIGN_NAME)_${corner}_checks.txt --limits $limits >@ stdout
 foreach part [concat $written [lrange $clocked 1 end]] {
   file delete [lindex [split $part =] 1]
 }

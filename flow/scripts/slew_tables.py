@@ -12,6 +12,8 @@ SCALAR = re.compile(r'(rise|fall)_constraint\(scalar\) \{\n\s*values\("([^"]*)"\
 TABLE  = re.compile(r'(cell_rise|rise_transition|cell_fall|fall_transition)\((\w+)\) \{\n'
                     r'\s*index_1\("([^"]*)"\);\n\s*values\("([^"]*)"\);\n\s*\}')
 CHECKS = ("setup_rising", "hold_rising")
+DIRECTION   = re.compile(r"      direction : (\w+);\n")
+CAPACITANCE = re.compile(r"(?:      \w+ : [^;{}\n]*;\n)*?      capacitance : [^;\n]*;\n")
 
 # Rounding of write_timing_model's values against the timed ones
 ROUNDING_PS = 0.01
@@ -170,6 +172,58 @@ def merged_delays(key, bodies, points, suffix, templates, path):
     return body, rows
 
 
+def read_limits(path):
+    # Input pin -> max_transition in ps, None for a supply pin
+    limits = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            try:
+                pin, limit = fields[0], None if fields[1:] == ["supply"] else float(fields[1])
+                if len(fields) != 2 or not (limit is None or 0 < limit <= 1000):
+                    raise ValueError
+            except (IndexError, ValueError):
+                sys.exit(f"{path}:{number}: expected an input pin and a limit in ps or 'supply', "
+                     f"got '{line.strip()}'")
+            if pin in limits:
+                sys.exit(f"{path}:{number}: {pin} given twice")
+            limits[pin] = limit
+    if not limits:
+        sys.exit(f"{path}: no limits")
+    return limits
+
+
+def with_limits(text, limits, path):
+    # A max_transition after the capacitance of every input pin
+    pieces = []
+    position = 0
+    left = dict(limits)
+    limited = 0
+    for pin in PIN.finditer(text):
+        end = text.find("\n    }\n", pin.end())
+        direction = DIRECTION.match(text, pin.end())
+        if end < 0 or not direction:
+            sys.exit(f"{path}: pin {pin.group(1)} has no direction at its head")
+        if direction.group(1) != "input":
+            continue
+        head = CAPACITANCE.match(text, direction.end())
+        if not head:
+            sys.exit(f"{path}: input pin {pin.group(1)} has no capacitance at its head")
+        if pin.group(1) not in left:
+            sys.exit(f"{path}: input pin {pin.group(1)} has no limit")
+        limit = left.pop(pin.group(1))
+        if limit is None:
+            continue
+        limited += 1
+        pieces.append(text[position:head.end()])
+        pieces.append(f"      max_transition : {limit:.1f};\n")
+        position = head.end()
+    if left:
+        sys.exit(f"{path}: {len(left)} limits name no input pin of the view, first {sorted(left)[0]}")
+    pieces.append(text[position:])
+    return "".join(pieces), limited
+
+
 def new_templates(transitions, clocks, templates):
     text = (f"  lu_table_template({CHECK_TEMPLATE}) {{\n"
             f"    variable_1 : constrained_pin_transition;\n"
@@ -213,6 +267,8 @@ def main():
     parser.add_argument("--checks", required=True,
                         help="setup and hold values timed with derates: check, pin, edge, transition, "
                              "clock transition, value")
+    parser.add_argument("--limits", required=True,
+                        help="max_transition of each input pin: pin and limit in ps")
     args = parser.parse_args()
 
     points = sweep(args.views, "input transitions")
@@ -280,6 +336,7 @@ def main():
     if anchor < 0:
         sys.exit(f"{points[0][1]}: no cell group")
     text = text[:anchor] + new_templates(transitions, clocks, templates) + text[anchor:]
+    text, limited = with_limits(text, read_limits(args.limits), args.limits)
 
     with open(args.output, "w") as handle:
         handle.write(text)
@@ -287,6 +344,7 @@ def main():
           f"{len(transitions)} input and {len(clocks)} clock transitions, {replaced['combinational']} "
           f"combinational arcs over the input transition and {replaced['rising_edge']} clock-to-output "
           f"arcs over the clock transition")
+    print(f"{args.output}: max_transition on {limited} input pins")
     for check, differences in sorted(added.items(), reverse=True):
         print(f"{args.output}: derates add {min(differences):.2f} to {max(differences):.2f} ps "
               f"to the {check} values")
