@@ -103,17 +103,29 @@ set_input_transition 0 $clock_port
 # with 320 ps at every input (up to 22.9 ps on S7's database at SS), so that
 # a top that meets the pin's limit meets the cells' behind it. A port that
 # reaches a macro's pin directly would need that pin's own limit, and stops.
+# Before the tree is built the partition's nets are not yet repaired (its
+# scan enable read 14 ns on S7's placed partition) and the clock port's net
+# reaches every sink, the SRAMs' clock pins among them. The placed views
+# serve the top's synthesis and placement alone, so there each data input
+# takes the cells' 320 ps and clk, whose net that placement does not
+# repair, takes none.
 set cell_limit 320
 set_input_transition $cell_limit $inputs
 set_input_transition $cell_limit $clock_port
 set block  [ord::get_db_block]
 set limits $views/$::env(DESIGN_NAME)_${corner}_limits.txt
 set channel [open $limits w]
-foreach port [concat $inputs $clock_port] {
+set limited $inputs
+if { [info exists ::clock_tree_built] } {
+  lappend limited $clock_port
+} else {
+  set limits_none [get_full_name $clock_port]
+}
+foreach port $limited {
   set name  [get_full_name $port]
   set net   [[$block findBTerm $name] getNet]
   set worst $cell_limit
-  if { $net ne "NULL" } {
+  if { $net ne "NULL" && [info exists ::clock_tree_built] } {
     foreach iterm [$net getITerms] {
       if { [$iterm getIoType] ne "INPUT" } {
         continue
@@ -131,8 +143,11 @@ foreach port [concat $inputs $clock_port] {
 # The view lists the supply pins as inputs too; they take no limit
 foreach bterm [$block getBTerms] {
   if { [$bterm getSigType] in { POWER GROUND } } {
-    puts $channel "[$bterm getName] supply"
+    puts $channel "[$bterm getName] none"
   }
+}
+if { [info exists limits_none] } {
+  puts $channel "$limits_none none"
 }
 close $channel
 set_input_transition 0 $inputs

@@ -173,17 +173,17 @@ def merged_delays(key, bodies, points, suffix, templates, path):
 
 
 def read_limits(path):
-    # Input pin -> max_transition in ps, None for a supply pin
+    # Input pin -> max_transition in ps, None for a pin without one
     limits = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
             try:
-                pin, limit = fields[0], None if fields[1:] == ["supply"] else float(fields[1])
+                pin, limit = fields[0], None if fields[1:] == ["none"] else float(fields[1])
                 if len(fields) != 2 or not (limit is None or 0 < limit <= 1000):
                     raise ValueError
             except (IndexError, ValueError):
-                sys.exit(f"{path}:{number}: expected an input pin and a limit in ps or 'supply', "
+                sys.exit(f"{path}:{number}: expected an input pin and a limit in ps or 'none', "
                      f"got '{line.strip()}'")
             if pin in limits:
                 sys.exit(f"{path}:{number}: {pin} given twice")
@@ -268,7 +268,7 @@ def main():
                         help="setup and hold values timed with derates: check, pin, edge, transition, "
                              "clock transition, value")
     parser.add_argument("--limits", required=True,
-                        help="max_transition of each input pin: pin and limit in ps")
+                        help="max_transition of each input pin: pin and limit in ps, or 'none'")
     args = parser.parse_args()
 
     points = sweep(args.views, "input transitions")
