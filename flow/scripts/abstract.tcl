@@ -133,7 +133,7 @@ foreach port $limited {
       set inst [$iterm getInst]
       set load "[$inst getName]/[[$iterm getMTerm] getName]"
       if { [[$inst getMaster] isBlock] } {
-        utl::error FLW 930 "Input $name reaches the macro pin $load directly."
+        utl::error FLW 933 "Input $name reaches the macro pin $load directly."
       }
       set worst [expr { max($worst, [get_property [sta::find_pin $load] slew_max]) }]
     }
