@@ -13,6 +13,7 @@ export WORK_HOME    = $(FLOW_BUILD)/$(DESIGN_NAME)
 export NUM_CORES   ?= 4
 export XFP_SCRIPTS  = $(FLOW_DIR)/scripts
 XFP_RESULTS         = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
+XFP_LOGS            = $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -159,6 +160,12 @@ export XFP_ECO_BARRED        ?= 0
 # ----------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL = $(XFP_SCRIPTS)/layer_rc.tcl
 
+# Threshold-voltage swaps on the routed wires for the last setup misses
+# (final_eco.tcl), which the top sets as its final stage's hook
+export XFP_FINAL_ECO          ?= 0
+export XFP_FINAL_ECO_SETUP_PS ?= 5
+export XFP_FINAL_ECO_SWAPS    ?= 20
+
 # ----------------------------------------------------------------------------
 # Stage inputs
 # ----------------------------------------------------------------------------
@@ -175,4 +182,5 @@ $(XFP_RESULTS)/3_3_place_gp.odb:        $(POST_GLOBAL_PLACE_TCL) $(SCAN_PROCS)
 $(XFP_RESULTS)/4_1_cts.odb:             $(PRE_CTS_TCL) $(POST_CTS_TCL) $(XFP_SCRIPTS)/hold_views.tcl
 $(XFP_RESULTS)/5_1_grt.odb:             $(PRE_GLOBAL_ROUTE_TCL) $(XFP_SCRIPTS)/hold_views.tcl
 $(XFP_RESULTS)/5_2_route.odb:           $(POST_DETAIL_ROUTE_TCL) $(XFP_SCRIPTS)/hold_views.tcl
+$(XFP_LOGS)/6_report.log:               $(PRE_FINAL_REPORT_TCL) $(XFP_SCRIPTS)/layer_rc.tcl
 

@@ -72,6 +72,11 @@ export XFP_TREE_MACRO_OWN_LEAF    = 1
 export XFP_ECO_BUDGETS = 1
 export XFP_ECO_BARRED  = 1
 
+# The last setup misses of the routed repair get threshold-voltage swaps on
+# the extracted wires before the final database is written (final_eco.tcl)
+export PRE_FINAL_REPORT_TCL = $(XFP_SCRIPTS)/final_eco.tcl
+export XFP_FINAL_ECO        = 1
+
 export POST_PDN_TCL      = $(XFP_SCRIPTS)/pdn_xfp_finish.tcl
 
 # Rows narrower than this (um) are SRAM channels, and a channel end farther
@@ -88,6 +93,7 @@ $(XFP_RESULTS)/1_1_yosys_canonicalize.rtlil: $(SYNTH_CANONICALIZE_TCL)
 $(XFP_RESULTS)/1_synth.odb:                  $(ABSTRACT_PLACE_DIR)/xfp_automaton_slow.lib \
                                              $(ABSTRACT_PLACE_DIR)/xfp_automaton_fast.lib
 $(XFP_RESULTS)/2_4_floorplan_pdn.odb:        $(POST_PDN_TCL)
+$(XFP_LOGS)/6_report.log:                    $(PRE_FINAL_REPORT_TCL)
 $(XFP_RESULTS)/4_1_cts.odb:                  $(XFP_SCRIPTS)/cts_repair.tcl $(XFP_SCRIPTS)/cts_leaves.tcl \
                                              $(ABSTRACT_DIR)/xfp_automaton_slow.lib \
                                              $(ABSTRACT_DIR)/xfp_automaton_fast.lib \
