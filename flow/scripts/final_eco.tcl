@@ -23,13 +23,15 @@ if { !$::env(XFP_FINAL_ECO) } {
   return
 }
 
+# The wires are read from the routed stage's report (5_route.spef, written
+# by report_route.tcl, which make runs before this stage), because an
+# extraction in this session would drop the router's minimum-area patches
+# from the database that the stage then writes: run S8b, which extracted
+# here, lost every patch (21,965 Min_Area markers on M2 in sign-off).
+# Filling adds no signal wire, so these are the wires of 6_1_fill.odb.
 set ::clock_tree_built 1
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set eco_spef $::env(RESULTS_DIR)/6_eco.spef
-write_spef $eco_spef
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $eco_spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
 }
 uplevel #0 [list source $::env(XFP_SDC)]
 foreach port_name $::env(XFP_FREE_PORTS) {
