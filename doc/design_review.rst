@@ -85,7 +85,11 @@ built against that partition's views (``runs/s1_t5_signoff.rst``).
        hold at SS and FF in every mode). On run S7 it is met: setup
        +10.4 ps and hold +19.5 ps at SS, hold +3.9 ps at FF
        (``runs/s7_closure_run.rst``, section 4; S3 had -14.9, -4.1 and
-       -6.3 ps)
+       -6.3 ps). Run S8 read setup -15.2 ps at one top input path
+       (``s_axis_tdata[73]``), the top's own sign-off miss, which a
+       final-stage threshold swap mends in the top's sign-off (+8.7 ps,
+       S8c); flat timing has not been run after the swap
+       (``runs/s8_closure_run.rst``)
    * - R7
      - Writing a new key while flow 3 had ``<Envelope>`` open under the old
        one made ``</Envelope>`` hash under the new key, and a well-formed

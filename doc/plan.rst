@@ -666,7 +666,36 @@ left the flow 14 ps more optimistic than sign-off in run S6, and it keeps the
 platform's barred cells out of its repair_design, whose HB1xp67 wire buffers
 had left five slew pins. With both netlists timed together, the first cells
 on the partition's scan inputs see up to 0.476 ns of slew against 0.32 ns,
-which neither level's sign-off reads. That is still open.
+which neither level's sign-off reads. The partition's timing views gave
+its input pins no ``max_transition``, so the top's repair and sign-off held
+them to no limit, and the top drove these five inputs over single wires of
+230 to 330 um. ``flow/scripts/abstract.tcl`` now gives each input pin of
+the routed partition's views the cells' 320 ps less what the pin's own net
+inside adds at its worst load with 320 ps at the pin (up to 22.9 ps at SS
+and 23.2 ps at FF on S7's partition, ``table_write_data[5]``), and each data
+input of the placed views, which serve the top's synthesis and placement
+alone, 320 ps. Timed with the new slow view, S7's routed top reads the five
+pins over their limits (372 to 476 ps), as flat timing did.
+
+The eighth ``make signoff`` (run S8, ``runs/s8_closure_run.rst``) built
+these views. The partition came out bit-identical to S7's and passed its
+sign-off; the top's placement buffered the five scan nets, and flat timing
+of both netlists found no pin over the slew limit in any mode or corner.
+The top's routed repair then ended on a hold repair in its last round,
+which nothing read again: a delay cell on the path from
+``s_axis_tdata[73]`` to the classifier's ``beat_second[152]`` left setup
+-15.2 ps at SS, the top's one sign-off miss. ``flow/scripts/final_eco.tcl``,
+the top's final-stage hook, now reads the extracted wires and swaps cells
+on the worst path to a faster threshold voltage while setup is under 5 ps,
+keeping each cell's outline and pins and so every wire; on S8's database
+one swap (that delay cell from R to L) took setup to +8.7 ps with hold
+unchanged at +5.0 ps.
+A first try extracted the wires inside the final session, which dropped
+the router's minimum-area patches from the final database (run S8b); the
+hook now reads the routed stage's parasitics. With it, both levels passed
+every timing, routing, DRC and LVS check of the sign-off command (run S8c,
+top setup +8.7 ps and hold +5.0 ps); flat timing and the views have not
+been run on that build.
 
 Scan uses 16 chains, and no chain crosses a domain or a clock. Synthesis maps
 without SLVT cells, and ``flow/scripts/scan_replace.tcl`` swaps every

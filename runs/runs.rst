@@ -90,6 +90,13 @@ S7   xfp            61977b0   global route  +9.1      0         +5.0       0    
 S7   xfp            61977b0   final report  +10.4     0         +4.1       n/a       0       88,080   67.1       432.0 x 108.0
 S7   xfp            61977b0   sign-off      +10.4     0         +3.9       n/a       0       88,080   67.1       432.0 x 108.0
 S7   both           61977b0   flat timing   +10.4     0         +3.9       n/a       n/a     103,479  n/a        432.0 x 108.0
+S8   xfp_automaton  2bdcee4   sign-off      +14.2     0         +5.2       n/a       0       n/a      n/a        102.6 x 100.4
+S8   xfp            2bdcee4   clock tree    +10.4     0         -60.4      n/a       n/a     87,219   n/a        432.0 x 108.0
+S8   xfp            2bdcee4   global route  +9.9      0         +4.4       0         n/a     88,147   67.1       432.0 x 108.0
+S8   xfp            2bdcee4   final report  -15.2     -15.2     +5.0       n/a       0       88,391   67.2       432.0 x 108.0
+S8   xfp            2bdcee4   sign-off      -15.2     -15.2     +5.0       n/a       0       88,391   67.2       432.0 x 108.0
+S8   both           2bdcee4   flat timing   -15.2     -15.2     +5.0       n/a       n/a     103,790  n/a        432.0 x 108.0
+S8b  xfp            819a968   sign-off      +8.7      0         +5.0       n/a       0       88,391   67.2       432.0 x 108.0
 ===  =============  ========  ============  ========  ========  =========  ========  ======  =======  =========  =============
 
 Runs P1 to T2 are at ``FILTER_COUNT`` = 64 and the later ones at 32. Hold
@@ -168,6 +175,16 @@ S6's; its final report row is the flow's own and its sign-off and flat
 timing rows the sign-off command's and ``scripts/flat_timing.py``'s, the
 flat cell count for both levels (``runs/s7_closure_run.rst``).
 
+S8 is ``make signoff`` from a clean clone of 2bdcee4 with the partition's
+views limiting its input slew, its partition bit-identical to S7's; its
+clock tree row is the tree stage's report after its hold repair, which
+left -60.4 ps for the global route's repair to mend. S8 was stopped by
+hand during its view checks, and S8b ran ``make signoff`` again in the same
+clone at 819a968, whose final-stage threshold swaps (``final_eco.tcl``)
+changed one cell; every earlier stage was up to date. A first start at
+3435e33 (S8a) stopped after 10 minutes writing the placed partition's
+views (``runs/s8_closure_run.rst``).
+
 2. Records
 ==========
 
@@ -209,6 +226,9 @@ flat cell count for both levels (``runs/s7_closure_run.rst``).
   the trials of their fixes.
 * ``runs/s7_closure_run.rst``: ``make signoff`` in one invocation that ended
   SIGNOFF PASS at both levels, its stage times and results.
+* ``runs/s8_closure_run.rst``: the partition's views with input slew
+  limits, the top's last routed-repair miss and the final-stage threshold
+  swaps that mend it.
 * ``runs/t11_clock_branches.rst``: the top's branch clock buffers and port
   register skew, the channel ends of the top's grid, the partition's leaf
   size and slew drivers, and the stopped run S4.

@@ -22,71 +22,73 @@ pin side and pin count. `make pictures` draws it from the final database
 
 ## Sign-off status
 
-Run S7 ([runs/s7_closure_run.rst](runs/s7_closure_run.rst)) built commit
-61977b0 with `make signoff AUTOMATON_CORES=6 TOP_EARLY_CORES=4 NUM_CORES=11
-SIGNOFF_CORES=4 TOP_SIGNOFF_CORES=11` in a clean clone with an empty build
-folder, one invocation of 3 h 16 min.
+The latest figures come from run S8 and its two continuations
+([runs/s8_closure_run.rst](runs/s8_closure_run.rst)), all with
+`make signoff AUTOMATON_CORES=6 TOP_EARLY_CORES=4 NUM_CORES=11
+SIGNOFF_CORES=4 TOP_SIGNOFF_CORES=11` or its steps:
 
-| Level | Sign-off verdict | Checks |
+- S8 built 2bdcee4 in a clean clone with an empty build folder. The
+  partition's timing views now give each input pin a `max_transition`, and
+  with both netlists timed together no pin is over the slew limit (S7 had
+  five partition pins at up to 0.476 ns). The partition passed its
+  sign-off; the top missed one setup path by 15.2 ps, left by the last
+  hold repair of its routed repair. S8 was stopped during its view checks.
+- S8b ran `make signoff` again in the same build folder at 819a968, whose
+  final-stage threshold swaps mend that path (+8.7 ps). Its swap session
+  extracted the wires in the session that wrote the final database, which
+  dropped the router's minimum-area patches, and the top's routing, DRC and
+  LVS checks failed. It was stopped during its checks.
+- S8c, at b829687, in the same build folder: the top's final stage again
+  with the swaps reading the routed stage's parasitics, then the sign-off
+  command at each level. The project's checks and the hand-off views were
+  not run on S8c's databases.
+
+| Level | Sign-off verdict (S8c) | Checks |
 |---|---|---|
 | `xfp_automaton` | SIGNOFF PASS | 27 passed |
-| `xfp` | SIGNOFF PASS | 28 passed, levels included |
+| `xfp` | SIGNOFF FAIL on `levels` alone | 27 passed |
 
-The scan shift, four-state simulation, layout check, flat timing of both
-levels, the partition's view check and the drop per rail passed in the same
-invocation, and so did the hand-off views' writing and the read-back of
-the abstract, parasitics and power intent. The invocation ended with exit
-status 2 on the top's Liberty timing models, which missed flat timing by
-more than 3 ps at 27 of 329 ports for setup and 31 for hold
-(`views_models` in [signoff/pending](signoff/pending)). With the model
-scripts of a later commit (6dac02d), run by hand on S7's databases, every
-port meets hold and 324 of 329 meet setup; the five misses are the
-partition's scan inputs `scan_in[15:11]`, 4.8 to 5.3 ps.
+The top's run read `levels` at its start, while the partition's run,
+started beside it, had not yet judged the partition's GDS; `signoff run
+--only levels` after the partition's run passed. For the same reason the
+top's IR check in S8c read the partition's supply current while the
+partition's run was rewriting it (VDD_PF 0%, VSS 1.44%), so S8c's drop
+figures are not used; S8's are (VDD 1.262%, VSS 1.723%, VDD_PF 1.600%).
 
-The design is not released. Timing both final netlists together with
-their SPEF (the session of the flat timing check, with a slew report
-added, run by hand on S7's output) shows 5 pins over the 0.32 ns slew
-limit at SS inside the partition, up to 0.476 ns at `u_automaton/hold3570/A`.
-They are the first cells on the partition's scan inputs `scan_in[4:0]`,
-which the top drives from its `scan_in[15:11]` pins. Neither level's
-sign-off sees them, because each times the other level through a view or
-an assumed driver, and the project's flat timing check of 61977b0 read
-setup and hold only. It reads slew since a4775ec, and fails on S7's
-output. At the top each of these nets is one unbuffered wire from a buffer
-near the west pins to the partition, 230 to 330 um east, and the
-partition's timing views give its input pins no `max_transition`, so the
-top's repair and sign-off hold them to no limit. Release 1.0 waits
-for a run that fixes these nets. SRAM timing rests on typical-only views,
-so every figure that times an SRAM is an estimate.
+The design is not released. A release needs one `make signoff` from a
+clean clone that passes at both levels with the project's checks and the
+views, which S8, S8b and S8c together are not. SRAM timing rests on
+typical-only views, so every figure that times an SRAM is an estimate.
 
 ## Targets and results
 
-Both levels pass the sign-off command in run S7 at 61977b0, and the
-project's own checks pass except the top's timing models. The slew at the
-partition's scan inputs, seen only with both netlists timed together, is
-over the limit (above), so the design is not signed off.
+Both levels meet every timing, electrical, routing, DRC and LVS check of
+the sign-off command on S8c's databases, and the top's `levels` check
+passes when run after the partition's, but S8c is not one clean
+invocation, and flat timing, the drop per rail and the views were not run
+on it, so the design is not signed off.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C, 5% OCV | 800 MHz, WNS >= 0 | +10.4 ps (top), +14.2 ps (partition) in sign-off | S7, 61977b0 | met |
-| Setup and hold across the levels, SS and FF, every mode | >= 0 | setup +10.4 ps at SS, hold +19.5 ps at SS and +3.9 ps at FF | flat timing of S7's netlists | met (the same check now fails on slew, below) |
-| Hold at FF, 8 ps uncertainty | >= 0 | +3.9 ps (top), +5.2 ps (partition) in sign-off | S7, 61977b0 | met |
-| Modes func, pf_off, shift | SIGNOFF PASS | SIGNOFF PASS at both levels | S7, 61977b0 | met |
-| Clock slew and port register skew | <= 60 ps, <= 62.5 ps | top 52.9 ps and 50.8 ps, partition 57.6 ps and 53.3 ps | S7 sign-off | met |
-| Throughput | 16 bytes and 1 event per cycle | 16.0 and 1.0 (bench workload) | S7 sign-off bench | met |
+| Clock, setup at SS 0.63 V 100 C, 5% OCV | 800 MHz, WNS >= 0 | +8.7 ps (top), +14.2 ps (partition) in sign-off; the top read -15.2 ps in S8 before the final-stage swap | S8c, b829687 | met in S8c |
+| Setup and hold across the levels, SS and FF, every mode | >= 0 | setup -15.2 ps at SS (the top's path above, before the swap), hold +9.2 ps at SS and +5.0 ps at FF; not run on S8c | flat timing of S8's netlists | open until run on a passing build |
+| Hold at FF, 8 ps uncertainty | >= 0 | +5.0 ps (top), +5.2 ps (partition) in sign-off | S8c, b829687 | met |
+| Modes func, pf_off, shift | SIGNOFF PASS | every timing check passes in all modes at both levels; the top's verdict is FAIL on `levels` alone (see above) | S8c, b829687 | open until one clean run |
+| Clock slew and port register skew | <= 60 ps, <= 62.5 ps | top 44.1 ps and 59.4 ps (S8), partition 57.6 ps and 53.3 ps (S7, whose partition databases S8 repeated bit for bit) | S8 and S7 sign-off | met |
+| Throughput | 16 bytes and 1 event per cycle | 16.0 and 1.0 (bench workload) | S8 sign-off bench | met |
 | Verdict latency | <= 19 cycles | 10 (workload), 19 (dense worst case) | bench, 128bf6c | met |
 | Size | about 50,000 instances (estimate) | 97,757 cells at synthesis with `FILTER_COUNT` = 32; the planned size is the synthesized one, by unit in doc/plan.rst section 2 | T3, P3 (59a5169) | planned size |
 | Starting utilization | 52% | 52.6% flat at the floorplan | S7 | met |
-| SLVT share | <= 25% | 0.6% (top), 0.7% (partition) | S7 layout check | met |
-| Signal slew | <= 0.32 ns | top 0.3187 ns, partition 0.316 ns in sign-off; 0.476 ns at 5 partition pins on `scan_in[4:0]` with both netlists timed together | S7 | open across the levels |
-| Static IR drop per rail at 1.25 x the workload | <= 3% | VDD 1.575%, VDD_PF 2.304%, VSS 2.429% (both levels added) | S7 | met |
-| IR drop share of each level | top 2.1%, partition 0.3% | top VDD 1.260%, VSS 1.723%, VDD_PF 1.600%; partition VDD_PF 0.243%, VSS 0.220% | S7 sign-off | met |
-| Every instance in its domain's region and rail | all | all | S7 layout check | met |
-| Coverage, lines and branches | >= 90% | top 99.7% and 99.6%, partition 100% and 100% | S7 sign-off | met |
-| Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 and 18 of 20, partition 29 of 30 and 18 of 20 | S7 sign-off | met |
-| Scan chains | every chain shifts; longest core-clock chain within 5% of the mean | SCAN PASS on S7's netlists (16 chains) | S7 | met |
-| Four-state, VDD_PF off, power sequence, each reset alone | no always-on flop or output unknown, verdicts match | FOUR-STATE PASS on S7's netlists | S7 | met |
-| Hand-off views read back | every view | abstract, parasitics, power intent, writing and the partition's views pass; the top's models miss flat timing by more than 3 ps at 27 of 329 ports (setup) and 31 (hold) in S7; with the scripts of 6dac02d on S7's databases, 5 (setup, `scan_in[15:11]`, up to 5.3 ps) and none (hold) | S7 | open on models |
+| SLVT share | <= 25% | 0.6% (top), 0.7% (partition) | S8 layout check | met |
+| Signal slew | <= 0.32 ns | no pin over the limit in either level's sign-off, and none with both netlists timed together in any mode or corner | S8 sign-off and flat timing | met |
+| Static IR drop per rail at 1.25 x the workload | <= 3% | VDD 1.575%, VDD_PF 2.304%, VSS 2.429% (both levels added) | S7; not run on S8 | met in S7 |
+| IR drop share of each level | top 2.1%, partition 0.3% | top VDD 1.262%, VSS 1.723%, VDD_PF 1.600%; partition VDD_PF 0.243%, VSS 0.220% | S8 sign-off | met |
+| Every instance in its domain's region and rail | all | all | S8 layout check | met |
+| Coverage, lines and branches | >= 90% | top 99.7% and 99.6%, partition 100% and 100% | S8 sign-off | met |
+| Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 and 18 of 20, partition 29 of 30 and 18 of 20 | S8 sign-off | met |
+| Scan chains | every chain shifts; longest core-clock chain within 5% of the mean | SCAN PASS on S8's netlists (16 chains) | S8 | met |
+| Four-state, VDD_PF off, power sequence, each reset alone | no always-on flop or output unknown, verdicts match | FOUR-STATE PASS on S8's netlists | S8 | met |
+| Hand-off views read back | every view | S7: abstract, parasitics, power intent, writing and the partition's views pass; the top's models miss flat timing by more than 3 ps at 27 of 329 ports (setup) and 31 (hold), and with the scripts of 6dac02d on S7's databases at 5 (setup, `scan_in[15:11]`, up to 5.3 ps) and none (hold); not completed on S8 | S7 | open on models |
 
 ## What is closed and what is open
 
@@ -94,29 +96,27 @@ Closed: the specification and review table, the reference model and filter
 compiler, the RTL at size, the bench with eleven runs (each reset alone in
 mid-traffic included), the constraints of every mode, the UPF, the flow of
 both levels from synthesis to GDS in one `make signoff` invocation (S7,
-3 h 16 min), every sign-off check of both levels (S7), setup and hold across
-the levels in flat timing, and the scan shift, region and rail check, four-state
-simulation, drop per rail and power-intent read-back on S7's final
-netlists. CI: `.ci/run` passed (exit status 0) in a clean clone of 037d4c2
-with an empty HOME in 24 minutes; the later commits change documents only.
+3 h 16 min; S8 reached the top's sign-off in 2 h 42 min), the slew at the
+partition's inputs (S8), and the scan shift, region and rail check and
+four-state simulation on S8's final netlists. CI: `.ci/run` passed (exit
+status 0) in a clean clone of 2bdcee4 with an empty HOME in 26 minutes;
+the later commits change the top's final stage (not run by CI) and
+documents.
 
 Open, with figures in [signoff/pending](signoff/pending) where a check
 covers them:
 
-- slew at the partition's scan inputs `scan_in[4:0]` when both netlists
-  are timed together: 5 pins over 0.32 ns, worst 0.476 ns at SS and
-  0.391 ns at FF. The flat timing check reads slew since a4775ec and fails on
-  S7's output (run by hand); S7's own flat timing read setup and hold only
-- the top's Liberty timing models at the same scan inputs
-  `scan_in[15:11]`, 4.8 to 5.3 ps optimistic for setup against flat timing
-  (scripts of 6dac02d on S7's databases). The models are timed through the
-  partition's own timing view, whose clock pin carries 1.1 fF more than the
-  partition's clock net, and whose setup tables end at 320 ps of input
-  transition, short of these inputs' transition in the models' sessions.
-  Flat timing of both netlists, whose setup and hold pass, does not use
-  that view.
-- release 1.0, which waits for a run with both fixed
-
+- flat timing, the drop per rail and the hand-off views on a build with
+  the final-stage swaps (S8's flat timing: setup -15.2 ps at the path that
+  the swaps mend, no slew pin over the limit; the views' models last
+  measured on S7)
+- `make signoff` runs the partition's sign-off beside the top's `gds`,
+  and ORFS merges the partition's GDS again on each request of its
+  `finish` target; a top sign-off can then meet a GDS that the partition's
+  run did not judge (S8b)
+- one `make signoff` from a clean clone of the current flow that passes at
+  both levels with the project's checks, flat timing and the views, and
+  then release 1.0
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is:
