@@ -197,9 +197,10 @@ Partition              SIGNOFF PASS          SIGNOFF PASS, +14.2 /
                                              slew, 53.3 ps port skew
 =====================  ====================  ====================
 
-The top's IR check in S8c read VDD 1.262%, VSS 1.44% and VDD_PF 0%: it ran
-while the partition's run beside it was rewriting the partition's power
-figures, so its drop figures are not used. S8's (VDD 1.262%, VSS 1.723%,
+The top's IR check in S8c read VDD 1.262%, VSS 1.44% and VDD_PF 0% (the
+partition carrying no current), most likely because it ran while the
+partition's run beside it was rewriting the partition's power figures (not
+traced), so its drop figures are not used. S8's (VDD 1.262%, VSS 1.723%,
 VDD_PF 1.600%) stand for the same grid and a design that differs by one
 cell's threshold voltage. A ``signoff run --only ir`` after both runs was
 started at the end of the session and not read.

@@ -50,10 +50,11 @@ SIGNOFF_CORES=4 TOP_SIGNOFF_CORES=11` or its steps:
 
 The top's run read `levels` at its start, while the partition's run,
 started beside it, had not yet judged the partition's GDS; `signoff run
---only levels` after the partition's run passed. For the same reason the
-top's IR check in S8c read the partition's supply current while the
-partition's run was rewriting it (VDD_PF 0%, VSS 1.44%), so S8c's drop
-figures are not used; S8's are (VDD 1.262%, VSS 1.723%, VDD_PF 1.600%).
+--only levels` after the partition's run passed. The top's IR check in
+S8c found no current in the partition (VDD_PF 0%, VSS 1.44%), most likely
+because the partition's run beside it was rewriting its power figures at
+the time (not traced), so S8c's drop figures are not used; S8's are (VDD
+1.262%, VSS 1.723%, VDD_PF 1.600%).
 
 The design is not released. A release needs one `make signoff` from a
 clean clone that passes at both levels with the project's checks and the
