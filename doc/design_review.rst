@@ -88,7 +88,8 @@ built against that partition's views (``runs/s1_t5_signoff.rst``).
        -6.3 ps). Run S8 read setup -15.2 ps at one top input path
        (``s_axis_tdata[73]``), the top's own sign-off miss, which a
        final-stage threshold swap mends in the top's sign-off (+8.7 ps,
-       S8c); flat timing has not been run after the swap
+       S8c); flat timing after the swap, on S8c, is met: setup
+       +8.7 ps, hold +9.2 ps at SS and +5.0 ps at FF
        (``runs/s8_closure_run.rst``)
    * - R7
      - Writing a new key while flow 3 had ``<Envelope>`` open under the old

@@ -694,8 +694,9 @@ A first try extracted the wires inside the final session, which dropped
 the router's minimum-area patches from the final database (run S8b); the
 hook now reads the routed stage's parasitics. With it, both levels passed
 every timing, routing, DRC and LVS check of the sign-off command (run S8c,
-top setup +8.7 ps and hold +5.0 ps); flat timing and the views have not
-been run on that build.
+top setup +8.7 ps and hold +5.0 ps), and flat timing of both netlists
+passed (setup +8.7 ps, hold +5.0 ps at FF, no pin over the slew limit);
+the views have not been run on that build.
 
 Scan uses 16 chains, and no chain crosses a domain or a clock. Synthesis maps
 without SLVT cells, and ``flow/scripts/scan_replace.tcl`` swaps every

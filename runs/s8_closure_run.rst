@@ -205,14 +205,25 @@ VDD_PF 1.600%) stand for the same grid and a design that differs by one
 cell's threshold voltage. A ``signoff run --only ir`` after both runs was
 started at the end of the session and not read.
 
+Flat timing of S8c's netlists (``make flat-timing`` in the same clone,
+after both sign-off runs)::
+
+   PASS   func   SS setup WNS      8.7 ps  TNS         0.0 ps  0 of 37996 endpoints failing  unconstrained 0  unclocked 0  slew pins 0  unannotated 0
+   PASS   func   SS hold  WNS      9.2 ps  TNS         0.0 ps  0 of 37996 endpoints failing  unconstrained 0  unclocked 0  slew pins 0  unannotated 0
+   PASS   func   FF hold  WNS      5.0 ps  TNS         0.0 ps  0 of 37996 endpoints failing  unconstrained 0  unclocked 0  slew pins 0  unannotated 0
+   FLAT-TIMING PASS
+
+with the same figures in pf_off, and shift at +850.8 ps setup, and its
+bad cases failing as they must.
+
 7. Not done
 ===========
 
 - S8, S8b and S8c are not one invocation from a clean clone; a single
   ``make signoff`` of b829687 or later that passes is still needed.
-- The project's checks (flat timing, scan shift, four-state, layout, view
-  slews), the drop per rail and the hand-off views were not run on S8c's
-  databases.
+- The scan shift, four-state, layout and view-slew checks, the drop per
+  rail and the hand-off views were not run on S8c's databases; flat timing
+  was.
 - ``make signoff`` requests the partition's ``finish`` target three times
   (``place gds-automaton``, ``abstract-automaton``, the top's ``gds``), and
   each request merges its GDS again; when the partition's sign-off runs

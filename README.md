@@ -40,8 +40,9 @@ SIGNOFF_CORES=4 TOP_SIGNOFF_CORES=11` or its steps:
   LVS checks failed. It was stopped during its checks.
 - S8c, at b829687, in the same build folder: the top's final stage again
   with the swaps reading the routed stage's parasitics, then the sign-off
-  command at each level. The project's checks and the hand-off views were
-  not run on S8c's databases.
+  command at each level, and the flat timing check of both netlists. The
+  other project checks, the drop per rail and the hand-off views were not
+  run on S8c's databases.
 
 | Level | Sign-off verdict (S8c) | Checks |
 |---|---|---|
@@ -66,13 +67,13 @@ typical-only views, so every figure that times an SRAM is an estimate.
 Both levels meet every timing, electrical, routing, DRC and LVS check of
 the sign-off command on S8c's databases, and the top's `levels` check
 passes when run after the partition's, but S8c is not one clean
-invocation, and flat timing, the drop per rail and the views were not run
-on it, so the design is not signed off.
+invocation, and the drop per rail and the views were not run on it, so
+the design is not signed off. Flat timing of S8c's netlists passes.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Clock, setup at SS 0.63 V 100 C, 5% OCV | 800 MHz, WNS >= 0 | +8.7 ps (top), +14.2 ps (partition) in sign-off; the top read -15.2 ps in S8 before the final-stage swap | S8c, b829687 | met in S8c |
-| Setup and hold across the levels, SS and FF, every mode | >= 0 | setup -15.2 ps at SS (the top's path above, before the swap), hold +9.2 ps at SS and +5.0 ps at FF; not run on S8c | flat timing of S8's netlists | open until run on a passing build |
+| Setup and hold across the levels, SS and FF, every mode | >= 0 | setup +8.7 ps at SS, hold +9.2 ps at SS and +5.0 ps at FF in every mode; no pin over the slew limit (S8 read -15.2 ps setup before the swap) | flat timing of S8c's netlists | met |
 | Hold at FF, 8 ps uncertainty | >= 0 | +5.0 ps (top), +5.2 ps (partition) in sign-off | S8c, b829687 | met |
 | Modes func, pf_off, shift | SIGNOFF PASS | every timing check passes in all modes at both levels; the top's verdict is FAIL on `levels` alone (see above) | S8c, b829687 | open until one clean run |
 | Clock slew and port register skew | <= 60 ps, <= 62.5 ps | top 44.1 ps and 59.4 ps (S8), partition 57.6 ps and 53.3 ps (S7, whose partition databases S8 repeated bit for bit) | S8 and S7 sign-off | met |
@@ -81,7 +82,7 @@ on it, so the design is not signed off.
 | Size | about 50,000 instances (estimate) | 97,757 cells at synthesis with `FILTER_COUNT` = 32; the planned size is the synthesized one, by unit in doc/plan.rst section 2 | T3, P3 (59a5169) | planned size |
 | Starting utilization | 52% | 52.6% flat at the floorplan | S7 | met |
 | SLVT share | <= 25% | 0.6% (top), 0.7% (partition) | S8 layout check | met |
-| Signal slew | <= 0.32 ns | no pin over the limit in either level's sign-off, and none with both netlists timed together in any mode or corner | S8 sign-off and flat timing | met |
+| Signal slew | <= 0.32 ns | no pin over the limit in either level's sign-off, and none with both netlists timed together in any mode or corner | S8c sign-off and flat timing | met |
 | Static IR drop per rail at 1.25 x the workload | <= 3% | VDD 1.575%, VDD_PF 2.304%, VSS 2.429% (both levels added) | S7; not run on S8 | met in S7 |
 | IR drop share of each level | top 2.1%, partition 0.3% | top VDD 1.262%, VSS 1.723%, VDD_PF 1.600%; partition VDD_PF 0.243%, VSS 0.220% | S8 sign-off | met |
 | Every instance in its domain's region and rail | all | all | S8 layout check | met |
@@ -107,10 +108,8 @@ documents.
 Open, with figures in [signoff/pending](signoff/pending) where a check
 covers them:
 
-- flat timing, the drop per rail and the hand-off views on a build with
-  the final-stage swaps (S8's flat timing: setup -15.2 ps at the path that
-  the swaps mend, no slew pin over the limit; the views' models last
-  measured on S7)
+- the drop per rail and the hand-off views on a build with the
+  final-stage swaps (the views' models last measured on S7)
 - `make signoff` runs the partition's sign-off beside the top's `gds`,
   and ORFS merges the partition's GDS again on each request of its
   `finish` target; a top sign-off can then meet a GDS that the partition's
