@@ -99,7 +99,8 @@ compiler, the RTL at size, the bench with eleven runs (each reset alone in
 mid-traffic included), the constraints of every mode, the UPF, the flow of
 both levels from synthesis to GDS in one `make signoff` invocation (S7,
 3 h 16 min; S8 reached the top's sign-off in 2 h 42 min), the slew at the
-partition's inputs (S8), and the scan shift, region and rail check and
+partition's inputs (S8), setup, hold and slew across the levels in flat
+timing (S8c), and the scan shift, region and rail check and
 four-state simulation on S8's final netlists. CI: `.ci/run` passed (exit
 status 0) in a clean clone of 2bdcee4 with an empty HOME in 26 minutes;
 the later commits change the top's final stage (not run by CI) and
