@@ -203,7 +203,7 @@ partition's run beside it was rewriting the partition's power figures (not
 traced), so its drop figures are not used. S8's (VDD 1.262%, VSS 1.723%,
 VDD_PF 1.600%) stand for the same grid and a design that differs by one
 cell's threshold voltage. A ``signoff run --only ir`` after both runs was
-started at the end of the session and not read.
+started at the end of the session and stopped unread.
 
 Flat timing of S8c's netlists (``make flat-timing`` in the same clone,
 after both sign-off runs)::
