@@ -29,15 +29,11 @@ if { !$::env(XFP_FINAL_ECO) } {
 # from the database that the stage then writes: run S8b, which extracted
 # here, lost every patch (21,965 Min_Area markers on M2 in sign-off).
 # Filling adds no signal wire, so these are the wires of 6_1_fill.odb.
-set ::clock_tree_built 1
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
 }
-uplevel #0 [list source $::env(XFP_SDC)]
-foreach port_name $::env(XFP_FREE_PORTS) {
-  unset_case_analysis [get_ports $port_name]
-}
-set_false_path -setup -from [get_ports $::env(XFP_FREE_PORTS)]
+source $::env(XFP_SCRIPTS)/port_budgets.tcl
+port_budgets
 
 proc eco_faster_cell { master } {
   if { ![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt] } {

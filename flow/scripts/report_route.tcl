@@ -37,12 +37,8 @@ if { $stage == "4_cts" } {
   # The routed repair of a level with XFP_ECO_BUDGETS read its port budgets
   # again on the extracted wires (route_eco.tcl), and so does its report
   if { $::env(XFP_ECO_BUDGETS) } {
-    set ::clock_tree_built 1
-    uplevel #0 [list source $::env(XFP_SDC)]
-    foreach port_name $::env(XFP_FREE_PORTS) {
-      unset_case_analysis [get_ports $port_name]
-    }
-    set_false_path -setup -from [get_ports $::env(XFP_FREE_PORTS)]
+    source $::env(XFP_SCRIPTS)/port_budgets.tcl
+    port_budgets
   }
 }
 

@@ -27,14 +27,7 @@ source $::env(XFP_SCRIPTS)/hold_views.tcl
 # the constraints again on its extraction, with the ports that the clock
 # tree stage freed (cts_repair.tcl) freed again. The partition met every
 # sign-off check in run S6 with the budgets of its tree and keeps them.
-proc port_budgets { } {
-  set ::clock_tree_built 1
-  uplevel #0 [list source $::env(XFP_SDC)]
-  foreach port_name $::env(XFP_FREE_PORTS) {
-    unset_case_analysis [get_ports $port_name]
-  }
-  set_false_path -setup -from [get_ports $::env(XFP_FREE_PORTS)]
-}
+source $::env(XFP_SCRIPTS)/port_budgets.tcl
 
 proc extracted_slack { block } {
   set ::xfp_extracted_last 1
