@@ -96,7 +96,10 @@ S8   xfp            2bdcee4   global route  +9.9      0         +4.4       0    
 S8   xfp            2bdcee4   final report  -15.2     -15.2     +5.0       n/a       0       88,391   67.2       432.0 x 108.0
 S8   xfp            2bdcee4   sign-off      -15.2     -15.2     +5.0       n/a       0       88,391   67.2       432.0 x 108.0
 S8   both           2bdcee4   flat timing   -15.2     -15.2     +5.0       n/a       n/a     103,790  n/a        432.0 x 108.0
-S8b  xfp            819a968   sign-off      +8.7      0         +5.0       n/a       0       88,391   67.2       432.0 x 108.0
+S8b  xfp            819a968   sign-off      +8.7      0         +5.0       n/a       33,394  88,391   67.2       432.0 x 108.0
+S8c  xfp_automaton  b829687   sign-off      +14.2     0         +5.2       n/a       0       n/a      n/a        102.6 x 100.4
+S8c  xfp            b829687   sign-off      +8.7      0         +5.0       n/a       0       88,391   67.2       432.0 x 108.0
+S8c  both           b829687   flat timing   +8.7      0         +5.0       n/a       n/a     103,790  n/a        432.0 x 108.0
 ===  =============  ========  ============  ========  ========  =========  ========  ======  =======  =========  =============
 
 Runs P1 to T2 are at ``FILTER_COUNT`` = 64 and the later ones at 32. Hold
@@ -181,7 +184,10 @@ clock tree row is the tree stage's report after its hold repair, which
 left -60.4 ps for the global route's repair to mend. S8 was stopped by
 hand during its view checks, and S8b ran ``make signoff`` again in the same
 clone at 819a968, whose final-stage threshold swaps (``final_eco.tcl``)
-changed one cell; every earlier stage was up to date. A first start at
+changed one cell; every earlier stage was up to date. S8b's DRC column
+counts the judged markers of the DRC deck (the patches lost, section 6 of
+the record). S8c reran, in the same clone at b829687, the top's final stage,
+both levels' sign-off and flat timing. A first start at
 3435e33 (S8a) stopped after 10 minutes writing the placed partition's
 views (``runs/s8_closure_run.rst``).
 
