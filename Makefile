@@ -411,16 +411,25 @@ view-slews: abstract-automaton snapshot
 TOP_SIGNOFF_CORES ?= $(SIGNOFF_CORES)
 
 # The drop per rail adds both levels' sign-off reports, so it runs after both.
+#
+# Once the partition is finished, the top's steps must not ask for its finish
+# again: the flow merges a level's GDS anew on every request of its finish,
+# and the top's levels check needs the partition's run to have judged the
+# very GDS that the top merges. PARTITION_FINISHED=1 keeps the partition's
+# finish as built (make -o) in every step after it.
+PARTITION_FINISHED ?=
+KEEP_PARTITION      = $(if $(PARTITION_FINISHED),-o gds-automaton)
+
 signoff:
 	$(MAKE) --no-print-directory -j 2 place gds-automaton
 	$(MAKE) --no-print-directory ABSTRACT_STAGE=6_final abstract-automaton
-	$(MAKE) --no-print-directory -j 2 -k signoff-automaton top-signoff; status=$$?; \
+	$(MAKE) --no-print-directory -j 2 -k PARTITION_FINISHED=1 signoff-automaton top-signoff; status=$$?; \
 	$(MAKE) --no-print-directory ir-per-rail || status=1; \
 	exit $$status
 
 top-signoff:
-	$(MAKE) --no-print-directory ABSTRACT_STAGE=6_final gds
-	$(MAKE) --no-print-directory -k signoff-top final-checks views
+	$(MAKE) --no-print-directory $(KEEP_PARTITION) ABSTRACT_STAGE=6_final gds
+	$(MAKE) --no-print-directory -k $(KEEP_PARTITION) signoff-top final-checks views
 
 signoff-automaton:
 	signoff run signoff/xfp_automaton.toml --record -j $(SIGNOFF_CORES)
@@ -429,7 +438,7 @@ signoff-top:
 	signoff run signoff/xfp.toml --record -j $(TOP_SIGNOFF_CORES)
 
 final-checks:
-	$(MAKE) --no-print-directory -k -o gds ABSTRACT_STAGE=6_final CHECK_STAGE=6_final \
+	$(MAKE) --no-print-directory -k -o gds $(KEEP_PARTITION) ABSTRACT_STAGE=6_final CHECK_STAGE=6_final \
 	  scan-shift four-state layout-check flat-timing view-slews
 
 # Regions, rails and SLVT share of the final databases, and flat utilization
