@@ -154,6 +154,33 @@ set_input_transition 0 $inputs
 set_input_transition 0 $clock_port
 
 # ----------------------------------------------------------------------------
+# Input capacitance ranges
+# ----------------------------------------------------------------------------
+# write_timing_model gives each input pin one capacitance, its net's
+# largest. The cells' inputs carry a range, whose low end the timer takes on
+# early paths, so with the view the top's capture clock reached the clk pin
+# 4.0 ps later than in flat timing on S8's databases (two BUFx24 inputs of
+# 1.68 to 2.27 fF on the net), and the top's models read scan_in[15:11] up
+# to 5.2 ps optimistic. Each input pin gets its net's range instead.
+set ranges  $views/$::env(DESIGN_NAME)_${corner}_capacitance.txt
+set channel [open $ranges w]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getSigType] in { POWER GROUND } || ($net eq "NULL" && [$bterm getIoType] eq "INPUT") } {
+    puts $channel "[$bterm getName] none"
+    continue
+  }
+  if { [$bterm getIoType] ne "INPUT" } {
+    continue
+  }
+  set timed [sta::find_net [$net getName]]
+  set low   [sta::capacitance_sta_ui [$timed capacitance [sta::cmd_scene] min]]
+  set high  [sta::capacitance_sta_ui [$timed capacitance [sta::cmd_scene] max]]
+  puts $channel "[$bterm getName] [format %.4f $low] [format %.4f $high]"
+}
+close $channel
+
+# ----------------------------------------------------------------------------
 # Derated checks
 # ----------------------------------------------------------------------------
 # write_timing_model sets the derates aside, and the top's set_timing_derate
@@ -212,7 +239,7 @@ set_input_transition 0 $inputs
 set_input_transition 0 $clock_port
 
 exec python3 $::env(XFP_SCRIPTS)/slew_tables.py $view {*}$written --clock-views {*}$clocked \
-  --checks $views/$::env(DESIGN_NAME)_${corner}_checks.txt --limits $limits >@ stdout
+  --checks $views/$::env(DESIGN_NAME)_${corner}_checks.txt --limits $limits --capacitance $ranges >@ stdout
 foreach part [concat $written [lrange $clocked 1 end]] {
   file delete [lindex [split $part =] 1]
 }

@@ -13,10 +13,11 @@ TABLE  = re.compile(r'(cell_rise|rise_transition|cell_fall|fall_transition)\((\w
                     r'\s*index_1\("([^"]*)"\);\n\s*values\("([^"]*)"\);\n\s*\}')
 CHECKS = ("setup_rising", "hold_rising")
 DIRECTION   = re.compile(r"      direction : (\w+);\n")
-CAPACITANCE = re.compile(r"(?:      \w+ : [^;{}\n]*;\n)*?      capacitance : [^;\n]*;\n")
+CAPACITANCE = re.compile(r"(?:      \w+ : [^;{}\n]*;\n)*?      capacitance : ([^;\n]*);\n")
 
 # Rounding of write_timing_model's values against the timed ones
 ROUNDING_PS = 0.01
+ROUNDING_FF = 0.0002
 
 # A clock-to-output arc follows the inputs' transition only where a gate
 # merges its slews, which moved one by 0.05 ps at SS on run S3's database
@@ -193,12 +194,40 @@ def read_limits(path):
     return limits
 
 
-def with_limits(text, limits, path):
-    # A max_transition after the capacitance of every input pin
+def read_ranges(path):
+    # Input pin -> (low, high) capacitance in fF, None for a pin without one
+    ranges = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            try:
+                if fields[1:] == ["none"]:
+                    value = None
+                else:
+                    low, high = float(fields[1]), float(fields[2])
+                    if len(fields) != 3 or not 0 <= low <= high < 1000:
+                        raise ValueError
+                    value = (low, high)
+            except (IndexError, ValueError):
+                sys.exit(f"{path}:{number}: expected an input pin and its low and high capacitance in fF "
+                         f"or 'none', got '{line.strip()}'")
+            if fields[0] in ranges:
+                sys.exit(f"{path}:{number}: {fields[0]} given twice")
+            ranges[fields[0]] = value
+    if not ranges:
+        sys.exit(f"{path}: no capacitance")
+    return ranges
+
+
+def with_limits(text, limits, ranges, path):
+    # A max_transition and the capacitance range after the capacitance of
+    # every input pin, whose written value must be the range's high end
     pieces = []
     position = 0
     left = dict(limits)
+    left_ranges = dict(ranges)
     limited = 0
+    ranged = 0
     for pin in PIN.finditer(text):
         end = text.find("\n    }\n", pin.end())
         direction = DIRECTION.match(text, pin.end())
@@ -211,17 +240,32 @@ def with_limits(text, limits, path):
             sys.exit(f"{path}: input pin {pin.group(1)} has no capacitance at its head")
         if pin.group(1) not in left:
             sys.exit(f"{path}: input pin {pin.group(1)} has no limit")
+        if pin.group(1) not in left_ranges:
+            sys.exit(f"{path}: input pin {pin.group(1)} has no capacitance range")
         limit = left.pop(pin.group(1))
-        if limit is None:
-            continue
-        limited += 1
+        pin_range = left_ranges.pop(pin.group(1))
+        added = ""
+        if limit is not None:
+            limited += 1
+            added += f"      max_transition : {limit:.1f};\n"
+        if pin_range is not None:
+            low, high = pin_range
+            if abs(float(head.group(1)) - high) > ROUNDING_FF:
+                sys.exit(f"{path}: input pin {pin.group(1)} has {head.group(1)} fF, its net {high:.4f} fF "
+                         f"at the high end")
+            ranged += 1
+            for edge in ("rise", "fall"):
+                added += f"      {edge}_capacitance_range ({low:.4f}, {high:.4f});\n"
         pieces.append(text[position:head.end()])
-        pieces.append(f"      max_transition : {limit:.1f};\n")
+        pieces.append(added)
         position = head.end()
     if left:
         sys.exit(f"{path}: {len(left)} limits name no input pin of the view, first {sorted(left)[0]}")
+    if left_ranges:
+        sys.exit(f"{path}: {len(left_ranges)} capacitance ranges name no input pin of the view, "
+                 f"first {sorted(left_ranges)[0]}")
     pieces.append(text[position:])
-    return "".join(pieces), limited
+    return "".join(pieces), limited, ranged
 
 
 def new_templates(transitions, clocks, templates):
@@ -269,6 +313,8 @@ def main():
                              "clock transition, value")
     parser.add_argument("--limits", required=True,
                         help="max_transition of each input pin: pin and limit in ps, or 'none'")
+    parser.add_argument("--capacitance", required=True,
+                        help="capacitance range of each input pin: pin, low and high in fF, or 'none'")
     args = parser.parse_args()
 
     points = sweep(args.views, "input transitions")
@@ -336,7 +382,8 @@ def main():
     if anchor < 0:
         sys.exit(f"{points[0][1]}: no cell group")
     text = text[:anchor] + new_templates(transitions, clocks, templates) + text[anchor:]
-    text, limited = with_limits(text, read_limits(args.limits), args.limits)
+    text, limited, ranged = with_limits(text, read_limits(args.limits), read_ranges(args.capacitance),
+                                        args.limits)
 
     with open(args.output, "w") as handle:
         handle.write(text)
@@ -344,7 +391,7 @@ def main():
           f"{len(transitions)} input and {len(clocks)} clock transitions, {replaced['combinational']} "
           f"combinational arcs over the input transition and {replaced['rising_edge']} clock-to-output "
           f"arcs over the clock transition")
-    print(f"{args.output}: max_transition on {limited} input pins")
+    print(f"{args.output}: max_transition on {limited} input pins, capacitance ranges on {ranged}")
     for check, differences in sorted(added.items(), reverse=True):
         print(f"{args.output}: derates add {min(differences):.2f} to {max(differences):.2f} ps "
               f"to the {check} values")
