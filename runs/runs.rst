@@ -235,6 +235,8 @@ views (``runs/s8_closure_run.rst``).
 * ``runs/s8_closure_run.rst``: the partition's views with input slew
   limits, the top's last routed-repair miss and the final-stage threshold
   swaps that mend it.
+* ``runs/t17_view_capacitance.rst``: the capacitance range of each input
+  pin of the partition's views, and the top's models on S8c's databases.
 * ``runs/t11_clock_branches.rst``: the top's branch clock buffers and port
   register skew, the channel ends of the top's grid, the partition's leaf
   size and slew drivers, and the stopped run S4.
