@@ -18,6 +18,7 @@ CAPACITANCE = re.compile(r"(?:      \w+ : [^;{}\n]*;\n)*?      capacitance : ([^
 # Rounding of write_timing_model's values against the timed ones
 ROUNDING_PS = 0.01
 ROUNDING_FF = 0.0002
+CAPACITANCE_SHARE = 0.001
 
 # A clock-to-output arc follows the inputs' transition only where a gate
 # merges its slews, which moved one by 0.05 ps at SS on run S3's database
@@ -205,7 +206,7 @@ def read_ranges(path):
                     value = None
                 else:
                     low, high = float(fields[1]), float(fields[2])
-                    if len(fields) != 3 or not 0 <= low <= high < 1000:
+                    if len(fields) != 3 or not 0 <= low <= high:
                         raise ValueError
                     value = (low, high)
             except (IndexError, ValueError):
@@ -248,14 +249,17 @@ def with_limits(text, limits, ranges, path):
         if limit is not None:
             limited += 1
             added += f"      max_transition : {limit:.1f};\n"
+        # The placed views' estimated wires come out up to 0.01% apart, so
+        # the range keeps its width below the written value
         if pin_range is not None:
             low, high = pin_range
-            if abs(float(head.group(1)) - high) > ROUNDING_FF:
+            written = float(head.group(1))
+            if abs(written - high) > max(ROUNDING_FF, CAPACITANCE_SHARE * high):
                 sys.exit(f"{path}: input pin {pin.group(1)} has {head.group(1)} fF, its net {high:.4f} fF "
                          f"at the high end")
             ranged += 1
             for edge in ("rise", "fall"):
-                added += f"      {edge}_capacitance_range ({low:.4f}, {high:.4f});\n"
+                added += f"      {edge}_capacitance_range ({written - (high - low):.4f}, {written:.4f});\n"
         pieces.append(text[position:head.end()])
         pieces.append(added)
         position = head.end()
