@@ -403,14 +403,17 @@ view-slews: abstract-automaton snapshot
 # the sign-off command at each level and the project's own checks on the
 # final databases. A failing step does not stop the others, so that one run
 # shows every miss.
-.PHONY: signoff top-signoff signoff-automaton signoff-top final-checks
+.PHONY: signoff top-signoff signoff-automaton signoff-top final-checks database-checks output-checks
 
 # The top reads the partition's views, not its sign-off results, so the
 # partition's sign-off runs beside the top's build, and a failing partition
 # does not stop the top under make -k.
 TOP_SIGNOFF_CORES ?= $(SIGNOFF_CORES)
 
-# The drop per rail adds both levels' sign-off reports, so it runs after both.
+# The project's checks of the final databases run beside the top's sign-off.
+# Flat timing, the views and the drop per rail read the netlists, parasitics
+# and reports that the sign-off command writes at each level, so they run
+# once both levels' runs have ended.
 #
 # Once the partition is finished, the top's steps must not ask for its finish
 # again: the flow merges a level's GDS anew on every request of its finish,
@@ -419,17 +422,20 @@ TOP_SIGNOFF_CORES ?= $(SIGNOFF_CORES)
 # finish as built (make -o) in every step after it.
 PARTITION_FINISHED ?=
 KEEP_PARTITION      = $(if $(PARTITION_FINISHED),-o gds-automaton)
+DATABASE_CHECKS     = scan-shift four-state layout-check view-slews
+OUTPUT_CHECKS       = flat-timing
+FINAL_CHECK_FLAGS   = --no-print-directory -k -o gds $(KEEP_PARTITION) ABSTRACT_STAGE=6_final CHECK_STAGE=6_final
 
 signoff:
 	$(MAKE) --no-print-directory -j 2 place gds-automaton
 	$(MAKE) --no-print-directory ABSTRACT_STAGE=6_final abstract-automaton
 	$(MAKE) --no-print-directory -j 2 -k PARTITION_FINISHED=1 signoff-automaton top-signoff; status=$$?; \
-	$(MAKE) --no-print-directory ir-per-rail || status=1; \
+	$(MAKE) --no-print-directory -k PARTITION_FINISHED=1 output-checks views ir-per-rail || status=1; \
 	exit $$status
 
 top-signoff:
 	$(MAKE) --no-print-directory $(KEEP_PARTITION) ABSTRACT_STAGE=6_final gds
-	$(MAKE) --no-print-directory -k $(KEEP_PARTITION) signoff-top final-checks views
+	$(MAKE) --no-print-directory -k $(KEEP_PARTITION) signoff-top database-checks
 
 signoff-automaton:
 	signoff run signoff/xfp_automaton.toml --record -j $(SIGNOFF_CORES)
@@ -438,8 +444,13 @@ signoff-top:
 	signoff run signoff/xfp.toml --record -j $(TOP_SIGNOFF_CORES)
 
 final-checks:
-	$(MAKE) --no-print-directory -k -o gds $(KEEP_PARTITION) ABSTRACT_STAGE=6_final CHECK_STAGE=6_final \
-	  scan-shift four-state layout-check flat-timing view-slews
+	$(MAKE) $(FINAL_CHECK_FLAGS) $(DATABASE_CHECKS) $(OUTPUT_CHECKS)
+
+database-checks:
+	$(MAKE) $(FINAL_CHECK_FLAGS) $(DATABASE_CHECKS)
+
+output-checks:
+	$(MAKE) $(FINAL_CHECK_FLAGS) $(OUTPUT_CHECKS)
 
 # Regions, rails and SLVT share of the final databases, and flat utilization
 # at placement and at the end. The planted faults must give four misses.
