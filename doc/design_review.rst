@@ -82,15 +82,10 @@ built against that partition's views (``runs/s1_t5_signoff.rst``).
      - ``+test=filters``, with a sibling after a pop on one flow at four
        levels. The loop crosses the boundary of the levels, which flat timing
        of both final netlists covers (``scripts/flat_timing.py``, setup and
-       hold at SS and FF in every mode). On run S7 it is met: setup
-       +10.4 ps and hold +19.5 ps at SS, hold +3.9 ps at FF
-       (``runs/s7_closure_run.rst``, section 4; S3 had -14.9, -4.1 and
-       -6.3 ps). Run S8 read setup -15.2 ps at one top input path
-       (``s_axis_tdata[73]``), the top's own sign-off miss, which a
-       final-stage threshold swap mends in the top's sign-off (+8.7 ps,
-       S8c); flat timing after the swap, on S8c, is met: setup
-       +8.7 ps, hold +9.2 ps at SS and +5.0 ps at FF
-       (``runs/s8_closure_run.rst``)
+       hold at SS and FF in every mode). On run S9 it is met: setup
+       +8.7 ps, hold +9.2 ps at SS and +5.0 ps at FF, no pin over the slew
+       limit (``runs/s9_closure_run.rst``; S3 had -14.9, -4.1 and
+       -6.3 ps)
    * - R7
      - Writing a new key while flow 3 had ``<Envelope>`` open under the old
        one made ``</Envelope>`` hash under the new key, and a well-formed
@@ -175,9 +170,9 @@ built against that partition's views (``runs/s1_t5_signoff.rst``).
        under the bumps, the drop came from spreading current sideways, so M8
        and M9 carry strap pairs at 10 and 8 um (plan, section 7.4).
      - ``signoff`` IR at both levels and ``scripts/ir_per_rail.py``, last
-       run on run S7 (``runs/s7_closure_run.rst``). Per rail it is met:
-       VDD 1.575%, VDD_PF 2.304% and VSS 2.429% at 1.25 times the workload.
-       Each level meets its share: the top VDD 1.260%, VSS 1.723% and
+       run on run S9 (``runs/s9_closure_run.rst``). Per rail it is met:
+       VDD 1.577%, VDD_PF 2.304% and VSS 2.429% at 1.25 times the workload.
+       Each level meets its share: the top VDD 1.262%, VSS 1.723% and
        VDD_PF 1.600%, the partition VDD_PF 0.243% and VSS 0.220%
    * - C1
      - Pacing on raw ``>`` bytes stalled legal input. Beats that each held

@@ -215,9 +215,9 @@ would time the path inside the block: late data and early clock for setup,
 early data and late clock for hold. The derates are 0.95 and 1.05 on cells
 and nets and 0.90 and 1.10 on the SRAMs. The partition's checks enter
 through its own timing view, whose check values already carry its derates.
-In ``make views`` on run S5's databases with the partition's table views,
-the derates added 8.3 to 68.4 ps to the setup values and 9.1 to 51.2 ps to
-the hold values at SS, and 5.7 to 37.2 ps and 6.3 to 31.6 ps at FF. The
+In ``make views`` on run S9's databases the derates added 9.0 to 61.7 ps
+to the setup values and 10.3 to 50.0 ps to the hold values at SS, and 6.3
+to 36.5 ps and 7.3 to 31.9 ps at FF. The
 values are timed in ``scripts/views/view_model.tcl`` and written into the
 model by ``scripts/views/derated_checks.py``, which first requires the
 underated values to equal those of ``write_timing_model`` within 0.01 ps.
@@ -272,36 +272,38 @@ each output table over load between its points and one check value for each
 input. Note that the 5 fF of the check is one of the tables' points. In run S2 these leave at most 1.5 ps at every port outside
 the scan chains through the partition whose route is below 10 fF.
 
-6.4 Results of run S5
+6.4 Results of run S9
 ---------------------
 
-``make views`` ran on the final databases and sign-off outputs of run S5.
-Every view was written, and the results of the checks are given below.
+``make signoff`` ran ``make views`` on the final databases and sign-off
+outputs of run S9 (``runs/s9_closure_run.rst``). Every view was written,
+and the results of the checks are given below.
 
 ===============  ======  ===============================================================
 Check            Result  Figures
 ===============  ======  ===============================================================
 LEF, GDS         pass    408 signal pins (north M5 155, south M5 133, west M4 120), no
                          metal outside the obstructions, the partition merged unchanged
-Netlist, SPEF,   pass    no unannotated driver, every constraint read; top setup at SS
-SDC                      +5.4 ps in ``func`` and ``pf_off``, hold at FF +4.7 ps
-Liberty          fail    ports within 3 ps of flat timing: 312 of 329 at SS (setup) and
-                         295 at FF (hold) in ``func``, 312 and 295 of 324 in ``pf_off``
+Netlist, SPEF,   pass    no unannotated driver, every constraint read in every mode at
+SDC                      SS and FF
+Liberty          fail    ports within 3 ps of flat timing: 324 of 329 at SS (setup) and
+                         329 of 329 at FF (hold) in ``func``, 319 and 324 of 324 in
+                         ``pf_off``
 UPF              pass    every supply pin on its domain's primary supply, and the
                          PD_PF outputs load only their clamps
 ===============  ======  ===============================================================
 
-The model misses have two causes. Chains 11 to 15 run into and out of the
-partition, whose timing view keeps one check value for each input pin,
-taken with no input slew, while flat timing sees the slew of the route to
-the pin, so at ``scan_in[11]`` the model differs from flat timing by 101.8 ps
-in setup and 57.1 ps in hold (run S5). The partition's views are now
-written as tables over the input and clock transition, which has not yet
-been through a full run. The outputs of the register port
-sit behind long routes, which each output table lumps into one pin
-capacitance. Every miss is one of ``reg_rdata``, ``scan_in[15:11]`` and
-``scan_out[15:11]``. These ports must be timed from the netlists and their
-SPEF at the chip level.
+The five misses are ``scan_in[15:11]``, whose chains run into the
+partition, at +5.10 to +5.19 ps (the model later than flat timing by that
+much). The partition's view gave its clock pin the high end of its net's
+capacitance, and the top's capture clock, an early path, reached the pin
+about 4 ps later than in flat timing. The views now carry each input pin's
+range. On S8c's databases, whose top is the same as S9's to the
+picosecond, the models then met all 329 ports at SS and at FF, the worst at
+``scan_in[15]`` (+2.41 ps setup, -1.61 ps hold), which is the clock gate's
+delay into the partition's clock wire, seen lumped in the view
+(``runs/t17_view_capacitance.rst``). No full run has been made with the
+ranges yet.
 
 7. Floorplan neighbours
 =======================

@@ -698,6 +698,20 @@ top setup +8.7 ps and hold +5.0 ps), and flat timing of both netlists
 passed (setup +8.7 ps, hold +5.0 ps at FF, no pin over the slew limit);
 the views have not been run on that build.
 
+The ninth ``make signoff`` (run S9, ``runs/s9_closure_run.rst``) ran from a
+clean clone as one invocation in 3 h 19 min and ended SIGNOFF PASS at both
+levels, ``levels`` included, because the top's steps no longer ask for the
+partition's finish, whose GDS the flow merges anew on each request. The
+project's scan, four-state, layout, flat timing and view slew checks
+passed, and the drop per rail is at most 2.429% (VSS). The top's timing
+models missed flat timing by up to 5.19 ps at ``scan_in[15:11]``. The
+partition's view gave its ``clk`` pin one capacitance, the net's high end
+(14.41 fF), where the two BUFx24 inputs on the net range from 1.68 to
+2.27 fF; on the capture clock's early path the top then read the clock gate
+4 ps slower than flat timing. The views now give every input pin its net's
+range (13.23 to 14.41 fF on ``clk``), and on S8c's databases the models met
+every port within 2.41 ps (trial T17, ``runs/t17_view_capacitance.rst``).
+
 Scan uses 16 chains, and no chain crosses a domain or a clock. Synthesis maps
 without SLVT cells, and ``flow/scripts/scan_replace.tcl`` swaps every
 flip-flop for the ``SDFH`` scan flip-flop of the same drive. The longest

@@ -100,6 +100,12 @@ S8b  xfp            819a968   sign-off      +8.7      0         +5.0       n/a  
 S8c  xfp_automaton  b829687   sign-off      +14.2     0         +5.2       n/a       0       n/a      n/a        102.6 x 100.4
 S8c  xfp            b829687   sign-off      +8.7      0         +5.0       n/a       0       88,391   67.2       432.0 x 108.0
 S8c  both           b829687   flat timing   +8.7      0         +5.0       n/a       n/a     103,790  n/a        432.0 x 108.0
+S9   xfp_automaton  4c5aee2   sign-off      +14.2     0         +5.2       n/a       0       15,386   58.3       102.6 x 100.4
+S9   xfp            4c5aee2   clock tree    +10.4     0         -60.4      n/a       n/a     87,219   n/a        432.0 x 108.0
+S9   xfp            4c5aee2   global route  +9.9      0         +4.4       0         n/a     88,147   67.1       432.0 x 108.0
+S9   xfp            4c5aee2   final report  +8.7      0         +5.0       n/a       0       88,391   67.2       432.0 x 108.0
+S9   xfp            4c5aee2   sign-off      +8.7      0         +5.0       n/a       0       88,391   67.2       432.0 x 108.0
+S9   both           4c5aee2   flat timing   +8.7      0         +5.0       n/a       n/a     103,790  n/a        432.0 x 108.0
 ===  =============  ========  ============  ========  ========  =========  ========  ======  =======  =========  =============
 
 Runs P1 to T2 are at ``FILTER_COUNT`` = 64 and the later ones at 32. Hold
@@ -191,6 +197,11 @@ both levels' sign-off and flat timing. A first start at
 3435e33 (S8a) stopped after 10 minutes writing the placed partition's
 views (``runs/s8_closure_run.rst``).
 
+S9 is ``make signoff`` from a clean clone of 4c5aee2 in one invocation,
+its partition bit-identical to S8's; its rows are read as S8's, and its
+final report row is the flow's own after the final-stage swap
+(``runs/s9_closure_run.rst``).
+
 2. Records
 ==========
 
@@ -235,6 +246,9 @@ views (``runs/s8_closure_run.rst``).
 * ``runs/s8_closure_run.rst``: the partition's views with input slew
   limits, the top's last routed-repair miss and the final-stage threshold
   swaps that mend it.
+* ``runs/s9_closure_run.rst``: ``make signoff`` in one invocation that
+  ended SIGNOFF PASS at both levels with the project's checks, and the
+  top's timing models that missed.
 * ``runs/t17_view_capacitance.rst``: the capacitance range of each input
   pin of the partition's views, and the top's models on S8c's databases.
 * ``runs/t11_clock_branches.rst``: the top's branch clock buffers and port
