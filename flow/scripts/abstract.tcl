@@ -159,7 +159,7 @@ set_input_transition 0 $clock_port
 # write_timing_model gives each input pin one capacitance, its net's
 # largest. The cells' inputs carry a range, whose low end the timer takes on
 # early paths, so with the view the top's capture clock reached the clk pin
-# 4.0 ps later than in flat timing on S8's databases (two BUFx24 inputs of
+# 4.0 ps later than in flat timing on S8c's databases (two BUFx24 inputs of
 # 1.68 to 2.27 fF on the net), and the top's models read scan_in[15:11] up
 # to 5.2 ps optimistic. Each input pin gets its net's range instead.
 set ranges  $views/$::env(DESIGN_NAME)_${corner}_capacitance.txt

@@ -16,8 +16,8 @@ DIRECTION   = re.compile(r"      direction : (\w+);\n")
 CAPACITANCE = re.compile(r"(?:      \w+ : [^;{}\n]*;\n)*?      capacitance : ([^;\n]*);\n")
 
 # Rounding of write_timing_model's values against the timed ones
-ROUNDING_PS = 0.01
-ROUNDING_FF = 0.0002
+ROUNDING_PS       = 0.01
+ROUNDING_FF       = 0.0002
 CAPACITANCE_SHARE = 0.001
 
 # A clock-to-output arc follows the inputs' transition only where a gate
@@ -222,7 +222,7 @@ def read_ranges(path):
 
 def with_limits(text, limits, ranges, path):
     # A max_transition and the capacitance range after the capacitance of
-    # every input pin, whose written value must be the range's high end
+    # every input pin, whose written value must match the range's high end
     pieces = []
     position = 0
     left = dict(limits)
