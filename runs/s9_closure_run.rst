@@ -152,6 +152,20 @@ every port (worst +2.41 ps). No full run has been made with them.
 - S9 was not repeated, and the release was not made from it: its views
   miss, and the fix of section 5 changes the partition's views and so the
   top's build.
-- A run at c02b8f4 (S10) was started at 07:22, after S9, to see the top's
-  stages with the new views, and ends with the session unless it reaches
-  its end before.
+- A run at c02b8f4 (S10, ``make signoff`` with the same settings from a
+  clean clone) was started after S9 to see the top's stages with the new
+  views. It cannot end within the session and is not a release run. Its
+  readings so far:
+
+  ==========================================  ====================  ====================
+  Reading                                     S9                    S10
+  ==========================================  ====================  ====================
+  Partition sign-off                          SIGNOFF PASS          SIGNOFF PASS, the
+                                                                    same figures
+  Top clock tree, setup / hold after repair   +10.4 / -60.4 ps      +10.4 / -60.4 ps
+  Top global route, setup / hold              +9.9 / +4.4 ps        +8.6 / +4.9 ps
+  Top cells after global route                88,147                88,118
+  ==========================================  ====================  ====================
+
+  S10's partition has the same netlist, figures and sign-off as S9's, but
+  its routed database differs from S9's in its bytes (not traced).
