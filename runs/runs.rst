@@ -109,6 +109,7 @@ S9   both           4c5aee2   flat timing   +8.7      0         +5.0       n/a  
 S10  xfp_automaton  c02b8f4   sign-off      +14.2     0         +5.2       n/a       0       15,386   58.3       102.6 x 100.4
 S10  xfp            c02b8f4   clock tree    +10.4     0         -60.4      n/a       n/a     87,223   n/a        432.0 x 108.0
 S10  xfp            c02b8f4   global route  +8.6      0         +4.9       0         n/a     88,118   67.1       432.0 x 108.0
+S10  xfp            c02b8f4   routing       -7.2      n/a       -14.1      n/a       n/a     n/a      n/a        432.0 x 108.0
 ===  =============  ========  ============  ========  ========  =========  ========  ======  =======  =========  =============
 
 Runs P1 to T2 are at ``FILTER_COUNT`` = 64 and the later ones at 32. Hold
@@ -205,8 +206,9 @@ its partition bit-identical to S8's; its rows are read as S8's, and its
 final report row is the flow's own after the final-stage swap
 (``runs/s9_closure_run.rst``). S10 is ``make signoff`` from a clean clone
 of c02b8f4, with the capacitance ranges in the partition's views, started
-after S9; its rows are those read before the session ended (section 6 of
-the S9 record).
+after S9; its rows are those read before the session ended, the routing
+row the routed repair's reading before its first round (section 6 of the
+S9 record).
 
 2. Records
 ==========

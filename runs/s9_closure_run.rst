@@ -165,6 +165,8 @@ every port (worst +2.41 ps). No full run has been made with them.
   Top clock tree, setup / hold after repair   +10.4 / -60.4 ps      +10.4 / -60.4 ps
   Top global route, setup / hold              +9.9 / +4.4 ps        +8.6 / +4.9 ps
   Top cells after global route                88,147                88,118
+  Top routed repair, round 1 reading          -19.4 / -17.1 ps, 61  -7.2 / -14.1 ps, 30
+                                              slew pins             slew pins
   ==========================================  ====================  ====================
 
   S10's partition has the same netlist, figures and sign-off as S9's, but
