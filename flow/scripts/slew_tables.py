@@ -174,50 +174,37 @@ def merged_delays(key, bodies, points, suffix, templates, path):
     return body, rows
 
 
-def read_limits(path):
-    # Input pin -> max_transition in ps, None for a pin without one
-    limits = {}
+def read_pin_values(path, parse, expected, what):
+    # Input pin -> value from parse(fields), None for a pin given 'none'
+    values = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
             try:
-                pin, limit = fields[0], None if fields[1:] == ["none"] else float(fields[1])
-                if len(fields) != 2 or not (limit is None or 0 < limit <= 1000):
-                    raise ValueError
+                pin, value = fields[0], None if fields[1:] == ["none"] else parse(fields)
             except (IndexError, ValueError):
-                sys.exit(f"{path}:{number}: expected an input pin and a limit in ps or 'none', "
-                     f"got '{line.strip()}'")
-            if pin in limits:
+                sys.exit(f"{path}:{number}: expected an input pin and {expected} or 'none', "
+                         f"got '{line.strip()}'")
+            if pin in values:
                 sys.exit(f"{path}:{number}: {pin} given twice")
-            limits[pin] = limit
-    if not limits:
-        sys.exit(f"{path}: no limits")
-    return limits
+            values[pin] = value
+    if not values:
+        sys.exit(f"{path}: no {what}")
+    return values
 
 
-def read_ranges(path):
-    # Input pin -> (low, high) capacitance in fF, None for a pin without one
-    ranges = {}
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            fields = line.split()
-            try:
-                if fields[1:] == ["none"]:
-                    value = None
-                else:
-                    low, high = float(fields[1]), float(fields[2])
-                    if len(fields) != 3 or not 0 <= low <= high:
-                        raise ValueError
-                    value = (low, high)
-            except (IndexError, ValueError):
-                sys.exit(f"{path}:{number}: expected an input pin and its low and high capacitance in fF "
-                         f"or 'none', got '{line.strip()}'")
-            if fields[0] in ranges:
-                sys.exit(f"{path}:{number}: {fields[0]} given twice")
-            ranges[fields[0]] = value
-    if not ranges:
-        sys.exit(f"{path}: no capacitance")
-    return ranges
+def limit_in_ps(fields):
+    limit = float(fields[1])
+    if len(fields) != 2 or not 0 < limit <= 1000:
+        raise ValueError
+    return limit
+
+
+def range_in_ff(fields):
+    low, high = float(fields[1]), float(fields[2])
+    if len(fields) != 3 or not 0 <= low <= high:
+        raise ValueError
+    return low, high
 
 
 def with_limits(text, limits, ranges, path):
@@ -386,8 +373,9 @@ def main():
     if anchor < 0:
         sys.exit(f"{points[0][1]}: no cell group")
     text = text[:anchor] + new_templates(transitions, clocks, templates) + text[anchor:]
-    text, limited, ranged = with_limits(text, read_limits(args.limits), read_ranges(args.capacitance),
-                                        args.limits)
+    limits = read_pin_values(args.limits, limit_in_ps, "a limit in ps", "limits")
+    ranges = read_pin_values(args.capacitance, range_in_ff, "its low and high capacitance in fF", "capacitance")
+    text, limited, ranged = with_limits(text, limits, ranges, args.limits)
 
     with open(args.output, "w") as handle:
         handle.write(text)
