@@ -93,7 +93,7 @@ covers them:
   both levels with the project's checks and the views, then release 1.0
 
 CI: `.ci/run` passed (exit status 0) in clean clones with an empty HOME
-of 4c5aee2 (25 minutes), c02b8f4 and d8a39ff (17 minutes each); the CI
+of 4c5aee2 (25 minutes), c02b8f4, d8a39ff and 418d284 (17 to 19 minutes); the CI
 of 9023207 stopped in the placed partition's views (mended in c02b8f4).
 
 ## Building and testing
