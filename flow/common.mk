@@ -155,16 +155,23 @@ export XFP_ECO_HOLD_MARGIN   = $(HOLD_SLACK_MARGIN)
 export XFP_ECO_BUDGETS       ?= 0
 export XFP_ECO_BARRED        ?= 0
 
+# Register clock pins over this slew (ps) on the routed repair's extraction
+# get a clock buffer of their own (route_eco.tcl); 0 leaves them
+export XFP_ECO_CLOCK_SLEW_PS ?= 0
+export XFP_ECO_CLOCK_BUFFER  ?= BUFx4_ASAP7_75t_L
+
 # ----------------------------------------------------------------------------
 # Later stages
 # ----------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL = $(XFP_SCRIPTS)/layer_rc.tcl
 
-# Threshold-voltage swaps on the routed wires for the last setup misses
-# (final_eco.tcl), which the top sets as its final stage's hook
+# Threshold-voltage swaps on the routed wires for the last setup misses and
+# the port register skew (final_eco.tcl), which the top sets as its final
+# stage's hook
 export XFP_FINAL_ECO          ?= 0
 export XFP_FINAL_ECO_SETUP_PS ?= 5
 export XFP_FINAL_ECO_SWAPS    ?= 20
+export XFP_FINAL_ECO_SKEW_PS  ?= 55
 
 # ----------------------------------------------------------------------------
 # Stage inputs

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# final_eco.tcl: threshold-voltage swaps for the last setup misses
+# final_eco.tcl: threshold-voltage swaps for setup and port skew
 # ----------------------------------------------------------------------------
 # The final stage's hook (PRE_FINAL_REPORT_TCL), run on the filled, routed
 # database before the stage writes 6_final.odb. The routed repair's last
@@ -114,3 +114,145 @@ while { $swaps < $::env(XFP_FINAL_ECO_SWAPS) && [sta::worst_slack_cmd max] < $ta
 }
 utl::info FLW 937 [format "Final ECO: %d swaps, setup %.1f ps, hold %.1f ps." $swaps \
   [expr { 1e12 * [sta::worst_slack_cmd max] }] [expr { 1e12 * [sta::worst_slack_cmd min] }]]
+
+# ----------------------------------------------------------------------------
+# Port register skew
+# ----------------------------------------------------------------------------
+# Sign-off holds every register on a path between a port and itself, timed
+# on clk at both ends, within 62.5 ps of the clock's mean arrival at its
+# registers, at every corner. The same tree gave the ingress registers
+# 59.4 ps after the mean at SS in run S9 and 68.5 ps in run S11, whose wires
+# differed. While a port register lies later than XFP_FINAL_ECO_SKEW_PS
+# after the mean at a corner, the clock buffers above the latest one, its
+# leaf first, are tried in the next faster threshold voltage, which keeps
+# their outlines and wires. A swap stays only if that register comes nearer
+# the mean, the worst setup slack stays at or above the lower of its value
+# before and the setup target, and the worst hold slack stays at or above
+# the hold floor. The latencies and means are those that the constraints'
+# port budgets count from.
+proc eco_path_clocks { path } {
+  set names {}
+  foreach property { startpoint_clock endpoint_clock } {
+    set clock [get_property $path $property]
+    lappend names [expr { $clock in {"" NULL} ? "" : [get_name $clock] }]
+  }
+  return $names
+}
+
+proc eco_port_clock_pins { clock } {
+  set pins [dict create]
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 1000000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set end [get_property $path endpoint]
+    if { [$end is_top_level_port] || [eco_path_clocks $path] ne [list $clock $clock] } {
+      continue
+    }
+    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $end]]/CLK]
+    if { $clock_pin ne "" } {
+      dict set pins [get_full_name $clock_pin] 1
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set start [get_property $path startpoint]
+    if { [$start is_top_level_port] || [eco_path_clocks $path] ne [list $clock $clock] } {
+      continue
+    }
+    dict set pins [get_full_name $start] 1
+  }
+  return [dict keys $pins]
+}
+
+# Distance of each port register from the mean at each corner (ps),
+# negative where the register is early
+proc eco_port_offsets { clock port_pins } {
+  lassign [::clock_arrival::measure $clock] name latencies means
+  set offsets [dict create]
+  dict for { pin corners } $latencies {
+    set pin_name [sta::get_full_name $pin]
+    if { $pin_name ni $port_pins } {
+      continue
+    }
+    dict for { corner time } $corners {
+      dict set offsets $pin_name $corner [expr { 1e12 * ($time - [dict get $means $corner]) }]
+    }
+  }
+  return $offsets
+}
+
+# The port register farthest from the mean: {picoseconds pin corner}
+proc eco_port_skew { offsets } {
+  set worst {0 "" ""}
+  dict for { pin_name corners } $offsets {
+    dict for { corner offset } $corners {
+      if { abs($offset) > abs([lindex $worst 0]) } {
+        set worst [list $offset $pin_name $corner]
+      }
+    }
+  }
+  return $worst
+}
+
+proc eco_clock_driver { pin_name } {
+  set net [get_nets -quiet -of_objects [get_pins $pin_name]]
+  if { $net eq "" } {
+    return ""
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if { $driver eq "" } {
+    return ""
+  }
+  set inst [get_cells -of_objects $driver]
+  if { ![regexp {^(BUF|INV)} [get_name [get_lib_cells -of_objects $inst]]] } {
+    return ""
+  }
+  return [get_full_name $inst]
+}
+
+set skew_target [expr { $::env(XFP_FINAL_ECO_SKEW_PS) }]
+set port_pins   [eco_port_clock_pins clk]
+set skew        [eco_port_skew [eco_port_offsets clk $port_pins]]
+set setup_floor [expr { min([sta::worst_slack_cmd max], $target) }]
+set skew_swaps  0
+utl::info FLW 980 [format "Final ECO: %d port registers of clk, farthest %.1f ps from the mean (%s, %s)." \
+  [llength $port_pins] {*}$skew]
+
+while { $skew_swaps < $::env(XFP_FINAL_ECO_SWAPS) && [lindex $skew 0] > $skew_target } {
+  lassign $skew offset pin_name corner
+  set swapped 0
+  set buffer [eco_clock_driver $pin_name]
+  for { set level 0 } { $level < 4 && $buffer ne "" } { incr level } {
+    set inst   [get_cells $buffer]
+    set master [get_name [get_lib_cells -of_objects $inst]]
+    set faster [eco_faster_cell $master]
+    if { $faster ne "" } {
+      replace_cell $inst $faster
+      set offsets    [eco_port_offsets clk $port_pins]
+      set new_offset [dict get $offsets $pin_name $corner]
+      set new_skew   [eco_port_skew $offsets]
+      set setup [sta::worst_slack_cmd max]
+      set hold  [sta::worst_slack_cmd min]
+      if { abs($new_offset) < abs($offset) - 0.5 && $setup >= $setup_floor && $hold >= $hold_floor } {
+        utl::info FLW 981 [format "Final ECO: %s %s to %s, %s %.1f to %.1f ps from the mean at %s, setup %.1f ps, hold %.1f ps." \
+          $buffer $master $faster $pin_name $offset $new_offset $corner [expr { 1e12 * $setup }] [expr { 1e12 * $hold }]]
+        set skew $new_skew
+        incr skew_swaps
+        set swapped 1
+        break
+      }
+      replace_cell $inst $master
+    }
+    set buffer [eco_clock_driver $buffer/A]
+  }
+  if { !$swapped } {
+    utl::warn FLW 982 [format "Final ECO: no clock buffer above %s brings it nearer the mean (%.1f ps at %s)." \
+      $pin_name $offset $corner]
+    break
+  }
+}
+utl::info FLW 983 [format "Final ECO: %d clock buffer swaps, farthest port register %.1f ps from the mean (%s, %s)." \
+  $skew_swaps {*}$skew]
+if { abs([lindex $skew 0]) > $skew_target } {
+  utl::warn FLW 989 [format "Final ECO: port register skew %.1f ps is over the %.1f ps target." \
+    [lindex $skew 0] $skew_target]
+}

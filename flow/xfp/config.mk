@@ -72,8 +72,14 @@ export XFP_TREE_MACRO_OWN_LEAF    = 1
 export XFP_ECO_BUDGETS = 1
 export XFP_ECO_BARRED  = 1
 
-# The last setup misses of the routed repair get threshold-voltage swaps on
-# the extracted wires before the final database is written (final_eco.tcl)
+# Register clock pins over 50 ps at SS on the routed repair's extraction get
+# a clock buffer of their own, 10 ps inside sign-off's 60 ps at TT
+# (route_eco.tcl)
+export XFP_ECO_CLOCK_SLEW_PS = 50
+
+# The last setup misses of the routed repair and port registers late on the
+# clock's mean get threshold-voltage swaps on the extracted wires before the
+# final database is written (final_eco.tcl)
 export PRE_FINAL_REPORT_TCL = $(XFP_SCRIPTS)/final_eco.tcl
 export XFP_FINAL_ECO        = 1
 
