@@ -272,12 +272,14 @@ each output table over load between its points and one check value for each
 input. Note that the 5 fF of the check is one of the tables' points. In run S2 these leave at most 1.5 ps at every port outside
 the scan chains through the partition whose route is below 10 fF.
 
-6.4 Results of run S9
----------------------
+6.4 Results of run S11
+----------------------
 
 ``make signoff`` ran ``make views`` on the final databases and sign-off
-outputs of run S9 (``runs/s9_closure_run.rst``). Every view was written,
-and the results of the checks are given below.
+outputs of run S11 (``runs/s11_closure_run.rst``). Every view was written,
+and the results of the checks are given below. The top's databases of S11
+missed the sign-off command's clocks check, so these views come from a
+build that is not signed off.
 
 ===============  ======  ===============================================================
 Check            Result  Figures
@@ -286,24 +288,18 @@ LEF, GDS         pass    408 signal pins (north M5 155, south M5 133, west M4 12
                          metal outside the obstructions, the partition merged unchanged
 Netlist, SPEF,   pass    no unannotated driver, every constraint read in every mode at
 SDC                      SS and FF
-Liberty          fail    ports within 3 ps of flat timing: 324 of 329 at SS (setup) and
-                         329 of 329 at FF (hold) in ``func``, 319 and 324 of 324 in
-                         ``pf_off``
+Liberty          pass    ports within 3 ps of flat timing: 329 of 329 at SS (setup) and
+                         at FF (hold) in ``func``, 324 of 324 in ``pf_off``
 UPF              pass    every supply pin on its domain's primary supply, and the
                          PD_PF outputs load only their clamps
 ===============  ======  ===============================================================
 
-The five misses are ``scan_in[15:11]``, whose chains run into the
-partition, at +5.10 to +5.19 ps (the model later than flat timing by that
-much). The partition's view gave its clock pin the high end of its net's
-capacitance, and the top's capture clock, an early path, reached the pin
-about 4 ps later than in flat timing. The views now carry each input pin's
-range. On S8c's databases, whose top is the same as S9's to the
-picosecond, the models then met all 329 ports at SS and at FF, the worst at
-``scan_in[15]`` (+2.41 ps setup, -1.61 ps hold), which is the clock gate's
-delay into the partition's clock wire, seen lumped in the view
-(``runs/t17_view_capacitance.rst``). No full run has been made with the
-ranges yet.
+The worst port is ``scan_in[15]`` (+2.12 ps setup, -0.82 ps hold), whose
+chain runs into the partition. In run S9 the models missed there by up to
+5.19 ps, because the partition's view gave its clock pin one capacitance,
+the high end of its net's, and the top's capture clock, an early path,
+reached the pin about 4 ps later than in flat timing. The views now carry
+each input pin's range (``runs/t17_view_capacitance.rst``).
 
 7. Floorplan neighbours
 =======================

@@ -712,6 +712,17 @@ partition's view gave its ``clk`` pin one capacitance, the net's high end
 range (13.23 to 14.41 fF on ``clk``), and on S8c's databases the models met
 every port within 2.41 ps (trial T17, ``runs/t17_view_capacitance.rst``).
 
+Run S11 (``runs/s11_closure_run.rst``), the same command from a clean clone
+of 4936d26, was the first with those ranges: the partition, the project's
+checks and every view passed, the models within 2.12 ps of flat timing at
+every port. The top failed sign-off on its clocks check alone. Its new
+wires took two hash file flops that stand 50 um from their leaf buffer to
+88.2 and 74.8 ps of clock slew at TT (S9 35.3 and 43.8 ps), and the ingress
+registers to 68.5 ps after the clock's mean at SS (S9 59.4 ps). The routed
+repair now gives every register clock pin over 50 ps at SS a buffer beside
+its flop, and the final stage swaps the clock buffers above a port register
+more than 55 ps after the mean to a faster threshold voltage.
+
 Scan uses 16 chains, and no chain crosses a domain or a clock. Synthesis maps
 without SLVT cells, and ``flow/scripts/scan_replace.tcl`` swaps every
 flip-flop for the ``SDFH`` scan flip-flop of the same drive. The longest

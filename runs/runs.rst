@@ -110,6 +110,12 @@ S10  xfp_automaton  c02b8f4   sign-off      +14.2     0         +5.2       n/a  
 S10  xfp            c02b8f4   clock tree    +10.4     0         -60.4      n/a       n/a     87,223   n/a        432.0 x 108.0
 S10  xfp            c02b8f4   global route  +8.6      0         +4.9       0         n/a     88,118   67.1       432.0 x 108.0
 S10  xfp            c02b8f4   routing       -7.2      n/a       -14.1      n/a       n/a     n/a      n/a        432.0 x 108.0
+S11  xfp_automaton  4936d26   sign-off      +14.2     0         +5.2       n/a       0       15,386   58.3       102.6 x 100.4
+S11  xfp            4936d26   clock tree    +10.4     0         -60.4      n/a       n/a     87,223   n/a        432.0 x 108.0
+S11  xfp            4936d26   global route  +8.6      0         +4.9       0         n/a     88,118   67.1       432.0 x 108.0
+S11  xfp            4936d26   final report  +11.2     0         +5.0       n/a       0       88,493   67.2       432.0 x 108.0
+S11  xfp            4936d26   sign-off      +11.2     0         +4.7       n/a       0       88,493   67.2       432.0 x 108.0
+S11  both           4936d26   flat timing   +11.2     0         +4.7       n/a       n/a     103,892  n/a        432.0 x 108.0
 ===  =============  ========  ============  ========  ========  =========  ========  ======  =======  =========  =============
 
 Runs P1 to T2 are at ``FILTER_COUNT`` = 64 and the later ones at 32. Hold
@@ -210,6 +216,11 @@ after S9; its rows are those read before the session ended, the routing
 row the routed repair's reading before its first round (section 6 of the
 S9 record).
 
+S11 is ``make signoff`` from a clean clone of 4936d26 in one invocation,
+the first with the capacitance ranges in the partition's views; its rows
+are read as S9's. Its top failed sign-off on clock slew and port register
+skew alone (``runs/s11_closure_run.rst``).
+
 2. Records
 ==========
 
@@ -259,6 +270,10 @@ S9 record).
   top's timing models that missed.
 * ``runs/t17_view_capacitance.rst``: the capacitance range of each input
   pin of the partition's views, and the top's models on S8c's databases.
+* ``runs/s11_closure_run.rst``: ``make signoff`` in one invocation in which
+  the partition, the project's checks and the views passed and the top
+  missed clock slew and port register skew, the causes, and the trial S11b
+  of their fix.
 * ``runs/t11_clock_branches.rst``: the top's branch clock buffers and port
   register skew, the channel ends of the top's grid, the partition's leaf
   size and slew drivers, and the stopped run S4.

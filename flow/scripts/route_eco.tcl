@@ -170,10 +170,10 @@ proc slew_drivers { } {
 
 # Register clock pins whose slew on the extracted wires is over
 # XFP_ECO_CLOCK_SLEW_PS. Sign-off allows 60 ps at TT on every register clock
-# pin. In run S11 the router drew the leaf nets of two hash file entries
-# around a congested band to a flop 55 um from its leaf buffer, and
-# sign-off read 88.2 and 74.8 ps there, where run S9's wires for the same
-# tree gave 35.3 and 43.8 ps. SRAM clock pins are left to the tree.
+# pin. In run S11 the router drew the leaf net of a hash file entry to a
+# flop 55 um from its leaf buffer in 110 um of M2 to M5, where run S9 had
+# used 81 um up to M6 on the same tree, and sign-off read 88.2 ps there
+# (S9 35.3 ps). SRAM clock pins are left to the tree.
 proc clock_slew_pins { } {
   set pins {}
   if { $::env(XFP_ECO_CLOCK_SLEW_PS) <= 0 } {

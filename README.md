@@ -22,73 +22,71 @@ pin side and pin count. `make pictures` draws it from the final database
 
 ## Sign-off status
 
-Run S9 ([runs/s9_closure_run.rst](runs/s9_closure_run.rst)) is
+Run S11 ([runs/s11_closure_run.rst](runs/s11_closure_run.rst)) is
 `make signoff AUTOMATON_CORES=6 TOP_EARLY_CORES=4 NUM_CORES=11
-SIGNOFF_CORES=4 TOP_SIGNOFF_CORES=11` from a clean clone of 4c5aee2 with
-an empty build folder, one invocation of 3 h 19 min.
+SIGNOFF_CORES=4 TOP_SIGNOFF_CORES=11` from a clean clone of 4936d26 with
+an empty build folder, one invocation of 3 h 25 min.
 
-| Level | Sign-off verdict (S9) | Checks |
+| Level | Sign-off verdict (S11) | Checks |
 |---|---|---|
 | `xfp_automaton` | SIGNOFF PASS | 27 passed |
-| `xfp` | SIGNOFF PASS | 28 passed, `levels` included |
+| `xfp` | SIGNOFF FAIL | 27 passed, `clocks` failed |
 
 The project's scan shift, four-state, layout, flat timing, view slew and
-drop per rail checks passed in the same invocation. Of the hand-off views,
-the top's timing models missed flat timing by more than 3 ps at five scan
-inputs, so the invocation ended with exit status 2. The cause is the
-partition view's clock pin capacitance (trial T17,
-[runs/t17_view_capacitance.rst](runs/t17_view_capacitance.rst)); commits
-9023207 and c02b8f4 mend it and met every port on S8c's databases by hand,
-but change the partition's views, which the top's build reads, and have
-not been through a full run.
+drop per rail checks passed in the same invocation, and so did every
+hand-off view, the top's timing models included. The top missed its clocks
+check on two register clock pins (88.2 ps against 60 at TT) and on the
+skew of 16 ingress port registers (68.5 ps against 62.5 at SS). Run S9
+passed both on the same clock tree with other wires (44.1 and 59.4 ps).
+Commit c2b8a60 buffers register clock pins over 50 ps in the routed repair
+and swaps the clock buffers above late port registers in the final stage;
+it has not been through a full run.
 
-The design is not released. Release 1.0 waits for one `make signoff` from a
-clean clone of the current flow in which both levels, the project's checks
-and the views pass. SRAM timing rests on typical-only views, so every
-figure that times an SRAM is an estimate.
+The design is not signed off and not released. Release 1.0 waits for one
+`make signoff` from a clean clone of the current flow in which both
+levels, the project's checks and the views pass. SRAM timing rests on
+typical-only views, so every figure that times an SRAM is an estimate.
 
 ## Targets and results
 
-Every figure is from run S9 at 4c5aee2 unless the table says otherwise.
+Every figure is from run S11 at 4936d26 unless the table says otherwise.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C, 5% OCV | 800 MHz, WNS >= 0 | +8.7 ps (top, after the final-stage swap; -15.2 ps routed), +14.2 ps (partition) | S9, 4c5aee2 | met |
-| Setup and hold across the levels, SS and FF, every mode | >= 0 | setup +8.7 ps at SS, hold +9.2 ps at SS and +5.0 ps at FF; no pin over the slew limit | flat timing, S9 | met |
-| Hold at FF, 8 ps uncertainty | >= 0 | +5.0 ps (top), +5.2 ps (partition) | S9, 4c5aee2 | met |
-| Modes func, pf_off, shift | SIGNOFF PASS | SIGNOFF PASS at both levels | S9, 4c5aee2 | met |
-| Clock slew and port register skew | <= 60 ps, <= 62.5 ps | top 44.1 ps and 59.4 ps, partition 57.6 ps and 53.3 ps | S9 sign-off | met |
-| Throughput | 16 bytes and 1 event per cycle | 16.0 and 1.0 (bench workload) | S9 sign-off bench | met |
+| Clock, setup at SS 0.63 V 100 C, 5% OCV | 800 MHz, WNS >= 0 | +11.2 ps (top, after the final-stage swap; -2.0 ps routed), +14.2 ps (partition) | S11, 4936d26 | met |
+| Setup and hold across the levels, SS and FF, every mode | >= 0 | setup +11.2 ps at SS, hold +20.0 ps at SS and +4.7 ps at FF; no pin over the slew limit | flat timing, S11 | met |
+| Hold at FF, 8 ps uncertainty | >= 0 | +4.7 ps (top), +5.2 ps (partition) | S11, 4936d26 | met |
+| Modes func, pf_off, shift | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF FAIL on clocks in every mode (S9 passed both levels) | S11, 4936d26 | open |
+| Clock slew and port register skew | <= 60 ps, <= 62.5 ps | top 88.2 ps and 68.5 ps, partition 57.6 ps and 53.3 ps | S11 sign-off | open at the top |
+| Throughput | 16 bytes and 1 event per cycle | 16.0 and 1.0 (bench workload) | S11 sign-off bench | met |
 | Verdict latency | <= 19 cycles | 10 (workload), 19 (dense worst case) | bench, 128bf6c | met |
 | Size | about 50,000 instances (estimate) | 97,757 cells at synthesis with `FILTER_COUNT` = 32; the planned size is the synthesized one, by unit in doc/plan.rst section 2 | T3, P3 (59a5169) | planned size |
-| Starting utilization | 52% | 52.6% flat at the floorplan | S7 | met |
-| SLVT share | <= 25% | 0.6% (top), 0.7% (partition) | S9 layout check | met |
-| Signal slew | <= 0.32 ns | no pin over the limit in either level's sign-off, and none with both netlists timed together in any mode or corner | S9 sign-off and flat timing | met |
-| Static IR drop per rail at 1.25 x the workload | <= 3% | VDD 1.577%, VDD_PF 2.304%, VSS 2.429% (both levels added) | S9 | met |
-| IR drop share of each level | top 2.1%, partition 0.3% | top VDD 1.262%, VSS 1.723%, VDD_PF 1.600%; partition VDD_PF 0.243%, VSS 0.220% | S9 sign-off | met |
-| Every instance in its domain's region and rail | all | all | S9 layout check | met |
-| Coverage, lines and branches | >= 90% | top 99.7% and 99.6%, partition 100% and 100% | S9 sign-off | met |
-| Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 and 18 of 20, partition 29 of 30 and 18 of 20 | S9 sign-off | met |
-| Scan chains | every chain shifts; longest core-clock chain within 5% of the mean | SCAN PASS, 16 chains, longest 2.1% over the mean | S9 | met |
-| Four-state, VDD_PF off, power sequence, each reset alone | no always-on flop or output unknown, verdicts match | FOUR-STATE PASS on S9's netlists | S9 | met |
-| Hand-off views read back | every view | abstract, parasitics, power intent and writing pass; the top's models are within 3 ps of flat timing at 324 of 329 ports (setup) and 329 of 329 (hold), `scan_in[15:11]` up to +5.19 ps; with 9023207 and c02b8f4 on S8c's databases, by hand, 329 and 329 | S9; T17 | open on models |
+| Starting utilization | 52% | 52.6% flat at the floorplan | S11 | met |
+| SLVT share | <= 25% | 0.5% (top), 0.7% (partition) | S11 layout check | met |
+| Signal slew | <= 0.32 ns | no pin over the limit in either level's sign-off, and none with both netlists timed together in any mode or corner | S11 sign-off and flat timing | met |
+| Static IR drop per rail at 1.25 x the workload | <= 3% | VDD 1.578%, VDD_PF 2.304%, VSS 2.429% (both levels added) | S11 | met |
+| IR drop share of each level | top 2.1%, partition 0.3% | top VDD 1.262%, VSS 1.723%, VDD_PF 1.600%; partition VDD_PF 0.243%, VSS 0.220% | S11 sign-off | met |
+| Every instance in its domain's region and rail | all | all | S11 layout check | met |
+| Coverage, lines and branches | >= 90% | top 99.7% and 99.6%, partition 100% and 100% | S11 sign-off | met |
+| Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 and 18 of 20, partition 29 of 30 and 18 of 20 | S11 sign-off | met |
+| Scan chains | every chain shifts; longest core-clock chain within 5% of the mean | SCAN PASS, 16 chains, longest 2.1% over the mean | S11 | met |
+| Four-state, VDD_PF off, power sequence, each reset alone | no always-on flop or output unknown, verdicts match | FOUR-STATE PASS on S11's netlists | S11 | met |
+| Hand-off views read back | every view | write, abstract, models (329 of 329 ports within 3 ps of flat timing, worst +2.12 ps), parasitics and power intent pass | S11 | met |
 
 ## What is closed and what is open
 
 Closed: the specification and review table, the reference model and filter
 compiler, the RTL at size, the bench with eleven runs (each reset alone in
-mid-traffic included), the constraints of every mode, the UPF, and the flow
-of both levels from synthesis to GDS and sign-off in one `make signoff`
-invocation of 3 h 19 min (S9), with SIGNOFF PASS at both levels and the
-project's scan shift, four-state, layout, flat timing, view slew and drop
-per rail checks passing.
+mid-traffic included), the constraints of every mode, the UPF, the flow of
+both levels from synthesis to GDS and sign-off in one `make signoff`
+invocation of about 3 h 25 min, and the hand-off views with their read-back
+checks. Run S9 gave SIGNOFF PASS at both levels with every project check;
+run S11 gave it at the partition with every project check and view.
 
-Open, with figures in [signoff/pending](signoff/pending) where a check
-covers them:
+Open, with figures in [signoff/pending](signoff/pending):
 
-- the top's timing models at `scan_in[15:11]` (S9), mended by the
-  capacitance ranges of 9023207 and c02b8f4 on S8c's databases but not
-  yet in a full run
+- the top's clock slew and port register skew (S11), with the fix of
+  c2b8a60 not yet through a full run
 - one `make signoff` from a clean clone of the current flow that passes at
   both levels with the project's checks and the views, then release 1.0
 
@@ -111,8 +109,8 @@ project's floorplan and scan-balance check, and `signoff run --early` on
 both placed levels, the partition's beside the top's placement. It fails
 when any of them fails. Other targets: `make signoff`
 (both levels to GDS, the top placed while the partition is routed, the
-sign-off command at each level and the project's own checks; run S9 took
-3 h 19 min; pin the thread counts, for example
+sign-off command at each level and the project's own checks; run S11 took
+3 h 25 min; pin the thread counts, for example
 `make signoff AUTOMATON_CORES=6 TOP_EARLY_CORES=4 NUM_CORES=11 SIGNOFF_CORES=4 TOP_SIGNOFF_CORES=11`), `make place` (both levels through placement),
 `make views` (the hand-off views from the final databases, each read back
 by another tool, also run by `make signoff`),
