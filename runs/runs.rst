@@ -12,111 +12,114 @@ at the fast corner before the clock tree, with nothing repaired. Figures that
 time the SRAMs rest on their typical-only views and are estimates. Overflow
 and DRC count have no value before global routing.
 
-===  =============  ========  ============  ========  ========  =========  ========  ======  =======  =========  =============
-Run  Level          RTL       Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC     Cells    Util. (%)  Die (um)
-===  =============  ========  ============  ========  ========  =========  ========  ======  =======  =========  =============
-P1   xfp_automaton  50c7d84   placement     +109.0    0         -3.1       n/a       n/a     18,855   52.6       128.5 x 102.6
-T1   xfp            50c7d84   placement     -3,949.6  -445,411  n/a        n/a       n/a     76,673   52.7 flat  440.6 x 110.2
-P2   xfp_automaton  534105e   placement     +98.4     0         -5.7       n/a       n/a     18,873   52.2       126.8 x 104.8
-T2   xfp            534105e   placement     -53.3     -64.1     -10.4      n/a       n/a     83,211   52.2 flat  449.3 x 112.3
-P3   xfp_automaton  59a5169   placement     +100.6    0         +4.8       n/a       n/a     13,126   52.7       102.6 x 100.4
-T3   xfp            59a5169   placement     -41.5     -465.1    -10.2      n/a       n/a     82,194   52.8 flat  432.0 x 108.0
-B1   xfp_automaton  59a5169   global route  -147.1    -6,204    -149.0     1,663     211     20,056   62.0       102.6 x 100.4
-P5   xfp_automaton  59a5169   GDS           -71.8     -675.4    -63.1      n/a       1       16,105   58.7       102.6 x 100.4
-P6   xfp_automaton  59a5169   routing       -206.3    n/a       -24.5      n/a       19      16,442   59.2       102.6 x 100.4
-T5   xfp            b807974   global route  -5.8      -11.7     +4.9       0         n/a     91,793   67.6       432.0 x 108.0
-T5   xfp            b807974   routing       -14.7     n/a       -3.6       n/a       0       n/a      n/a        432.0 x 108.0
-T5   xfp            b807974   sign-off      +0.5      0         +3.7       n/a       0       92,110   57.8 flat  432.0 x 108.0
-S1   xfp_automaton  897d8e6   GDS           +3.1      0         +3.1       n/a       1       15,492   58.5       102.6 x 100.4
-S1   xfp            897d8e6   global route  -12.2     -14.8     +3.7       0         n/a     93,573   67.9       432.0 x 108.0
-S2   xfp_automaton  19b722c   GDS           +3.1      0         +3.1       n/a       1       15,492   58.5       102.6 x 100.4
-S2   xfp            e32ea21   global route  -27.7     -120.3    +5.0       0         n/a     90,203   67.4       432.0 x 108.0
-S2   xfp            e32ea21   GDS           -2.3      -2.3      +2.3       n/a       0       90,471   57.5 flat  432.0 x 108.0
-S2   xfp_automaton  19b722c   sign-off      +0.9      0         +3.1       n/a       0       15,492   58.5       102.6 x 100.4
-S2   xfp            e32ea21   sign-off      -3.8      -7.6      +2.3       n/a       0       90,471   57.5 flat  432.0 x 108.0
-S2   both           e32ea21   flat timing   -15.1     -104.8    -59.5      n/a       n/a     105,976  n/a        432.0 x 108.0
-T6   xfp            c8b1f01   clock tree    +3.3      0         +3.5       n/a       n/a     88,702   67.1       432.0 x 108.0
-T6   xfp            c8b1f01   global route  -11.2     -27.1     +3.0       0         n/a     89,305   67.2       432.0 x 108.0
-T7   xfp            c8b1f01   routing       -80.8     n/a       +4.4       n/a       n/a     n/a      n/a        432.0 x 108.0
-P8   xfp_automaton  c8b1f01   global route  -67.2     -155.2    -41.5      390       n/a     16,338   59.1       102.6 x 100.4
-P8   xfp_automaton  c8b1f01   sign-off      +7.3      0         +5.1       n/a       0       16,382   59.2       102.6 x 100.4
-S2   both           973f457   flat timing   -15.1     -104.8    -59.5      n/a       n/a     105,976  n/a        432.0 x 108.0
-T8   xfp            973f457   clock tree    -26.8     -47.0     +1.5       n/a       n/a     89,972   67.7       432.0 x 108.0
-T8   xfp            973f457   global route  -10.1     -16.6     +2.2       0         n/a     90,642   67.8       432.0 x 108.0
-T8   xfp            973f457   routing       +11.2     0         +5.0       n/a       0       90,971   67.9       432.0 x 108.0
-T9   xfp            26bd48b*  clock tree    n/a       n/a       -139.5     n/a       n/a     n/a      n/a        432.0 x 108.0
-P9   xfp_automaton  4aabab1   global route  +40.3     0         +5.2       0         n/a     15,433   58.3       102.6 x 100.4
-P9   xfp_automaton  4aabab1   routing       -5.6      n/a       -4.1       n/a       0       n/a      n/a        102.6 x 100.4
-S3   xfp_automaton  25451d1   global route  n/a       n/a       n/a        0         n/a     n/a      n/a        102.6 x 100.4
-S3   xfp_automaton  bd4fab5   GDS           +14.1     0         +5.0       n/a       0       15,402   58.3       102.6 x 100.4
-S3   xfp_automaton  bd4fab5   sign-off      +13.9     0         +5.0       n/a       12,792  15,402   58.3       102.6 x 100.4
-S3   xfp            25451d1   placement     n/a       n/a       n/a        n/a       n/a     n/a      52.6 flat  432.0 x 108.0
-S3   xfp            bd4fab5   clock tree    +6.2      0         -94.8      n/a       n/a     88,704   67.1       432.0 x 108.0
-S3   xfp            bd4fab5   global route  -1.8      -1.8      -56.1      0         n/a     90,481   67.4       432.0 x 108.0
-S3   xfp            bd4fab5   GDS           +7.9      0         +4.6       n/a       0       91,209   67.5       432.0 x 108.0
-S3   xfp            bd4fab5   sign-off      +3.5      0         +4.6       n/a       0       91,209   67.5       432.0 x 108.0
-S3   both           bd4fab5   flat timing   -14.9     -25.4     -6.3       n/a       n/a     106,624  n/a        432.0 x 108.0
-T10  xfp            25451d1*  clock tree    n/a       n/a       -259.7     n/a       n/a     n/a      n/a        432.0 x 108.0
-P10  xfp_automaton  bd4fab5*  routing       +15.2     n/a       +5.0       n/a       0       n/a      n/a        102.6 x 100.4
-P11  xfp_automaton  bd4fab5   GDS           -17.3     n/a       -8.1       n/a       0       n/a      n/a        102.6 x 100.4
-P12  xfp_automaton  bd4fab5*  sign-off      +12.8     0         +2.1       n/a       12,697  n/a      n/a        102.6 x 100.4
-P16  xfp_automaton  ca8dd85   sign-off      +15.0     0         +5.0       n/a       0       n/a      n/a        102.6 x 100.4
-P17  xfp_automaton  a7c43e6   sign-off      +19.9     0         +5.2       n/a       0       n/a      n/a        102.6 x 100.4
-S4   xfp_automaton  d9b12a5   routing       +22.9     n/a       -6.6       n/a       n/a     n/a      n/a        102.6 x 100.4
-S4   xfp            d9b12a5   clock tree    +10.2     n/a       -93.2      n/a       n/a     n/a      n/a        432.0 x 108.0
-T11  xfp            d9b12a5*  clock tree    +7.2      n/a       -31.7      n/a       n/a     n/a      n/a        432.0 x 108.0
-T12  xfp            d9b12a5*  clock tree    +10.0     n/a       -82.2      n/a       n/a     n/a      n/a        432.0 x 108.0
-T13  xfp            c158848   clock tree    +10.0     n/a       -33.2      n/a       n/a     n/a      n/a        432.0 x 108.0
-P18  xfp_automaton  59b9e84   sign-off      +17.5     0         +5.5       n/a       0       n/a      n/a        102.6 x 100.4
-T14  xfp            ea3bb7c*  clock tree    +10.0     n/a       +3.4       n/a       n/a     n/a      n/a        432.0 x 108.0
-T15  xfp            64b9d0b   clock tree    +10.3     n/a       +3.4       n/a       n/a     n/a      n/a        432.0 x 108.0
-P20  xfp_automaton  a16fda3   sign-off      +14.2     0         +5.2       n/a       0       n/a      n/a        102.6 x 100.4
-S5   xfp_automaton  ec81ea1   sign-off      +17.5     0         +5.5       n/a       0       n/a      n/a        102.6 x 100.4
-S5   xfp            ec81ea1   clock tree    -7.2      n/a       +2.9       n/a       n/a     n/a      n/a        432.0 x 108.0
-S5   xfp            ec81ea1   global route  +10.3     0         +5.0       0         n/a     n/a      n/a        432.0 x 108.0
-S5   xfp            ec81ea1   sign-off      +5.4      0         +4.7       n/a       0       n/a      n/a        432.0 x 108.0
-S5   both           ec81ea1   flat timing   -26.4     -57.7     -6.6       n/a       n/a     105,008  n/a        432.0 x 108.0
-S6   xfp_automaton  6d14877   sign-off      +14.2     0         +5.2       n/a       0       n/a      n/a        102.6 x 100.4
-S6   xfp            6d14877   clock tree    +10.1     n/a       +4.4       n/a       n/a     n/a      n/a        432.0 x 108.0
-S6   xfp            6d14877   global route  +10.1     0         +5.0       0         n/a     n/a      n/a        432.0 x 108.0
-S6   xfp            6d14877   final report  +12.3     0         +5.0       n/a       0       88,265   67.1       432.0 x 108.0
-S6   xfp            6d14877   sign-off      -1.8      -1.8      +5.0       n/a       0       n/a      n/a        432.0 x 108.0
-S6   both           6d14877   flat timing   +12.3     0         +0.2       n/a       n/a     n/a      n/a        432.0 x 108.0
-S6   both           20345ca   flat timing   -1.8      -1.8      +5.0       n/a       n/a     n/a      n/a        432.0 x 108.0
-T16  xfp            b4f177e   routing       -2.4      n/a       +5.0       n/a       n/a     n/a      n/a        432.0 x 108.0
-S7   xfp_automaton  61977b0   sign-off      +14.2     0         +5.2       n/a       0       n/a      n/a        102.6 x 100.4
-S7   xfp            61977b0   clock tree    +10.3     0         +4.4       n/a       n/a     87,485   n/a        432.0 x 108.0
-S7   xfp            61977b0   global route  +9.1      0         +5.0       0         n/a     87,923   n/a        432.0 x 108.0
-S7   xfp            61977b0   final report  +10.4     0         +4.1       n/a       0       88,080   67.1       432.0 x 108.0
-S7   xfp            61977b0   sign-off      +10.4     0         +3.9       n/a       0       88,080   67.1       432.0 x 108.0
-S7   both           61977b0   flat timing   +10.4     0         +3.9       n/a       n/a     103,479  n/a        432.0 x 108.0
-S8   xfp_automaton  2bdcee4   sign-off      +14.2     0         +5.2       n/a       0       n/a      n/a        102.6 x 100.4
-S8   xfp            2bdcee4   clock tree    +10.4     0         -60.4      n/a       n/a     87,219   n/a        432.0 x 108.0
-S8   xfp            2bdcee4   global route  +9.9      0         +4.4       0         n/a     88,147   67.1       432.0 x 108.0
-S8   xfp            2bdcee4   final report  -15.2     -15.2     +5.0       n/a       0       88,391   67.2       432.0 x 108.0
-S8   xfp            2bdcee4   sign-off      -15.2     -15.2     +5.0       n/a       0       88,391   67.2       432.0 x 108.0
-S8   both           2bdcee4   flat timing   -15.2     -15.2     +5.0       n/a       n/a     103,790  n/a        432.0 x 108.0
-S8b  xfp            819a968   sign-off      +8.7      0         +5.0       n/a       33,394  88,391   67.2       432.0 x 108.0
-S8c  xfp_automaton  b829687   sign-off      +14.2     0         +5.2       n/a       0       n/a      n/a        102.6 x 100.4
-S8c  xfp            b829687   sign-off      +8.7      0         +5.0       n/a       0       88,391   67.2       432.0 x 108.0
-S8c  both           b829687   flat timing   +8.7      0         +5.0       n/a       n/a     103,790  n/a        432.0 x 108.0
-S9   xfp_automaton  4c5aee2   sign-off      +14.2     0         +5.2       n/a       0       15,386   58.3       102.6 x 100.4
-S9   xfp            4c5aee2   clock tree    +10.4     0         -60.4      n/a       n/a     87,219   n/a        432.0 x 108.0
-S9   xfp            4c5aee2   global route  +9.9      0         +4.4       0         n/a     88,147   67.1       432.0 x 108.0
-S9   xfp            4c5aee2   final report  +8.7      0         +5.0       n/a       0       88,391   67.2       432.0 x 108.0
-S9   xfp            4c5aee2   sign-off      +8.7      0         +5.0       n/a       0       88,391   67.2       432.0 x 108.0
-S9   both           4c5aee2   flat timing   +8.7      0         +5.0       n/a       n/a     103,790  n/a        432.0 x 108.0
-S10  xfp_automaton  c02b8f4   sign-off      +14.2     0         +5.2       n/a       0       15,386   58.3       102.6 x 100.4
-S10  xfp            c02b8f4   clock tree    +10.4     0         -60.4      n/a       n/a     87,223   n/a        432.0 x 108.0
-S10  xfp            c02b8f4   global route  +8.6      0         +4.9       0         n/a     88,118   67.1       432.0 x 108.0
-S10  xfp            c02b8f4   routing       -7.2      n/a       -14.1      n/a       n/a     n/a      n/a        432.0 x 108.0
-S11  xfp_automaton  4936d26   sign-off      +14.2     0         +5.2       n/a       0       15,386   58.3       102.6 x 100.4
-S11  xfp            4936d26   clock tree    +10.4     0         -60.4      n/a       n/a     87,223   n/a        432.0 x 108.0
-S11  xfp            4936d26   global route  +8.6      0         +4.9       0         n/a     88,118   67.1       432.0 x 108.0
-S11  xfp            4936d26   final report  +11.2     0         +5.0       n/a       0       88,493   67.2       432.0 x 108.0
-S11  xfp            4936d26   sign-off      +11.2     0         +4.7       n/a       0       88,493   67.2       432.0 x 108.0
-S11  both           4936d26   flat timing   +11.2     0         +4.7       n/a       n/a     103,892  n/a        432.0 x 108.0
-===  =============  ========  ============  ========  ========  =========  ========  ======  =======  =========  =============
+====  =============  ========  ============  ========  ========  =========  ========  ======  =======  =========  =============
+Run   Level          RTL       Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC     Cells    Util. (%)  Die (um)
+====  =============  ========  ============  ========  ========  =========  ========  ======  =======  =========  =============
+P1    xfp_automaton  50c7d84   placement     +109.0    0         -3.1       n/a       n/a     18,855   52.6       128.5 x 102.6
+T1    xfp            50c7d84   placement     -3,949.6  -445,411  n/a        n/a       n/a     76,673   52.7 flat  440.6 x 110.2
+P2    xfp_automaton  534105e   placement     +98.4     0         -5.7       n/a       n/a     18,873   52.2       126.8 x 104.8
+T2    xfp            534105e   placement     -53.3     -64.1     -10.4      n/a       n/a     83,211   52.2 flat  449.3 x 112.3
+P3    xfp_automaton  59a5169   placement     +100.6    0         +4.8       n/a       n/a     13,126   52.7       102.6 x 100.4
+T3    xfp            59a5169   placement     -41.5     -465.1    -10.2      n/a       n/a     82,194   52.8 flat  432.0 x 108.0
+B1    xfp_automaton  59a5169   global route  -147.1    -6,204    -149.0     1,663     211     20,056   62.0       102.6 x 100.4
+P5    xfp_automaton  59a5169   GDS           -71.8     -675.4    -63.1      n/a       1       16,105   58.7       102.6 x 100.4
+P6    xfp_automaton  59a5169   routing       -206.3    n/a       -24.5      n/a       19      16,442   59.2       102.6 x 100.4
+T5    xfp            b807974   global route  -5.8      -11.7     +4.9       0         n/a     91,793   67.6       432.0 x 108.0
+T5    xfp            b807974   routing       -14.7     n/a       -3.6       n/a       0       n/a      n/a        432.0 x 108.0
+T5    xfp            b807974   sign-off      +0.5      0         +3.7       n/a       0       92,110   57.8 flat  432.0 x 108.0
+S1    xfp_automaton  897d8e6   GDS           +3.1      0         +3.1       n/a       1       15,492   58.5       102.6 x 100.4
+S1    xfp            897d8e6   global route  -12.2     -14.8     +3.7       0         n/a     93,573   67.9       432.0 x 108.0
+S2    xfp_automaton  19b722c   GDS           +3.1      0         +3.1       n/a       1       15,492   58.5       102.6 x 100.4
+S2    xfp            e32ea21   global route  -27.7     -120.3    +5.0       0         n/a     90,203   67.4       432.0 x 108.0
+S2    xfp            e32ea21   GDS           -2.3      -2.3      +2.3       n/a       0       90,471   57.5 flat  432.0 x 108.0
+S2    xfp_automaton  19b722c   sign-off      +0.9      0         +3.1       n/a       0       15,492   58.5       102.6 x 100.4
+S2    xfp            e32ea21   sign-off      -3.8      -7.6      +2.3       n/a       0       90,471   57.5 flat  432.0 x 108.0
+S2    both           e32ea21   flat timing   -15.1     -104.8    -59.5      n/a       n/a     105,976  n/a        432.0 x 108.0
+T6    xfp            c8b1f01   clock tree    +3.3      0         +3.5       n/a       n/a     88,702   67.1       432.0 x 108.0
+T6    xfp            c8b1f01   global route  -11.2     -27.1     +3.0       0         n/a     89,305   67.2       432.0 x 108.0
+T7    xfp            c8b1f01   routing       -80.8     n/a       +4.4       n/a       n/a     n/a      n/a        432.0 x 108.0
+P8    xfp_automaton  c8b1f01   global route  -67.2     -155.2    -41.5      390       n/a     16,338   59.1       102.6 x 100.4
+P8    xfp_automaton  c8b1f01   sign-off      +7.3      0         +5.1       n/a       0       16,382   59.2       102.6 x 100.4
+S2    both           973f457   flat timing   -15.1     -104.8    -59.5      n/a       n/a     105,976  n/a        432.0 x 108.0
+T8    xfp            973f457   clock tree    -26.8     -47.0     +1.5       n/a       n/a     89,972   67.7       432.0 x 108.0
+T8    xfp            973f457   global route  -10.1     -16.6     +2.2       0         n/a     90,642   67.8       432.0 x 108.0
+T8    xfp            973f457   routing       +11.2     0         +5.0       n/a       0       90,971   67.9       432.0 x 108.0
+T9    xfp            26bd48b*  clock tree    n/a       n/a       -139.5     n/a       n/a     n/a      n/a        432.0 x 108.0
+P9    xfp_automaton  4aabab1   global route  +40.3     0         +5.2       0         n/a     15,433   58.3       102.6 x 100.4
+P9    xfp_automaton  4aabab1   routing       -5.6      n/a       -4.1       n/a       0       n/a      n/a        102.6 x 100.4
+S3    xfp_automaton  25451d1   global route  n/a       n/a       n/a        0         n/a     n/a      n/a        102.6 x 100.4
+S3    xfp_automaton  bd4fab5   GDS           +14.1     0         +5.0       n/a       0       15,402   58.3       102.6 x 100.4
+S3    xfp_automaton  bd4fab5   sign-off      +13.9     0         +5.0       n/a       12,792  15,402   58.3       102.6 x 100.4
+S3    xfp            25451d1   placement     n/a       n/a       n/a        n/a       n/a     n/a      52.6 flat  432.0 x 108.0
+S3    xfp            bd4fab5   clock tree    +6.2      0         -94.8      n/a       n/a     88,704   67.1       432.0 x 108.0
+S3    xfp            bd4fab5   global route  -1.8      -1.8      -56.1      0         n/a     90,481   67.4       432.0 x 108.0
+S3    xfp            bd4fab5   GDS           +7.9      0         +4.6       n/a       0       91,209   67.5       432.0 x 108.0
+S3    xfp            bd4fab5   sign-off      +3.5      0         +4.6       n/a       0       91,209   67.5       432.0 x 108.0
+S3    both           bd4fab5   flat timing   -14.9     -25.4     -6.3       n/a       n/a     106,624  n/a        432.0 x 108.0
+T10   xfp            25451d1*  clock tree    n/a       n/a       -259.7     n/a       n/a     n/a      n/a        432.0 x 108.0
+P10   xfp_automaton  bd4fab5*  routing       +15.2     n/a       +5.0       n/a       0       n/a      n/a        102.6 x 100.4
+P11   xfp_automaton  bd4fab5   GDS           -17.3     n/a       -8.1       n/a       0       n/a      n/a        102.6 x 100.4
+P12   xfp_automaton  bd4fab5*  sign-off      +12.8     0         +2.1       n/a       12,697  n/a      n/a        102.6 x 100.4
+P16   xfp_automaton  ca8dd85   sign-off      +15.0     0         +5.0       n/a       0       n/a      n/a        102.6 x 100.4
+P17   xfp_automaton  a7c43e6   sign-off      +19.9     0         +5.2       n/a       0       n/a      n/a        102.6 x 100.4
+S4    xfp_automaton  d9b12a5   routing       +22.9     n/a       -6.6       n/a       n/a     n/a      n/a        102.6 x 100.4
+S4    xfp            d9b12a5   clock tree    +10.2     n/a       -93.2      n/a       n/a     n/a      n/a        432.0 x 108.0
+T11   xfp            d9b12a5*  clock tree    +7.2      n/a       -31.7      n/a       n/a     n/a      n/a        432.0 x 108.0
+T12   xfp            d9b12a5*  clock tree    +10.0     n/a       -82.2      n/a       n/a     n/a      n/a        432.0 x 108.0
+T13   xfp            c158848   clock tree    +10.0     n/a       -33.2      n/a       n/a     n/a      n/a        432.0 x 108.0
+P18   xfp_automaton  59b9e84   sign-off      +17.5     0         +5.5       n/a       0       n/a      n/a        102.6 x 100.4
+T14   xfp            ea3bb7c*  clock tree    +10.0     n/a       +3.4       n/a       n/a     n/a      n/a        432.0 x 108.0
+T15   xfp            64b9d0b   clock tree    +10.3     n/a       +3.4       n/a       n/a     n/a      n/a        432.0 x 108.0
+P20   xfp_automaton  a16fda3   sign-off      +14.2     0         +5.2       n/a       0       n/a      n/a        102.6 x 100.4
+S5    xfp_automaton  ec81ea1   sign-off      +17.5     0         +5.5       n/a       0       n/a      n/a        102.6 x 100.4
+S5    xfp            ec81ea1   clock tree    -7.2      n/a       +2.9       n/a       n/a     n/a      n/a        432.0 x 108.0
+S5    xfp            ec81ea1   global route  +10.3     0         +5.0       0         n/a     n/a      n/a        432.0 x 108.0
+S5    xfp            ec81ea1   sign-off      +5.4      0         +4.7       n/a       0       n/a      n/a        432.0 x 108.0
+S5    both           ec81ea1   flat timing   -26.4     -57.7     -6.6       n/a       n/a     105,008  n/a        432.0 x 108.0
+S6    xfp_automaton  6d14877   sign-off      +14.2     0         +5.2       n/a       0       n/a      n/a        102.6 x 100.4
+S6    xfp            6d14877   clock tree    +10.1     n/a       +4.4       n/a       n/a     n/a      n/a        432.0 x 108.0
+S6    xfp            6d14877   global route  +10.1     0         +5.0       0         n/a     n/a      n/a        432.0 x 108.0
+S6    xfp            6d14877   final report  +12.3     0         +5.0       n/a       0       88,265   67.1       432.0 x 108.0
+S6    xfp            6d14877   sign-off      -1.8      -1.8      +5.0       n/a       0       n/a      n/a        432.0 x 108.0
+S6    both           6d14877   flat timing   +12.3     0         +0.2       n/a       n/a     n/a      n/a        432.0 x 108.0
+S6    both           20345ca   flat timing   -1.8      -1.8      +5.0       n/a       n/a     n/a      n/a        432.0 x 108.0
+T16   xfp            b4f177e   routing       -2.4      n/a       +5.0       n/a       n/a     n/a      n/a        432.0 x 108.0
+S7    xfp_automaton  61977b0   sign-off      +14.2     0         +5.2       n/a       0       n/a      n/a        102.6 x 100.4
+S7    xfp            61977b0   clock tree    +10.3     0         +4.4       n/a       n/a     87,485   n/a        432.0 x 108.0
+S7    xfp            61977b0   global route  +9.1      0         +5.0       0         n/a     87,923   n/a        432.0 x 108.0
+S7    xfp            61977b0   final report  +10.4     0         +4.1       n/a       0       88,080   67.1       432.0 x 108.0
+S7    xfp            61977b0   sign-off      +10.4     0         +3.9       n/a       0       88,080   67.1       432.0 x 108.0
+S7    both           61977b0   flat timing   +10.4     0         +3.9       n/a       n/a     103,479  n/a        432.0 x 108.0
+S8    xfp_automaton  2bdcee4   sign-off      +14.2     0         +5.2       n/a       0       n/a      n/a        102.6 x 100.4
+S8    xfp            2bdcee4   clock tree    +10.4     0         -60.4      n/a       n/a     87,219   n/a        432.0 x 108.0
+S8    xfp            2bdcee4   global route  +9.9      0         +4.4       0         n/a     88,147   67.1       432.0 x 108.0
+S8    xfp            2bdcee4   final report  -15.2     -15.2     +5.0       n/a       0       88,391   67.2       432.0 x 108.0
+S8    xfp            2bdcee4   sign-off      -15.2     -15.2     +5.0       n/a       0       88,391   67.2       432.0 x 108.0
+S8    both           2bdcee4   flat timing   -15.2     -15.2     +5.0       n/a       n/a     103,790  n/a        432.0 x 108.0
+S8b   xfp            819a968   sign-off      +8.7      0         +5.0       n/a       33,394  88,391   67.2       432.0 x 108.0
+S8c   xfp_automaton  b829687   sign-off      +14.2     0         +5.2       n/a       0       n/a      n/a        102.6 x 100.4
+S8c   xfp            b829687   sign-off      +8.7      0         +5.0       n/a       0       88,391   67.2       432.0 x 108.0
+S8c   both           b829687   flat timing   +8.7      0         +5.0       n/a       n/a     103,790  n/a        432.0 x 108.0
+S9    xfp_automaton  4c5aee2   sign-off      +14.2     0         +5.2       n/a       0       15,386   58.3       102.6 x 100.4
+S9    xfp            4c5aee2   clock tree    +10.4     0         -60.4      n/a       n/a     87,219   n/a        432.0 x 108.0
+S9    xfp            4c5aee2   global route  +9.9      0         +4.4       0         n/a     88,147   67.1       432.0 x 108.0
+S9    xfp            4c5aee2   final report  +8.7      0         +5.0       n/a       0       88,391   67.2       432.0 x 108.0
+S9    xfp            4c5aee2   sign-off      +8.7      0         +5.0       n/a       0       88,391   67.2       432.0 x 108.0
+S9    both           4c5aee2   flat timing   +8.7      0         +5.0       n/a       n/a     103,790  n/a        432.0 x 108.0
+S10   xfp_automaton  c02b8f4   sign-off      +14.2     0         +5.2       n/a       0       15,386   58.3       102.6 x 100.4
+S10   xfp            c02b8f4   clock tree    +10.4     0         -60.4      n/a       n/a     87,223   n/a        432.0 x 108.0
+S10   xfp            c02b8f4   global route  +8.6      0         +4.9       0         n/a     88,118   67.1       432.0 x 108.0
+S10   xfp            c02b8f4   routing       -7.2      n/a       -14.1      n/a       n/a     n/a      n/a        432.0 x 108.0
+S11   xfp_automaton  4936d26   sign-off      +14.2     0         +5.2       n/a       0       15,386   58.3       102.6 x 100.4
+S11   xfp            4936d26   clock tree    +10.4     0         -60.4      n/a       n/a     87,223   n/a        432.0 x 108.0
+S11   xfp            4936d26   global route  +8.6      0         +4.9       0         n/a     88,118   67.1       432.0 x 108.0
+S11   xfp            4936d26   final report  +11.2     0         +5.0       n/a       0       88,493   67.2       432.0 x 108.0
+S11   xfp            4936d26   sign-off      +11.2     0         +4.7       n/a       0       88,493   67.2       432.0 x 108.0
+S11   both           4936d26   flat timing   +11.2     0         +4.7       n/a       n/a     103,892  n/a        432.0 x 108.0
+S11b  xfp            c2b8a60   final report  +11.9     0         +4.7       n/a       0       88,509   67.2       432.0 x 108.0
+S11b  xfp            c2b8a60   sign-off      +10.2     0         +3.3       n/a       0       88,509   67.2       432.0 x 108.0
+S11b  both           c2b8a60   flat timing   +10.2     0         +3.3       n/a       n/a     103,908  n/a        432.0 x 108.0
+====  =============  ========  ============  ========  ========  =========  ========  ======  =======  =========  =============
 
 Runs P1 to T2 are at ``FILTER_COUNT`` = 64 and the later ones at 32. Hold
 after the clock tree is with the tree propagated and repaired. P5's final
@@ -219,7 +222,9 @@ S9 record).
 S11 is ``make signoff`` from a clean clone of 4936d26 in one invocation,
 the first with the capacitance ranges in the partition's views; its rows
 are read as S9's. Its top failed sign-off on clock slew and port register
-skew alone (``runs/s11_closure_run.rst``).
+skew alone (``runs/s11_closure_run.rst``). S11b reruns S11's top from its
+routing stage with c2b8a60 in the same clone, with S11's partition; its top
+passed sign-off.
 
 2. Records
 ==========

@@ -170,11 +170,63 @@ same clone and at the same thread counts (``make -k PARTITION_FINISHED=1
 ... top-signoff``), so that the partition, the placement, the clock tree and
 the global route stay S11's.
 
+S11b's routing stage repeated S11's up to the first round's reading, then
+buffered the four pins::
+
+   [INFO FLW-0970] ECO round 1: setup -7.2 ps, hold -14.1 ps, 30 pins over the slew limit, 4 register clock pins over 50 ps.
+   [INFO FLW-0990] Clock buffer beside u_front/u_tokenizer/u_hash_file/g_entry[53].stored[4]$_DFF_P_/CLK at (141.6, 89.2) um, from clknet_2_0__leaf_u_front/u_tokenizer/u_hash_file/g_entry[53].entry_clk.
+   [INFO FLW-0970] ECO round 2: setup 11.8 ps, hold 2.1 ps, 1 pins over the slew limit, 0 register clock pins over 50 ps.
+
+The final stage made one setup swap, as in S11, and two clock buffer swaps::
+
+   [INFO FLW-0980] Final ECO: 571 port registers of clk, farthest 67.6 ps from the mean (u_front/u_ingress/beat_data[15]$_DFF_P_/CLK, slow).
+   [INFO FLW-0981] Final ECO: clkbuf_5_30__f_clk_regs BUFx24_ASAP7_75t_L to BUFx24_ASAP7_75t_SL, u_front/u_ingress/beat_data[15]$_DFF_P_/CLK 67.6 to 59.8 ps from the mean at slow, setup 12.0 ps, hold 3.5 ps.
+   [INFO FLW-0981] Final ECO: clkbuf_3_7_0_clk_regs BUFx24_ASAP7_75t_L to BUFx24_ASAP7_75t_SL, u_front/u_ingress/beat_data[15]$_DFF_P_/CLK 59.8 to 54.5 ps from the mean at slow, setup 11.9 ps, hold 4.8 ps.
+
+The flow counts 571 port registers where sign-off counts 502. The extra
+ones only make the flow's reading stricter, since the swaps follow the
+latest register.
+
+The top's sign-off::
+
+   PASS  clocks       24 of 24 items passed, 1101 s
+   SIGNOFF PASS xfp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+==========================  =================  =================
+Figure (``xfp``)            S11                S11b
+==========================  =================  =================
+Setup at SS, every mode     +11.2 ps           +10.2 ps
+Hold at FF, every mode      +4.7 ps            +3.3 ps
+Clock slew at TT            88.2 ps            44.7 ps
+Port register skew          68.5 ps            54.5 ps
+Cells placed                88,493             88,509
+Verdict                     SIGNOFF FAIL       SIGNOFF PASS
+==========================  =================  =================
+
+The project's checks on S11b's databases, with S11's partition:
+
+================  ======  =====================================================
+Check             Result  Figures
+================  ======  =====================================================
+Scan shift        PASS    as in S11
+Four-state        PASS    each reset alone, VDD_PF off, power-up and reload
+Layout            PASS    every instance in its region and on its rail; SLVT
+                          0.5% (top, 453 of 88,509 cells), 0.7% (partition)
+Flat timing       PASS    setup +10.2 ps at SS, hold +21.1 ps at SS and +3.3 ps
+                          at FF in func; no pin over the slew limit
+================  ======  =====================================================
+
+The view slew check, the views and the drop per rail were still running on
+S11b's databases when this record was written, and their results are not
+recorded here. The top's hold at FF fell from +4.7 to +3.3 ps: the second
+round's hold repair left +3.5 ps in the flow's reading, and the final swaps
+guard a floor of the lower of the start and 5 ps.
+
 6. Not done
 ===========
 
-- Release 1.0 was not made: S11's top is not signed off, and S11b is not
-  one invocation from a clean clone.
+- Release 1.0 was not made: S11's top is not signed off, and S11b, which
+  passed, is not one invocation from a clean clone.
 - The partition's clock slew (57.6 ps, 2.4 ps inside the limit) is left to
   its tree: the partition's run has passed unchanged since S7, and the new
   repair is off there.

@@ -39,8 +39,12 @@ check on two register clock pins (88.2 ps against 60 at TT) and on the
 skew of 16 ingress port registers (68.5 ps against 62.5 at SS). Run S9
 passed both on the same clock tree with other wires (44.1 and 59.4 ps).
 Commit c2b8a60 buffers register clock pins over 50 ps in the routed repair
-and swaps the clock buffers above late port registers in the final stage;
-it has not been through a full run.
+and swaps the clock buffers above late port registers in the final stage.
+Trial S11b reran S11's top from its routing stage with it, in the same
+build: SIGNOFF PASS at the top (28 passed, `levels` included), clock slew
+44.7 ps, port register skew 54.5 ps, setup +10.2 ps and hold +3.3 ps, with
+the scan, four-state, layout and flat timing checks passing. It is not a
+full run from a clean clone.
 
 The design is not signed off and not released. Release 1.0 waits for one
 `make signoff` from a clean clone of the current flow in which both
@@ -56,8 +60,8 @@ Every figure is from run S11 at 4936d26 unless the table says otherwise.
 | Clock, setup at SS 0.63 V 100 C, 5% OCV | 800 MHz, WNS >= 0 | +11.2 ps (top, after the final-stage swap; -2.0 ps routed), +14.2 ps (partition) | S11, 4936d26 | met |
 | Setup and hold across the levels, SS and FF, every mode | >= 0 | setup +11.2 ps at SS, hold +20.0 ps at SS and +4.7 ps at FF; no pin over the slew limit | flat timing, S11 | met |
 | Hold at FF, 8 ps uncertainty | >= 0 | +4.7 ps (top), +5.2 ps (partition) | S11, 4936d26 | met |
-| Modes func, pf_off, shift | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF FAIL on clocks in every mode (S9 passed both levels) | S11, 4936d26 | open |
-| Clock slew and port register skew | <= 60 ps, <= 62.5 ps | top 88.2 ps and 68.5 ps, partition 57.6 ps and 53.3 ps | S11 sign-off | open at the top |
+| Modes func, pf_off, shift | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF FAIL on clocks in every mode (S11), SIGNOFF PASS in S11b; S9 passed both levels | S11, S11b | open until a full run passes |
+| Clock slew and port register skew | <= 60 ps, <= 62.5 ps | top 88.2 ps and 68.5 ps (S11), 44.7 ps and 54.5 ps (S11b, c2b8a60, rerun from routing); partition 57.6 ps and 53.3 ps | S11 and S11b sign-off | met in S11b, not yet in a full run |
 | Throughput | 16 bytes and 1 event per cycle | 16.0 and 1.0 (bench workload) | S11 sign-off bench | met |
 | Verdict latency | <= 19 cycles | 10 (workload), 19 (dense worst case) | bench, 128bf6c | met |
 | Size | about 50,000 instances (estimate) | 97,757 cells at synthesis with `FILTER_COUNT` = 32; the planned size is the synthesized one, by unit in doc/plan.rst section 2 | T3, P3 (59a5169) | planned size |
@@ -83,16 +87,17 @@ invocation of about 3 h 25 min, and the hand-off views with their read-back
 checks. Run S9 gave SIGNOFF PASS at both levels with every project check;
 run S11 gave it at the partition with every project check and view.
 
-Open, with figures in [signoff/pending](signoff/pending):
+Open:
 
-- the top's clock slew and port register skew (S11), with the fix of
-  c2b8a60 not yet through a full run
+- the top's clock slew and port register skew, missed in S11 and met in
+  the partial rerun S11b with c2b8a60, not yet in a full run
 - one `make signoff` from a clean clone of the current flow that passes at
   both levels with the project's checks and the views, then release 1.0
 
 CI: `.ci/run` passed (exit status 0) in clean clones with an empty HOME
-of 4c5aee2 (25 minutes), c02b8f4, d8a39ff and 418d284 (17 to 19 minutes); the CI
-of 9023207 stopped in the placed partition's views (mended in c02b8f4).
+of 4c5aee2 (25 minutes), c02b8f4, d8a39ff and 418d284 (17 to 19 minutes),
+and c2b8a60 (28 minutes, beside a routing run); the CI of 9023207 stopped in
+the placed partition's views (mended in c02b8f4).
 
 ## Building and testing
 
