@@ -214,11 +214,14 @@ Layout            PASS    every instance in its region and on its rail; SLVT
                           0.5% (top, 453 of 88,509 cells), 0.7% (partition)
 Flat timing       PASS    setup +10.2 ps at SS, hold +21.1 ps at SS and +3.3 ps
                           at FF in func; no pin over the slew limit
+View slews        PASS    the four partition views against their netlist
+IR per rail       PASS    VDD 1.578%, VDD_PF 2.304%, VSS 2.429%
+Views             PASS    write, abstract, models (329 of 329 ports, worst
+                          +2.12 ps), parasitics and power intent
 ================  ======  =====================================================
 
-The view slew check, the views and the drop per rail were still running on
-S11b's databases when this record was written, and their results are not
-recorded here. The top's hold at FF fell from +4.7 to +3.3 ps: the second
+These ran as ``make -k PARTITION_FINISHED=1 output-checks views
+ir-per-rail`` in the same clone after the top's sign-off. The top's hold at FF fell from +4.7 to +3.3 ps: the second
 round's hold repair left +3.5 ps in the flow's reading, and the final swaps
 guard a floor of the lower of the start and 5 ps.
 

@@ -43,8 +43,8 @@ and swaps the clock buffers above late port registers in the final stage.
 Trial S11b reran S11's top from its routing stage with it, in the same
 build: SIGNOFF PASS at the top (28 passed, `levels` included), clock slew
 44.7 ps, port register skew 54.5 ps, setup +10.2 ps and hold +3.3 ps, with
-the scan, four-state, layout and flat timing checks passing. It is not a
-full run from a clean clone.
+the scan, four-state, layout, flat timing, view slew and drop per rail
+checks and every view passing. It is not a full run from a clean clone.
 
 The design is not signed off and not released. Release 1.0 waits for one
 `make signoff` from a clean clone of the current flow in which both
