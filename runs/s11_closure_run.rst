@@ -22,8 +22,9 @@ every later stage differ from S9's.
 2. Wall time
 ============
 
-From the stages' own databases and reports. Nothing else ran beside the
-run.
+From the stages' own databases and reports. Hand sessions of sta and
+OpenROAD on S9's and S11's databases (section 4) ran beside the flat
+timing, views and drop per rail, from about 12:45.
 
 ==========================================  ==========  ================================
 Stage                                       Time (min)  Notes

@@ -209,7 +209,7 @@ proc eco_clock_driver { pin_name } {
   return [get_full_name $inst]
 }
 
-set skew_target [expr { $::env(XFP_FINAL_ECO_SKEW_PS) }]
+set skew_target $::env(XFP_FINAL_ECO_SKEW_PS)
 set port_pins   [eco_port_clock_pins clk]
 set skew        [eco_port_skew [eco_port_offsets clk $port_pins]]
 set setup_floor [expr { min([sta::worst_slack_cmd max], $target) }]
