@@ -58,16 +58,22 @@ Port             Rate or use               Notes
 ===============  ========================  =======================================================
 ``clk``          800 MHz                   core clock, and the partition's clock through a gate
 ``reg_clk``      100 MHz                   register port only, unrelated to ``clk``
-``rst_n``        core reset                asynchronous assertion, synchronized release inside
-``reg_rst_n``    register port reset       clears only the port's handshake registers
-``por_n``        power-on reset            resets the VDD_PF request flip-flop
+``rst_n``        core reset                sampled on ``clk``, synchronized release inside
+``reg_rst_n``    register port reset       sampled on ``reg_clk``, clears only the port's handshake
+                                           registers
+``por_n``        power-on reset            sampled on ``clk``, resets the VDD_PF request flip-flop
 ===============  ========================  =======================================================
 
-Each reset is synchronized inside the block. ``rst_n`` and ``reg_rst_n`` may
-be asserted at any time. ``por_n`` must be asserted at power-on together with
-them and never again, because it is the only reset of the power request, and
-asserting it later could withdraw a request that the controller has not
-answered. During a core reset both streams stop, messages in flight are
+Each reset is sampled like data on its own clock by a two-stage
+synchronizer (``por_n`` and ``rst_n`` on ``clk``, ``reg_rst_n`` on
+``reg_clk``), so the clock must run while the reset is low, and the reset
+must be held low for at least two rising edges of that clock. A pulse that
+covers no rising edge is not seen. ``rst_n`` and ``reg_rst_n`` may be
+asserted at any time, and take effect two to three rising edges later
+(interface specification, section 2.1). ``por_n`` must be asserted at
+power-on together with them and never again, because it is the only reset of
+the power request, and asserting it later could withdraw a request that the
+controller has not answered. During a core reset both streams stop, messages in flight are
 dropped without a verdict, and the block powers VDD_PF down (interface
 specification, sections 9.3 and 10.1).
 

@@ -13,7 +13,7 @@ register port on its own clock loads the hash key, the filter tables and the
 per-flow context, reads status and counters, and drives the power control of
 the filter automaton, which sits on the switched supply VDD_PF.
 
-``FILTER_COUNT`` is a constant of the package ``xfp_pkg`` (64 in this
+``FILTER_COUNT`` is a constant of the package ``xfp_pkg`` (32 in this
 release, 32 to 96 supported). Everything in this document is written for any
 value in that range.
 
@@ -30,8 +30,8 @@ name ends in ``_n``.
 Port                      Dir    Clock    Function
 ========================  =====  =======  =============================================
 ``clk``                   in              core clock, 800 MHz
-``rst_n``                 in              core reset, asynchronous assertion
-``por_n``                 in              power-on reset of the power handshake
+``rst_n``                 in     clk      core reset, sampled on ``clk``
+``por_n``                 in     clk      power-on reset of the power handshake
 ``s_axis_tvalid``         in     clk      ingress beat valid
 ``s_axis_tready``         out    clk      ingress beat accepted
 ``s_axis_tdata[127:0]``   in     clk      16 message bytes, byte 0 in bits 7:0
@@ -43,7 +43,7 @@ Port                      Dir    Clock    Function
 ``m_axis_tdata[127:0]``   out    clk      verdict word
 ``m_axis_tlast``          out    clk      always high with tvalid
 ``reg_clk``               in              register port clock, 100 MHz
-``reg_rst_n``             in              register port reset, asynchronous assertion
+``reg_rst_n``             in     reg_clk  register port reset, sampled on ``reg_clk``
 ``reg_req``               in     reg_clk  access request, four-phase
 ``reg_we``                in     reg_clk  write access
 ``reg_addr[15:0]``        in     reg_clk  byte address, bits 1:0 ignored
@@ -58,11 +58,22 @@ Port                      Dir    Clock    Function
 ``scan_out[15:0]``        out    clk      scan chain outputs, bit 10 on ``reg_clk``
 ========================  =====  =======  =============================================
 
-``rst_n``, ``reg_rst_n`` and ``por_n`` may be asserted at any time. Each is
-synchronized into its own clock by two flip-flops and released
-synchronously; in test mode the synchronizers are bypassed. ``por_n`` is
+Each reset is sampled on its own clock by two flip-flops (``por_n`` and
+``rst_n`` on ``clk``, ``reg_rst_n`` on ``reg_clk``) and is released
+synchronously. ``rst_n`` and ``reg_rst_n`` may be asserted at any time, but
+the clock must run while the reset is low, and the reset must be held low
+for at least two rising edges of that clock. A pulse that covers no rising
+edge is not seen. In test mode the synchronizers are bypassed. ``por_n`` is
 asserted by the chip at power-on together with the other two resets, and
 only then.
+
+A reset takes effect two to three rising edges after it falls.
+``s_axis_tready`` is still high at the first two rising edges of ``clk``
+after ``rst_n`` falls, and ``m_axis_tvalid`` at the first three, so a beat or
+a verdict can still be transferred there. Such a beat belongs to a message
+that the reset drops. The register port works as usual up to the second
+rising edge of ``reg_clk`` after ``reg_rst_n`` falls, so ``reg_ack`` can
+still rise there, and ``reg_ack`` is low after the third.
 
 2.2 Ingress stream
 ------------------
@@ -256,8 +267,8 @@ an event slot of its own.
 A name is the run of name bytes that follows ``<`` in a start tag, or
 ``</`` in an end tag, up to the first byte of another class. It may span
 any number of beats. Its length is the number of bytes, saturated at 255.
-An end tag with an empty name (``</>``) is a syntax error, and no event is
-made.
+An end tag with an empty name (``</>`` or ``</ >``) is a syntax error at its
+``>``, and no event is made.
 
 5.3 Name hash
 -------------
@@ -321,9 +332,11 @@ Filters are compiled by software into the tables below. The compiler in
 
 The automaton is a deterministic finite automaton over dictionary symbols.
 A state is an 8-bit number with a 5-bit default index. State 0 with default
-index 0 is the dead state. For each flow the automaton keeps the current
-state and the parent state, and every stack entry keeps the parent state of
-the level below it, so an end tag restores both without a table read.
+index 0 is the dead state. The transition table is searched by state number
+alone, so the dead state is looked up like any other state. For each flow
+the automaton keeps the current state and the parent state, and every stack
+entry keeps the parent state of the level below it, so an end tag restores
+both without a table read.
 
 Each event steps the flow as follows.
 
@@ -341,7 +354,8 @@ Each event steps the flow as follows.
   one filter needs no accept set.
 * A start event then writes the parent state into its stack entry, makes
   the current state the parent, and makes the next state current. A start
-  event at depth 32 changes no state.
+  event at depth 32 changes no state, but its accepts are recorded like
+  those of any start or empty-element event.
 * An end event makes the parent state current and takes the new parent
   state from the stack entry that it pops. An end event at depth 0 changes
   no state.
@@ -381,7 +395,7 @@ Bits    Field              Meaning
 34:30   ``ACCEPT``         accept set, 0 for none
 29      ``ACCEPT_ONE``     the step accepts filter ``ACCEPT_FILTER``
 28:22   ``ACCEPT_FILTER``  filter number, below FILTER_COUNT
-21:0                       zero
+21:0                       not used
 ======  =================  =========================================
 
 6.5 Default table, accept masks and start state
@@ -494,6 +508,16 @@ Address         Register              Type  Contents
 
 A transition entry has no write mask. A write of its low word (addr[2] = 0)
 is held in the partition and written with the next write of a high word.
+The held low word stays until the next low-word write, so each later
+high-word write uses it.
+
+Bits that the layouts of sections 6.4 and 6.5 do not define (``TRANSITION``
+21:0, ``DEFAULT`` 15:13, 21 and 31:30, ``START_STATE`` 31:13) are ignored by
+the automaton. ``TRANSITION`` words read them back as written, and
+``DEFAULT`` and ``START_STATE`` read them as 0.
+
+``MESSAGE_COUNT`` and ``ERROR_COUNT`` each count a verdict at its handshake
+on ``m_axis``.
 ``ACCEPT`` word 3 and words beyond FILTER_COUNT read as 0. Default entry 0
 and accept set 0 read as 0 and ignore writes.
 
@@ -555,7 +579,8 @@ key schedule write and a message start                  cannot meet: the write i
 table write and a lookup                                cannot meet: tables are written only with
                                                         ``FILTER_ENABLE`` 0, and the table port waits
                                                         until no lookup is in the partition
-``FILTER_ENABLE`` cleared and messages in flight        those messages are not filtered
+``FILTER_ENABLE`` cleared and messages in flight        messages whose last beat has not yet been
+                                                        accepted are not filtered
 ``POWER_REQUEST`` cleared and events in flight          the power-down waits until the partition
                                                         is empty (section 9.2)
 register access during a core reset                     ``reg_ack`` rises only after the core
@@ -649,8 +674,10 @@ test mode is left through a core reset.
 
 A core reset stops ``s_axis`` and ``m_axis`` (both handshake signals low)
 and drops every message in flight without a verdict. It clears the per-flow
-state, the verdict queue, the counters, ``CONTROL``, the key schedules and
-``STATUS.ACCESS_ERROR``, and it powers the domain down as in section 9.3.
+state, the verdict queue, the counters, ``CONTROL``, the ``FLOW_DATA``
+holding register, the key schedules and ``STATUS.ACCESS_ERROR``, and it
+powers the domain down as in section 9.3. A ``FLOW_WRITE`` that is still
+pending during the reset therefore writes a row of zeros.
 The stack and flow context memories keep their contents, and the flow
 context need not be loaded again. The first beat of each flow after the
 reset starts a new message. A register access that is pending during a core

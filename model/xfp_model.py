@@ -287,9 +287,9 @@ class Model:
     # Resets
     # ------------------------------------------------------------------------
     def core_reset(self):
-        # The stack and flow context memories and the flow data holding
-        # register keep their contents
+        # The stack and flow context memories keep their contents
         self.flows = [FlowState() for _ in range(FLOW_COUNT)]
+        self.flow_data = [0] * FLOW_WORDS
         self.verdicts = []
         self.message_count = 0
         self.error_count = 0
