@@ -90,8 +90,8 @@ module xfp_regport
     .core_read_data   (read_data)
   );
 
-  // Low during a core reset, so that the reg_clk side holds reg_ack back
-  // until the access has been carried out on the reset state
+  // Low during a core reset, so that reg_ack does not rise while the core is
+  // in reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_ready <= 1'b0;
@@ -105,9 +105,12 @@ module xfp_regport
   // --------------------------------------------------------------------------
   logic request;
 
+  // The core reset must not clear the request, or a served access would look
+  // new when the core leaves reset. The register port reset lowers
+  // held_request, which clears these stages within two cycles.
   xfp_synchronizer u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (held_request),
     .q     (request)
   );
@@ -117,14 +120,13 @@ module xfp_regport
     ACCESS_DECODE,
     ACCESS_EXECUTE,
     ACCESS_TABLE_WAIT,
-    ACCESS_FLOW_WAIT,
-    ACCESS_DONE
+    ACCESS_FLOW_WAIT
   } access_state_t;
 
   access_state_t state;
   logic          start;
 
-  assign start = state == ACCESS_IDLE && request;
+  assign start = state == ACCESS_IDLE && request && !acknowledge;
 
   // The holding registers stay stable from the request until reg_ack, so
   // they are sampled once the synchronized request is seen.
@@ -211,9 +213,20 @@ module xfp_regport
   // --------------------------------------------------------------------------
   logic execute;
   logic write_done;
+  logic wait_needed;
+  logic complete;
 
-  assign execute    = state == ACCESS_EXECUTE && !refused;
-  assign write_done = execute && access_write;
+  assign execute     = state == ACCESS_EXECUTE && !refused;
+  assign write_done  = execute && access_write;
+  assign wait_needed = select_table || (select_flow_write && access_write);
+
+  // An access counts as carried out at the edge that raises its acknowledge.
+  // A core reset seen at that edge suppresses both, so the access runs again
+  // on the reset state.
+  assign complete = rst_n
+                 && ((state == ACCESS_EXECUTE && (refused || !wait_needed))
+                  || (state == ACCESS_TABLE_WAIT && table_done)
+                  || (state == ACCESS_FLOW_WAIT && flow_write_done));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -221,7 +234,7 @@ module xfp_regport
     end else begin
       case (state)
         ACCESS_IDLE: begin
-          if (request) begin
+          if (start) begin
             state <= ACCESS_DECODE;
           end
         end
@@ -229,28 +242,21 @@ module xfp_regport
           state <= ACCESS_EXECUTE;
         end
         ACCESS_EXECUTE: begin
-          if (refused) begin
-            state <= ACCESS_DONE;
+          if (refused || !wait_needed) begin
+            state <= ACCESS_IDLE;
           end else if (select_table) begin
             state <= ACCESS_TABLE_WAIT;
-          end else if (select_flow_write && access_write) begin
-            state <= ACCESS_FLOW_WAIT;
           end else begin
-            state <= ACCESS_DONE;
+            state <= ACCESS_FLOW_WAIT;
           end
         end
         ACCESS_TABLE_WAIT: begin
           if (table_done) begin
-            state <= ACCESS_DONE;
+            state <= ACCESS_IDLE;
           end
         end
         ACCESS_FLOW_WAIT: begin
           if (flow_write_done) begin
-            state <= ACCESS_DONE;
-          end
-        end
-        ACCESS_DONE: begin
-          if (!request) begin
             state <= ACCESS_IDLE;
           end
         end
@@ -258,17 +264,6 @@ module xfp_regport
           state <= ACCESS_IDLE;
         end
       endcase
-    end
-  end
-
-  // A dedicated flop keeps the crossing free of decode glitches
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      acknowledge <= 1'b0;
-    end else if (state == ACCESS_DONE) begin
-      acknowledge <= request;
-    end else begin
-      acknowledge <= 1'b0;
     end
   end
 
@@ -364,10 +359,11 @@ module xfp_regport
   assign table_write_data = access_data;
 
   // --------------------------------------------------------------------------
-  // Read data, held while the acknowledge is up
+  // Acknowledge and read data
   // --------------------------------------------------------------------------
   logic [31:0] flow_word;
   logic [31:0] register_value;
+  logic [31:0] result;
 
   assign flow_word = flow_write_data[32*access_address[2:0] +: 32];
 
@@ -396,13 +392,27 @@ module xfp_regport
     end
   end
 
+  always_comb begin
+    result = '0;
+    if (!access_write) begin
+      if (state == ACCESS_TABLE_WAIT) begin
+        result = table_read_data;
+      end else if (!refused) begin
+        result = register_value;
+      end
+    end
+  end
+
+  // The acknowledge and its read data follow the request and not the core
+  // reset. A core reset must not take back an access that has been carried
+  // out, nor the data that it returns, while reg_req is still high.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_data <= '0;
-    end else if (state == ACCESS_EXECUTE) begin
-      read_data <= (refused || access_write) ? '0 : register_value;
-    end else if (state == ACCESS_TABLE_WAIT && table_done) begin
-      read_data <= access_write ? '0 : table_read_data;
+    if (!request) begin
+      acknowledge <= 1'b0;
+      read_data   <= '0;
+    end else if (complete) begin
+      acknowledge <= 1'b1;
+      read_data   <= result;
     end
   end
 

@@ -71,9 +71,10 @@ module xfp_regport_handshake (
   // --------------------------------------------------------------------------
   logic capture;
 
-  // The acknowledge may rise only while the core is out of reset and an
-  // access is requested, so that a stale acknowledge left over from before
-  // either reset is never presented. It falls with the core's.
+  // reg_ack rises only while the core is out of reset and reg_req is high,
+  // and falls with the core's acknowledge. The core keeps the acknowledge
+  // and read data of a served access through a core reset, so one held back
+  // by the reset still carries that access's data.
   assign capture = acknowledge && ready && reg_req && !reg_ack;
 
   always_ff @(posedge reg_clk) begin

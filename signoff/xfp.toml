@@ -96,17 +96,17 @@ reason = "power acknowledge from the chip's power controller, a level held throu
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_regport.u_handshake.held_request"]
-reason = "register request into the core clock, a level held until the acknowledge rises"
+reason = "register request into the core clock, a level that rises only while reg_ack is low and falls only after reg_ack has risen or at a register port reset, and which a core reset does not clear from the synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regport.u_handshake.held_write", "u_regport.u_handshake.held_address", "u_regport.u_handshake.held_data"]
-reason = "loaded on reg_clk as the request rises and held until reg_ack, and sampled once the synchronized request is seen"
+reason = "loaded on reg_clk as the request rises and held until the next request or a register port reset, and sampled while the synchronized request is high and the core has not acknowledged it, also when the core starts the access again after a core reset"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_regport.acknowledge"]
-reason = "the core's acknowledge into the register clock, a level held until the request falls"
+reason = "the core's acknowledge into the register clock, a level that rises once for each request and is held until the synchronized request falls, through a core reset too"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -116,7 +116,7 @@ reason = "the core's out-of-reset flag into the register clock, a level that cha
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regport.read_data"]
-reason = "read data that the core holds while its acknowledge is high, captured only once the synchronized acknowledge is seen"
+reason = "read data loaded at the core edge that raises the acknowledge and held with it until the synchronized request falls, through a core reset too, and captured only once the synchronized acknowledge is seen"
 
 # ----------------------------------------------------------------------------
 # Scan
