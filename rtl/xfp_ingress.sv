@@ -58,20 +58,29 @@ module xfp_ingress
   // Raw tag-close count at the port
   // --------------------------------------------------------------------------
   logic [BYTE_LANES-1:0] port_close;
-  logic [8:0]            port_at_least;
+  logic [BYTE_LANES-1:0] port_open;
+  logic [8:0]            port_raw;
+  logic                  port_trailing;
+  logic [8:1]            port_at_least;
   logic                  ready;
   logic                  accept;
 
+  // A '<' in the top lane, or with no kept byte after it, opens nothing
+  // that could fail within the beat
   for (genvar lane = 0; lane < BYTE_LANES; lane++) begin : g_port_close
     assign port_close[lane] = s_axis_tkeep[lane] && s_axis_tdata[lane*8 +: 8] == 8'h3E;
+    if (lane < BYTE_LANES - 1) begin : g_open
+      assign port_open[lane] = s_axis_tkeep[lane + 1] && s_axis_tdata[lane*8 +: 8] == 8'h3C;
+    end else begin : g_open_last
+      assign port_open[lane] = 1'b0;
+    end
   end
 
   assign accept = s_axis_tvalid && ready && rst_n;
 
   // The port data arrives late in the cycle, so the slot count is kept as a
   // thermometer built from four-lane groups, which is shallower than a
-  // binary sum. Bit k is set when the beat holds at least k slots, and a
-  // last beat without a close still takes one slot for the message end.
+  // binary sum. Bit k is set when the beat holds at least k slots.
   always_comb begin
     logic [4:0] group [4];
     logic [8:0] half  [2];
@@ -94,14 +103,60 @@ module xfp_ingress
         end
       end
     end
-    port_at_least = '0;
+    port_raw = '0;
     for (int i = 0; i <= 8; i++) begin
       for (int j = 0; j <= 8 - i; j++) begin
-        port_at_least[i + j] = port_at_least[i + j] | (half[0][i] & half[1][j]);
+        port_raw[i + j] = port_raw[i + j] | (half[0][i] & half[1][j]);
       end
     end
-    port_at_least[1] = port_at_least[1] | s_axis_tlast;
   end
+
+  // A last beat needs a slot beyond its closes when it has none, or when a
+  // byte error follows its last close. After a close the lexer is in text,
+  // where only '<' leads on, so the second case needs a '<' between every
+  // two '>' and a '<' with a byte after it behind the last '>'. Runs of
+  // lanes are summarised in a tree to keep the port path short.
+  localparam int RUN_CLOSE = 3;
+  localparam int RUN_HEAD  = 2;
+  localparam int RUN_TAIL  = 1;
+  localparam int RUN_APART = 0;
+
+  // Any '>', a '<' ahead of the first '>', a '<' behind the last '>', and a
+  // '<' between every two '>'
+  function automatic logic [3:0] join_runs(input logic [3:0] left, input logic [3:0] right);
+    logic [3:0] run;
+    run[RUN_CLOSE] = left[RUN_CLOSE] | right[RUN_CLOSE];
+    run[RUN_HEAD]  = left[RUN_CLOSE] ? left[RUN_HEAD] : left[RUN_HEAD] | right[RUN_HEAD];
+    run[RUN_TAIL]  = right[RUN_CLOSE] ? right[RUN_TAIL] : left[RUN_TAIL] | right[RUN_TAIL];
+    run[RUN_APART] = left[RUN_APART] & right[RUN_APART]
+                   & (!(left[RUN_CLOSE] & right[RUN_CLOSE]) | left[RUN_TAIL] | right[RUN_HEAD]);
+    return run;
+  endfunction
+
+  always_comb begin
+    logic [3:0] lanes  [BYTE_LANES];
+    logic [3:0] pairs  [BYTE_LANES/2];
+    logic [3:0] groups [BYTE_LANES/4];
+    logic [3:0] halves [2];
+    logic [3:0] whole;
+    for (int lane = 0; lane < BYTE_LANES; lane++) begin
+      lanes[lane] = {port_close[lane], port_open[lane], port_open[lane], 1'b1};
+    end
+    for (int i = 0; i < BYTE_LANES/2; i++) begin
+      pairs[i] = join_runs(lanes[2*i], lanes[2*i + 1]);
+    end
+    for (int i = 0; i < BYTE_LANES/4; i++) begin
+      groups[i] = join_runs(pairs[2*i], pairs[2*i + 1]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      halves[i] = join_runs(groups[2*i], groups[2*i + 1]);
+    end
+    whole         = join_runs(halves[0], halves[1]);
+    port_trailing = s_axis_tlast && whole[RUN_CLOSE] && whole[RUN_TAIL] && whole[RUN_APART];
+  end
+
+  assign port_at_least = {port_raw[8:2] | port_raw[7:1] & {7{port_trailing}},
+                          port_raw[1] | s_axis_tlast};
 
   // --------------------------------------------------------------------------
   // Ingress register
