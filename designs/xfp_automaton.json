@@ -30,7 +30,8 @@
       "+test=resets",
       "+test=malformed",
       "+test=backpressure",
-      "+test=random"
+      "+test=random",
+      "+test=corner_cases"
     ]
   },
   "spec": "doc/interface.rst",

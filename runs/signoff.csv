@@ -1,6 +1,6 @@
 name,figure,value
 xfp,bench_bytes_per_cycle,16
-xfp,bench_cycles,39236
+xfp,bench_cycles,37268
 xfp,bench_events_per_cycle,1
 xfp,bench_verdict_latency_cycles,10
 xfp,cell_area_um2,12914.3
@@ -17,7 +17,7 @@ xfp,synth_cells,84071
 xfp,timed_endpoints,73978
 xfp,wire_length_um,680210
 xfp_automaton,bench_bytes_per_cycle,16
-xfp_automaton,bench_cycles,39236
+xfp_automaton,bench_cycles,37268
 xfp_automaton,bench_events_per_cycle,1
 xfp_automaton,bench_verdict_latency_cycles,10
 xfp_automaton,cell_area_um2,3609.57

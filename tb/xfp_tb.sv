@@ -34,12 +34,15 @@ module xfp_tb;
   localparam logic [7:0] REGISTER_WAIT   = 8'h05;
   localparam logic [7:0] REGISTER_RESET  = 8'h06;
   localparam logic [7:0] REGISTER_IDLE   = 8'h07;
+  localparam logic [7:0] REGISTER_CORE   = 8'h08;
+  localparam logic [7:0] REGISTER_PHASE  = 8'h09;
 
   localparam logic [7:0] VERDICT_END    = 8'h00;
   localparam logic [7:0] VERDICT_EXACT  = 8'h01;
   localparam logic [7:0] VERDICT_EITHER = 8'h02;
 
   localparam logic [15:0] FLOW_WRITE_ADDRESS = 16'h0120;
+  localparam logic [15:0] CONTROL_ADDRESS    = 16'h0008;
 
   // --------------------------------------------------------------------------
   // Limits
@@ -125,6 +128,7 @@ module xfp_tb;
   bit           register_done = 1'b0;
   bit           finished      = 1'b0;
   bit           por_pending   = 1'b0;
+  bit           pulse_pending = 1'b0;
 
   string        test_name;
   real          period_ns;
@@ -149,6 +153,16 @@ module xfp_tb;
   bit           reg_ack_seen;
   bit           reg_req_seen;
   longint       port_reset_end;
+
+  // Core reset pulses timed against a register access
+  bit           pulse_from_ack;
+  int           pulse_delay;
+  int           pulse_length;
+  realtime      request_time;
+  realtime      reset_time;
+  int           ack_rises;
+  logic [31:0]  read_data_seen;
+  real          reg_clk_delay;
 
   // Ingress accounting
   longint       beats_accepted;
@@ -192,6 +206,7 @@ module xfp_tb;
   logic         power_request_seen;
   logic         power_ack_seen;
   logic         test_mode_seen;
+  bit           power_requested;
 
   // --------------------------------------------------------------------------
   // Clocks
@@ -203,9 +218,18 @@ module xfp_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // A phase record stretches one low phase, so that reg_clk meets clk at
+  // another phase from then on
   initial begin
-    reg_clk = 1'b0;
-    forever #5.0 reg_clk = ~reg_clk;
+    reg_clk       = 1'b0;
+    reg_clk_delay = 0.0;
+    forever begin
+      #5.0 reg_clk = ~reg_clk;
+      if (!reg_clk && reg_clk_delay != 0.0) begin
+        #(reg_clk_delay);
+        reg_clk_delay = 0.0;
+      end
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -279,6 +303,14 @@ module xfp_tb;
     reg_ack_seen         = 1'b0;
     reg_req_seen         = 1'b0;
     port_reset_end       = 0;
+    pulse_from_ack       = 1'b0;
+    pulse_delay          = 0;
+    pulse_length         = 0;
+    request_time         = 0;
+    reset_time           = 0;
+    ack_rises            = 0;
+    read_data_seen       = '0;
+    power_requested      = 1'b0;
     beats_accepted       = 0;
     stall_cycles         = 0;
     stall_base           = 0;
@@ -383,6 +415,9 @@ module xfp_tb;
       if (pf_power_req === 1'b1 && power_request_seen === 1'b0
           && (pf_power_ack !== 1'b0 || power_ack_seen !== 1'b0))
         report_error("pf_power_req rose while pf_power_ack was high");
+      if (pf_power_req === 1'b1 && power_request_seen === 1'b0
+          && !test_mode && !test_mode_seen && !power_requested)
+        report_error("pf_power_req rose with no write of POWER_REQUEST since the core reset");
       if (pf_power_req === 1'b0 && power_request_seen === 1'b1
           && (pf_power_ack !== 1'b1 || power_ack_seen !== 1'b1))
         report_error("pf_power_req fell while pf_power_ack was low");
@@ -534,13 +569,38 @@ module xfp_tb;
         if (reg_ack === 1'b0 && reg_ack_seen && reg_req_seen)
           report_error("reg_ack fell while reg_req was high");
       end
-      if (reg_ack === 1'b1 && !reg_ack_seen && core_reset_reg_edges > RESET_SETTLE)
-        report_error("reg_ack rose while the core was in reset");
+      // An access that the core carried out before the reset began may be
+      // acknowledged during it, so only a request raised in the reset is held
+      // to an acknowledge after it
+      if (reg_ack === 1'b1 && !reg_ack_seen && core_reset_reg_edges > RESET_SETTLE
+          && request_time >= reset_time)
+        report_error("reg_ack rose during a core reset for a request raised in it");
       if (reg_ack === 1'b1 && !reg_ack_seen)
         last_progress = cycle;
+
+      // One acknowledge per request, with read data held while it is high
+      if (reg_req === 1'b1 && !reg_req_seen)
+        ack_rises = 0;
+      if (reg_ack === 1'b1 && !reg_ack_seen) begin
+        ack_rises = ack_rises + 1;
+        if (ack_rises > 1)
+          report_error($sformatf("reg_ack rose %0d times for one request to %04h", ack_rises, reg_addr));
+      end
+      if (reg_ack === 1'b1 && reg_ack_seen && reg_we === 1'b0 && reg_rdata !== read_data_seen)
+        report_error($sformatf("reg_rdata changed from %08h to %08h while reg_ack was high",
+                               read_data_seen, reg_rdata));
     end
-    reg_ack_seen <= reg_ack === 1'b1;
-    reg_req_seen <= reg_req === 1'b1;
+    reg_ack_seen   <= reg_ack === 1'b1;
+    reg_req_seen   <= reg_req === 1'b1;
+    read_data_seen <= reg_rdata;
+  end
+
+  // A core reset clears CONTROL, unless the write of POWER_REQUEST is still
+  // waiting for its acknowledge and so may be carried out after the reset
+  always @(negedge rst_n) begin
+    reset_time = $realtime;
+    if (!(reg_req === 1'b1 && reg_ack !== 1'b1 && power_request_write()))
+      power_requested = 1'b0;
   end
 
   // --------------------------------------------------------------------------
@@ -558,6 +618,28 @@ module xfp_tb;
     register_drive_point = 1'b0;
   endtask
 
+  function automatic bit power_request_write();
+    return reg_we === 1'b1 && reg_addr[15:2] == CONTROL_ADDRESS[15:2] && reg_wdata[1] === 1'b1;
+  endfunction
+
+  function automatic void request_raised();
+    request_time = $realtime;
+    if (power_request_write())
+      power_requested = 1'b1;
+  endfunction
+
+  // A write of CONTROL that clears both POWER_REQUEST and FILTER_ENABLE is
+  // never refused
+  function automatic void access_done(input logic write, input logic [15:0] address,
+                                      input logic [31:0] data);
+    if (write && address == FLOW_WRITE_ADDRESS) begin
+      flow_write_count = flow_write_count + 1;
+      flow_write_ack[flow_write_count] = cycle;
+    end
+    if (write && address[15:2] == CONTROL_ADDRESS[15:2] && data[1:0] == 2'b00)
+      power_requested = 1'b0;
+  endfunction
+
   task automatic register_access(input logic write, input logic [15:0] address,
                                  input logic [31:0] data, output logic [31:0] value);
     longint start;
@@ -570,6 +652,7 @@ module xfp_tb;
     start     = reg_cycle;
     timed     = rst_n;
     value     = '0;
+    request_raised();
 
     do begin
       @(posedge reg_clk);
@@ -585,10 +668,7 @@ module xfp_tb;
     value = reg_rdata;
     if (timed && reg_cycle - start - 1 > ACCESS_LIMIT)
       report_error($sformatf("access to %04h took %0d reg_clk cycles", address, reg_cycle - start - 1));
-    if (write && address == FLOW_WRITE_ADDRESS) begin
-      flow_write_count = flow_write_count + 1;
-      flow_write_ack[flow_write_count] = cycle;
-    end
+    access_done(write, address, data);
 
     @(negedge reg_clk);
     reg_req = 1'b0;
@@ -599,6 +679,49 @@ module xfp_tb;
         finish_run(1'b0);
       end
     end while (reg_ack !== 1'b0);
+  endtask
+
+  // One access with a core reset pulse timed from reg_req or reg_ack rising,
+  // and reg_req held for hold cycles after reg_ack
+  task automatic register_core_reset(input logic write, input logic [15:0] address,
+                                     input logic [31:0] data, input bit from_ack,
+                                     input int delay, input int length, input int hold,
+                                     output logic [31:0] value);
+    longint start;
+    register_edge();
+    reg_req   = 1'b1;
+    reg_we    = write;
+    reg_addr  = address;
+    reg_wdata = data;
+    start     = reg_cycle;
+    value     = '0;
+    request_raised();
+
+    pulse_from_ack = from_ack;
+    pulse_delay    = delay;
+    pulse_length   = length;
+    pulse_pending  = 1'b1;
+
+    do begin
+      @(posedge reg_clk);
+      if (reg_cycle - start > ACK_LIMIT) begin
+        report_error($sformatf("no reg_ack for address %04h met by a core reset", address));
+        finish_run(1'b0);
+      end
+    end while (reg_ack !== 1'b1);
+    value = reg_rdata;
+    access_done(write, address, data);
+
+    repeat (hold) @(negedge reg_clk);
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    do begin
+      @(posedge reg_clk);
+      if (reg_cycle - start > ACK_LIMIT) begin
+        report_error($sformatf("reg_ack stuck high after the access to %04h", address));
+        finish_run(1'b0);
+      end
+    end while (reg_ack !== 1'b0 || pulse_pending);
   endtask
 
   initial begin : register_program
@@ -682,6 +805,7 @@ module xfp_tb;
             reg_we    = flags[1];
             reg_addr  = address;
             reg_wdata = data;
+            request_raised();
             repeat (int'(count)) @(negedge reg_clk);
           end
           reg_rst_n = 1'b0;
@@ -694,6 +818,20 @@ module xfp_tb;
 
         REGISTER_IDLE:
           repeat (int'(count)) @(posedge reg_clk);
+
+        REGISTER_CORE: begin
+          register_core_reset(flags[0], address, data, flags[1], int'(count[7:0]),
+                              int'(count[15:8]), int'(flags[7:2]), value);
+          if (!flags[0] && (value & mask) !== (data & mask))
+            report_error($sformatf("read %04h, core reset %0d cycles after %s: expected %08h under mask %08h, seen %08h",
+                                   address, count[7:0], flags[1] ? "reg_ack" : "reg_req",
+                                   data, mask, value));
+        end
+
+        REGISTER_PHASE: begin
+          reg_clk_delay = real'(data) / 1000.0;
+          repeat (2) @(posedge reg_clk);
+        end
 
         default: begin
           report_error($sformatf("register record %0d has unknown operation %02h", index - 1, operation));
@@ -719,6 +857,25 @@ module xfp_tb;
       if (por_argument[39:32] != 0)
         stream_marks[por_argument[39:32]] = 1'b1;
       por_pending   = 1'b0;
+      last_progress = cycle;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Core reset against a register access
+  // --------------------------------------------------------------------------
+  // Driven on falling clk edges, or at once for a delay of 0, from the rise of
+  // reg_req or of reg_ack
+  initial begin : access_reset_pulse
+    forever begin
+      wait (pulse_pending);
+      if (pulse_from_ack)
+        @(posedge reg_ack);
+      repeat (pulse_delay) @(negedge clk);
+      rst_n = 1'b0;
+      repeat (pulse_length) @(negedge clk);
+      rst_n         = 1'b1;
+      pulse_pending = 1'b0;
       last_progress = cycle;
     end
   end

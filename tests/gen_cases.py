@@ -63,6 +63,8 @@ REGISTER_SIGNAL = 0x04
 REGISTER_WAIT   = 0x05
 REGISTER_RESET  = 0x06
 REGISTER_IDLE   = 0x07
+REGISTER_CORE   = 0x08
+REGISTER_PHASE  = 0x09
 
 STREAM_END         = 0x00
 STREAM_BEAT        = 0x01
@@ -205,6 +207,33 @@ class Case:
     def port_reset(self, hold, address, data, write):
         # Abandons the access on address after hold reg_clk cycles
         self._register(REGISTER_RESET, address, data, count=hold, flags=1 | int(write) << 1)
+
+    def core_reset_access(self, address, data=None, from_ack=False, delay=0, length=3, hold=0,
+                          mask=WORD):
+        # One access met by a core reset that falls delay clk cycles after
+        # reg_req or reg_ack rises, with reg_req held hold reg_clk cycles after
+        # reg_ack. The model carries the access out ahead of the reset, so a
+        # read met before its reg_ack must be of a register that the reset
+        # leaves alone.
+        write = data is not None
+        if write:
+            for model in self._models():
+                model.write(address, data)
+            if address == FLOW_WRITE:
+                self.flow_writes += 1
+            expected = data
+        else:
+            expected = self.model.read(address) & mask
+        for model in self._models():
+            model.core_reset()
+        self.control = 0
+        self.holding = [0] * 8
+        assert delay < 256 and length < 256 and hold < 64
+        self._register(REGISTER_CORE, address, expected, mask, count=delay | length << 8,
+                       flags=int(write) | int(from_ack) << 1 | hold << 2)
+
+    def register_clock_phase(self, picoseconds):
+        self._register(REGISTER_PHASE, data=picoseconds)
 
     def set_control(self, value):
         self.control = value
@@ -1721,6 +1750,101 @@ def case_random(case):
     case.finish()
 
 
+# Last beats with a byte error after their last close. A flow that ended its
+# beat inside a start tag takes those that begin with its '>'.
+OPEN_TAG_BEAT  = b"<a><b><c><d><eex"
+BYTE_ERRORS    = [b"< ", b"<>", b"</>"]
+AFTER_TAG_ENDS = [b">" + b"<x>" * count for count in range(5)] + [b"></eex><a/>", b"/><b/>"]
+FRESH_ENDS     = [b"</c></b>", b"<a><b><c><d>", b"<a/><b/><c/>", b"<a>", b"</a>", b"<a></a>"]
+
+# Whole messages in one last beat, each with one tag close and two '>' that
+# close nothing
+FULL_RATE_LASTS = [b"<a/>x>y>", b"x>y><a/>", b"<a k='>>'/>", b'<a k=">" m=">"/>',
+                   b"<!-->--><a/>", b"<?p >?><a/>", b"<a>x>y>", b"<a k='>'>x>"]
+
+
+def byte_error_last(rng, after_tag):
+    ends = AFTER_TAG_ENDS if after_tag else FRESH_ENDS
+    while True:
+        beat = rng.choice(ends) + rng.choice(BYTE_ERRORS)
+        if len(beat) <= 16:
+            return beat, (1 << len(beat)) - 1
+
+
+def case_corner_cases(case):
+    rng = case.random
+    key = 0x6A09_E667
+    case.configure(key, flows=list(range(32)) + [63])
+
+    # A last beat with a byte error after five closes, behind a last beat of
+    # six closes and a one-beat message with a byte error, then random rounds
+    # of the same kind on sixteen flows
+    case.idle(100)
+    case.beat(1, OPEN_TAG_BEAT, 0xFFFF, False)
+    case.beat(2, OPEN_TAG_BEAT, 0xFFFF, False)
+    case.beat(1, SIX_CLOSES, 0xFFFF, True)
+    case.beat(3, b"</c></b>< ", 0x03FF, True)
+    case.beat(2, b"><a><b><c><d>< ", 0x7FFF, True)
+    case.drain()
+    for _ in range(300):
+        first, second, fresh = rng.sample(range(16), 3)
+        case.beat(first, OPEN_TAG_BEAT, 0xFFFF, False)
+        case.beat(second, OPEN_TAG_BEAT, 0xFFFF, False)
+        if rng.random() < 0.5:
+            case.beat(first, SIX_CLOSES, 0xFFFF, True)
+        else:
+            case.beat(first, *byte_error_last(rng, True), True)
+        case.beat(fresh, *byte_error_last(rng, False), True)
+        case.beat(second, *byte_error_last(rng, True), True)
+    case.drain()
+
+    # Full rate with one tag close and two other '>' in every last beat. An
+    # unpaced beat ahead of them restarts the stall count.
+    case.send(63, b"<z/>")
+    case.paced = True
+    for index in range(400):
+        message = FULL_RATE_LASTS[index % len(FULL_RATE_LASTS)]
+        case.beat(index % 32, message, (1 << len(message)) - 1, True)
+    case.paced = False
+    case.drain()
+    case.stream_to_register()
+
+    # Four phases of reg_clk against clk
+    for picoseconds in [0, 250, 250, 400]:
+        case.register_clock_phase(picoseconds)
+
+        # FLOW_WRITE and CONTROL writes met by a core reset just after reg_ack,
+        # with reg_req lowered at once, or held on through a longer reset
+        timings = [(delay, 3, 0) for delay in range(3)] + [(4, 32, 30)]
+        for delay, length, hold in timings:
+            case.write_row(5, case.default_row(5))
+            case.hold_row(WORD | WORD << 32 | WORD << 64 | 0x1234 << 96)
+            case.core_reset_access(FLOW_WRITE, 5, from_ack=True, delay=delay, length=length,
+                                   hold=hold)
+            for word in range(8):
+                case.read(FLOW_DATA + 4 * word)
+            case.register_to_stream()
+            case.send(5, b"<a/>")
+            case.drain()
+            case.stream_to_register()
+        for delay, length, hold in timings:
+            value = KEY_SELECT | (POWER_REQUEST if hold else 0)
+            case.core_reset_access(CONTROL, value, from_ack=True, delay=delay, length=length,
+                                   hold=hold)
+            case.read(CONTROL)
+            if hold:
+                case.poll(STATUS, POWER_OFF, POWER_MASK, 64)
+                case.register_idle(100)
+                case.read(STATUS, POWER_MASK)
+                case.read(CONTROL)
+
+        # ID read met by a core reset at every clk cycle of the handshake
+        for delay in range(48):
+            case.core_reset_access(ID, delay=delay, length=64)
+    case.register_to_stream()
+    case.finish()
+
+
 CASES = {
     "workload":     (case_workload, 1),
     "dense":        (case_dense, 2),
@@ -1733,6 +1857,7 @@ CASES = {
     "malformed":    (case_malformed, 9),
     "backpressure": (case_backpressure, 10),
     "random":       (case_random, 11),
+    "corner_cases": (case_corner_cases, 12),
 }
 
 
