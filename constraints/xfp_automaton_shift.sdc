@@ -10,8 +10,9 @@ set push_budget  [expr {0.25 * $clk_period}]
 set match_budget [expr {0.25 * $clk_period}]
 set reply_budget [expr {0.25 * $clk_period}]
 
-# Every chain shifts and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its budget and its buffer tree to every scan
+# flip-flop and clock gate are timed at the shift period. The functional
+# paths are then timed at that period too.
 
 set constraints_dir [file dirname [file normalize [info script]]]
 if {![file exists [file join $constraints_dir xfp_automaton.sdc]] && [info exists ::env(SDC_FILE)]} {

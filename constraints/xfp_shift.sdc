@@ -11,8 +11,10 @@ set register_budget [expr {0.25 * $reg_clk_period}]
 # Test mode on: the reset synchronizers are bypassed, the clamps are open
 # and the partition clock runs
 set_case_analysis 1 [get_ports test_mode]
-# Every chain shifts and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+
+# scan_en is left free, so that its budget and its buffer tree to every scan
+# flip-flop and clock gate are timed at the shift period. The functional
+# paths are then timed at that period too.
 
 # The tester holds the resets inactive while it shifts. With the reset
 # synchronizers bypassed, a free core reset would reach s_axis_tready

@@ -583,9 +583,24 @@ table write and a lookup                                cannot meet: tables are 
                                                         accepted are not filtered
 ``POWER_REQUEST`` cleared and events in flight          the power-down waits until the partition
                                                         is empty (section 9.2)
-register access during a core reset                     ``reg_ack`` rises only after the core
-                                                        leaves reset; the access then acts on the
-                                                        reset state
+register access that the core has carried out when a    not carried out again, however long
+core reset begins, with ``reg_ack`` not yet high        ``reg_req`` stays high. ``reg_ack`` rises
+                                                        once with the access's own ``reg_rdata``,
+                                                        by the third rising edge of ``reg_clk``
+                                                        after ``rst_n`` falls or else after the
+                                                        core leaves reset
+register access with ``reg_ack`` high and ``reg_req``   ``reg_ack`` and ``reg_rdata`` hold through
+not yet fallen when a core reset begins                 the reset, and ``reg_ack`` falls after
+                                                        ``reg_req`` falls. The access is not
+                                                        carried out again
+register access that the core has not carried out       carried out once after the core leaves
+when a core reset begins, or requested during it        reset, on the reset state, and ``reg_ack``
+                                                        rises only after that
+register access and the start of a core reset in the    carried out once, before or after the
+same few cycles                                         reset (free). One whose ``reg_ack`` rose
+                                                        before ``rst_n`` fell was carried out
+                                                        before it, and one whose ``reg_req`` rose
+                                                        after ``rst_n`` fell is carried out after it
 register access during a register port reset            abandoned; a write may or may not take
                                                         effect
 ======================================================  ============================================
@@ -676,12 +691,19 @@ A core reset stops ``s_axis`` and ``m_axis`` (both handshake signals low)
 and drops every message in flight without a verdict. It clears the per-flow
 state, the verdict queue, the counters, ``CONTROL``, the ``FLOW_DATA``
 holding register, the key schedules and ``STATUS.ACCESS_ERROR``, and it
-powers the domain down as in section 9.3. A ``FLOW_WRITE`` that is still
-pending during the reset therefore writes a row of zeros.
+powers the domain down as in section 9.3.
 The stack and flow context memories keep their contents, and the flow
 context need not be loaded again. The first beat of each flow after the
-reset starts a new message. A register access that is pending during a core
-reset completes after it.
+reset starts a new message.
+
+A core reset does not interrupt the register handshake, so every access is
+carried out once and acknowledged once, with its own read data. An access
+that the core carried out before the reset is not carried out again, even
+if ``reg_req`` is still high when the reset ends. An access that the core
+had not carried out is carried out after the reset, on the reset state. A
+pending ``CONTROL`` write therefore takes effect after the reset, and a
+pending ``FLOW_WRITE`` writes a row of zeros, because the holding register
+has been cleared. Section 8.5 gives when ``reg_ack`` rises and falls.
 
 10.2 Register port reset
 ------------------------

@@ -141,7 +141,10 @@ Every crossing between ``clk`` and ``reg_clk`` is in the register port.
 ``reg_clk`` as the request rises, so that the 5 ns outside budget ends at a
 register and not inside the crossing (run T1). The core passes the held request
 through an ``xfp_synchronizer`` and samples the held fields after it, and the
-acknowledge returns through another. ``pf_power_ack`` passes a synchronizer
+acknowledge returns through another. The request synchronizer, the core's
+acknowledge and its read data are cleared when the synchronized request
+falls and not by ``rst_n``, so that a core reset can neither repeat an
+access nor lose its acknowledge. ``pf_power_ack`` passes a synchronizer
 on ``clk``, and ``pf_power_req`` leaves from a flip-flop with the test-mode
 gate after it. Every crossing and asynchronous input is held to 1.25 ns.
 
@@ -156,7 +159,7 @@ Mode        Domains       Clocks                                   Case analysis
 ==========  ============  =======================================  ==========================================
 ``func``    both on       ``clk`` 1.25 ns, ``reg_clk`` 10 ns       ``test_mode`` 0, ``scan_en`` 0
 ``pf_off``  VDD_PF off    as ``func``                              as ``func``, and the clamp enable 1
-``shift``   both on       ``clk`` and ``reg_clk`` 10 ns            ``test_mode`` 1, ``scan_en`` 1
+``shift``   both on       ``clk`` and ``reg_clk`` 10 ns            ``test_mode`` 1, ``scan_en`` free
 ==========  ============  =======================================  ==========================================
 
 In ``pf_off`` only the clamp enable is held, at the power control's output. The
@@ -164,7 +167,10 @@ partition clock gate stays free, so the partition's clock pin is still clocked
 and the paths into it are still timed. In ``shift``, ``test_mode`` forces the
 clamp enable to 0, the partition clock gate open and ``pf_power_req`` high. The
 partition's own configuration has the modes ``func`` and ``shift`` with the
-same clock name ``clk``.
+same clock name ``clk``. ``scan_en`` is left free in ``shift`` at both levels,
+so that its quarter of the shift period and its buffer tree to every scan
+flip-flop and clock gate are timed at every corner. The shift-to-capture
+change is thereby timed at the shift rate.
 
 4. Pipeline
 ===========

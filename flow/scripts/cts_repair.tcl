@@ -101,9 +101,10 @@ foreach port_name $::env(XFP_FREE_PORTS) {
   unset_case_analysis [get_ports $port_name]
 }
 
-# The freed scan enable is timed for hold only. It matters for setup in
-# shift alone, at 100 MHz, and timed at the core period it made the repair
-# chain 50 buffers through 12,000 loads and miss by 3.4 ns (run T5).
+# The freed ports are timed here for hold only. The scan enable's setup
+# matters in shift alone, whose sign-off times its tree against a quarter of
+# the 10 ns period. Timed at the core period, it made the repair chain 50
+# buffers through 12,000 loads and miss by 3.4 ns (run T5).
 set_false_path -setup -from [get_ports $::env(XFP_FREE_PORTS)]
 estimate_parasitics -placement
 
