@@ -11,7 +11,7 @@ as stated.
 
 Each row below gives the failing case, its severity, the fix that the plan now
 carries and the test or run that covers it. Bench runs are named by their
-``+test`` argument to ``tb/xfp_tb.sv``, and all eleven pass at
+``+test`` argument to ``tb/xfp_tb.sv``, and all twelve pass at
 ``FILTER_COUNT`` = 32. P2, T2, P5 and T5 are runs of the run table in
 ``runs/``. The netlist checks ran on the final netlists of T5 and P5, the top
 built against that partition's views (``runs/s1_t5_signoff.rst``).

@@ -167,10 +167,21 @@ partition clock gate stays free, so the partition's clock pin is still clocked
 and the paths into it are still timed. In ``shift``, ``test_mode`` forces the
 clamp enable to 0, the partition clock gate open and ``pf_power_req`` high. The
 partition's own configuration has the modes ``func`` and ``shift`` with the
-same clock name ``clk``. ``scan_en`` is left free in ``shift`` at both levels,
-so that its quarter of the shift period and its buffer tree to every scan
-flip-flop and clock gate are timed at every corner. The shift-to-capture
-change is thereby timed at the shift rate.
+same clock name ``clk``.
+
+``scan_en`` is left free in ``shift`` at both levels, so that its quarter of
+the shift period and its buffer tree to every scan flip-flop and clock gate
+are timed at every corner, and with them the change from shift to capture
+at the shift rate. The tree has 10 - 2.5 = 7.5 ns less the setup time and
+the 30 ps uncertainty. The flow holds ``scan_en`` at 0 until the clock tree
+is built, then repairs the port's slew and hold with the port free, and
+leaves its setup to the ``shift`` mode of sign-off. The partition's timing
+views are written in ``func`` with ``scan_en`` at 0, so they carry no check
+at that pin. The top level's ``shift`` times ``scan_en`` up to the
+partition's pin and the partition's own ``shift`` times the rest from its
+2.5 ns budget. The top's tree reaches the pin later than that budget, so
+only flat timing, which times both netlists together, covers the whole
+path.
 
 4. Pipeline
 ===========
@@ -542,7 +553,7 @@ The Python reference model in ``model/`` computes the hash and compiles path
 filters into the dictionary, transition, default and accept tables, and it
 rejects filter sets that do not fit them. The self-checking testbench
 ``tb/xfp_tb.sv`` is written from the specification by an author other than the
-RTL's, and it tests the partition where it stands. Its eleven runs read the
+RTL's, and it tests the partition where it stands. Its twelve runs read the
 cases of ``tests/cases/``, which ``tests/gen_cases.py`` writes from the model,
 and all of them pass at ``FILTER_COUNT`` = 32. The workload run is
 short-element SOAP with a tag every beat on all 64 flows and all filters
@@ -758,7 +769,7 @@ than 5%. A load takes 1,195 shift cycles, about 12 us at 100 MHz, against
 --------------
 
 The RTL is frozen at commit b807974, and a later change needs a reason from
-a report, a review finding or a failing test. Two changes have been made
+a report, a review finding or a failing test. Five changes have been made
 since. The partition's scan ports grew from four to five bits, with their
 clamp in the top level, because the partition's four chains were 27.7%
 longer than the mean and set the shift time (section 9). The classifier's
@@ -767,5 +778,14 @@ memory, merged its write ports and widened its words, so that its flip-flops
 took names that mean other bits in the RTL, and the sign-off comparison of
 registers paired the wrong ones (177 differences in run S2, none on a netlist
 synthesized after the change, and none on the final netlist of run S3). At the freeze the
-bench passes all eleven runs, line and branch coverage are 99.7% and 99.6%,
-and the top's mutant run catches 28 of 30 and 18 of 20.
+bench passed all eleven runs of that time, line and branch coverage were
+99.7% and 99.6%, and the top's mutant run caught 28 of 30 and 18 of 20.
+
+Three defects that the bench's ``corner_cases`` run now shows were mended
+after run S11 at commits d51bafd and 696535d. A last beat with a byte error
+after its last tag close was counted one slot short while unresolved, so a
+verdict could leave 20 cycles after its last beat (section 4.4). A core
+reset cleared the core half of the register handshake while ``reg_req`` was
+still high, so an acknowledged access was carried out again after the
+reset, and a read met by the reset was acknowledged with data 0
+(section 3.1).

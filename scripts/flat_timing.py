@@ -129,16 +129,15 @@ if {[catch {
   set clock_tree_built 1
   source $sdc
 
-  # In shift the clock gates are transparent, since scan_en and test_mode
-  # hold their enables high. OpenSTA passes no clock edge through an ICG
-  # whose enable is a constant, which leaves every gated register untimed,
-  # so both ports are freed here. The shift clocks then time every shift
-  # path and the capture paths as well, a superset of the mode. The ports
-  # stay constant through a shift, so no setup path starts at them, and they
-  # are timed for hold alone, which keeps the scan enables constrained.
+  # In shift test_mode holds the clock gate enables high, and OpenSTA passes
+  # no clock edge through an ICG whose enable is a constant, which would
+  # leave every gated register untimed. test_mode is therefore freed here
+  # and timed for hold alone, since it is static through a shift. scan_en is
+  # free in the shift constraints, so its setup into both netlists, the
+  # partition's scan enable tree included, is timed at the shift period.
   if {$mode eq "shift"} {
-    unset_case_analysis [get_ports {scan_en test_mode}]
-    set_false_path -setup -from [get_ports {scan_en test_mode}]
+    unset_case_analysis [get_ports test_mode]
+    set_false_path -setup -from [get_ports test_mode]
   }
 
   # Every SRAM view is typical only. The top's constraints name only the top

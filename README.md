@@ -80,7 +80,7 @@ Every figure is from run S11 at 4936d26 unless the table says otherwise.
 ## What is closed and what is open
 
 Closed: the specification and review table, the reference model and filter
-compiler, the RTL at size, the bench with eleven runs (each reset alone in
+compiler, the RTL at size, the bench with twelve runs (each reset alone in
 mid-traffic included), the constraints of every mode, the UPF, the flow of
 both levels from synthesis to GDS and sign-off in one `make signoff`
 invocation of about 3 h 25 min, and the hand-off views with their read-back
