@@ -294,13 +294,19 @@ them and the hash bit for bit.
 
 The back end takes one event per cycle. The ingress therefore holds
 ``s_axis_tready`` low when accepting a further beat could make a verdict
-late, counting the tag closes of beats that the lexer has already resolved
-and, for the two beats that it has not yet resolved, every ``GT`` byte as a
-possible close. As a result:
+late. It counts the slots of the beats that the lexer has already resolved
+(section 5.1 and the second item below). For the two beats accepted last,
+which the lexer has not yet resolved, every ``GT`` byte counts as a
+possible close, and a last beat counts one slot more when it has no ``GT``
+byte or when a byte error could follow its last close, that is, when an
+``LT`` lies between every two ``GT`` bytes and an ``LT`` with a further
+kept byte lies after the last one. As a result:
 
 * ``s_axis_tready`` stays high while every beat holds at most one tag close
   and at most two ``GT`` bytes that close no tag, and the verdict queue has
-  room;
+  room. The exception is a last beat with three ``GT`` bytes, an ``LT`` in
+  each gap between them and an ``LT`` with a further kept byte after the
+  third, which can hold ``s_axis_tready`` low for one cycle;
 * a last beat with a byte error after its last tag close sends the message
   end in a slot of its own, which counts as one more close, so that the
   error is reported after the element errors of that close;

@@ -276,17 +276,29 @@ S = 14 - F = 4, with no cycle to spare, and the ingress derives its
 Every accepted beat is owed one event slot, and the ingress keeps the backlog
 B, the number of events waiting beyond those slots. In each cycle B changes by
 the count of the beat accepted in it less one, and it never falls below zero.
-Once the lexer has resolved a beat, its count is exact: its tag closes, or one
-for a last beat without a close. The beats accepted in the last two cycles are
-not resolved when ``s_axis_tready`` is decided, and for them every ``>`` byte
-counts as a possible close until the lexer corrects the count. A beat is
+Once the lexer has resolved a beat, its count is exact: its tag closes, plus
+one for a last beat that has no close or that has a byte error after its last
+close (interface specification, section 5.4). The beats accepted in the last
+two cycles are not resolved when ``s_axis_tready`` is decided. For them every
+``>`` byte counts as a possible close, and a last beat counts one more when it
+has no ``>``. It also counts one more when its bytes allow every ``>`` to close
+a tag and a byte error to follow the last one, the only case in which a last
+beat needs more slots than it has ``>`` bytes. After a close the lexer is in
+text, where only ``<`` leads to another state, so this needs a ``<`` between
+every two ``>`` and a ``<`` with a kept byte after it behind the last ``>``.
+The ingress finds these in a four-level tree over the lanes, beside the
+thermometer count, so the count is never below the resolved one. A beat is
 accepted only while B is at most S = 4, so its first event leaves by edge
 5 + S, and at most S + 6 = 10 events wait in the front end.
 
 At the rated load every beat holds one tag close, so B stays at zero and
 ``s_axis_tready`` stays high. Each beat may also hold two ``>`` bytes that
-close no tag, because the two unresolved beats then add at most 4 to B. More
-tag closes or more such bytes hold ``s_axis_tready`` low as the interface
+close no tag, because the two unresolved beats then add at most 4 to B. A
+last beat with three ``>`` bytes whose bytes allow a byte error after its
+last close counts 4 until it is resolved, even when it holds one close, and
+can hold ``s_axis_tready`` low for one cycle. Such a beat ends inside markup
+or holds a syntax error, so it belongs to a malformed message. More tag
+closes or more such bytes hold ``s_axis_tready`` low as the interface
 specification describes (section 5.4). When the verdict queue is full, the
 front end holds its event with ``event_last`` until ``verdict_ready`` returns,
 B grows and pacing closes the ingress. The latency bound holds while
