@@ -297,7 +297,11 @@ close no tag, because the two unresolved beats then add at most 4 to B. A
 last beat with three ``>`` bytes whose bytes allow a byte error after its
 last close counts 4 until it is resolved, even when it holds one close, and
 can hold ``s_axis_tready`` low for one cycle. Such a beat ends inside markup
-or holds a syntax error, so it belongs to a malformed message. More tag
+or holds a syntax error, so it belongs to a malformed message. No count
+taken from a beat's bytes alone avoids this, because the lexer state that
+the flow carries into the beat is not known at the port: ``<x><a--><b><``
+followed by a space needs four slots when its flow is in text and holds one
+close when the flow is inside a comment. More tag
 closes or more such bytes hold ``s_axis_tready`` low as the interface
 specification describes (section 5.4). When the verdict queue is full, the
 front end holds its event with ``event_last`` until ``verdict_ready`` returns,
