@@ -170,6 +170,7 @@ export PRE_FINAL_REPORT_TCL = $(XFP_SCRIPTS)/layer_rc.tcl
 # stage's hook
 export XFP_FINAL_ECO          ?= 0
 export XFP_FINAL_ECO_SETUP_PS ?= 5
+export XFP_FINAL_ECO_HOLD_PS  ?= 2
 export XFP_FINAL_ECO_SWAPS    ?= 20
 export XFP_FINAL_ECO_SKEW_PS  ?= 55
 

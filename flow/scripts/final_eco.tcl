@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# final_eco.tcl: threshold-voltage swaps for setup and port skew
+# final_eco.tcl: threshold-voltage swaps for setup, hold and port skew
 # ----------------------------------------------------------------------------
 # The final stage's hook (PRE_FINAL_REPORT_TCL), run on the filled, routed
 # database before the stage writes 6_final.odb. The routed repair's last
@@ -209,6 +209,123 @@ proc eco_clock_driver { pin_name } {
   return [get_full_name $inst]
 }
 
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+# The routed repair's last round can also leave hold short. A clock pin that
+# it buffered arrives later than its estimate, and the shift path from the
+# neighbouring flop's QN to its SI then missed hold by 6.6 ps in run S12.
+# While the worst hold slack lies under XFP_FINAL_ECO_HOLD_PS, each cell on
+# the worst hold path, the launching register included, is tried in the next
+# slower threshold voltage, and then the clock buffers above the capturing
+# register in the next faster one. A swap stays only if that path's slack
+# grows and the worst setup slack stays at or above the lower of its value
+# before and the setup target.
+proc eco_slower_cell { master } {
+  if { ![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt] } {
+    return ""
+  }
+  set next [dict get { SL L L R R "" } $vt]
+  if { $next eq "" || [get_lib_cells -quiet */$stem$next] eq "" } {
+    return ""
+  }
+  return $stem$next
+}
+
+set hold_target [expr { 1e-12 * $::env(XFP_FINAL_ECO_HOLD_PS) }]
+set hold_setup_floor [expr { min([sta::worst_slack_cmd max], $target) }]
+set hold_swaps 0
+
+while { $hold_swaps < $::env(XFP_FINAL_ECO_SWAPS) && [sta::worst_slack_cmd min] < $hold_target } {
+  set path  [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
+  set end   [get_full_name [get_property $path endpoint]]
+  set slack [eco_slack $path]
+
+  # The launching register first, then the cells of the data arcs
+  set names {}
+  set start [get_property $path startpoint]
+  if { ![$start is_top_level_port] } {
+    lappend names [get_full_name [get_cells -of_objects $start]]
+  }
+  set arcs {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin  [get_property $point pin]
+    set time [get_property $point arrival]
+    if { [get_property $pin direction] eq "output" && $previous ne "" } {
+      set inst [get_cells -of_objects $pin]
+      if { ![regexp {^ICG} [get_name [get_lib_cells -of_objects $inst]]] } {
+        lappend arcs [list [expr { $time - $previous }] [get_full_name $inst]]
+      }
+    }
+    set previous $time
+  }
+  foreach arc [lsort -real -decreasing -index 0 $arcs] {
+    if { [lindex $arc 1] ni $names } {
+      lappend names [lindex $arc 1]
+    }
+  }
+
+  set swapped 0
+  foreach name $names {
+    set inst   [get_cells $name]
+    set master [get_name [get_lib_cells -of_objects $inst]]
+    set slower [eco_slower_cell $master]
+    if { $slower eq "" } {
+      continue
+    }
+    replace_cell $inst $slower
+    set new_slack [eco_slack [lindex [find_timing_paths -to [get_pins $end] -path_delay min] 0]]
+    set setup [sta::worst_slack_cmd max]
+    if { $new_slack > $slack + 0.5e-12 && $setup >= $hold_setup_floor } {
+      utl::info FLW 991 [format "Final ECO: %s %s to %s, %s hold %.1f to %.1f ps, setup %.1f ps." \
+        $name $master $slower $end [expr { 1e12 * $slack }] [expr { 1e12 * $new_slack }] \
+        [expr { 1e12 * $setup }]]
+      incr hold_swaps
+      set swapped 1
+      break
+    }
+    replace_cell $inst $master
+  }
+  # Then the clock buffers above the capturing register, its leaf first, in
+  # the next faster threshold voltage, which clocks it earlier
+  set buffer ""
+  if { !$swapped } {
+    set buffer [eco_clock_driver [get_full_name [get_cells -of_objects [get_pins $end]]]/CLK]
+  }
+  for { set level 0 } { $level < 2 && $buffer ne "" && !$swapped } { incr level } {
+    set inst   [get_cells $buffer]
+    set master [get_name [get_lib_cells -of_objects $inst]]
+    set faster [eco_faster_cell $master]
+    if { $faster ne "" } {
+      replace_cell $inst $faster
+      set new_slack [eco_slack [lindex [find_timing_paths -to [get_pins $end] -path_delay min] 0]]
+      set setup [sta::worst_slack_cmd max]
+      if { $new_slack > $slack + 0.5e-12 && $setup >= $hold_setup_floor } {
+        utl::info FLW 991 [format "Final ECO: %s %s to %s, %s hold %.1f to %.1f ps, setup %.1f ps." \
+          $buffer $master $faster $end [expr { 1e12 * $slack }] [expr { 1e12 * $new_slack }] \
+          [expr { 1e12 * $setup }]]
+        incr hold_swaps
+        set swapped 1
+        break
+      }
+      replace_cell $inst $master
+    }
+    set buffer [eco_clock_driver $buffer/A]
+  }
+  if { !$swapped } {
+    utl::warn FLW 992 [format "Final ECO: no swap on the worst hold path to %s helps (%.1f ps)." \
+      $end [expr { 1e12 * $slack }]]
+    break
+  }
+}
+utl::info FLW 993 [format "Final ECO: %d hold swaps, setup %.1f ps, hold %.1f ps." $hold_swaps \
+  [expr { 1e12 * [sta::worst_slack_cmd max] }] [expr { 1e12 * [sta::worst_slack_cmd min] }]]
+set hold_floor [expr { min([sta::worst_slack_cmd min], 1e-12 * $::env(XFP_ECO_HOLD_MARGIN)) }]
+
+# ----------------------------------------------------------------------------
+# Port register skew swaps
+# ----------------------------------------------------------------------------
 set skew_target $::env(XFP_FINAL_ECO_SKEW_PS)
 set port_pins   [eco_port_clock_pins clk]
 set skew        [eco_port_skew [eco_port_offsets clk $port_pins]]
