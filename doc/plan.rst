@@ -756,6 +756,18 @@ repair now gives every register clock pin over 50 ps at SS a buffer beside
 its flop, and the final stage swaps the clock buffers above a port register
 more than 55 ps after the mean to a faster threshold voltage.
 
+Run S12 (``runs/s12_closure_run.rst``) laid out the register port and
+ingress mends of section 9.1 with ``scan_en`` timed in shift. The partition
+passed. The top's routed repair buffered two hash file clock pins in its
+last round, and the shift paths into those flops missed hold by 6.6 ps,
+which no round read again. The final ECO now also swaps the launching
+register and the data cells of the worst hold path to a slower threshold
+voltage, and the clock buffers above the capturing register to a faster
+one. Rerun from the final stage (S12b), the top met setup (+9.0 ps) and
+hold (+2.9 ps) and missed port register skew alone: the last flop of scan
+chain 3, a port register through ``scan_out[3]``, is a gated nesting file
+flop clocked 99.9 ps before the mean at SS.
+
 Scan uses 16 chains, and no chain crosses a domain or a clock. Synthesis maps
 without SLVT cells, and ``flow/scripts/scan_replace.tcl`` swaps every
 flip-flop for the ``SDFH`` scan flip-flop of the same drive. The longest

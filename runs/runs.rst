@@ -119,6 +119,14 @@ S11   both           4936d26   flat timing   +11.2     0         +4.7       n/a 
 S11b  xfp            c2b8a60   final report  +11.9     0         +4.7       n/a       0       88,509   67.2       432.0 x 108.0
 S11b  xfp            c2b8a60   sign-off      +10.2     0         +3.3       n/a       0       88,509   67.2       432.0 x 108.0
 S11b  both           c2b8a60   flat timing   +10.2     0         +3.3       n/a       n/a     103,908  n/a        432.0 x 108.0
+S12   xfp_automaton  5654933   sign-off      +14.2     0         +5.2       n/a       0       15,386   58.3       102.6 x 100.4
+S12   xfp            5654933   placement     -78.0     -78.0     n/a        n/a       n/a     n/a      n/a        432.0 x 108.0
+S12   xfp            5654933   clock tree    +3.1      0         -62.9      n/a       n/a     89,356   n/a        432.0 x 108.0
+S12   xfp            5654933   global route  -1.0      -1.0      -15.6      0         n/a     91,166   67.7       432.0 x 108.0
+S12   xfp            5654933   final report  +9.4      0         -6.6       n/a       0       91,570   67.8       432.0 x 108.0
+S12   xfp            5654933   sign-off      +9.0      n/a       -6.6       n/a       n/a     91,570   67.8       432.0 x 108.0
+S12b  xfp            8d5a128   final report  +9.4      0         +2.9       n/a       0       91,570   67.8       432.0 x 108.0
+S12b  xfp            8d5a128   sign-off      +9.0      0         +2.9       n/a       0       91,570   67.8       432.0 x 108.0
 ====  =============  ========  ============  ========  ========  =========  ========  ======  =======  =========  =============
 
 Runs P1 to T2 are at ``FILTER_COUNT`` = 64 and the later ones at 32. Hold
@@ -226,6 +234,13 @@ skew alone (``runs/s11_closure_run.rst``). S11b reruns S11's top from its
 routing stage with c2b8a60 in the same clone, with S11's partition; its top
 passed sign-off.
 
+S12 is ``make signoff`` from a clean clone of 5654933 in one invocation,
+the first layout of the register port and ingress mends; its rows are read
+as S9's, and its placement row is the placed top with ideal clocks. Its
+top's sign-off found hold 6.6 ps short and was stopped after its timing
+checks (``runs/s12_closure_run.rst``). S12b reruns S12's top from its final
+stage with 8d5a128 in the same clone, with S12's partition.
+
 2. Records
 ==========
 
@@ -279,6 +294,10 @@ passed sign-off.
   the partition, the project's checks and the views passed and the top
   missed clock slew and port register skew, the causes, and the trial S11b
   of their fix.
+* ``runs/s12_closure_run.rst``: ``make signoff`` in one invocation with the
+  register port and ingress mends and ``scan_en`` timed in shift, the
+  top's hold miss behind the routed repair's last clock buffers, and the
+  rerun S12b from the final stage with the hold swaps.
 * ``runs/t11_clock_branches.rst``: the top's branch clock buffers and port
   register skew, the channel ends of the top's grid, the partition's leaf
   size and slew drivers, and the stopped run S4.
