@@ -11,9 +11,9 @@ VDD_PF; everything else is the top level `xfp` on VDD. The specification is
 [doc/interface.rst](doc/interface.rst) and the plan
 [doc/plan.rst](doc/plan.rst).
 
-![Top level of run S9, placed cells without wires or supply grid](doc/xfp_layout.png)
+![Top level of run S12b, placed cells without wires or supply grid](doc/xfp_layout.png)
 
-The picture shows the finished top level of run S9 (432 x 108 um) without
+The picture shows the finished top level of run S12b (432 x 108 um) without
 wires or supply grid: the front end in the west, the stack SRAMs in two rows
 with their logic between them, the flow context SRAM on the south edge, and
 the partition `u_automaton` in the east. The labels give each interface's
@@ -22,60 +22,62 @@ pin side and pin count. `make pictures` draws it from the final database
 
 ## Sign-off status
 
-Run S11 ([runs/s11_closure_run.rst](runs/s11_closure_run.rst)) is
+Run S12 ([runs/s12_closure_run.rst](runs/s12_closure_run.rst)) is
 `make signoff AUTOMATON_CORES=6 TOP_EARLY_CORES=4 NUM_CORES=11
-SIGNOFF_CORES=4 TOP_SIGNOFF_CORES=11` from a clean clone of 4936d26 with
-an empty build folder, one invocation of 3 h 25 min.
+SIGNOFF_CORES=4 TOP_SIGNOFF_CORES=11` from a clean clone of 5654933 with
+an empty build folder, the first layout of the register port and ingress
+mends and of `scan_en` timed in shift. Its top's sign-off found hold
+6.6 ps short and was stopped. Run S12b reran the top from its final stage
+with 8d5a128 (hold swaps in the final ECO) in the same build, and then the
+project's checks and the views.
 
-| Level | Sign-off verdict (S11) | Checks |
+| Level | Sign-off verdict | Checks |
 |---|---|---|
-| `xfp_automaton` | SIGNOFF PASS | 27 passed |
-| `xfp` | SIGNOFF FAIL | 27 passed, `clocks` failed |
+| `xfp_automaton` | SIGNOFF PASS (S12) | 27 passed |
+| `xfp` | SIGNOFF FAIL (S12b) | 27 passed, `clocks` failed |
 
-The project's scan shift, four-state, layout, flat timing, view slew and
-drop per rail checks passed in the same invocation, and so did every
-hand-off view, the top's timing models included. The top missed its clocks
-check on two register clock pins (88.2 ps against 60 at TT) and on the
-skew of 16 ingress port registers (68.5 ps against 62.5 at SS). Run S9
-passed both on the same clock tree with other wires (44.1 and 59.4 ps).
-Commit c2b8a60 buffers register clock pins over 50 ps in the routed repair
-and swaps the clock buffers above late port registers in the final stage.
-Trial S11b reran S11's top from its routing stage with it, in the same
-build: SIGNOFF PASS at the top (28 passed, `levels` included), clock slew
-44.7 ps, port register skew 54.5 ps, setup +10.2 ps and hold +3.3 ps, with
-the scan, four-state, layout, flat timing, view slew and drop per rail
-checks and every view passing. It is not a full run from a clean clone.
+The top missed its clocks check on port register skew alone: 99.9 ps at
+SS against 62.5 in `func` and `pf_off`, 9 of 503 port registers over. The
+worst, `u_stack/u_nesting_file/g_entry[41].entry_value[4]`, ends scan chain
+3 and so drives `scan_out[3]`, and its gated entry clock arrives 99.9 ps
+before the clock's mean. Setup (+9.0 ps), hold (+2.9 ps at FF), clock slew
+(43.9 ps), DRC, LVS, IR drop and every other check passed.
 
-The design is not signed off and not released. Release 1.0 waits for one
-`make signoff` from a clean clone of the current flow in which both
-levels, the project's checks and the views pass. SRAM timing rests on
+On S12b's databases the project's scan shift, four-state, layout, flat
+timing (both netlists, every mode and corner) and view slew checks passed,
+and so did the drop per rail (VDD 1.563%, VDD_PF 2.271%, VSS 2.400%) and
+every hand-off view, the top's timing models within 2.23 ps of flat timing
+at all 329 ports.
+
+The design is not signed off and not released. SRAM timing rests on
 typical-only views, so every figure that times an SRAM is an estimate.
 
 ## Targets and results
 
-Every figure is from run S11 at 4936d26 unless the table says otherwise.
+Every figure is from runs S12 (partition, 5654933) and S12b (top, 8d5a128)
+unless the table says otherwise.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C, 5% OCV | 800 MHz, WNS >= 0 | +11.2 ps (top, after the final-stage swap; -2.0 ps routed), +14.2 ps (partition) | S11, 4936d26 | met |
-| Setup and hold across the levels, SS and FF, every mode | >= 0 | setup +11.2 ps at SS, hold +20.0 ps at SS and +4.7 ps at FF; no pin over the slew limit | flat timing, S11 | met |
-| Hold at FF, 8 ps uncertainty | >= 0 | +4.7 ps (top), +5.2 ps (partition) | S11, 4936d26 | met |
-| Modes func, pf_off, shift | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF FAIL on clocks in every mode (S11), SIGNOFF PASS in S11b; S9 passed both levels | S11, S11b | open until a full run passes |
-| Clock slew and port register skew | <= 60 ps, <= 62.5 ps | top 88.2 ps and 68.5 ps (S11), 44.7 ps and 54.5 ps (S11b, c2b8a60, rerun from routing); partition 57.6 ps and 53.3 ps | S11 and S11b sign-off | met in S11b, not yet in a full run |
-| Throughput | 16 bytes and 1 event per cycle | 16.0 and 1.0 (bench workload) | S11 sign-off bench | met |
-| Verdict latency | <= 19 cycles | 10 (workload), 19 (dense worst case) | bench, 128bf6c | met |
-| Size | about 50,000 instances (estimate) | 97,757 cells at synthesis with `FILTER_COUNT` = 32; the planned size is the synthesized one, by unit in doc/plan.rst section 2 | T3, P3 (59a5169) | planned size |
+| Clock, setup at SS 0.63 V 100 C, 5% OCV | 800 MHz, WNS >= 0 | +9.0 ps (top), +14.2 ps (partition) | S12b, S12 | met |
+| Setup and hold across the levels, SS and FF, every mode | >= 0 | setup +9.0 ps at SS, hold +9.0 ps at SS and +2.9 ps at FF; in shift setup +760.2 ps with `scan_en` timed into both netlists; no pin over the slew limit | flat timing, S12b | met |
+| Hold at FF, 8 ps uncertainty | >= 0 | +2.9 ps (top), +5.2 ps (partition) | S12b, S12 | met |
+| Modes func, pf_off, shift | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF FAIL on port register skew in func and pf_off | S12, S12b | open |
+| Clock slew and port register skew | <= 60 ps, <= 62.5 ps | top 43.9 ps and 99.9 ps (scan chain 3's last flop); partition 57.6 ps and 53.3 ps | S12b, S12 sign-off | slew met, skew not met at the top |
+| Throughput | 16 bytes and 1 event per cycle | 16.0 and 1.0 (bench workload) | S12b sign-off bench | met |
+| Verdict latency | <= 19 cycles | 10 (workload), 19 (dense and corner_cases worst case) | bench, 696535d | met |
+| Size | about 50,000 instances (estimate) | 83,844 cells at the top's synthesis with `FILTER_COUNT` = 32 and 13,320 in the partition's; the planned size is the synthesized one, by unit in doc/plan.rst section 2 | S12 | planned size |
 | Starting utilization | 52% | 52.6% flat at the floorplan | S11 | met |
-| SLVT share | <= 25% | 0.5% (top), 0.7% (partition) | S11 layout check | met |
-| Signal slew | <= 0.32 ns | no pin over the limit in either level's sign-off, and none with both netlists timed together in any mode or corner | S11 sign-off and flat timing | met |
-| Static IR drop per rail at 1.25 x the workload | <= 3% | VDD 1.578%, VDD_PF 2.304%, VSS 2.429% (both levels added) | S11 | met |
-| IR drop share of each level | top 2.1%, partition 0.3% | top VDD 1.262%, VSS 1.723%, VDD_PF 1.600%; partition VDD_PF 0.243%, VSS 0.220% | S11 sign-off | met |
-| Every instance in its domain's region and rail | all | all | S11 layout check | met |
-| Coverage, lines and branches | >= 90% | top 99.7% and 99.6%, partition 100% and 100% | S11 sign-off | met |
-| Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 and 18 of 20, partition 29 of 30 and 18 of 20 | S11 sign-off | met |
-| Scan chains | every chain shifts; longest core-clock chain within 5% of the mean | SCAN PASS, 16 chains, longest 2.1% over the mean | S11 | met |
-| Four-state, VDD_PF off, power sequence, each reset alone | no always-on flop or output unknown, verdicts match | FOUR-STATE PASS on S11's netlists | S11 | met |
-| Hand-off views read back | every view | write, abstract, models (329 of 329 ports within 3 ps of flat timing, worst +2.12 ps), parasitics and power intent pass | S11 | met |
+| SLVT share | <= 25% | 0.8% (top, 753 of 91,570 cells), 0.7% (partition) | S12b layout check | met |
+| Signal slew | <= 0.32 ns | no pin over the limit in either level's sign-off; none with both netlists timed together in any mode or corner | S12b, S12 sign-off and flat timing | met |
+| Static IR drop per rail at 1.25 x the workload | <= 3% | VDD 1.563%, VDD_PF 2.271%, VSS 2.400% (both levels added) | S12b | met |
+| IR drop share of each level | top 2.1%, partition 0.3% | top VDD 1.250%, VSS 1.703%, VDD_PF 1.580%; partition VDD_PF 0.237% | S12b, S12 sign-off | met |
+| Every instance in its domain's region and rail | all | all (57.8% flat at the end) | S12b layout check | met |
+| Coverage, lines and branches | >= 90% | top 99.7% and 99.6%, partition 100% and 100% | S12b, S12 sign-off | met |
+| Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 and 18 of 20, partition 29 of 30 and 18 of 20 | S12b, S12 sign-off | met |
+| Scan chains | every chain shifts; longest core-clock chain within 5% of the mean | SCAN PASS, 16 chains, longest 2.1% over the mean | S12b | met |
+| Four-state, VDD_PF off, power sequence, each reset alone | no always-on flop or output unknown, verdicts match | FOUR-STATE PASS on S12b's netlists | S12b | met |
+| Hand-off views read back | every view | write, abstract, models (329 of 329 ports within 3 ps of flat timing, worst +2.23 ps), parasitics and power intent pass | S12b | met |
 
 ## What is closed and what is open
 
@@ -83,21 +85,29 @@ Closed: the specification and review table, the reference model and filter
 compiler, the RTL at size, the bench with twelve runs (each reset alone in
 mid-traffic included), the constraints of every mode, the UPF, the flow of
 both levels from synthesis to GDS and sign-off in one `make signoff`
-invocation of about 3 h 25 min, and the hand-off views with their read-back
-checks. Run S9 gave SIGNOFF PASS at both levels with every project check;
-run S11 gave it at the partition with every project check and view.
+invocation of about 3 h 30 min, and the hand-off views with their read-back
+checks. Run S9 gave SIGNOFF PASS at both levels with every project check.
+Since run S11 the register port carries each access out once across a core
+reset, the ingress keeps every verdict within 19 cycles, and `scan_en` is
+timed in shift; S12 and S12b are their first layout.
 
 Open:
 
-- the top's clock slew and port register skew, missed in S11 and met in
-  the partial rerun S11b with c2b8a60, not yet in a full run
-- one `make signoff` from a clean clone of the current flow that passes at
-  both levels with the project's checks and the views, then release 1.0
+- the top's port register skew (99.9 ps against 62.5 in S12b): the last
+  flop of scan chain 3 is a port register through `scan_out[3]`, and the
+  scan stitch put a gated nesting-file flop there, whose clock arrives
+  early; the final ECO moves only late registers
+- interface 5.4: a malformed last beat with three `>` bytes, a `<` in each
+  gap and a `<` with a further byte after the third can hold
+  `s_axis_tready` low for one cycle; no count from a beat's bytes alone
+  avoids it (plan 4.4)
+- one `make signoff` from a clean clone that passes at both levels with
+  the project's checks and the views, then release 1.0
 
-CI: `.ci/run` passed (exit status 0) in clean clones with an empty HOME
-of 4c5aee2 (25 minutes), c02b8f4, d8a39ff and 418d284 (17 to 19 minutes),
-and c2b8a60 (28 minutes, beside a routing run); the CI of 9023207 stopped in
-the placed partition's views (mended in c02b8f4).
+CI: `.ci/run` passed (exit status 0) in a clean clone with an empty HOME
+of d1dabbb (21 minutes, beside the S12 run), and before it of c2b8a60 and
+earlier commits; the commits after d1dabbb change the final ECO, the
+records and the documents.
 
 ## Building and testing
 
