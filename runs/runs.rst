@@ -127,6 +127,7 @@ S12   xfp            5654933   final report  +9.4      0         -6.6       n/a 
 S12   xfp            5654933   sign-off      +9.0      n/a       -6.6       n/a       n/a     91,570   67.8       432.0 x 108.0
 S12b  xfp            8d5a128   final report  +9.4      0         +2.9       n/a       0       91,570   67.8       432.0 x 108.0
 S12b  xfp            8d5a128   sign-off      +9.0      0         +2.9       n/a       0       91,570   67.8       432.0 x 108.0
+S12b  both           8d5a128   flat timing   +9.0      0         +2.9       n/a       n/a     106,969  n/a        432.0 x 108.0
 ====  =============  ========  ============  ========  ========  =========  ========  ======  =======  =========  =============
 
 Runs P1 to T2 are at ``FILTER_COUNT`` = 64 and the later ones at 32. Hold
