@@ -35,15 +35,43 @@ foreach corner $::env(CORNERS) {
 source $::env(XFP_SCRIPTS)/port_budgets.tcl
 port_budgets
 
-proc eco_faster_cell { master } {
+# The same cell in the next faster (R, L, SL) or slower threshold voltage,
+# or "" where there is none
+proc eco_vt_step { master direction } {
   if { ![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt] } {
     return ""
   }
-  set next [dict get { R L L SL SL "" } $vt]
+  set steps [dict create faster { R L L SL SL "" } slower { SL L L R R "" }]
+  set next [dict get [dict get $steps $direction] $vt]
   if { $next eq "" || [get_lib_cells -quiet */$stem$next] eq "" } {
     return ""
   }
   return $stem$next
+}
+
+# Instances of a path's data arcs, longest arc first, leaving out those
+# whose master matches skip
+proc eco_path_cells { path skip } {
+  set arcs {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin  [get_property $point pin]
+    set time [get_property $point arrival]
+    if { [get_property $pin direction] eq "output" && $previous ne "" } {
+      set inst [get_cells -of_objects $pin]
+      if { ![regexp $skip [get_name [get_lib_cells -of_objects $inst]]] } {
+        lappend arcs [list [expr { $time - $previous }] [get_full_name $inst]]
+      }
+    }
+    set previous $time
+  }
+  set names {}
+  foreach arc [lsort -real -decreasing -index 0 $arcs] {
+    if { [lindex $arc 1] ni $names } {
+      lappend names [lindex $arc 1]
+    }
+  }
+  return $names
 }
 
 proc eco_worst_path { } {
@@ -68,28 +96,12 @@ while { $swaps < $::env(XFP_FINAL_ECO_SWAPS) && [sta::worst_slack_cmd max] < $ta
   set end   [get_full_name [get_property $path endpoint]]
   set slack [eco_slack $path]
 
-  # The cells of the path's data arcs, longest arc first; registers and
-  # clock gates are left alone
-  set arcs {}
-  set previous ""
-  foreach point [get_property $path points] {
-    set pin  [get_property $point pin]
-    set time [get_property $point arrival]
-    if { [get_property $pin direction] eq "output" && $previous ne "" } {
-      set inst [get_cells -of_objects $pin]
-      if { ![regexp {^(SDF|DFF|DHL|DLL|ICG)} [get_name [get_lib_cells -of_objects $inst]]] } {
-        lappend arcs [list [expr { $time - $previous }] [get_full_name $inst]]
-      }
-    }
-    set previous $time
-  }
-
+  # Registers and clock gates are left alone
   set swapped 0
-  foreach arc [lsort -real -decreasing -index 0 $arcs] {
-    set name   [lindex $arc 1]
+  foreach name [eco_path_cells $path {^(SDF|DFF|DHL|DLL|ICG)}] {
     set inst   [get_cells $name]
     set master [get_name [get_lib_cells -of_objects $inst]]
-    set faster [eco_faster_cell $master]
+    set faster [eco_vt_step $master faster]
     if { $faster eq "" } {
       continue
     }
@@ -221,17 +233,6 @@ proc eco_clock_driver { pin_name } {
 # register in the next faster one. A swap stays only if that path's slack
 # grows and the worst setup slack stays at or above the lower of its value
 # before and the setup target.
-proc eco_slower_cell { master } {
-  if { ![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt] } {
-    return ""
-  }
-  set next [dict get { SL L L R R "" } $vt]
-  if { $next eq "" || [get_lib_cells -quiet */$stem$next] eq "" } {
-    return ""
-  }
-  return $stem$next
-}
-
 set hold_target [expr { 1e-12 * $::env(XFP_FINAL_ECO_HOLD_PS) }]
 set hold_setup_floor [expr { min([sta::worst_slack_cmd max], $target) }]
 set hold_swaps 0
@@ -247,22 +248,9 @@ while { $hold_swaps < $::env(XFP_FINAL_ECO_SWAPS) && [sta::worst_slack_cmd min] 
   if { ![$start is_top_level_port] } {
     lappend names [get_full_name [get_cells -of_objects $start]]
   }
-  set arcs {}
-  set previous ""
-  foreach point [get_property $path points] {
-    set pin  [get_property $point pin]
-    set time [get_property $point arrival]
-    if { [get_property $pin direction] eq "output" && $previous ne "" } {
-      set inst [get_cells -of_objects $pin]
-      if { ![regexp {^ICG} [get_name [get_lib_cells -of_objects $inst]]] } {
-        lappend arcs [list [expr { $time - $previous }] [get_full_name $inst]]
-      }
-    }
-    set previous $time
-  }
-  foreach arc [lsort -real -decreasing -index 0 $arcs] {
-    if { [lindex $arc 1] ni $names } {
-      lappend names [lindex $arc 1]
+  foreach name [eco_path_cells $path {^ICG}] {
+    if { $name ni $names } {
+      lappend names $name
     }
   }
 
@@ -270,7 +258,7 @@ while { $hold_swaps < $::env(XFP_FINAL_ECO_SWAPS) && [sta::worst_slack_cmd min] 
   foreach name $names {
     set inst   [get_cells $name]
     set master [get_name [get_lib_cells -of_objects $inst]]
-    set slower [eco_slower_cell $master]
+    set slower [eco_vt_step $master slower]
     if { $slower eq "" } {
       continue
     }
@@ -296,7 +284,7 @@ while { $hold_swaps < $::env(XFP_FINAL_ECO_SWAPS) && [sta::worst_slack_cmd min] 
   for { set level 0 } { $level < 2 && $buffer ne "" && !$swapped } { incr level } {
     set inst   [get_cells $buffer]
     set master [get_name [get_lib_cells -of_objects $inst]]
-    set faster [eco_faster_cell $master]
+    set faster [eco_vt_step $master faster]
     if { $faster ne "" } {
       replace_cell $inst $faster
       set new_slack [eco_slack [lindex [find_timing_paths -to [get_pins $end] -path_delay min] 0]]
@@ -341,7 +329,7 @@ while { $skew_swaps < $::env(XFP_FINAL_ECO_SWAPS) && [lindex $skew 0] > $skew_ta
   for { set level 0 } { $level < 4 && $buffer ne "" } { incr level } {
     set inst   [get_cells $buffer]
     set master [get_name [get_lib_cells -of_objects $inst]]
-    set faster [eco_faster_cell $master]
+    set faster [eco_vt_step $master faster]
     if { $faster ne "" } {
       replace_cell $inst $faster
       set offsets    [eco_port_offsets clk $port_pins]

@@ -85,7 +85,7 @@ Closed: the specification and review table, the reference model and filter
 compiler, the RTL at size, the bench with twelve runs (each reset alone in
 mid-traffic included), the constraints of every mode, the UPF, the flow of
 both levels from synthesis to GDS and sign-off in one `make signoff`
-invocation of about 3 h 30 min, and the hand-off views with their read-back
+invocation of about 3 h 25 min (run S11), and the hand-off views with their read-back
 checks. Run S9 gave SIGNOFF PASS at both levels with every project check.
 Since run S11 the register port carries each access out once across a core
 reset, the ingress keeps every verdict within 19 cycles, and `scan_en` is
