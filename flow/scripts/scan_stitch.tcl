@@ -115,7 +115,7 @@ proc serpentine { points } {
   return $order
 }
 
-proc order_chains { flops count } {
+proc order_flops { flops } {
   set groups [dict create]
   foreach inst $flops {
     dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
@@ -141,7 +141,11 @@ proc order_chains { flops count } {
   foreach group [serpentine $centres] {
     set joined [concat $joined $group]
   }
+  utl::info FLW 939 "[dict size $groups] clock nets, [llength $joined] flops."
+  return $joined
+}
 
+proc cut_chains { joined count } {
   set total [llength $joined]
   set chains {}
   for { set chain 0 } { $chain < $count } { incr chain } {
@@ -149,7 +153,86 @@ proc order_chains { flops count } {
     set last  [expr { ($chain + 1) * $total / $count - 1 }]
     lappend chains [lrange $joined $first $last]
   }
-  utl::info FLW 939 "[dict size $groups] clock nets in [llength $chains] chains of $total flops."
+  return $chains
+}
+
+# ----------------------------------------------------------------------------
+# Chain ends
+# ----------------------------------------------------------------------------
+# In the functional modes a chain's first flop is timed from its scan_in
+# port and its last flop to its scan_out port, so both are port registers,
+# which sign-off holds within 5% of the period of the clock's mean arrival.
+# Cut anywhere, chains ended on per-entry gated flops of the nesting and
+# hash files, 80 to 100 ps from the mean in run S12. Where
+# XFP_SCAN_END_PORTS names the level's data inputs, each chain starts and
+# ends on the nearest free flop that those inputs already reach, so the
+# test ports add no register to that set. The ends are picked on a first
+# cut, they leave the order, and the rest is cut again into chains of equal
+# length.
+proc port_flops { flops } {
+  set ports {}
+  foreach pattern $::env(XFP_SCAN_END_PORTS) {
+    set ports [concat $ports [get_ports $pattern]]
+  }
+  set reached [dict create]
+  foreach pin [get_fanout -from $ports -endpoints_only -flat] {
+    if { ![string match */D [get_full_name $pin]] } {
+      continue
+    }
+    dict set reached [sta::sta_to_db_inst [get_cells -of_objects $pin]] 1
+  }
+  set found {}
+  foreach inst $flops {
+    if { [dict exists $reached $inst] && ![string match *stage_one* [$inst getName]] } {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc nearest_flop { flops inst used } {
+  set x [micron_x $inst]
+  set y [micron_y $inst]
+  set best ""
+  set best_distance 0.0
+  foreach flop $flops {
+    if { [dict exists $used $flop] } {
+      continue
+    }
+    set distance [expr { abs([micron_x $flop] - $x) + abs([micron_y $flop] - $y) }]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc chains_with_port_ends { joined count candidates } {
+  if { [llength $candidates] < 2 * $count } {
+    return [cut_chains $joined $count]
+  }
+  set used [dict create]
+  set ends {}
+  foreach chain [cut_chains $joined $count] {
+    set head [nearest_flop $candidates [lindex $chain 0] $used]
+    dict set used $head 1
+    set tail [nearest_flop $candidates [lindex $chain end] $used]
+    dict set used $tail 1
+    lappend ends [list $head $tail]
+  }
+  set rest {}
+  foreach inst $joined {
+    if { ![dict exists $used $inst] } {
+      lappend rest $inst
+    }
+  }
+  set chains {}
+  foreach chain [cut_chains $rest $count] pair $ends {
+    lassign $pair head tail
+    lappend chains [concat [list $head] $chain [list $tail]]
+  }
+  utl::info FLW 938 "[llength $candidates] flops on port paths, [llength $chains] chains start and end on them."
   return $chains
 }
 
@@ -172,7 +255,12 @@ foreach {port count} $::env(XFP_SCAN_CHAINS) {
   if { ![dict exists $flops_of $port] } {
     utl::error FLW 941 "No scan flops on clock $port."
   }
-  foreach chain [order_chains [dict get $flops_of $port] $count] {
+  set flops [dict get $flops_of $port]
+  set candidates {}
+  if { [info exists ::env(XFP_SCAN_END_PORTS)] } {
+    set candidates [port_flops $flops]
+  }
+  foreach chain [chains_with_port_ends [order_flops $flops] $count $candidates] {
     lappend chains [pair_synchronizers $chain $followers]
     lappend clocks $port
   }

@@ -95,6 +95,9 @@ export XFP_CHANNEL_END   = 2
 # partition's own, wired to their ports at the floorplan.
 export XFP_SCAN_CHAINS = clk 10 reg_clk 1
 
+# Chains start and end on flops that these inputs reach (scan_stitch.tcl)
+export XFP_SCAN_END_PORTS = s_axis_tvalid s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tuser* m_axis_tready
+
 $(XFP_RESULTS)/1_1_yosys_canonicalize.rtlil: $(SYNTH_CANONICALIZE_TCL)
 $(XFP_RESULTS)/1_synth.odb:                  $(ABSTRACT_PLACE_DIR)/xfp_automaton_slow.lib \
                                              $(ABSTRACT_PLACE_DIR)/xfp_automaton_fast.lib
