@@ -165,13 +165,13 @@ export XFP_ECO_CLOCK_BUFFER  ?= BUFx4_ASAP7_75t_L
 # ----------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL = $(XFP_SCRIPTS)/layer_rc.tcl
 
-# Threshold-voltage swaps on the routed wires for the last setup misses and
-# the port register skew (final_eco.tcl), which the top sets as its final
-# stage's hook
+# Threshold-voltage swaps on the routed wires for the last setup and hold
+# misses and the port register skew (final_eco.tcl), which the top sets as
+# its final stage's hook. The swap limit holds for each of the three passes.
 export XFP_FINAL_ECO          ?= 0
 export XFP_FINAL_ECO_SETUP_PS ?= 5
 export XFP_FINAL_ECO_HOLD_PS  ?= 2
-export XFP_FINAL_ECO_SWAPS    ?= 20
+export XFP_FINAL_ECO_SWAPS    ?= 40
 export XFP_FINAL_ECO_SKEW_PS  ?= 55
 
 # ----------------------------------------------------------------------------

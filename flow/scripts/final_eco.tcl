@@ -134,29 +134,32 @@ utl::info FLW 937 [format "Final ECO: %d swaps, setup %.1f ps, hold %.1f ps." $s
 # on clk at both ends, within 62.5 ps of the clock's mean arrival at its
 # registers, at every corner. The same tree gave the ingress registers
 # 59.4 ps after the mean at SS in run S9 and 68.5 ps in run S11, whose wires
-# differed. While a port register lies later than XFP_FINAL_ECO_SKEW_PS
-# after the mean at a corner, the clock buffers above the latest one, its
-# leaf first, are tried in the next faster threshold voltage, which keeps
-# their outlines and wires. A swap stays only if that register comes nearer
-# the mean, the worst setup slack stays at or above the lower of its value
+# differed, and in run S12 five ingress registers lay up to 75.0 ps after
+# the mean and two gated flops at the ends of scan chains up to 99.9 ps
+# before it. While a port register lies farther than XFP_FINAL_ECO_SKEW_PS
+# from the mean at a corner, the clock cells above it, its leaf first, are
+# tried in the next faster threshold voltage where it is late and the next
+# slower one where it is early, which keeps their outlines and wires. A
+# swap stays only if the port registers' total excess over the target
+# shrinks, the worst setup slack stays at or above the lower of its value
 # before and the setup target, and the worst hold slack stays at or above
-# the hold floor. The latencies and means are those that the constraints'
-# port budgets count from.
-proc eco_path_clocks { path } {
-  set names {}
-  foreach property { startpoint_clock endpoint_clock } {
-    set clock [get_property $path $property]
-    lappend names [expr { $clock in {"" NULL} ? "" : [get_name $clock] }]
-  }
-  return $names
-}
+# the hold floor. A register that no swap helps is passed over for the
+# next.
+#
+# The registers are those that sign-off counts in the functional modes:
+# with test_mode and scan_en held at 0, the ends of paths from inputs other
+# than those under a path delay exception, and every register that reaches
+# an output with an output delay. The latencies and means are those that
+# the constraints' port budgets count from.
+proc eco_port_clock_pins { } {
+  set test_ports [get_ports -quiet {test_mode scan_en}]
+  set_case_analysis 0 $test_ports
 
-proc eco_port_clock_pins { clock } {
   set pins [dict create]
   foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 1000000 \
                   -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set end [get_property $path endpoint]
-    if { [$end is_top_level_port] || [eco_path_clocks $path] ne [list $clock $clock] } {
+    if { [$path is_path_delay] || [$end is_top_level_port] } {
       continue
     }
     set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $end]]/CLK]
@@ -164,19 +167,26 @@ proc eco_port_clock_pins { clock } {
       dict set pins [get_full_name $clock_pin] 1
     }
   }
+  set outputs {}
   foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
                   -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set start [get_property $path startpoint]
-    if { [$start is_top_level_port] || [eco_path_clocks $path] ne [list $clock $clock] } {
-      continue
+    if { [$path is_output_delay] } {
+      lappend outputs [get_property $path endpoint]
     }
-    dict set pins [get_full_name $start] 1
   }
+  if { [llength $outputs] > 0 } {
+    foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
+      dict set pins [get_full_name $pin] 1
+    }
+  }
+
+  unset_case_analysis $test_ports
   return [dict keys $pins]
 }
 
-# Distance of each port register from the mean at each corner (ps),
-# negative where the register is early
+# Distance of each port register of a clock from its mean at each corner
+# (ps), negative where the register is early. Pins of other clocks and
+# ports drop out here.
 proc eco_port_offsets { clock port_pins } {
   lassign [::clock_arrival::measure $clock] name latencies means
   set offsets [dict create]
@@ -192,10 +202,14 @@ proc eco_port_offsets { clock port_pins } {
   return $offsets
 }
 
-# The port register farthest from the mean: {picoseconds pin corner}
-proc eco_port_skew { offsets } {
+# The port register farthest from the mean, leaving out the pins in
+# passed: {picoseconds pin corner}
+proc eco_port_skew { offsets { passed {} } } {
   set worst {0 "" ""}
   dict for { pin_name corners } $offsets {
+    if { $pin_name in $passed } {
+      continue
+    }
     dict for { corner offset } $corners {
       if { abs($offset) > abs([lindex $worst 0]) } {
         set worst [list $offset $pin_name $corner]
@@ -205,6 +219,18 @@ proc eco_port_skew { offsets } {
   return $worst
 }
 
+# Sum over registers and corners of the distance beyond the target (ps)
+proc eco_port_excess { offsets target } {
+  set excess 0.0
+  dict for { pin_name corners } $offsets {
+    dict for { corner offset } $corners {
+      set excess [expr { $excess + max(0.0, abs($offset) - $target) }]
+    }
+  }
+  return $excess
+}
+
+# The buffer, inverter or clock gate that drives a clock pin
 proc eco_clock_driver { pin_name } {
   set net [get_nets -quiet -of_objects [get_pins $pin_name]]
   if { $net eq "" } {
@@ -215,10 +241,18 @@ proc eco_clock_driver { pin_name } {
     return ""
   }
   set inst [get_cells -of_objects $driver]
-  if { ![regexp {^(BUF|INV)} [get_name [get_lib_cells -of_objects $inst]]] } {
+  if { ![regexp {^(BUF|INV|ICG)} [get_name [get_lib_cells -of_objects $inst]]] } {
     return ""
   }
   return [get_full_name $inst]
+}
+
+# The pin through which the clock enters such a cell
+proc eco_clock_input { name } {
+  if { [string match ICG* [get_name [get_lib_cells -of_objects [get_cells $name]]]] } {
+    return $name/CLK
+  }
+  return $name/A
 }
 
 # ----------------------------------------------------------------------------
@@ -229,7 +263,7 @@ proc eco_clock_driver { pin_name } {
 # neighbouring flop's QN to its SI then missed hold by 6.6 ps in run S12.
 # While the worst hold slack lies under XFP_FINAL_ECO_HOLD_PS, each cell on
 # the worst hold path, the launching register included, is tried in the next
-# slower threshold voltage, and then the clock buffers above the capturing
+# slower threshold voltage, and then the clock cells above the capturing
 # register in the next faster one. A swap stays only if that path's slack
 # grows and the worst setup slack stays at or above the lower of its value
 # before and the setup target.
@@ -275,7 +309,7 @@ while { $hold_swaps < $::env(XFP_FINAL_ECO_SWAPS) && [sta::worst_slack_cmd min] 
     }
     replace_cell $inst $master
   }
-  # Then the clock buffers above the capturing register, its leaf first, in
+  # Then the clock cells above the capturing register, its leaf first, in
   # the next faster threshold voltage, which clocks it earlier
   set buffer ""
   if { !$swapped } {
@@ -299,7 +333,7 @@ while { $hold_swaps < $::env(XFP_FINAL_ECO_SWAPS) && [sta::worst_slack_cmd min] 
       }
       replace_cell $inst $master
     }
-    set buffer [eco_clock_driver $buffer/A]
+    set buffer [eco_clock_driver [eco_clock_input $buffer]]
   }
   if { !$swapped } {
     utl::warn FLW 992 [format "Final ECO: no swap on the worst hold path to %s helps (%.1f ps)." \
@@ -315,47 +349,56 @@ set hold_floor [expr { min([sta::worst_slack_cmd min], 1e-12 * $::env(XFP_ECO_HO
 # Port register skew swaps
 # ----------------------------------------------------------------------------
 set skew_target $::env(XFP_FINAL_ECO_SKEW_PS)
-set port_pins   [eco_port_clock_pins clk]
-set skew        [eco_port_skew [eco_port_offsets clk $port_pins]]
+set port_pins   [eco_port_clock_pins]
+set offsets     [eco_port_offsets clk $port_pins]
+set skew        [eco_port_skew $offsets]
+set excess      [eco_port_excess $offsets $skew_target]
 set setup_floor [expr { min([sta::worst_slack_cmd max], $target) }]
 set skew_swaps  0
+set passed      {}
 utl::info FLW 980 [format "Final ECO: %d port registers of clk, farthest %.1f ps from the mean (%s, %s)." \
-  [llength $port_pins] {*}$skew]
+  [dict size $offsets] {*}$skew]
 
-while { $skew_swaps < $::env(XFP_FINAL_ECO_SWAPS) && [lindex $skew 0] > $skew_target } {
-  lassign $skew offset pin_name corner
+while { $skew_swaps < $::env(XFP_FINAL_ECO_SWAPS) } {
+  lassign [eco_port_skew $offsets $passed] offset pin_name corner
+  if { abs($offset) <= $skew_target } {
+    break
+  }
+  set direction [expr { $offset > 0 ? "faster" : "slower" }]
   set swapped 0
-  set buffer [eco_clock_driver $pin_name]
-  for { set level 0 } { $level < 4 && $buffer ne "" } { incr level } {
-    set inst   [get_cells $buffer]
+  set cell [eco_clock_driver $pin_name]
+  for { set level 0 } { $level < 4 && $cell ne "" && !$swapped } { incr level } {
+    set inst   [get_cells $cell]
     set master [get_name [get_lib_cells -of_objects $inst]]
-    set faster [eco_vt_step $master faster]
-    if { $faster ne "" } {
-      replace_cell $inst $faster
-      set offsets    [eco_port_offsets clk $port_pins]
-      set new_offset [dict get $offsets $pin_name $corner]
-      set new_skew   [eco_port_skew $offsets]
+    set other  [eco_vt_step $master $direction]
+    if { $other ne "" } {
+      replace_cell $inst $other
+      set new_offsets [eco_port_offsets clk $port_pins]
+      set new_offset  [dict get $new_offsets $pin_name $corner]
+      set new_excess  [eco_port_excess $new_offsets $skew_target]
       set setup [sta::worst_slack_cmd max]
       set hold  [sta::worst_slack_cmd min]
-      if { abs($new_offset) < abs($offset) - 0.5 && $setup >= $setup_floor && $hold >= $hold_floor } {
+      if { $new_excess < $excess - 0.5 && $setup >= $setup_floor && $hold >= $hold_floor } {
         utl::info FLW 981 [format "Final ECO: %s %s to %s, %s %.1f to %.1f ps from the mean at %s, setup %.1f ps, hold %.1f ps." \
-          $buffer $master $faster $pin_name $offset $new_offset $corner [expr { 1e12 * $setup }] [expr { 1e12 * $hold }]]
-        set skew $new_skew
+          $cell $master $other $pin_name $offset $new_offset $corner [expr { 1e12 * $setup }] [expr { 1e12 * $hold }]]
+        set offsets $new_offsets
+        set excess  $new_excess
         incr skew_swaps
         set swapped 1
         break
       }
       replace_cell $inst $master
     }
-    set buffer [eco_clock_driver $buffer/A]
+    set cell [eco_clock_driver [eco_clock_input $cell]]
   }
   if { !$swapped } {
-    utl::warn FLW 982 [format "Final ECO: no clock buffer above %s brings it nearer the mean (%.1f ps at %s)." \
+    utl::warn FLW 982 [format "Final ECO: no clock cell above %s brings it nearer the mean (%.1f ps at %s)." \
       $pin_name $offset $corner]
-    break
+    lappend passed $pin_name
   }
 }
-utl::info FLW 983 [format "Final ECO: %d clock buffer swaps, farthest port register %.1f ps from the mean (%s, %s)." \
+set skew [eco_port_skew $offsets]
+utl::info FLW 983 [format "Final ECO: %d clock cell swaps, farthest port register %.1f ps from the mean (%s, %s)." \
   $skew_swaps {*}$skew]
 if { abs([lindex $skew 0]) > $skew_target } {
   utl::warn FLW 989 [format "Final ECO: port register skew %.1f ps is over the %.1f ps target." \
