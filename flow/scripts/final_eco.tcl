@@ -128,6 +128,80 @@ utl::info FLW 937 [format "Final ECO: %d swaps, setup %.1f ps, hold %.1f ps." $s
   [expr { 1e12 * [sta::worst_slack_cmd max] }] [expr { 1e12 * [sta::worst_slack_cmd min] }]]
 
 # ----------------------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------------------
+# The routed repair's last round sizes the drivers that its extraction
+# shows over the slew limit and repairs again on estimated wires, and no
+# round reads the result. In run S13 sign-off found three pins up to
+# 0.342 ns at SS on the net of one scan flop's QN. While pins
+# are over the limit, the driver of each such net is tried in the next
+# faster threshold voltage, which keeps its outline and pins. A swap stays
+# only if the pins' total excess over their limits shrinks, the worst setup
+# slack stays at or above the lower of its value before and the setup
+# target, and the worst hold slack at or above the hold floor.
+
+# Drivers of the nets with a pin over its slew limit, and the pins' total
+# excess (ps)
+proc eco_slew_misses { } {
+  with_output_to_variable report { report_check_types -max_slew -violators }
+  set drivers [dict create]
+  set excess 0.0
+  foreach line [split $report "\n"] {
+    if { ![regexp {^(\S+)\s+\S+\s+\S+\s+(-\S+) \(VIOLATED\)} $line -> pin_name slack] } {
+      continue
+    }
+    set excess [expr { $excess - 1e12 * [sta::time_ui_sta $slack] }]
+    set pin [get_pins -quiet $pin_name]
+    if { $pin eq "" } {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  return [list [dict keys $drivers] $excess]
+}
+
+set slew_setup_floor [expr { min([sta::worst_slack_cmd max], $target) }]
+set slew_hold_floor  [expr { min([sta::worst_slack_cmd min], 1e-12 * $::env(XFP_ECO_HOLD_MARGIN)) }]
+set slew_swaps 0
+lassign [eco_slew_misses] slew_drivers slew_excess
+utl::info FLW 994 [format "Final ECO: %d pins over the slew limit, %.1f ps over in all." \
+  [sta::max_slew_violation_count] $slew_excess]
+
+while { $slew_swaps < $::env(XFP_FINAL_ECO_SWAPS) && [llength $slew_drivers] > 0 } {
+  set swapped 0
+  foreach name $slew_drivers {
+    set inst   [get_cells $name]
+    set master [get_name [get_lib_cells -of_objects $inst]]
+    set faster [eco_vt_step $master faster]
+    if { $faster eq "" } {
+      continue
+    }
+    replace_cell $inst $faster
+    lassign [eco_slew_misses] new_drivers new_excess
+    set setup [sta::worst_slack_cmd max]
+    set hold  [sta::worst_slack_cmd min]
+    if { $new_excess < $slew_excess - 0.5 && $setup >= $slew_setup_floor && $hold >= $slew_hold_floor } {
+      utl::info FLW 995 [format "Final ECO: %s %s to %s, slew excess %.1f to %.1f ps, setup %.1f ps, hold %.1f ps." \
+        $name $master $faster $slew_excess $new_excess [expr { 1e12 * $setup }] [expr { 1e12 * $hold }]]
+      set slew_drivers $new_drivers
+      set slew_excess  $new_excess
+      incr slew_swaps
+      set swapped 1
+      break
+    }
+    replace_cell $inst $master
+  }
+  if { !$swapped } {
+    utl::warn FLW 996 [format "Final ECO: no driver swap lowers the slew excess (%.1f ps)." $slew_excess]
+    break
+  }
+}
+utl::info FLW 997 [format "Final ECO: %d slew swaps, %d pins over the slew limit." $slew_swaps \
+  [sta::max_slew_violation_count]]
+
+# ----------------------------------------------------------------------------
 # Port register skew
 # ----------------------------------------------------------------------------
 # Sign-off holds every register on a path between a port and itself, timed
