@@ -278,15 +278,14 @@ each output table over load between its points and one check value for each
 input. Note that the 5 fF of the check is one of the tables' points. In run S2 these leave at most 1.5 ps at every port outside
 the scan chains through the partition whose route is below 10 fF.
 
-6.4 Results of run S12b
+6.4 Results of run S13b
 -----------------------
 
-``make views`` ran on the final databases and sign-off outputs of run S12b,
-S12's build with the top rerun from its final stage
-(``runs/s12_closure_run.rst``). Every view was written, and the results of
-the checks are given below. The top's databases of S12b missed the sign-off
-command's clocks check on port register skew, so these views come from a
-build that is not signed off.
+``make views`` ran on the final databases and sign-off outputs of run S13b,
+S13's build with the top rerun from its final stage
+(``runs/s13_closure_run.rst``). Both levels passed sign-off on these
+databases. Every view was written, and the results of the checks are given
+below.
 
 ===============  ======  ===============================================================
 Check            Result  Figures
@@ -301,7 +300,7 @@ UPF              pass    every supply pin on its domain's primary supply, and th
                          PD_PF outputs load only their clamps
 ===============  ======  ===============================================================
 
-The worst port is ``scan_in[15]`` (+2.23 ps setup, -0.87 ps hold), whose
+The worst port is ``scan_in[15]`` (+2.28 ps setup, -0.94 ps hold), whose
 chain runs into the partition. In run S9 the models missed there by up to
 5.19 ps, because the partition's view gave its clock pin one capacitance,
 the high end of its net's, and the top's capture clock, an early path,

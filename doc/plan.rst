@@ -768,6 +768,20 @@ hold (+2.9 ps) and missed port register skew alone: the last flop of scan
 chain 3, a port register through ``scan_out[3]``, is a gated nesting file
 flop clocked 99.9 ps before the mean at SS.
 
+Run S13 (``runs/s13_closure_run.rst``) was the same command from a clean
+clone of f893028, with the chains' ends moved to flip-flops on the ingress
+paths (section 9) and a final ECO that counts the port registers as
+sign-off does and moves early ones as well as late ones. The partition
+passed again. The top met port register skew (58.3 ps at SS, 484 port
+registers against 503) and every other check but electrical: three pins
+on the net of one scan flip-flop's ``QN`` reached 0.342 ns of slew at SS,
+which the routed repair's last round had left unread. The final ECO now
+also swaps the drivers of such nets to a faster threshold voltage, and
+the top was rerun from its final stage with it (S13b). One swap cleared
+the three pins, and the top passed sign-off (setup +10.7 ps, hold
++4.7 ps at FF, port register skew 58.3 ps), so both levels now pass, with
+the top's final stage run a second time.
+
 Scan uses 16 chains, and no chain crosses a domain or a clock. Synthesis maps
 without SLVT cells, and ``flow/scripts/scan_replace.tcl`` swaps every
 flip-flop for the ``SDFH`` scan flip-flop of the same drive. The longest
@@ -788,6 +802,12 @@ top level, ``clk``     11,575      10      1,157 to 1,160      -0.8%
 The partition therefore has five chains on ``scan_in[4:0]`` and
 ``scan_out[4:0]`` and the top level ten on ``clk``, chains 0 to 9, with chain
 10 on ``reg_clk`` and chains 11 to 15 through the partition.
+In ``func`` and ``pf_off`` each chain's first flip-flop is timed from its
+``scan_in`` pin and its last to its ``scan_out`` pin, so both are port
+registers and are held within 62.5 ps of the clock's mean arrival. Each of
+the top level's chains on ``clk`` therefore starts and ends on a flip-flop
+that the ingress inputs already reach, the nearest free one to the chain's
+own ends, so the test pins add no register to that set.
 ``scripts/check_floorplan.py`` and ``scripts/scan_shift.py`` fail when the
 longest chain on the core clock exceeds the mean of those chains by more
 than 5%. A load takes 1,195 shift cycles, about 12 us at 100 MHz, against

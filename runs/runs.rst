@@ -128,6 +128,15 @@ S12   xfp            5654933   sign-off      +9.0      n/a       -6.6       n/a 
 S12b  xfp            8d5a128   final report  +9.4      0         +2.9       n/a       0       91,570   67.8       432.0 x 108.0
 S12b  xfp            8d5a128   sign-off      +9.0      0         +2.9       n/a       0       91,570   67.8       432.0 x 108.0
 S12b  both           8d5a128   flat timing   +9.0      0         +2.9       n/a       n/a     106,969  n/a        432.0 x 108.0
+S13   xfp_automaton  f893028   sign-off      +14.2     0         +5.2       n/a       0       15,386   58.3       102.6 x 100.4
+S13   xfp            f893028   placement     -78.0     -78.0     n/a        n/a       n/a     n/a      n/a        432.0 x 108.0
+S13   xfp            f893028   clock tree    +1.7      0         -47.1      n/a       n/a     89,539   67.4       432.0 x 108.0
+S13   xfp            f893028   global route  -2.1      -3.6      -1.4       0         n/a     91,353   67.7       432.0 x 108.0
+S13   xfp            f893028   final report  +10.4     0         +4.7       n/a       0       91,825   67.8       432.0 x 108.0
+S13   xfp            f893028   sign-off      +10.7     0         +4.7       n/a       0       91,825   67.8       432.0 x 108.0
+S13b  xfp            5acebbc   final report  +10.4     0         +4.7       n/a       0       91,825   67.8       432.0 x 108.0
+S13b  xfp            5acebbc   sign-off      +10.7     0         +4.7       n/a       0       91,825   67.8       432.0 x 108.0
+S13b  both           5acebbc   flat timing   +10.7     0         +4.7       n/a       n/a     107,224  n/a        432.0 x 108.0
 ====  =============  ========  ============  ========  ========  =========  ========  ======  =======  =========  =============
 
 Runs P1 to T2 are at ``FILTER_COUNT`` = 64 and the later ones at 32. Hold
@@ -242,6 +251,14 @@ top's sign-off found hold 6.6 ps short and was stopped after its timing
 checks (``runs/s12_closure_run.rst``). S12b reruns S12's top from its final
 stage with 8d5a128 in the same clone, with S12's partition.
 
+S13 is ``make signoff`` from a clean clone of f893028 in one invocation,
+with the scan chains' new ends and the final ECO's two-way port register
+pass; its rows are read as S12's. Its top's sign-off failed on three slew
+pins and on the pending row that its passing port register skew left
+(``runs/s13_closure_run.rst``), and the invocation was stopped during the
+project's checks. S13b reruns S13's top from its final stage with 5acebbc
+in the same clone, with S13's partition.
+
 2. Records
 ==========
 
@@ -299,6 +316,9 @@ stage with 8d5a128 in the same clone, with S12's partition.
   register port and ingress mends and ``scan_en`` timed in shift, the
   top's hold miss behind the routed repair's last clock buffers, and the
   rerun S12b from the final stage with the hold swaps.
+* ``runs/s13_closure_run.rst``: ``make signoff`` in one invocation with the
+  scan chains' ends on the ingress paths and the two-way port register
+  pass, the top's last slew pins, and the rerun S13b with the slew swaps.
 * ``runs/t11_clock_branches.rst``: the top's branch clock buffers and port
   register skew, the channel ends of the top's grid, the partition's leaf
   size and slew drivers, and the stopped run S4.

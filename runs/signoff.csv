@@ -3,19 +3,19 @@ xfp,bench_bytes_per_cycle,16
 xfp,bench_cycles,37268
 xfp,bench_events_per_cycle,1
 xfp,bench_verdict_latency_cycles,10
-xfp,cell_area_um2,13192.5
+xfp,cell_area_um2,13214.2
 xfp,core_area_um2,45494.3
 xfp,die_area_um2,46656
 xfp,excepted_endpoints,526
 xfp,exceptions,15
-xfp,hold_slack_ns,0.00288
+xfp,hold_slack_ns,0.004688
 xfp,max_delays_ns,1.25
 xfp,period_ns,1.25
-xfp,power_mw,66.4147
-xfp,setup_slack_ns,0.008958
+xfp,power_mw,66.4728
+xfp,setup_slack_ns,0.010711
 xfp,synth_cells,83844
 xfp,timed_endpoints,86021
-xfp,wire_length_um,750747
+xfp,wire_length_um,752475
 xfp_automaton,bench_bytes_per_cycle,16
 xfp_automaton,bench_cycles,37268
 xfp_automaton,bench_events_per_cycle,1

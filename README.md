@@ -11,9 +11,9 @@ VDD_PF; everything else is the top level `xfp` on VDD. The specification is
 [doc/interface.rst](doc/interface.rst) and the plan
 [doc/plan.rst](doc/plan.rst).
 
-![Top level of run S12b, placed cells without wires or supply grid](doc/xfp_layout.png)
+![Top level of run S13b, placed cells without wires or supply grid](doc/xfp_layout.png)
 
-The picture shows the finished top level of run S12b (432 x 108 um) without
+The picture shows the finished top level of run S13b (432 x 108 um) without
 wires or supply grid: the front end in the west, the stack SRAMs in two rows
 with their logic between them, the flow context SRAM on the south edge, and
 the partition `u_automaton` in the east. The labels give each interface's
@@ -22,62 +22,57 @@ pin side and pin count. `make pictures` draws it from the final database
 
 ## Sign-off status
 
-Run S12 ([runs/s12_closure_run.rst](runs/s12_closure_run.rst)) is
+Run S13 ([runs/s13_closure_run.rst](runs/s13_closure_run.rst)) is
 `make signoff AUTOMATON_CORES=6 TOP_EARLY_CORES=4 NUM_CORES=11
-SIGNOFF_CORES=4 TOP_SIGNOFF_CORES=11` from a clean clone of 5654933 with
-an empty build folder, the first layout of the register port and ingress
-mends and of `scan_en` timed in shift. Its top's sign-off found hold
-6.6 ps short and was stopped. Run S12b reran the top from its final stage
-with 8d5a128 (hold swaps in the final ECO) in the same build, and then the
-project's checks and the views.
+SIGNOFF_CORES=4 TOP_SIGNOFF_CORES=11` from a clean clone of f893028 with
+an empty build folder. Its partition passed sign-off. Its top met port
+register skew and failed on three slew pins, and the invocation was
+stopped during the project's checks. Run S13b reran the top from its final
+stage with 5acebbc (slew swaps in the final ECO) in the same build, and
+then the project's checks and the views.
 
 | Level | Sign-off verdict | Checks |
 |---|---|---|
-| `xfp_automaton` | SIGNOFF PASS (S12) | 27 passed |
-| `xfp` | SIGNOFF FAIL (S12b) | 27 passed, `clocks` failed |
+| `xfp_automaton` | SIGNOFF PASS (S13) | 27 passed |
+| `xfp` | SIGNOFF PASS (S13b) | 28 passed |
 
-The top missed its clocks check on port register skew alone: 99.9 ps at
-SS against 62.5 in `func` and `pf_off`, 9 of 503 port registers over. The
-worst, `u_stack/u_nesting_file/g_entry[41].entry_value[4]`, ends scan chain
-3 and so drives `scan_out[3]`, and its gated entry clock arrives 99.9 ps
-before the clock's mean. Setup (+9.0 ps), hold (+2.9 ps at FF), clock slew
-(43.9 ps), DRC, LVS, IR drop and every other check passed.
+On S13b's databases, with S13's partition, the project's scan shift,
+four-state, layout, flat timing (both netlists, every mode and corner) and
+view slew checks passed, and so did the drop per rail (VDD 1.560%, VDD_PF
+2.271%, VSS 2.401%) and every hand-off view, the top's timing models
+within 2.28 ps of flat timing at all 329 ports.
 
-On S12b's databases the project's scan shift, four-state, layout, flat
-timing (both netlists, every mode and corner) and view slew checks passed,
-and so did the drop per rail (VDD 1.563%, VDD_PF 2.271%, VSS 2.400%) and
-every hand-off view, the top's timing models within 2.23 ps of flat timing
-at all 329 ports.
-
-The design is not signed off and not released. SRAM timing rests on
-typical-only views, so every figure that times an SRAM is an estimate.
+Both levels pass the sign-off command, but not in one invocation from a
+clean clone: the top's final stage ran a second time with 5acebbc. The
+design is therefore not yet released. SRAM timing rests on typical-only
+views, so every figure that times an SRAM is an estimate.
 
 ## Targets and results
 
-Every figure is from runs S12 (partition, 5654933) and S12b (top, 8d5a128)
+Every figure is from runs S13 (partition, f893028) and S13b (top, 5acebbc)
 unless the table says otherwise.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C, 5% OCV | 800 MHz, WNS >= 0 | +9.0 ps (top), +14.2 ps (partition) | S12b, S12 | met |
-| Setup and hold across the levels, SS and FF, every mode | >= 0 | setup +9.0 ps at SS, hold +9.0 ps at SS and +2.9 ps at FF; in shift setup +760.2 ps with `scan_en` timed into both netlists; no pin over the slew limit | flat timing, S12b | met |
-| Hold at FF, 8 ps uncertainty | >= 0 | +2.9 ps (top), +5.2 ps (partition) | S12b, S12 | met |
-| Modes func, pf_off, shift | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF FAIL on port register skew in func and pf_off | S12, S12b | open |
-| Clock slew and port register skew | <= 60 ps, <= 62.5 ps | top 43.9 ps and 99.9 ps (scan chain 3's last flop); partition 57.6 ps and 53.3 ps | S12b, S12 sign-off | slew met, skew not met at the top |
-| Throughput | 16 bytes and 1 event per cycle | 16.0 and 1.0 (bench workload) | S12b sign-off bench | met |
+| Clock, setup at SS 0.63 V 100 C, 5% OCV | 800 MHz, WNS >= 0 | +10.7 ps (top), +14.2 ps (partition) | S13b, S13 | met |
+| Setup and hold across the levels, SS and FF, every mode | >= 0 | setup +10.7 ps at SS, hold +20.4 ps at SS and +4.7 ps at FF; in shift setup +826.8 ps with `scan_en` timed into both netlists; no pin over the slew limit | flat timing, S13b | met |
+| Hold at FF, 8 ps uncertainty | >= 0 | +4.7 ps (top), +5.2 ps (partition) | S13b, S13 | met |
+| Modes func, pf_off, shift | SIGNOFF PASS | SIGNOFF PASS at both levels, the top rerun from its final stage | S13, S13b | met, not in one invocation |
+| Clock slew and port register skew | <= 60 ps, <= 62.5 ps | top 45.9 ps and 58.3 ps; partition 57.6 ps and 53.3 ps | S13b, S13 sign-off | met |
+| Throughput | 16 bytes and 1 event per cycle | 16.0 and 1.0 (bench workload) | S13b sign-off bench | met |
 | Verdict latency | <= 19 cycles | 10 (workload), 19 (dense and corner_cases worst case) | bench, 696535d | met |
-| Size | about 50,000 instances (estimate) | 83,844 cells at the top's synthesis with `FILTER_COUNT` = 32 and 13,320 in the partition's; the planned size is the synthesized one, by unit in doc/plan.rst section 2 | S12 | planned size |
+| Size | about 50,000 instances (estimate) | 83,844 cells at the top's synthesis with `FILTER_COUNT` = 32 and 13,320 in the partition's; the planned size is the synthesized one, by unit in doc/plan.rst section 2 | S13 | planned size |
 | Starting utilization | 52% | 52.6% flat at the floorplan | S11 | met |
-| SLVT share | <= 25% | 0.8% (top, 753 of 91,570 cells), 0.7% (partition) | S12b layout check | met |
-| Signal slew | <= 0.32 ns | no pin over the limit in either level's sign-off; none with both netlists timed together in any mode or corner | S12b, S12 sign-off and flat timing | met |
-| Static IR drop per rail at 1.25 x the workload | <= 3% | VDD 1.563%, VDD_PF 2.271%, VSS 2.400% (both levels added) | S12b | met |
-| IR drop share of each level | top 2.1%, partition 0.3% | top VDD 1.250%, VSS 1.703%, VDD_PF 1.580%; partition VDD_PF 0.237% | S12b, S12 sign-off | met |
-| Every instance in its domain's region and rail | all | all (57.8% flat at the end) | S12b layout check | met |
-| Coverage, lines and branches | >= 90% | top 99.7% and 99.6%, partition 100% and 100% | S12b, S12 sign-off | met |
-| Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 and 18 of 20, partition 29 of 30 and 18 of 20 | S12b, S12 sign-off | met |
-| Scan chains | every chain shifts; longest core-clock chain within 5% of the mean | SCAN PASS, 16 chains, longest 2.1% over the mean | S12b | met |
-| Four-state, VDD_PF off, power sequence, each reset alone | no always-on flop or output unknown, verdicts match | FOUR-STATE PASS on S12b's netlists | S12b | met |
-| Hand-off views read back | every view | write, abstract, models (329 of 329 ports within 3 ps of flat timing, worst +2.23 ps), parasitics and power intent pass | S12b | met |
+| SLVT share | <= 25% | 0.8% (top, 730 of 91,825 cells), 0.7% (partition) | S13b layout check | met |
+| Signal slew | <= 0.32 ns | no pin over the limit in either level's sign-off; none with both netlists timed together in any mode or corner | S13b, S13 sign-off and flat timing | met |
+| Static IR drop per rail at 1.25 x the workload | <= 3% | VDD 1.560%, VDD_PF 2.271%, VSS 2.401% (both levels added) | S13b | met |
+| IR drop share of each level | top 2.1%, partition 0.3% | top VDD 1.248%, VSS 1.703%, VDD_PF 1.580%; partition VDD_PF 0.237% | S13b, S13 sign-off | met |
+| Every instance in its domain's region and rail | all | all (57.8% flat at the end) | S13b layout check | met |
+| Coverage, lines and branches | >= 90% | top 99.7% and 99.6%, partition 100% and 100% | S13b, S13 sign-off | met |
+| Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 and 18 of 20, partition 29 of 30 and 18 of 20 | S13b, S13 sign-off | met |
+| Scan chains | every chain shifts; longest core-clock chain within 5% of the mean | SCAN PASS, 16 chains, longest 2.1% over the mean | S13b | met |
+| Four-state, VDD_PF off, power sequence, each reset alone | no always-on flop or output unknown, verdicts match | FOUR-STATE PASS on S13b's netlists | S13b | met |
+| Hand-off views read back | every view | write, abstract, models (329 of 329 ports within 3 ps of flat timing, worst +2.28 ps), parasitics and power intent pass | S13b | met |
 
 ## What is closed and what is open
 
@@ -85,29 +80,28 @@ Closed: the specification and review table, the reference model and filter
 compiler, the RTL at size, the bench with twelve runs (each reset alone in
 mid-traffic included), the constraints of every mode, the UPF, the flow of
 both levels from synthesis to GDS and sign-off in one `make signoff`
-invocation of about 3 h 25 min (run S11), and the hand-off views with their read-back
-checks. Run S9 gave SIGNOFF PASS at both levels with every project check.
-Since run S11 the register port carries each access out once across a core
-reset, the ingress keeps every verdict within 19 cycles, and `scan_en` is
-timed in shift; S12 and S12b are their first layout.
+invocation of about 3 h 25 min (run S11), and the hand-off views with their
+read-back checks. The register port carries each access out once across a
+core reset, the ingress keeps every verdict within 19 cycles, and `scan_en`
+is timed in shift. S13 and S13b are their layout that passes sign-off at
+both levels, with every project check and view.
 
 Open:
 
-- the top's port register skew (99.9 ps against 62.5 in S12b): the last
-  flop of scan chain 3 is a port register through `scan_out[3]`, and the
-  scan stitch put a gated nesting-file flop there, whose clock arrives
-  early; the final ECO moves only late registers
+- one `make signoff` from a clean clone that passes at both levels in one
+  invocation (S13's top passed only after its final stage ran again with
+  the slew swaps of 5acebbc), then release 1.0
 - interface 5.4: a malformed last beat with three `>` bytes, a `<` in each
   gap and a `<` with a further byte after the third can hold
   `s_axis_tready` low for one cycle; no count from a beat's bytes alone
   avoids it (plan 4.4)
-- one `make signoff` from a clean clone that passes at both levels with
-  the project's checks and the views, then release 1.0
+- the routed repair still ends on a round that no extraction reads; the
+  final ECO's threshold-voltage swaps catch what that round leaves (one
+  slew swap and three clock cell swaps in S13b)
 
 CI: `.ci/run` passed (exit status 0) in a clean clone with an empty HOME
-of d1dabbb (21 minutes, beside the S12 run), and before it of c2b8a60 and
-earlier commits; the commits after d1dabbb change the final ECO, the
-records and the documents.
+of f893028 (20 minutes, beside the S13 run); the commits after it change
+the final ECO, the records and the documents.
 
 ## Building and testing
 
