@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# final_eco.tcl: threshold-voltage swaps for setup, hold and port skew
+# final_eco.tcl: threshold-voltage swaps for setup, slew, hold and port skew
 # ----------------------------------------------------------------------------
 # The final stage's hook (PRE_FINAL_REPORT_TCL), run on the filled, routed
 # database before the stage writes 6_final.odb. The routed repair's last
