@@ -100,8 +100,9 @@ Open:
   slew swap and three clock cell swaps in S13b)
 
 CI: `.ci/run` passed (exit status 0) in a clean clone with an empty HOME
-of f893028 (20 minutes, beside the S13 run); the commits after it change
-the final ECO, the records and the documents.
+of f893028 (20 minutes, beside the S13 run) and of a754e51 (20 minutes);
+the commit after it changes a comment of the final ECO, which CI does not
+run.
 
 ## Building and testing
 
