@@ -49,6 +49,19 @@ proc eco_vt_step { master direction } {
   return $stem$next
 }
 
+# Swap an instance to the next threshold voltage in a direction: the old and
+# new masters, or "" where there is no such cell and nothing changed
+proc eco_swap_vt { name direction } {
+  set inst   [get_cells $name]
+  set master [get_name [get_lib_cells -of_objects $inst]]
+  set other  [eco_vt_step $master $direction]
+  if { $other eq "" } {
+    return ""
+  }
+  replace_cell $inst $other
+  return [list $master $other]
+}
+
 # Instances of a path's data arcs, longest arc first, leaving out those
 # whose master matches skip
 proc eco_path_cells { path skip } {
@@ -99,13 +112,10 @@ while { $swaps < $::env(XFP_FINAL_ECO_SWAPS) && [sta::worst_slack_cmd max] < $ta
   # Registers and clock gates are left alone
   set swapped 0
   foreach name [eco_path_cells $path {^(SDF|DFF|DHL|DLL|ICG)}] {
-    set inst   [get_cells $name]
-    set master [get_name [get_lib_cells -of_objects $inst]]
-    set faster [eco_vt_step $master faster]
-    if { $faster eq "" } {
+    lassign [eco_swap_vt $name faster] master faster
+    if { $master eq "" } {
       continue
     }
-    replace_cell $inst $faster
     set new_slack [eco_slack [lindex [find_timing_paths -to [get_pins $end] -path_delay max] 0]]
     set hold [sta::worst_slack_cmd min]
     if { $new_slack > $slack + 0.5e-12 && $hold >= $hold_floor } {
@@ -116,7 +126,7 @@ while { $swaps < $::env(XFP_FINAL_ECO_SWAPS) && [sta::worst_slack_cmd max] < $ta
       set swapped 1
       break
     }
-    replace_cell $inst $master
+    replace_cell [get_cells $name] $master
   }
   if { !$swapped } {
     utl::warn FLW 936 [format "Final ECO: no swap on the worst path to %s helps (%.1f ps)." \
@@ -172,13 +182,10 @@ utl::info FLW 994 [format "Final ECO: %d pins over the slew limit, %.1f ps over 
 while { $slew_swaps < $::env(XFP_FINAL_ECO_SWAPS) && [llength $slew_drivers] > 0 } {
   set swapped 0
   foreach name $slew_drivers {
-    set inst   [get_cells $name]
-    set master [get_name [get_lib_cells -of_objects $inst]]
-    set faster [eco_vt_step $master faster]
-    if { $faster eq "" } {
+    lassign [eco_swap_vt $name faster] master faster
+    if { $master eq "" } {
       continue
     }
-    replace_cell $inst $faster
     lassign [eco_slew_misses] new_drivers new_excess
     set setup [sta::worst_slack_cmd max]
     set hold  [sta::worst_slack_cmd min]
@@ -191,7 +198,7 @@ while { $slew_swaps < $::env(XFP_FINAL_ECO_SWAPS) && [llength $slew_drivers] > 0
       set swapped 1
       break
     }
-    replace_cell $inst $master
+    replace_cell [get_cells $name] $master
   }
   if { !$swapped } {
     utl::warn FLW 996 [format "Final ECO: no driver swap lowers the slew excess (%.1f ps)." $slew_excess]
@@ -364,13 +371,10 @@ while { $hold_swaps < $::env(XFP_FINAL_ECO_SWAPS) && [sta::worst_slack_cmd min] 
 
   set swapped 0
   foreach name $names {
-    set inst   [get_cells $name]
-    set master [get_name [get_lib_cells -of_objects $inst]]
-    set slower [eco_vt_step $master slower]
-    if { $slower eq "" } {
+    lassign [eco_swap_vt $name slower] master slower
+    if { $master eq "" } {
       continue
     }
-    replace_cell $inst $slower
     set new_slack [eco_slack [lindex [find_timing_paths -to [get_pins $end] -path_delay min] 0]]
     set setup [sta::worst_slack_cmd max]
     if { $new_slack > $slack + 0.5e-12 && $setup >= $hold_setup_floor } {
@@ -381,7 +385,7 @@ while { $hold_swaps < $::env(XFP_FINAL_ECO_SWAPS) && [sta::worst_slack_cmd min] 
       set swapped 1
       break
     }
-    replace_cell $inst $master
+    replace_cell [get_cells $name] $master
   }
   # Then the clock cells above the capturing register, its leaf first, in
   # the next faster threshold voltage, which clocks it earlier
@@ -390,11 +394,8 @@ while { $hold_swaps < $::env(XFP_FINAL_ECO_SWAPS) && [sta::worst_slack_cmd min] 
     set buffer [eco_clock_driver [get_full_name [get_cells -of_objects [get_pins $end]]]/CLK]
   }
   for { set level 0 } { $level < 2 && $buffer ne "" && !$swapped } { incr level } {
-    set inst   [get_cells $buffer]
-    set master [get_name [get_lib_cells -of_objects $inst]]
-    set faster [eco_vt_step $master faster]
-    if { $faster ne "" } {
-      replace_cell $inst $faster
+    lassign [eco_swap_vt $buffer faster] master faster
+    if { $master ne "" } {
       set new_slack [eco_slack [lindex [find_timing_paths -to [get_pins $end] -path_delay min] 0]]
       set setup [sta::worst_slack_cmd max]
       if { $new_slack > $slack + 0.5e-12 && $setup >= $hold_setup_floor } {
@@ -405,7 +406,7 @@ while { $hold_swaps < $::env(XFP_FINAL_ECO_SWAPS) && [sta::worst_slack_cmd min] 
         set swapped 1
         break
       }
-      replace_cell $inst $master
+      replace_cell [get_cells $buffer] $master
     }
     set buffer [eco_clock_driver [eco_clock_input $buffer]]
   }
@@ -442,11 +443,8 @@ while { $skew_swaps < $::env(XFP_FINAL_ECO_SWAPS) } {
   set swapped 0
   set cell [eco_clock_driver $pin_name]
   for { set level 0 } { $level < 4 && $cell ne "" && !$swapped } { incr level } {
-    set inst   [get_cells $cell]
-    set master [get_name [get_lib_cells -of_objects $inst]]
-    set other  [eco_vt_step $master $direction]
-    if { $other ne "" } {
-      replace_cell $inst $other
+    lassign [eco_swap_vt $cell $direction] master other
+    if { $master ne "" } {
       set new_offsets [eco_port_offsets clk $port_pins]
       set new_offset  [dict get $new_offsets $pin_name $corner]
       set new_excess  [eco_port_excess $new_offsets $skew_target]
@@ -461,7 +459,7 @@ while { $skew_swaps < $::env(XFP_FINAL_ECO_SWAPS) } {
         set swapped 1
         break
       }
-      replace_cell $inst $master
+      replace_cell [get_cells $cell] $master
     }
     set cell [eco_clock_driver [eco_clock_input $cell]]
   }
