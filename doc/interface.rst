@@ -110,7 +110,7 @@ Bits        Field            Meaning
 95:0        ``MATCH``        bit i set when filter i matched; bits from FILTER_COUNT up are
                              zero, and all bits are zero when ``FILTERED`` is 0
 101:96      ``FLOW``         flow ID of the message
-102         ``FILTERED``     filtering was enabled for the whole message
+102         ``FILTERED``     the message was filtered (section 9.1)
 103         ``WELL_FORMED``  ``ERROR`` is zero
 107:104     ``ERROR``        first error of the message (section 4.4)
 127:112     ``TAG``          verdict tag from the flow context
@@ -586,7 +586,10 @@ table write and a lookup                                cannot meet: tables are 
                                                         ``FILTER_ENABLE`` 0, and the table port waits
                                                         until no lookup is in the partition
 ``FILTER_ENABLE`` cleared and messages in flight        messages whose last beat has not yet been
-                                                        accepted are not filtered
+                                                        accepted are not filtered; for a message
+                                                        whose last beat has been accepted but whose
+                                                        verdict has not yet been offered,
+                                                        ``FILTERED`` is free
 ``POWER_REQUEST`` cleared and events in flight          the power-down waits until the partition
                                                         is empty (section 9.2)
 register access that the core has carried out when a    not carried out again, however long
@@ -623,7 +626,9 @@ is 1. A message is filtered only when filtering was active from its first
 beat to its last, and only then does its verdict carry ``FILTERED`` and the
 matches. Clearing ``FILTER_ENABLE`` marks every open message unfiltered,
 even if filtering is enabled again before the message ends, because the
-tables may have changed in between. Well-formedness is checked at full rate whatever the power state.
+tables may have changed in between. It may also mark a message that has
+ended but whose verdict has not yet been offered (section 8.5).
+Well-formedness is checked at full rate whatever the power state.
 
 9.2 Power sequence
 ------------------
