@@ -190,7 +190,7 @@ $(XFP_RESULTS)/3_3_place_gp.odb:        $(POST_GLOBAL_PLACE_TCL) $(SCAN_PROCS)
 $(XFP_RESULTS)/4_1_cts.odb:             $(PRE_CTS_TCL) $(POST_CTS_TCL) $(XFP_SCRIPTS)/hold_views.tcl
 $(XFP_RESULTS)/5_1_grt.odb:             $(PRE_GLOBAL_ROUTE_TCL) $(XFP_SCRIPTS)/hold_views.tcl
 $(XFP_RESULTS)/5_2_route.odb:           $(POST_DETAIL_ROUTE_TCL) $(XFP_SCRIPTS)/hold_views.tcl \
-                                        $(XFP_SCRIPTS)/port_budgets.tcl
+                                        $(XFP_SCRIPTS)/port_budgets.tcl $(XFP_SCRIPTS)/slew_misses.tcl
 $(XFP_LOGS)/6_report.log:               $(PRE_FINAL_REPORT_TCL) $(XFP_SCRIPTS)/layer_rc.tcl \
-                                        $(XFP_SCRIPTS)/port_budgets.tcl
+                                        $(XFP_SCRIPTS)/port_budgets.tcl $(XFP_SCRIPTS)/slew_misses.tcl
 

@@ -150,32 +150,12 @@ utl::info FLW 937 [format "Final ECO: %d swaps, setup %.1f ps, hold %.1f ps." $s
 # slack stays at or above the lower of its value before and the setup
 # target, and the worst hold slack at or above the hold floor.
 
-# Drivers of the nets with a pin over its slew limit, and the pins' total
-# excess (ps)
-proc eco_slew_misses { } {
-  with_output_to_variable report { report_check_types -max_slew -violators }
-  set drivers [dict create]
-  set excess 0.0
-  foreach line [split $report "\n"] {
-    if { ![regexp {^(\S+)\s+\S+\s+\S+\s+(-\S+) \(VIOLATED\)} $line -> pin_name slack] } {
-      continue
-    }
-    set excess [expr { $excess - 1e12 * [sta::time_ui_sta $slack] }]
-    set pin [get_pins -quiet $pin_name]
-    if { $pin eq "" } {
-      continue
-    }
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-    }
-  }
-  return [list [dict keys $drivers] $excess]
-}
+source $::env(XFP_SCRIPTS)/slew_misses.tcl
 
 set slew_setup_floor [expr { min([sta::worst_slack_cmd max], $target) }]
 set slew_hold_floor  [expr { min([sta::worst_slack_cmd min], 1e-12 * $::env(XFP_ECO_HOLD_MARGIN)) }]
 set slew_swaps 0
-lassign [eco_slew_misses] slew_drivers slew_excess
+lassign [slew_misses] slew_drivers slew_excess
 utl::info FLW 994 [format "Final ECO: %d pins over the slew limit, %.1f ps over in all." \
   [sta::max_slew_violation_count] $slew_excess]
 
@@ -186,7 +166,7 @@ while { $slew_swaps < $::env(XFP_FINAL_ECO_SWAPS) && [llength $slew_drivers] > 0
     if { $master eq "" } {
       continue
     }
-    lassign [eco_slew_misses] new_drivers new_excess
+    lassign [slew_misses] new_drivers new_excess
     set setup [sta::worst_slack_cmd max]
     set hold  [sta::worst_slack_cmd min]
     if { $new_excess < $slew_excess - 0.5 && $setup >= $slew_setup_floor && $hold >= $slew_hold_floor } {

@@ -17,6 +17,7 @@
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 source $::env(XFP_SCRIPTS)/hold_views.tcl
+source $::env(XFP_SCRIPTS)/slew_misses.tcl
 
 # Port budgets count from the mean clock arrival at the port registers,
 # which the constraints measure when they are read. The stage's constraints
@@ -149,25 +150,6 @@ proc open_nets { block } {
   return $nets
 }
 
-# Drivers of the nets whose pins the extracted wires show over the slew limit
-proc slew_drivers { } {
-  with_output_to_variable report { report_check_types -max_slew -violators }
-  set drivers [dict create]
-  foreach line [split $report "\n"] {
-    if { ![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin_name] } {
-      continue
-    }
-    set pin [get_pins -quiet $pin_name]
-    if { $pin == "" } {
-      continue
-    }
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-    }
-  }
-  return [dict keys $drivers]
-}
-
 # Register clock pins whose slew on the extracted wires is over
 # XFP_ECO_CLOCK_SLEW_PS. Sign-off allows 60 ps at TT on every register clock
 # pin. In run S11 the router drew the leaf net of a hash file entry to a
@@ -267,7 +249,7 @@ set ::xfp_extracted_last 0
 for { set round 1 } { $round <= $::env(XFP_ECO_ROUNDS) } { incr round } {
   lassign [extracted_slack $block] setup hold
   set slew_pins [sta::max_slew_violation_count]
-  set over_slew [slew_drivers]
+  lassign [slew_misses] over_slew
   set clock_pins [clock_slew_pins]
   utl::info FLW 970 [format "ECO round %d: setup %.1f ps, hold %.1f ps, %d pins over the slew limit, %d register clock pins over %s ps." \
     $round [expr { 1e12 * $setup }] [expr { 1e12 * $hold }] $slew_pins [llength $clock_pins] $::env(XFP_ECO_CLOCK_SLEW_PS)]
