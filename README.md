@@ -100,9 +100,14 @@ Open:
   slew swap and three clock cell swaps in S13b)
 
 CI: `.ci/run` passed (exit status 0) in a clean clone with an empty HOME
-of f893028 (20 minutes, beside the S13 run) and of a754e51 (20 minutes);
-the commit after it changes a comment of the final ECO, which CI does not
-run.
+of f893028 (20 minutes, beside the S13 run) and of a754e51 (20 minutes),
+and at the landing of 636bf30 (21 minutes).
+
+The routed and final stages' scripts changed after S13b in form alone
+(636bf30 and 55a3776: one proc for a threshold-voltage swap, and one
+slew-miss parser for both stages). By hand on S13's filled top the final
+stage printed S13b's 13 lines of its ECO exactly; the routed stage has not
+run since.
 
 ## Building and testing
 
