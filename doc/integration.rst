@@ -125,7 +125,8 @@ every partition table and ``START_STATE``, and then a write of
 follows.
 
 1. Software writes ``CONTROL`` with ``POWER_REQUEST`` 0, which also clears
-   ``FILTER_ENABLE``. Messages in flight are then not filtered.
+   ``FILTER_ENABLE``. Messages whose last beat has not yet been accepted are
+   then not filtered (interface specification, section 8.5).
 2. The control waits until no event is inside the partition (DRAIN).
 3. It closes the clamps, holds the partition in reset, stops its clock and
    lowers ``pf_power_req`` (DOWN_WAIT).
