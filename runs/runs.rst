@@ -137,6 +137,13 @@ S13   xfp            f893028   sign-off      +10.7     0         +4.7       n/a 
 S13b  xfp            5acebbc   final report  +10.4     0         +4.7       n/a       0       91,825   67.8       432.0 x 108.0
 S13b  xfp            5acebbc   sign-off      +10.7     0         +4.7       n/a       0       91,825   67.8       432.0 x 108.0
 S13b  both           5acebbc   flat timing   +10.7     0         +4.7       n/a       n/a     107,224  n/a        432.0 x 108.0
+S14   xfp_automaton  497f4e3   sign-off      +14.2     0         +5.2       n/a       0       15,386   58.3       102.6 x 100.4
+S14   xfp            497f4e3   placement     -78.0     -78.0     n/a        n/a       n/a     n/a      n/a        432.0 x 108.0
+S14   xfp            497f4e3   clock tree    +1.7      0         -47.1      n/a       n/a     89,539   67.4       432.0 x 108.0
+S14   xfp            497f4e3   global route  -2.1      -3.6      -1.4       0         n/a     91,353   67.7       432.0 x 108.0
+S14   xfp            497f4e3   final report  +10.4     0         +4.7       n/a       0       91,825   67.8       432.0 x 108.0
+S14   xfp            497f4e3   sign-off      +10.7     0         +4.7       n/a       0       91,825   67.8       432.0 x 108.0
+S14   both           497f4e3   flat timing   +10.7     0         +4.7       n/a       n/a     107,224  n/a        432.0 x 108.0
 ====  =============  ========  ============  ========  ========  =========  ========  ======  =======  =========  =============
 
 Runs P1 to T2 are at ``FILTER_COUNT`` = 64 and the later ones at 32. Hold
@@ -259,6 +266,12 @@ pins and on the pending row that its passing port register skew left
 project's checks. S13b reruns S13's top from its final stage with 5acebbc
 in the same clone, with S13's partition.
 
+S14 is ``make signoff`` from a clean clone of 497f4e3 in one invocation,
+with S13b's design and settings; its rows are read as S13's. Both levels
+passed sign-off and every project check and view passed in that one
+invocation, with every figure as in S13 and S13b
+(``runs/s14_signoff_run.rst``).
+
 2. Records
 ==========
 
@@ -319,6 +332,8 @@ in the same clone, with S13's partition.
 * ``runs/s13_closure_run.rst``: ``make signoff`` in one invocation with the
   scan chains' ends on the ingress paths and the two-way port register
   pass, the top's last slew pins, and the rerun S13b with the slew swaps.
+* ``runs/s14_signoff_run.rst``: ``make signoff`` in one invocation that
+  passes sign-off at both levels, with every project check and view.
 * ``runs/t11_clock_branches.rst``: the top's branch clock buffers and port
   register skew, the channel ends of the top's grid, the partition's leaf
   size and slew drivers, and the stopped run S4.
