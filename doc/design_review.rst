@@ -82,9 +82,9 @@ built against that partition's views (``runs/s1_t5_signoff.rst``).
      - ``+test=filters``, with a sibling after a pop on one flow at four
        levels. The loop crosses the boundary of the levels, which flat timing
        of both final netlists covers (``scripts/flat_timing.py``, setup and
-       hold at SS and FF in every mode). On run S13b it is met: setup
+       hold at SS and FF in every mode). On run S14 it is met: setup
        +10.7 ps, hold +20.4 ps at SS and +4.7 ps at FF, no pin over the
-       slew limit (``runs/s13_closure_run.rst``; S3 had -14.9, -4.1 and
+       slew limit (``runs/s14_signoff_run.rst``; S3 had -14.9, -4.1 and
        -6.3 ps)
    * - R7
      - Writing a new key while flow 3 had ``<Envelope>`` open under the old
@@ -170,7 +170,7 @@ built against that partition's views (``runs/s1_t5_signoff.rst``).
        under the bumps, the drop came from spreading current sideways, so M8
        and M9 carry strap pairs at 10 and 8 um (plan, section 7.4).
      - ``signoff`` IR at both levels and ``scripts/ir_per_rail.py``, last
-       run on runs S13 and S13b (``runs/s13_closure_run.rst``). Per rail it
+       run on run S14 (``runs/s14_signoff_run.rst``). Per rail it
        is met: VDD 1.560%, VDD_PF 2.271% and VSS 2.401% at 1.25 times the
        workload. Each level meets its share: the top VDD 1.248%, VSS 1.703%
        and VDD_PF 1.580%, the partition VDD_PF 0.237% and VSS 0.217%

@@ -279,14 +279,13 @@ each output table over load between its points and one check value for each
 input. Note that the 5 fF of the check is one of the tables' points. In run S2 these leave at most 1.5 ps at every port outside
 the scan chains through the partition whose route is below 10 fF.
 
-6.4 Results of run S13b
------------------------
+6.4 Results of run S14
+----------------------
 
-``make views`` ran on the final databases and sign-off outputs of run S13b,
-S13's build with the top rerun from its final stage
-(``runs/s13_closure_run.rst``). Both levels passed sign-off on these
-databases. Every view was written, and the results of the checks are given
-below.
+``make views`` ran on the final databases and sign-off outputs of run S14,
+in the same ``make signoff`` invocation that signed off both levels
+(``runs/s14_signoff_run.rst``). Every view was written, and the results of
+the checks are given below.
 
 ===============  ======  ===============================================================
 Check            Result  Figures

@@ -782,6 +782,11 @@ the three pins, and the top passed sign-off (setup +10.7 ps, hold
 +4.7 ps at FF, port register skew 58.3 ps), so both levels now pass, with
 the top's final stage run a second time.
 
+Run S14 (``runs/s14_signoff_run.rst``) was the same command from a clean
+clone of 497f4e3, whose routed and final stages differ from S13b's in the
+form of their scripts alone. Both levels passed sign-off in that one
+invocation, with S13b's figures, and so did every project check and view.
+
 Scan uses 16 chains, and no chain crosses a domain or a clock. Synthesis maps
 without SLVT cells, and ``flow/scripts/scan_replace.tcl`` swaps every
 flip-flop for the ``SDFH`` scan flip-flop of the same drive. The longest

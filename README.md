@@ -11,9 +11,9 @@ VDD_PF; everything else is the top level `xfp` on VDD. The specification is
 [doc/interface.rst](doc/interface.rst) and the plan
 [doc/plan.rst](doc/plan.rst).
 
-![Top level of run S13b, placed cells without wires or supply grid](doc/xfp_layout.png)
+![Top level of run S14, placed cells without wires or supply grid](doc/xfp_layout.png)
 
-The picture shows the finished top level of run S13b (432 x 108 um) without
+The picture shows the finished top level of run S14 (432 x 108 um) without
 wires or supply grid: the front end in the west, the stack SRAMs in two rows
 with their logic between them, the flow context SRAM on the south edge, and
 the partition `u_automaton` in the east. The labels give each interface's
@@ -22,92 +22,90 @@ pin side and pin count. `make pictures` draws it from the final database
 
 ## Sign-off status
 
-Run S13 ([runs/s13_closure_run.rst](runs/s13_closure_run.rst)) is
+Run S14 ([runs/s14_signoff_run.rst](runs/s14_signoff_run.rst)) is
 `make signoff AUTOMATON_CORES=6 TOP_EARLY_CORES=4 NUM_CORES=11
-SIGNOFF_CORES=4 TOP_SIGNOFF_CORES=11` from a clean clone of f893028 with
-an empty build folder. Its partition passed sign-off. Its top met port
-register skew and failed on three slew pins, and the invocation was
-stopped during the project's checks. Run S13b reran the top from its final
-stage with 5acebbc (slew swaps in the final ECO) in the same build, and
-then the project's checks and the views.
+SIGNOFF_CORES=4 TOP_SIGNOFF_CORES=11` from a clean clone of 497f4e3 with
+an empty build folder, in one invocation of 3 h 27 min. Both levels passed
+the sign-off command.
 
 | Level | Sign-off verdict | Checks |
 |---|---|---|
-| `xfp_automaton` | SIGNOFF PASS (S13) | 27 passed |
-| `xfp` | SIGNOFF PASS (S13b) | 28 passed |
+| `xfp_automaton` | SIGNOFF PASS (S14) | 27 passed |
+| `xfp` | SIGNOFF PASS (S14) | 28 passed |
 
-On S13b's databases, with S13's partition, the project's scan shift,
-four-state, layout, flat timing (both netlists, every mode and corner) and
-view slew checks passed, and so did the drop per rail (VDD 1.560%, VDD_PF
-2.271%, VSS 2.401%) and every hand-off view, the top's timing models
-within 2.28 ps of flat timing at all 329 ports.
+In the same invocation the project's scan shift, four-state, layout, flat
+timing (both netlists, every mode and corner) and view slew checks passed,
+and so did the drop per rail (VDD 1.560%, VDD_PF 2.271%, VSS 2.401%) and
+every hand-off view, the top's timing models within 2.28 ps of flat timing
+at all 329 ports. SRAM timing rests on typical-only views, so every figure
+that times an SRAM is an estimate.
 
-Both levels pass the sign-off command, but not in one invocation from a
-clean clone: the top's final stage ran a second time with 5acebbc. The
-design is therefore not yet released. SRAM timing rests on typical-only
-views, so every figure that times an SRAM is an estimate.
+## Release 1.0
+
+Release 1.0 is the design of commit 497f4e3 as run S14 built and signed
+it off. Later commits change documents and run records alone. `make
+signoff` rebuilds the hand-off from a clean checkout into `build/views`:
+the GDS of both levels, the top's LEF, the top's Liberty models at SS and
+FF in `func` and `pf_off`, the netlists of both levels with and without
+supply pins, their SPEF at SS, TT and FF, the SDC of every mode at SS and
+FF, and the UPF of both levels. The power-down sequence is in section 4.3
+of [doc/integration.rst](doc/integration.rst), and section 6 there lists
+the views and their checks.
 
 ## Targets and results
 
-Every figure is from runs S13 (partition, f893028) and S13b (top, 5acebbc)
-unless the table says otherwise.
+Every figure is from run S14 (497f4e3) unless the table says otherwise.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Clock, setup at SS 0.63 V 100 C, 5% OCV | 800 MHz, WNS >= 0 | +10.7 ps (top), +14.2 ps (partition) | S13b, S13 | met |
-| Setup and hold across the levels, SS and FF, every mode | >= 0 | setup +10.7 ps at SS, hold +20.4 ps at SS and +4.7 ps at FF; in shift setup +826.8 ps with `scan_en` timed into both netlists; no pin over the slew limit | flat timing, S13b | met |
-| Hold at FF, 8 ps uncertainty | >= 0 | +4.7 ps (top), +5.2 ps (partition) | S13b, S13 | met |
-| Modes func, pf_off, shift | SIGNOFF PASS | SIGNOFF PASS at both levels, the top rerun from its final stage | S13, S13b | met, not in one invocation |
-| Clock slew and port register skew | <= 60 ps, <= 62.5 ps | top 45.9 ps and 58.3 ps; partition 57.6 ps and 53.3 ps | S13b, S13 sign-off | met |
-| Throughput | 16 bytes and 1 event per cycle | 16.0 and 1.0 (bench workload) | S13b sign-off bench | met |
+| Clock, setup at SS 0.63 V 100 C, 5% OCV | 800 MHz, WNS >= 0 | +10.7 ps (top), +14.2 ps (partition) | S14 | met |
+| Setup and hold across the levels, SS and FF, every mode | >= 0 | setup +10.7 ps at SS, hold +20.4 ps at SS and +4.7 ps at FF; in shift setup +826.8 ps with `scan_en` timed into both netlists; no pin over the slew limit | flat timing, S14 | met |
+| Hold at FF, 8 ps uncertainty | >= 0 | +4.7 ps (top), +5.2 ps (partition) | S14 | met |
+| Modes func, pf_off, shift | SIGNOFF PASS | SIGNOFF PASS at both levels in one invocation | S14 | met |
+| Clock slew and port register skew | <= 60 ps, <= 62.5 ps | top 45.9 ps and 58.3 ps; partition 57.6 ps and 53.3 ps | S14 sign-off | met |
+| Throughput | 16 bytes and 1 event per cycle | 16.0 and 1.0 (bench workload) | S14 sign-off bench | met |
 | Verdict latency | <= 19 cycles | 10 (workload), 19 (dense and corner_cases worst case) | bench, 696535d | met |
-| Size | about 50,000 instances (estimate) | 83,844 cells at the top's synthesis with `FILTER_COUNT` = 32 and 13,320 in the partition's; the planned size is the synthesized one, by unit in doc/plan.rst section 2 | S13 | planned size |
+| Size | about 50,000 instances (estimate) | 83,844 cells at the top's synthesis with `FILTER_COUNT` = 32 and 13,320 in the partition's; the planned size is the synthesized one, by unit in doc/plan.rst section 2 | S14 | planned size |
 | Starting utilization | 52% | 52.6% flat at the floorplan | S11 | met |
-| SLVT share | <= 25% | 0.8% (top, 730 of 91,825 cells), 0.7% (partition) | S13b layout check | met |
-| Signal slew | <= 0.32 ns | no pin over the limit in either level's sign-off; none with both netlists timed together in any mode or corner | S13b, S13 sign-off and flat timing | met |
-| Static IR drop per rail at 1.25 x the workload | <= 3% | VDD 1.560%, VDD_PF 2.271%, VSS 2.401% (both levels added) | S13b | met |
-| IR drop share of each level | top 2.1%, partition 0.3% | top VDD 1.248%, VSS 1.703%, VDD_PF 1.580%; partition VDD_PF 0.237% | S13b, S13 sign-off | met |
-| Every instance in its domain's region and rail | all | all (57.8% flat at the end) | S13b layout check | met |
-| Coverage, lines and branches | >= 90% | top 99.7% and 99.6%, partition 100% and 100% | S13b, S13 sign-off | met |
-| Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 and 18 of 20, partition 29 of 30 and 18 of 20 | S13b, S13 sign-off | met |
-| Scan chains | every chain shifts; longest core-clock chain within 5% of the mean | SCAN PASS, 16 chains, longest 2.1% over the mean | S13b | met |
-| Four-state, VDD_PF off, power sequence, each reset alone | no always-on flop or output unknown, verdicts match | FOUR-STATE PASS on S13b's netlists | S13b | met |
-| Hand-off views read back | every view | write, abstract, models (329 of 329 ports within 3 ps of flat timing, worst +2.28 ps), parasitics and power intent pass | S13b | met |
+| SLVT share | <= 25% | 0.8% (top, 730 of 91,825 cells), 0.7% (partition) | S14 layout check | met |
+| Signal slew | <= 0.32 ns | no pin over the limit in either level's sign-off; none with both netlists timed together in any mode or corner | S14 sign-off and flat timing | met |
+| Static IR drop per rail at 1.25 x the workload | <= 3% | VDD 1.560%, VDD_PF 2.271%, VSS 2.401% (both levels added) | S14 | met |
+| IR drop share of each level | top 2.1%, partition 0.3% | top VDD 1.248%, VSS 1.703%, VDD_PF 1.580%; partition VDD_PF 0.237% | S14 sign-off | met |
+| Every instance in its domain's region and rail | all | all (57.8% flat at the end) | S14 layout check | met |
+| Coverage, lines and branches | >= 90% | top 99.7% and 99.6%, partition 100% and 100% | S14 sign-off | met |
+| Mutants caught | 26 of 30, 14 of 20 | top 28 of 30 and 18 of 20, partition 29 of 30 and 18 of 20 | S14 sign-off | met |
+| Scan chains | every chain shifts; longest core-clock chain within 5% of the mean | SCAN PASS, 16 chains, longest 2.1% over the mean | S14 | met |
+| Four-state, VDD_PF off, power sequence, each reset alone | no always-on flop or output unknown, verdicts match | FOUR-STATE PASS on S14's netlists | S14 | met |
+| Hand-off views read back | every view | write, abstract, models (329 of 329 ports within 3 ps of flat timing, worst +2.28 ps), parasitics and power intent pass | S14 | met |
 
 ## What is closed and what is open
 
 Closed: the specification and review table, the reference model and filter
 compiler, the RTL at size, the bench with twelve runs (each reset alone in
 mid-traffic included), the constraints of every mode, the UPF, the flow of
-both levels from synthesis to GDS and sign-off in one `make signoff`
-invocation of about 3 h 25 min (run S11), and the hand-off views with their
+both levels from synthesis to GDS, and the hand-off views with their
 read-back checks. The register port carries each access out once across a
 core reset, the ingress keeps every verdict within 19 cycles, and `scan_en`
-is timed in shift. S13 and S13b are their layout that passes sign-off at
-both levels, with every project check and view.
+is timed in shift. Run S14 built both levels from a clean clone and passed
+sign-off at both, with every project check and view, in one `make signoff`
+invocation.
 
 Open:
 
-- one `make signoff` from a clean clone that passes at both levels in one
-  invocation (S13's top passed only after its final stage ran again with
-  the slew swaps of 5acebbc), then release 1.0
 - interface 5.4: a malformed last beat with three `>` bytes, a `<` in each
   gap and a `<` with a further byte after the third can hold
   `s_axis_tready` low for one cycle; no count from a beat's bytes alone
   avoids it (plan 4.4)
 - the routed repair still ends on a round that no extraction reads; the
   final ECO's threshold-voltage swaps catch what that round leaves (one
-  slew swap and three clock cell swaps in S13b)
+  slew swap and three clock cell swaps in S14)
+- port register skew has 4.2 ps to spare (58.3 ps against 62.5 ps at SS);
+  the final ECO's own 55 ps target is not reached
 
 CI: `.ci/run` passed (exit status 0) in a clean clone with an empty HOME
-of f893028 (20 minutes, beside the S13 run) and of a754e51 (20 minutes),
-and at the landing of 636bf30 (21 minutes).
-
-The routed and final stages' scripts changed after S13b in form alone
-(636bf30 and 55a3776: one proc for a threshold-voltage swap, and one
-slew-miss parser for both stages). By hand on S13's filled top the final
-stage printed S13b's 13 lines of its ECO exactly; the routed stage has not
-run since.
+of 79c4f9a (23 minutes, beside the S14 run), at the landing of 636bf30
+(21 minutes) and in a clean clone of 497f4e3 (19 minutes). The commits
+after 497f4e3 change documents and run records alone.
 
 ## Building and testing
 
@@ -124,8 +122,8 @@ project's floorplan and scan-balance check, and `signoff run --early` on
 both placed levels, the partition's beside the top's placement. It fails
 when any of them fails. Other targets: `make signoff`
 (both levels to GDS, the top placed while the partition is routed, the
-sign-off command at each level and the project's own checks; run S11 took
-3 h 25 min; pin the thread counts, for example
+sign-off command at each level and the project's own checks; run S14 took
+3 h 27 min; pin the thread counts, for example
 `make signoff AUTOMATON_CORES=6 TOP_EARLY_CORES=4 NUM_CORES=11 SIGNOFF_CORES=4 TOP_SIGNOFF_CORES=11`), `make place` (both levels through placement),
 `make views` (the hand-off views from the final databases, each read back
 by another tool, also run by `make signoff`),
