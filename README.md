@@ -103,9 +103,9 @@ Open:
   the final ECO's own 55 ps target is not reached
 
 CI: `.ci/run` passed (exit status 0) in a clean clone with an empty HOME
-of 79c4f9a (23 minutes, beside the S14 run), at the landing of 636bf30
-(21 minutes) and in a clean clone of 497f4e3 (19 minutes). The commits
-after 497f4e3 change documents and run records alone.
+of 497f4e3 (19 minutes), of 79c4f9a (23 minutes, beside the S14 run) and
+of bf24726 (19 minutes). The commits after 497f4e3 change documents and
+run records alone.
 
 ## Building and testing
 
