@@ -34,23 +34,19 @@ the sign-off command.
 | `xfp` | SIGNOFF PASS (S14) | 28 passed |
 
 In the same invocation the project's scan shift, four-state, layout, flat
-timing (both netlists, every mode and corner) and view slew checks passed,
-and so did the drop per rail (VDD 1.560%, VDD_PF 2.271%, VSS 2.401%) and
-every hand-off view, the top's timing models within 2.28 ps of flat timing
-at all 329 ports. SRAM timing rests on typical-only views, so every figure
-that times an SRAM is an estimate.
+timing, view slew and drop-per-rail checks passed, and so did every
+hand-off view's read-back check; their figures are in the table below.
+SRAM timing rests on typical-only views, so every figure that times an
+SRAM is an estimate.
 
 ## Release 1.0
 
 Release 1.0 is the design of commit 497f4e3 as run S14 built and signed
 it off. Later commits change documents and run records alone. `make
-signoff` rebuilds the hand-off from a clean checkout into `build/views`:
-the GDS of both levels, the top's LEF, the top's Liberty models at SS and
-FF in `func` and `pf_off`, the netlists of both levels with and without
-supply pins, their SPEF at SS, TT and FF, the SDC of every mode at SS and
-FF, and the UPF of both levels. The power-down sequence is in section 4.3
-of [doc/integration.rst](doc/integration.rst), and section 6 there lists
-the views and their checks.
+signoff` rebuilds the hand-off views from a clean checkout into
+`build/views`; [doc/integration.rst](doc/integration.rst) lists them and
+their checks in section 6 and gives the power-down sequence in section
+4.3.
 
 ## Targets and results
 
