@@ -203,6 +203,7 @@ module xfp_tb;
   // Power controller model
   int           power_delay;
   int           power_count;
+  logic [7:0]   power_ack_mark;
   logic         power_request_seen;
   logic         power_ack_seen;
   logic         test_mode_seen;
@@ -340,6 +341,7 @@ module xfp_tb;
     flow_write_count     = 0;
     power_delay          = 24;
     power_count          = 0;
+    power_ack_mark       = 8'h00;
     power_request_seen   = 1'b0;
     power_ack_seen       = 1'b0;
     test_mode_seen       = 1'b0;
@@ -398,12 +400,17 @@ module xfp_tb;
   // --------------------------------------------------------------------------
   // The acknowledge follows the request after power_delay core cycles. A
   // change of the request is judged against the acknowledge on both sides
-  // of the edge that moved it.
+  // of the edge that moved it. A mark armed by the power delay record is
+  // raised at the edge that raises the acknowledge.
   always @(posedge clk) begin
     if (por_done) begin
       if (pf_power_req !== pf_power_ack && power_count >= power_delay) begin
         pf_power_ack <= pf_power_req;
         power_count  <= 0;
+        if (pf_power_req === 1'b1 && power_ack_mark != 8'h00) begin
+          stream_marks[power_ack_mark] = 1'b1;
+          power_ack_mark               = 8'h00;
+        end
       end else if (pf_power_req !== pf_power_ack) begin
         power_count <= power_count + 1;
       end else begin
@@ -1072,8 +1079,10 @@ module xfp_tb;
           repeat (int'(argument[15:0])) @(posedge clk);
         end
 
-        STREAM_POWER_DELAY:
-          power_delay = int'(argument[15:0]);
+        STREAM_POWER_DELAY: begin
+          power_delay    = int'(argument[15:0]);
+          power_ack_mark = argument[31:24];
+        end
 
         STREAM_WINDOW:
           window_state = argument[0] ? 1 : 3;

@@ -46,6 +46,7 @@ POWER_MASK    = 0x7
 
 POWER_OFF       = 0
 POWER_UP_WAIT   = 1
+POWER_RESET     = 2
 POWER_ON        = 3
 POWER_DOWN_WAIT = 5
 POWER_RECOVER   = 6
@@ -310,8 +311,12 @@ class Case:
     def random_ready(self, enable):
         self._stream(STREAM_READY, int(enable) << 24)
 
-    def power_delay(self, cycles):
-        self._stream(STREAM_POWER_DELAY, cycles)
+    def power_delay(self, cycles, acknowledge_mark=False):
+        # With acknowledge_mark, returns a mark that the modelled power
+        # controller raises as it next raises pf_power_ack
+        mark = self._mark() if acknowledge_mark else 0
+        self._stream(STREAM_POWER_DELAY, cycles | mark << 24)
+        return mark
 
     def window(self, start):
         self._stream(STREAM_WINDOW, int(start))
@@ -1413,13 +1418,20 @@ def case_power(case):
     case.read(MESSAGE_COUNT)
 
     def up_with_checks():
-        # The acknowledge is slow, so the first accesses meet UP_WAIT
+        # The acknowledge is slow, so the first accesses meet UP_WAIT. A read
+        # that starts in the first reg_clk cycle after pf_power_ack rises
+        # meets RESET, which lasts 16 cycles once the acknowledge has passed
+        # its synchronizer.
+        case.register_to_stream()
+        acknowledged = case.power_delay(SLOW_POWER, acknowledge_mark=True)
         case.set_control(case.control | POWER_REQUEST)
         case.read_raw(STATUS, POWER_UP_WAIT, POWER_MASK | ACCESS_ERROR)
         case.read_raw(TRANSITION | 8, 0)
         case.write_raw(DEFAULT | 8, 0x55)
         case.read_raw(STATUS, POWER_UP_WAIT | ACCESS_ERROR, POWER_MASK | ACCESS_ERROR)
         case.clear_access_error()
+        case.wait_mark(acknowledged, at_once=True)
+        case.read_raw(STATUS, POWER_RESET, POWER_MASK | ACCESS_ERROR)
         case.poll(STATUS, POWER_ON, POWER_MASK, 600)
 
     def filtered_traffic(flows):
