@@ -144,6 +144,13 @@ S14   xfp            497f4e3   global route  -2.1      -3.6      -1.4       0   
 S14   xfp            497f4e3   final report  +10.4     0         +4.7       n/a       0       91,825   67.8       432.0 x 108.0
 S14   xfp            497f4e3   sign-off      +10.7     0         +4.7       n/a       0       91,825   67.8       432.0 x 108.0
 S14   both           497f4e3   flat timing   +10.7     0         +4.7       n/a       n/a     107,224  n/a        432.0 x 108.0
+S15   xfp_automaton  2c849db   sign-off      +14.2     0         +5.2       n/a       0       15,386   58.3       102.6 x 100.4
+S15   xfp            2c849db   placement     -78.0     -78.0     n/a        n/a       n/a     n/a      n/a        432.0 x 108.0
+S15   xfp            2c849db   clock tree    +1.7      0         -47.1      n/a       n/a     89,539   67.4       432.0 x 108.0
+S15   xfp            2c849db   global route  -2.1      -3.6      -1.4       0         n/a     91,353   67.7       432.0 x 108.0
+S15   xfp            2c849db   final report  +10.4     0         +4.7       n/a       0       91,825   67.8       432.0 x 108.0
+S15   xfp            2c849db   sign-off      +10.7     0         +4.7       n/a       0       91,825   67.8       432.0 x 108.0
+S15   both           2c849db   flat timing   +10.7     0         +4.7       n/a       n/a     107,224  n/a        432.0 x 108.0
 ====  =============  ========  ============  ========  ========  =========  ========  ======  =======  =========  =============
 
 Runs P1 to T2 are at ``FILTER_COUNT`` = 64 and the later ones at 32. Hold
@@ -272,6 +279,12 @@ passed sign-off and every project check and view passed in that one
 invocation, with every figure as in S13 and S13b
 (``runs/s14_signoff_run.rst``).
 
+S15 is ``make signoff`` from a clean clone of 2c849db in one invocation,
+with S14's design, constraints and flow and a bench whose run ``power``
+reads ``STATUS`` during ``RESET``; its rows are read as S14's. Both levels
+passed sign-off and every project check and view passed, with every
+figure as in S14 (``runs/s15_signoff_run.rst``).
+
 2. Records
 ==========
 
@@ -334,6 +347,8 @@ invocation, with every figure as in S13 and S13b
   pass, the top's last slew pins, and the rerun S13b with the slew swaps.
 * ``runs/s14_signoff_run.rst``: ``make signoff`` in one invocation that
   passes sign-off at both levels, with every project check and view.
+* ``runs/s15_signoff_run.rst``: ``make signoff`` in one invocation at
+  2c849db, S14's design with the power case's read during ``RESET``.
 * ``runs/t11_clock_branches.rst``: the top's branch clock buffers and port
   register skew, the channel ends of the top's grid, the partition's leaf
   size and slew drivers, and the stopped run S4.

@@ -22,16 +22,20 @@ pin side and pin count. `make pictures` draws it from the final database
 
 ## Sign-off status
 
-Run S14 ([runs/s14_signoff_run.rst](runs/s14_signoff_run.rst)) is
+Run S15 ([runs/s15_signoff_run.rst](runs/s15_signoff_run.rst)) is
 `make signoff AUTOMATON_CORES=6 TOP_EARLY_CORES=4 NUM_CORES=11
-SIGNOFF_CORES=4 TOP_SIGNOFF_CORES=11` from a clean clone of 497f4e3 with
-an empty build folder, in one invocation of 3 h 27 min. Both levels passed
-the sign-off command.
+SIGNOFF_CORES=4 TOP_SIGNOFF_CORES=11` from a clean clone of 2c849db with
+an empty build folder, in one invocation of 4 h 33 min. Both levels passed
+the sign-off command. 2c849db has the design of run S14 (497f4e3,
+[runs/s14_signoff_run.rst](runs/s14_signoff_run.rst)); its bench adds a
+`STATUS` read during the power control's `RESET` state to run `power`.
+Apart from run times, every figure that the S14 record and the table
+below give came out the same in S15.
 
 | Level | Sign-off verdict | Checks |
 |---|---|---|
-| `xfp_automaton` | SIGNOFF PASS (S14) | 27 passed |
-| `xfp` | SIGNOFF PASS (S14) | 28 passed |
+| `xfp_automaton` | SIGNOFF PASS (S15, as in S14) | 27 passed |
+| `xfp` | SIGNOFF PASS (S15, as in S14) | 28 passed |
 
 In the same invocation the project's scan shift, four-state, layout, flat
 timing, view slew and drop-per-rail checks passed, and so did every
@@ -42,7 +46,9 @@ SRAM is an estimate.
 ## Release 1.0
 
 Release 1.0 is the design of commit 497f4e3 as run S14 built and signed
-it off. Later commits change documents and run records alone. `make
+it off. Later commits change documents, run records and the bench, and no
+RTL, constraint or flow file; run S15 signed off 2c849db, whose bench
+reads `STATUS` during `RESET`, with the same figures. `make
 signoff` rebuilds the hand-off views from a clean checkout into
 `build/views`; [doc/integration.rst](doc/integration.rst) lists them and
 their checks in section 6 and gives the power-down sequence in section
@@ -50,7 +56,8 @@ their checks in section 6 and gives the power-down sequence in section
 
 ## Targets and results
 
-Every figure is from run S14 (497f4e3) unless the table says otherwise.
+Every figure is from run S14 (497f4e3) unless the table says otherwise;
+run S15 (2c849db) gave again each figure that names S14.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -84,7 +91,8 @@ read-back checks. The register port carries each access out once across a
 core reset, the ingress keeps every verdict within 19 cycles, and `scan_en`
 is timed in shift. Run S14 built both levels from a clean clone and passed
 sign-off at both, with every project check and view, in one `make signoff`
-invocation.
+invocation, and run S15 did so again at 2c849db with the bench that reads
+`STATUS` during `RESET`.
 
 Open:
 
@@ -99,9 +107,9 @@ Open:
   the final ECO's own 55 ps target is not reached
 
 CI: `.ci/run` passed (exit status 0) in a clean clone with an empty HOME
-of 497f4e3 (19 minutes), of 79c4f9a (23 minutes, beside the S14 run) and
-of bf24726 (19 minutes). The commits after 497f4e3 change documents and
-run records alone.
+of 497f4e3 (19 minutes), of 79c4f9a (23 minutes, beside the S14 run), of
+bf24726 (19 minutes) and of 2c849db (26 minutes, beside the S15 run). The
+commits after 2c849db change documents and run records alone.
 
 ## Building and testing
 
