@@ -148,7 +148,7 @@ S15   xfp_automaton  2c849db   sign-off      +14.2     0         +5.2       n/a 
 S15   xfp            2c849db   placement     -78.0     -78.0     n/a        n/a       n/a     n/a      n/a        432.0 x 108.0
 S15   xfp            2c849db   clock tree    +1.7      0         -47.1      n/a       n/a     89,539   67.4       432.0 x 108.0
 S15   xfp            2c849db   global route  -2.1      -3.6      -1.4       0         n/a     91,353   67.7       432.0 x 108.0
-S15   xfp            2c849db   final report  +10.4     0         +4.7       n/a       0       91,825   67.8       432.0 x 108.0
+S15   xfp            2c849db   final report  +10.5     0         +4.7       n/a       0       91,825   67.8       432.0 x 108.0
 S15   xfp            2c849db   sign-off      +10.7     0         +4.7       n/a       0       91,825   67.8       432.0 x 108.0
 S15   both           2c849db   flat timing   +10.7     0         +4.7       n/a       n/a     107,224  n/a        432.0 x 108.0
 ====  =============  ========  ============  ========  ========  =========  ========  ======  =======  =========  =============
@@ -281,9 +281,11 @@ invocation, with every figure as in S13 and S13b
 
 S15 is ``make signoff`` from a clean clone of 2c849db in one invocation,
 with S14's design, constraints and flow and a bench whose run ``power``
-reads ``STATUS`` during ``RESET``; its rows are read as S14's. Both levels
-passed sign-off and every project check and view passed, with every
-figure as in S14 (``runs/s15_signoff_run.rst``).
+reads ``STATUS`` during ``RESET``; its rows are read as S14's, and its
+final report row from the flow's final summary. Both levels passed
+sign-off and every project check and view passed, with every figure as in
+S14 except that final report row, +10.5 ps against S14's +10.4 ps
+(``runs/s15_signoff_run.rst``).
 
 2. Records
 ==========

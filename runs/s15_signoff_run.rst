@@ -52,6 +52,15 @@ final ECO's one slew swap (``carry_bytes[110]`` SDFHx1 L to SL) and three
 clock cell swaps ending at 58.3 ps, with the FLW-0989 warning at the 55 ps
 target.
 
+The top's stage summaries read as the runs table's S14 rows at placement
+(-78.0 ps), clock tree (+1.7 ps, hold -47.1 ps, 89,539 cells) and global
+route (-2.1 ps, TNS -3.6 ps, hold -1.4 ps, no overflow, 91,353 cells).
+The flow's final summary (``6_final_summary.txt``) reads setup +10.5 ps,
+hold +4.7 ps and 91,825 cells, where the runs table's S14 row gives
++10.4 ps. The final ECO printed setup 10.4 ps after its last swap in both
+runs; S14's final summary is not kept, so whether it too read +10.5 ps
+was not seen.
+
 The sign-off command at both levels::
 
    SIGNOFF PASS xfp_automaton: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record

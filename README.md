@@ -47,8 +47,8 @@ SRAM is an estimate.
 
 Release 1.0 is the design of commit 497f4e3 as run S14 built and signed
 it off. Later commits change documents, run records and the bench, and no
-RTL, constraint or flow file; run S15 signed off 2c849db, whose bench
-reads `STATUS` during `RESET`, with the same figures. `make
+RTL, constraint or flow file; run S15 signed off 2c849db again (sign-off
+status above). `make
 signoff` rebuilds the hand-off views from a clean checkout into
 `build/views`; [doc/integration.rst](doc/integration.rst) lists them and
 their checks in section 6 and gives the power-down sequence in section
@@ -91,8 +91,7 @@ read-back checks. The register port carries each access out once across a
 core reset, the ingress keeps every verdict within 19 cycles, and `scan_en`
 is timed in shift. Run S14 built both levels from a clean clone and passed
 sign-off at both, with every project check and view, in one `make signoff`
-invocation, and run S15 did so again at 2c849db with the bench that reads
-`STATUS` during `RESET`.
+invocation, and run S15 did so again at 2c849db.
 
 Open:
 
