@@ -336,6 +336,11 @@ VDD_PF region, nearest to the domain they control.
 * End tags are matched by keyed 32-bit hash and length, so two different
   names of equal length match when their hashes collide. Changing the key
   changes which names collide.
+* Filters see names through the dictionary. A name is taken as a dictionary
+  name of equal length when their hashes collide, and as one of another
+  length when the hashes differ only in bits 7:0, by the XOR of the two
+  lengths. A name that begins with 0x00 can be made to hit any entry under
+  every key.
 * Nesting is limited to 32 levels, and a filter set must fit the automaton's
   tables (256 states, 127 symbols, 31 accept sets and 31 default entries),
   which the table compiler checks.

@@ -326,9 +326,10 @@ start with ``/`` (child) or ``//`` (descendant), followed by a name or by
 ``*`` (any name). It is absolute, so its first step starts at the document
 root. Filter i matches a message when some element of the message, start
 tag or empty-element tag, has a path from the root that the filter
-selects. A match is recorded when the element's tag closes, so filters
-see elements in document order. Matches are recorded only while filtering
-is active for the message (section 9.1).
+selects. Names are compared through the dictionary (section 6.3). A match
+is recorded when the element's tag closes, so filters see elements in
+document order. Matches are recorded only while filtering is active for the
+message (section 9.1).
 
 Filters are compiled by software into the tables below. The compiler in
 ``model/`` is the reference.
@@ -371,7 +372,10 @@ Each event steps the flow as follows.
 
 The dictionary has two ways of 256 entries. A name with hash H and length
 L is looked up in set ``H[7:0] ^ L``, and an entry hits when it is valid and
-its tag equals ``H[31:8]``. When both ways hit, way 0 wins.
+its tag equals ``H[31:8]``. The length is not compared, so an entry also hits
+a name of another length whose hash differs only in ``H[7:0]``, by the XOR of
+the two lengths. Leading 0x00 bytes add nothing to H, so such a name can be
+formed for any entry under every key. When both ways hit, way 0 wins.
 
 ======  ===========  ============================
 Bits    Field        Meaning
@@ -720,8 +724,9 @@ has been cleared. Section 8.5 gives when ``reg_ack`` rises and falls.
 ------------------------
 
 A register port reset clears only the handshake registers of the port.
-``reg_ack`` is low during it, and an access in progress is abandoned. The
-core, its registers and its traffic are unaffected.
+``reg_ack`` is low during it once it has taken effect (section 2.1), and an
+access in progress is abandoned. The core, its registers and its traffic
+are unaffected.
 
 11. Scan test
 =============
