@@ -52,6 +52,8 @@ module xfp_tb;
   localparam int     ACCESS_LIMIT   = 12;
   localparam int     RESET_SETTLE   = 3;
   localparam int     PORT_RESET     = 4;
+  localparam int     DRAIN_CYCLES   = 16;
+  localparam int     ACK_SYNC       = 2;
   localparam longint CYCLE_LIMIT    = 2000000;
   localparam longint PROGRESS_LIMIT = 40000;
   localparam longint DRAIN_LIMIT    = 5000;
@@ -208,6 +210,9 @@ module xfp_tb;
   logic         power_ack_seen;
   logic         test_mode_seen;
   bit           power_requested;
+  longint       power_down_cycle;
+  longint       ack_change_cycle;
+  bit           power_recovering;
 
   // --------------------------------------------------------------------------
   // Clocks
@@ -345,6 +350,9 @@ module xfp_tb;
     power_request_seen   = 1'b0;
     power_ack_seen       = 1'b0;
     test_mode_seen       = 1'b0;
+    power_down_cycle     = -1;
+    ack_change_cycle     = -1000;
+    power_recovering     = 1'b0;
     for (int i = 0; i < 256; i++) begin
       stream_marks[i]   = 1'b0;
       register_marks[i] = 1'b0;
@@ -402,11 +410,22 @@ module xfp_tb;
   // change of the request is judged against the acknowledge on both sides
   // of the edge that moved it. A mark armed by the power delay record is
   // raised at the edge that raises the acknowledge.
+  //
+  // The request is also held to the waits of the power sequence, counted in
+  // clk edges. A state that waits for the acknowledge leaves two edges after
+  // the edge that moved it at the earliest, so the request falls in RECOVER
+  // no sooner than two edges after the acknowledge rose, and rises no sooner
+  // than three after it fell, OFF taking a cycle. Otherwise it falls only as
+  // DRAIN ends, 16 cycles after DRAIN is entered, which is at the earliest
+  // the first clk edge after reg_clk first sees the request of the first
+  // write clearing POWER_REQUEST since the request rose. After a core reset
+  // or in test mode the request is left to RECOVER.
   always @(posedge clk) begin
     if (por_done) begin
       if (pf_power_req !== pf_power_ack && power_count >= power_delay) begin
-        pf_power_ack <= pf_power_req;
-        power_count  <= 0;
+        pf_power_ack     <= pf_power_req;
+        power_count      <= 0;
+        ack_change_cycle  = cycle + 1;
         if (pf_power_req === 1'b1 && power_ack_mark != 8'h00) begin
           stream_marks[power_ack_mark] = 1'b1;
           power_ack_mark               = 8'h00;
@@ -428,6 +447,28 @@ module xfp_tb;
       if (pf_power_req === 1'b0 && power_request_seen === 1'b1
           && (pf_power_ack !== 1'b1 || power_ack_seen !== 1'b1))
         report_error("pf_power_req fell while pf_power_ack was low");
+
+      // Waits of the power sequence
+      if (pf_power_req === 1'b1 && power_request_seen === 1'b0
+          && cycle - ack_change_cycle < ACK_SYNC + 1)
+        report_error($sformatf("pf_power_req rose %0d cycles after pf_power_ack fell",
+                               cycle - ack_change_cycle));
+      if (pf_power_req === 1'b0 && power_request_seen === 1'b1) begin
+        if (cycle - ack_change_cycle < ACK_SYNC)
+          report_error($sformatf("pf_power_req fell %0d cycles after pf_power_ack rose",
+                                 cycle - ack_change_cycle));
+        if (!power_recovering && power_down_cycle < 0)
+          report_error("pf_power_req fell with no write clearing POWER_REQUEST since it rose");
+        else if (!power_recovering && cycle - power_down_cycle < DRAIN_CYCLES + 1)
+          report_error($sformatf("pf_power_req fell %0d cycles after reg_clk saw the write clearing POWER_REQUEST",
+                                 cycle - power_down_cycle));
+      end
+      if (pf_power_req === 1'b0) begin
+        power_down_cycle = -1;
+        power_recovering = 1'b0;
+      end
+      if (!rst_n || test_mode)
+        power_recovering = 1'b1;
     end
     if (test_mode && test_mode_seen && pf_power_req !== 1'b1)
       report_error("pf_power_req not held high in test mode");
@@ -596,6 +637,11 @@ module xfp_tb;
       if (reg_ack === 1'b1 && reg_ack_seen && reg_we === 1'b0 && reg_rdata !== read_data_seen)
         report_error($sformatf("reg_rdata changed from %08h to %08h while reg_ack was high",
                                read_data_seen, reg_rdata));
+
+      // Power-down write, for the DRAIN wait
+      if (reg_req === 1'b1 && !reg_req_seen && pf_power_req === 1'b1 && power_down_cycle < 0
+          && reg_we === 1'b1 && reg_addr[15:2] == CONTROL_ADDRESS[15:2] && reg_wdata[1] === 1'b0)
+        power_down_cycle = cycle;
     end
     reg_ack_seen   <= reg_ack === 1'b1;
     reg_req_seen   <= reg_req === 1'b1;

@@ -104,6 +104,11 @@ Open:
   slew swap and three clock cell swaps in S14)
 - port register skew has 4.2 ps to spare (58.3 ps against 62.5 ps at SS);
   the final ECO's own 55 ps target is not reached
+- the bench holds the power sequence's waits only to what the ports show
+  (tests/cases/README.rst, section 4): with the fault put into a copy of
+  the RTL, a `RESET` of 8 cycles, a `DRAIN` of 11 to 15 cycles and a
+  `DRAIN` that leaves without waiting for the partition to empty each pass
+  every run
 
 CI: `.ci/run` passed (exit status 0) in a clean clone with an empty HOME
 of 497f4e3 (19 minutes), of 79c4f9a (23 minutes, beside the S14 run), of
