@@ -320,6 +320,9 @@ S14 except that final report row, +10.5 ps against S14's +10.4 ps
   rounds and the top's port register leaves.
 * ``runs/m1_top_mutant_survivors.rst``: the four survivors of the top's
   mutant run, none of which reaches a port, so none takes a test.
+* ``runs/m2_power_sequence_waits.rst``: the bench's bounds on
+  ``pf_power_req`` from the power sequence's waits, and the power control
+  faults that they catch and miss.
 * ``runs/s5_closure_run.rst``: ``make signoff`` in one invocation with the
   branch moves, channel straps and leaf size, its stage times and results.
 * ``runs/s6_closure_run.rst``: ``make signoff`` in one invocation with every

@@ -43,6 +43,12 @@ hand-off view's read-back check; their figures are in the table below.
 SRAM timing rests on typical-only views, so every figure that times an
 SRAM is an estimate.
 
+The bench's bounds on `pf_power_req` (58e33cd) came after S15, and no full
+run has been made with them. The sign-off checks that run the bench passed
+with them: bench, coverage and mutants in CI at 58e33cd, and gatesim at
+both levels on S15's netlists
+([runs/m2_power_sequence_waits.rst](runs/m2_power_sequence_waits.rst)).
+
 ## Release 1.0
 
 Release 1.0 is the design of commit 497f4e3 as run S14 built and signed
@@ -106,14 +112,15 @@ Open:
   the final ECO's own 55 ps target is not reached
 - the bench holds the power sequence's waits only to what the ports show
   (tests/cases/README.rst, section 4): with the fault put into a copy of
-  the RTL, a `RESET` of 8 cycles, a `DRAIN` of 11 to 15 cycles and a
-  `DRAIN` that leaves without waiting for the partition to empty each pass
-  every run
+  the RTL, a `RESET` of 8 cycles, a `DRAIN` of 11 cycles (and so any
+  longer one) and a `DRAIN` that leaves without waiting for the partition
+  to empty each pass every run ([runs/m2_power_sequence_waits.rst](runs/m2_power_sequence_waits.rst))
 
 CI: `.ci/run` passed (exit status 0) in a clean clone with an empty HOME
 of 497f4e3 (19 minutes), of 79c4f9a (23 minutes, beside the S14 run), of
-bf24726 (19 minutes) and of 2c849db (26 minutes, beside the S15 run). The
-commits after 2c849db change documents and run records alone.
+bf24726 (19 minutes), of 2c849db (26 minutes, beside the S15 run) and of
+58e33cd (17 minutes). The commits after 58e33cd change documents and run
+records alone.
 
 ## Building and testing
 
