@@ -83,7 +83,8 @@ empty is not exercised. The README lists the three as open.
 4. Sign-off checks with the new bench
 =====================================
 
-The design did not change, so no layout run followed. The sign-off
+The design did not change. Before run S16 (``runs/s16_signoff_run.rst``),
+which passed sign-off at both levels with this bench, the sign-off
 command's checks that run the bench were run with 58e33cd as listed below.
 
 ==================================  ============================  =====================================

@@ -151,6 +151,13 @@ S15   xfp            2c849db   global route  -2.1      -3.6      -1.4       0   
 S15   xfp            2c849db   final report  +10.5     0         +4.7       n/a       0       91,825   67.8       432.0 x 108.0
 S15   xfp            2c849db   sign-off      +10.7     0         +4.7       n/a       0       91,825   67.8       432.0 x 108.0
 S15   both           2c849db   flat timing   +10.7     0         +4.7       n/a       n/a     107,224  n/a        432.0 x 108.0
+S16   xfp_automaton  da2964d   sign-off      +14.2     0         +5.2       n/a       0       15,386   58.3       102.6 x 100.4
+S16   xfp            da2964d   placement     -78.0     -78.0     n/a        n/a       n/a     n/a      n/a        432.0 x 108.0
+S16   xfp            da2964d   clock tree    +1.7      0         -47.1      n/a       n/a     89,539   67.4       432.0 x 108.0
+S16   xfp            da2964d   global route  -2.1      -3.6      -1.4       0         n/a     91,353   67.7       432.0 x 108.0
+S16   xfp            da2964d   final report  +10.5     0         +4.7       n/a       0       91,825   67.8       432.0 x 108.0
+S16   xfp            da2964d   sign-off      +10.7     0         +4.7       n/a       0       91,825   67.8       432.0 x 108.0
+S16   both           da2964d   flat timing   +10.7     0         +4.7       n/a       n/a     107,224  n/a        432.0 x 108.0
 ====  =============  ========  ============  ========  ========  =========  ========  ======  =======  =========  =============
 
 Runs P1 to T2 are at ``FILTER_COUNT`` = 64 and the later ones at 32. Hold
@@ -287,6 +294,13 @@ sign-off and every project check and view passed, with every figure as in
 S14 except that final report row, +10.5 ps against S14's +10.4 ps
 (``runs/s15_signoff_run.rst``).
 
+S16 is ``make signoff`` from a clean clone of da2964d in one invocation,
+with S15's design, constraints and flow and a bench that holds
+``pf_power_req`` to the power sequence's waits. Every flow report of both
+levels is byte for byte S15's, so its rows are S15's. Both levels passed
+sign-off and every project check and view passed
+(``runs/s16_signoff_run.rst``).
+
 2. Records
 ==========
 
@@ -354,6 +368,8 @@ S14 except that final report row, +10.5 ps against S14's +10.4 ps
   passes sign-off at both levels, with every project check and view.
 * ``runs/s15_signoff_run.rst``: ``make signoff`` in one invocation at
   2c849db, S14's design with the power case's read during ``RESET``.
+* ``runs/s16_signoff_run.rst``: ``make signoff`` in one invocation at
+  da2964d, S14's design with the bench's bounds on ``pf_power_req``.
 * ``runs/t11_clock_branches.rst``: the top's branch clock buffers and port
   register skew, the channel ends of the top's grid, the partition's leaf
   size and slew drivers, and the stopped run S4.

@@ -22,20 +22,24 @@ pin side and pin count. `make pictures` draws it from the final database
 
 ## Sign-off status
 
-Run S15 ([runs/s15_signoff_run.rst](runs/s15_signoff_run.rst)) is
+Run S16 ([runs/s16_signoff_run.rst](runs/s16_signoff_run.rst)) is
 `make signoff AUTOMATON_CORES=6 TOP_EARLY_CORES=4 NUM_CORES=11
-SIGNOFF_CORES=4 TOP_SIGNOFF_CORES=11` from a clean clone of 2c849db with
-an empty build folder, in one invocation of 4 h 33 min. Both levels passed
-the sign-off command. 2c849db has the design of run S14 (497f4e3,
-[runs/s14_signoff_run.rst](runs/s14_signoff_run.rst)); its bench adds a
-`STATUS` read during the power control's `RESET` state to run `power`.
-Apart from run times, every figure that the S14 record and the table
-below give came out the same in S15.
+SIGNOFF_CORES=4 TOP_SIGNOFF_CORES=11` from a clean clone of da2964d with
+an empty build folder, in one invocation of 2 h 47 min. Both levels passed
+the sign-off command. da2964d has the design of run S14 (497f4e3,
+[runs/s14_signoff_run.rst](runs/s14_signoff_run.rst)). Its bench adds a
+`STATUS` read during the power control's `RESET` state, first signed off
+in run S15 (2c849db), and bounds on `pf_power_req` from the power
+sequence's waits
+([runs/m2_power_sequence_waits.rst](runs/m2_power_sequence_waits.rst)).
+Every flow report of both levels came out byte for byte as in S15, and
+apart from run times every figure that the S14 record and the table below
+give came out the same in S15 and S16.
 
 | Level | Sign-off verdict | Checks |
 |---|---|---|
-| `xfp_automaton` | SIGNOFF PASS (S15, as in S14) | 27 passed |
-| `xfp` | SIGNOFF PASS (S15, as in S14) | 28 passed |
+| `xfp_automaton` | SIGNOFF PASS (S16, as in S14 and S15) | 27 passed |
+| `xfp` | SIGNOFF PASS (S16, as in S14 and S15) | 28 passed |
 
 In the same invocation the project's scan shift, four-state, layout, flat
 timing, view slew and drop-per-rail checks passed, and so did every
@@ -43,18 +47,12 @@ hand-off view's read-back check; their figures are in the table below.
 SRAM timing rests on typical-only views, so every figure that times an
 SRAM is an estimate.
 
-The bench's bounds on `pf_power_req` (58e33cd) came after S15, and no full
-run has been made with them. The sign-off checks that run the bench passed
-with them: bench, coverage and mutants in CI at 58e33cd, and gatesim at
-both levels on S15's netlists
-([runs/m2_power_sequence_waits.rst](runs/m2_power_sequence_waits.rst)).
-
 ## Release 1.0
 
 Release 1.0 is the design of commit 497f4e3 as run S14 built and signed
 it off. Later commits change documents, run records and the bench, and no
-RTL, constraint or flow file; run S15 signed off 2c849db again (sign-off
-status above). `make
+RTL, constraint or flow file; runs S15 and S16 signed off 2c849db and
+da2964d again (sign-off status above). `make
 signoff` rebuilds the hand-off views from a clean checkout into
 `build/views`; [doc/integration.rst](doc/integration.rst) lists them and
 their checks in section 6 and gives the power-down sequence in section
@@ -63,7 +61,7 @@ their checks in section 6 and gives the power-down sequence in section
 ## Targets and results
 
 Every figure is from run S14 (497f4e3) unless the table says otherwise;
-run S15 (2c849db) gave again each figure that names S14.
+runs S15 (2c849db) and S16 (da2964d) gave again each figure that names S14.
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -97,7 +95,7 @@ read-back checks. The register port carries each access out once across a
 core reset, the ingress keeps every verdict within 19 cycles, and `scan_en`
 is timed in shift. Run S14 built both levels from a clean clone and passed
 sign-off at both, with every project check and view, in one `make signoff`
-invocation, and run S15 did so again at 2c849db.
+invocation, and runs S15 and S16 did so again at 2c849db and da2964d.
 
 Open:
 
