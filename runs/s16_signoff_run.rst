@@ -16,8 +16,8 @@ constraint, flow or script file changed between 2c849db and da2964d. The
 bench changed in 58e33cd, which holds ``pf_power_req`` to the waits of the
 power sequence (``runs/m2_power_sequence_waits.rst``). The sign-off
 command's bench, coverage, mutant and gate-level runs, and the project's
-checks, ran with that bench. The specification changed in 083caf0 in its
-wording alone.
+checks, ran with that bench. 083caf0 changed two documents and no
+behaviour.
 
 2. Wall time
 ============
