@@ -13,14 +13,10 @@ check of the bench looked at when ``pf_power_req`` falls.
 ======
 
 Commit 58e33cd holds ``pf_power_req`` to the waits of interface section
-9.2 that the ports show, counted in ``clk`` edges
-(``tests/cases/README.rst``, section 4). The fall that ends ``DRAIN`` must
-come after a ``CONTROL`` write with ``POWER_REQUEST`` 0, and at least 17
-edges after the first ``reg_clk`` edge that sees the write's request. The
-bound takes nothing from this register port's crossing, because the
-specification gives no floor for it. A fall in ``RECOVER`` must come at
-least 2 edges after the modelled power controller raised ``pf_power_ack``,
-and a rise at least 3 edges after it lowered it.
+9.2 that the ports show, as ``tests/cases/README.rst`` section 4 lists
+them. The ``DRAIN`` bound counts from the first ``reg_clk`` edge that sees
+the power-down write and takes nothing from this register port's crossing,
+because the specification gives no floor for it.
 
 2. Probe
 ========

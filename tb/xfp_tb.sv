@@ -411,15 +411,11 @@ module xfp_tb;
   // of the edge that moved it. A mark armed by the power delay record is
   // raised at the edge that raises the acknowledge.
   //
-  // The request is also held to the waits of the power sequence, counted in
-  // clk edges. A state that waits for the acknowledge leaves two edges after
-  // the edge that moved it at the earliest, so the request falls in RECOVER
-  // no sooner than two edges after the acknowledge rose, and rises no sooner
-  // than three after it fell, OFF taking a cycle. Otherwise it falls only as
-  // DRAIN ends, 16 cycles after DRAIN is entered, which is at the earliest
-  // the first clk edge after reg_clk first sees the request of the first
-  // write clearing POWER_REQUEST since the request rose. After a core reset
-  // or in test mode the request is left to RECOVER.
+  // The request is also held to the power sequence's waits, in clk edges.
+  // A state that waits for the acknowledge leaves two edges after the edge
+  // that moved it at the earliest, and DRAIN is entered no sooner than the
+  // first clk edge after reg_clk sees the power-down write. After a core
+  // reset or in test mode the request is left to RECOVER.
   always @(posedge clk) begin
     if (por_done) begin
       if (pf_power_req !== pf_power_ack && power_count >= power_delay) begin
@@ -640,7 +636,7 @@ module xfp_tb;
 
       // Power-down write, for the DRAIN wait
       if (reg_req === 1'b1 && !reg_req_seen && pf_power_req === 1'b1 && power_down_cycle < 0
-          && reg_we === 1'b1 && reg_addr[15:2] == CONTROL_ADDRESS[15:2] && reg_wdata[1] === 1'b0)
+          && power_write(1'b0))
         power_down_cycle = cycle;
     end
     reg_ack_seen   <= reg_ack === 1'b1;
@@ -652,7 +648,7 @@ module xfp_tb;
   // waiting for its acknowledge and so may be carried out after the reset
   always @(negedge rst_n) begin
     reset_time = $realtime;
-    if (!(reg_req === 1'b1 && reg_ack !== 1'b1 && power_request_write()))
+    if (!(reg_req === 1'b1 && reg_ack !== 1'b1 && power_write(1'b1)))
       power_requested = 1'b0;
   end
 
@@ -671,13 +667,13 @@ module xfp_tb;
     register_drive_point = 1'b0;
   endtask
 
-  function automatic bit power_request_write();
-    return reg_we === 1'b1 && reg_addr[15:2] == CONTROL_ADDRESS[15:2] && reg_wdata[1] === 1'b1;
+  function automatic bit power_write(input logic power_request);
+    return reg_we === 1'b1 && reg_addr[15:2] == CONTROL_ADDRESS[15:2] && reg_wdata[1] === power_request;
   endfunction
 
   function automatic void request_raised();
     request_time = $realtime;
-    if (power_request_write())
+    if (power_write(1'b1))
       power_requested = 1'b1;
   endfunction
 
