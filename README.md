@@ -117,9 +117,10 @@ Open:
 CI: `.ci/run` passed (exit status 0) in a clean clone with an empty HOME
 of 497f4e3 (19 minutes), of 79c4f9a (23 minutes, beside the S14 run), of
 bf24726 (19 minutes), of 2c849db (26 minutes, beside the S15 run), of
-58e33cd (17 minutes) and of 4c5ef6f (16 minutes). The commits after
-58e33cd change documents and run records, and the bench in form alone
-(one function for both kinds of power write, with the same checks).
+58e33cd (17 minutes), of 4c5ef6f (16 minutes) and of 24ac0d1 (16
+minutes). The commits after 58e33cd change documents and run records, and
+in 24ac0d1 the bench in form alone (one function for both kinds of power
+write, with the same checks).
 
 ## Building and testing
 
